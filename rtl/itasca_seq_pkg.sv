@@ -1,0 +1,31 @@
+// Itasca-SEQ shared constants and record fields
+package itasca_seq_pkg;
+
+  // record layout
+  localparam int RECORD_BITS = 128;
+  localparam int SEQ_BITS = 32;
+  localparam int UNIT_BITS = 4;
+  localparam int TS_BITS = 48;
+  localparam int TS_LSB = 0;
+  localparam int TYPE_LSB = 120;
+  localparam int MARKER_COUNT_LSB = 48;
+  localparam logic [7:0] TYPE_GAP_MARKER = 8'hFF;
+
+  // window and request sizes
+  localparam int WINDOW_DEPTH = 256;
+  localparam int WINDOW_ADDR_BITS = 8;
+  localparam int GAPREQ_COUNT_BITS = 9;
+  localparam int GAP_QUEUE_DEPTH = 16;
+
+  // feed ports
+  localparam int FEED_PORTS = 4;
+
+  // configuration
+  localparam int TIMEOUT_BITS = 20;
+  localparam logic [TIMEOUT_BITS-1:0] GAP_TIMEOUT_RESET = 20'd4096;
+
+  // egress buffer
+  localparam int EGRESS_DEPTH = 256;
+  localparam int EGRESS_BITS = UNIT_BITS + SEQ_BITS + RECORD_BITS;
+
+endpackage
