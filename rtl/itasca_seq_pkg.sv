@@ -28,4 +28,11 @@ package itasca_seq_pkg;
   localparam int EGRESS_DEPTH = 256;
   localparam int EGRESS_BITS = UNIT_BITS + SEQ_BITS + RECORD_BITS;
 
+  // serial arithmetic on sequence numbers, modulo 2^32
+  function automatic logic seq_before(input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] difference;
+    difference = first - second;
+    return difference[31];
+  endfunction
+
 endpackage
