@@ -3,7 +3,7 @@ include = "signoff/itasca_seq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/itasca_seq.v"
+synth = "build/flow/synth.v"
 def = "build/flow/final/itasca_seq.def"
 gds = "build/flow/final/itasca_seq.gds"
 

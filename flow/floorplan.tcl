@@ -1,0 +1,193 @@
+# Floorplan stage
+
+source flow/setup.tcl
+source flow/channels.tcl
+source flow/scan.tcl
+
+read_verilog $flow_dir/synth.v
+link_design $design_top
+read_sdc constraints/itasca_seq.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# Flops count at the size of their scan twins, which replace them below.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> edge size flavour]} {
+        set master [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$flavour]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach library [[ord::get_db] getLibs] {
+    if {[$library findSite asap7sc7p5t] ne "NULL"} { set site [$library findSite asap7sc7p5t] }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set rows [expr {int(ceil(sqrt(($cell_area + $macro_area) / $core_utilization) / $row_height))}]
+set core_size [expr {$rows * $row_height}]
+set die_size [expr {$core_size + 2 * $core_margin}]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f um square" \
+    $cell_area $macro_area $core_size]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_size $die_size] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_size}] [expr {$core_margin + $core_size}]]
+source $platform/openRoad/make_tracks.tcl
+
+replace_scan_flops
+
+set core_low $core_margin
+set core_high [expr {$core_margin + $core_size}]
+
+# window macros
+# Units on one feed port (u mod 4) sit next to each other: ports 0 and 1 in the north row and
+# ports 2 and 3 in the south row. Each row is built of facing pairs, a mirrored macro with its
+# pins east and an unrotated one with its pins west, around a channel for their slot registers.
+set windows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        regexp {\[([0-9]+)} [$inst getName] -> unit
+        lappend windows [list [expr {$unit % 4}] $unit $inst]
+    }
+}
+set windows [lsort -integer -index 0 [lsort -integer -index 1 $windows]]
+set north_row {}
+set south_row {}
+foreach window $windows {
+    if {[lindex $window 0] < 2} { lappend north_row [lindex $window 2] } else { lappend south_row [lindex $window 2] }
+}
+
+set window_master [[ord::get_db] findMaster fakeram_256x128]
+set macro_width [expr {double([$window_master getWidth]) / $dbu}]
+set macro_height [expr {double([$window_master getHeight]) / $dbu}]
+set pair_width [expr {2 * $macro_width + $window_channel}]
+
+set egress_master [[ord::get_db] findMaster fakeram_256x64]
+set egress_x [expr {$core_high - $egress_edge_gap - double([$egress_master getWidth]) / $dbu}]
+
+set pairs [expr {(max([llength $north_row], [llength $south_row]) + 1) / 2}]
+set field_width [expr {$pairs * $pair_width + ($pairs - 1) * $window_pair_gap}]
+set field_x [expr {$core_low + ($egress_x - $core_low - $field_width) / 2}]
+
+if {2 * $macro_height + $north_strip > $core_size || $field_x < $core_low} {
+    error "floorplan: the window field does not fit a core of $core_size um"
+}
+
+set channels {}
+foreach row [list $north_row $south_row] y [list [expr {$core_high - $north_strip - $macro_height}] $core_low] {
+    set x $field_x
+    foreach {west east} $row {
+        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+        set channel [list [expr {$x + $macro_width}] $y [expr {$x + $macro_width + $window_channel}] [expr {$y + $macro_height}]]
+        set members [list $west]
+        if {$east ne ""} {
+            place_macro -macro_name [$east getName] -location [list [lindex $channel 2] $y] -orientation R0
+            lappend members $east
+        }
+        lappend channels [list $channel $members]
+        set x [expr {$x + $pair_width + $window_pair_gap}]
+    }
+}
+
+# egress macros
+# One column at mid-height, set in from the east edge, pins facing west toward the merge.
+set buffers [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [$inst getName] : [continue]}
+}]]
+set egress_height [expr {double([$egress_master getHeight]) / $dbu}]
+set egress_y [expr {$core_low + ($core_size - [llength $buffers] * $egress_height) / 2}]
+foreach name $buffers {
+    place_macro -macro_name $name -location [list $egress_x $egress_y] -orientation R0
+    set egress_y [expr {$egress_y + $egress_height}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# channel fences
+# Only the slot and capture registers of the pair, and the gates between them and the macro
+# pins, may stand in a channel; every other cell is kept out.
+set fence_count 0
+foreach entry $channels {
+    lassign $entry box members
+    set region [odb::dbRegion_create $block channel_$fence_count]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region channel_$fence_count]
+    set fenced 0
+    foreach macro $members {
+        foreach cell [concat [macro_drivers $macro] [macro_readers $macro]] {
+            if {[$cell getGroup] eq "NULL"} {
+                $group addInst $cell
+                incr fenced
+            }
+        }
+    }
+    puts "channel_$fence_count: $fenced cells"
+    incr fence_count
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# Each interface keeps its bit order along its edge. The clock, reset and scan clock pins sit at
+# the south-west corner, and each chain's scan ports on the south edge below its strip.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
+            lappend names $port
+        }
+    }
+    return $names
+}
+
+set edge_span [expr {$die_size / 5.0}]
+foreach port {feed0 feed1 gapfill feed2 feed3} slot {4 3 2 1 0} {
+    set low [expr {$slot * $edge_span + 1.0}]
+    set high [expr {($slot + 1) * $edge_span - 1.0}]
+    set_io_pin_constraint -pin_names [port_names [list ${port}_valid ${port}_ready ${port}_unit* ${port}_seq* ${port}_record*]] \
+        -region left:$low-$high -group -order
+}
+set middle [expr {$die_size / 2.0}]
+set_io_pin_constraint -pin_names [port_names {egress_valid egress_ready egress_unit* egress_seq* egress_record*}] \
+    -region right:[expr {$middle - 30}]-[expr {$middle + 30}] -group -order
+set_io_pin_constraint -pin_names [port_names {gapreq_valid gapreq_ready gapreq_unit* gapreq_first* gapreq_count*}] \
+    -region right:[expr {$core_low + 10}]-[expr {$core_low + 40}] -group -order
+set_io_pin_constraint -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}] \
+    -region top:[expr {$middle - 50}]-[expr {$middle + 50}] -group -order
+set_io_pin_constraint -pin_names clk_i_out_west -region left:[expr {3 * $edge_span - 1}]-[expr {3 * $edge_span}]
+set_io_pin_constraint -pin_names clk_m_out -region right:[expr {$middle + 31}]-[expr {$middle + 33}]
+set_io_pin_constraint -pin_names clk_i_out_east -region right:[expr {$core_low + 41}]-[expr {$core_low + 43}]
+
+place_pin -pin_name clk_w -layer M5 -location [list [expr {$core_low + 1.0}] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$core_low + 2.0}] 0] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M5 -location [list [expr {$core_low + 3.0}] 0] -force_to_die_boundary
+place_pin -pin_name scan_mode -layer M5 -location [list [expr {$core_low + 4.0}] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_low + 5.0}] 0] -force_to_die_boundary
+set strip [expr {$core_size / ($scan_chains - 1)}]
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    set x [expr {$core_low + ($chain + 0.25) * $strip}]
+    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$x + $strip / 2}] 0] -force_to_die_boundary
+}
+set chain [expr {$scan_chains - 1}]
+place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$core_high - 6.0}] 0] -force_to_die_boundary
+place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$core_high - 4.0}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+source flow/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,25 @@
+# Flow settings by stage
+
+# floorplan
+set core_utilization 0.53
+set core_margin 2.16
+set window_channel 15.0
+set window_pair_gap 12.0
+set egress_edge_gap 15.0
+set north_strip 15.12
+set macro_halo 1.08
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# placement
+set place_density 0.60
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+
+# scan
+set scan_chains 16

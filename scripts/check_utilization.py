@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+"""Placed utilization (cells, taps and macros over the core) against the starting target."""
+
+import argparse
+import sys
+
+from layout_views import CheckError, Layout, cell_area, fail_unreadable, lef_sizes
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("def_file")
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--target", type=float, required=True, help="starting utilization, such as 0.53")
+parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the target, such as 0.05")
+arguments = parser.parse_args()
+
+try:
+    layout = Layout(arguments.def_file)
+    cells, macros = cell_area(layout, lef_sizes(arguments.lef))
+except CheckError as error:
+    fail_unreadable(error)
+
+x0, y0, x1, y1 = layout.core
+core = (x1 - x0) * (y1 - y0)
+utilization = (cells + macros) / core
+print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cells:.0f} um2, macros {macros:.0f} um2")
+print(f"utilization {100 * utilization:.1f}% against {100 * arguments.target:.0f}% +- {100 * arguments.tolerance:.0f} points")
+if abs(utilization - arguments.target) > arguments.tolerance:
+    print("FAIL: utilization outside the tolerance")
+    sys.exit(1)
+print("PASS")

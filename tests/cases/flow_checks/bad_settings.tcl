@@ -1,0 +1,6 @@
+# Flow settings that route above M7, so the floorplan check must reject them
+
+set core_utilization 0.53
+set window_channel 15.0
+set egress_edge_gap 15.0
+set max_routing_layer M8
