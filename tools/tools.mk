@@ -1,0 +1,62 @@
+# Tool commands and their own options
+
+THREADS := 8
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+# The balanced goal relaxes the clock for the whole design once one path misses it by over 15%
+# (FLOW-042), which left clk_m 160 ps short after placement. The speed goal builds every path as
+# fast as it can; on the same RTL it placed with 60 ps more clk_m slack for 2% more placed cells.
+SYNTH_GOAL ?= speed
+SYNTH_RUN = SYNTH_GOAL=$(SYNTH_GOAL) $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route; stage scripts are plain OpenROAD Tcl
+PNR := laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+FLOW_HOOKS := tools/hooks
+export FLOW_HOOKS
+
+# simulation
+SIM := poppy
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_WALL_S := 1800
+
+# Equivalence of the placed netlist with the RTL. The checker refuses inputs in its working
+# folder and paths through links, so it runs in the real folder with its inputs one level down.
+# Scan outputs are taken off both designs and scan_en is held low, because the chains exist only
+# in the layout. With several clocks the glitch and crossing rule is off, so glitches and
+# crossings are not checked here.
+FLOW_DIR ?= build/flow
+EQUIV_DIR = $(FLOW_DIR)/equiv
+.PHONY: ci-equiv
+
+ci-equiv: $(FLOW_DIR)/place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(DESIGN_TOP) -G NUM_UNITS=$(NUM_UNITS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+		--remove-port scan_out --threads $(THREADS) -o $(EQUIV_DIR)/in/reference.v $(DESIGN_FILES) \
+		> $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS) | sed 's/, $$//')"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_w', 'hclk', 'scan_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
