@@ -1,0 +1,40 @@
+# Itasca-SEQ build: RTL checks, layout flow, hand-off views and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+SIGNOFF_CONFIG := signoff/itasca_seq.toml
+SIGNOFF_JOBS := 8
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include model/model.mk
+
+.PHONY: help ci ci-function ci-early signoff signoff-own
+
+help:
+	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
+	@echo "make place     synthesis, floorplan and placement"
+	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
+	@echo "make model     protocol models (outside CI)"
+
+# Function: lock, design and bench; mutants once the bench passes
+CI_FUNCTION_CHECKS := lock,design,bench
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
+
+# Constraints and taps on the placed layout
+ci-early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/ci_early
+
+# Every step runs, and the summary line counts them; any failure fails the target
+CI_STEPS := ci-function ci-place test-audit ci-equiv ci-early test-checks check-floorplan check-utilization check-slvt
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
