@@ -69,7 +69,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps",
+      "+test=timeouts",
+      "+test=merge",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=both_resets",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,717 @@
+// Reference model of the sequence rules, the merge rules and the counters
+package itasca_seq_ref_pkg;
+
+  typedef bit [127:0] record_t;
+  typedef bit [31:0] seq_t;
+  typedef bit [47:0] stamp_t;
+
+  // counter order follows the register map
+  typedef enum int {
+    COUNT_FOREIGN,
+    COUNT_LATE,
+    COUNT_DUPLICATE,
+    COUNT_AHEAD,
+    COUNT_MARKER_IN,
+    COUNT_DISABLED,
+    COUNT_MARKERS,
+    COUNT_GAPREQS,
+    COUNT_EGRESS,
+    COUNT_NONE
+  } count_kind_e;
+
+  localparam int COUNT_KINDS = 10;
+  localparam int DROP_KINDS = 6;
+
+  typedef bit [COUNT_KINDS-1:0] outcome_t;
+
+  localparam outcome_t MAY_LATE = outcome_t'(1) << COUNT_LATE;
+  localparam outcome_t MAY_DUPLICATE = outcome_t'(1) << COUNT_DUPLICATE;
+  localparam outcome_t MAY_AHEAD = outcome_t'(1) << COUNT_AHEAD;
+  localparam outcome_t MAY_DISABLED = outcome_t'(1) << COUNT_DISABLED;
+  localparam outcome_t MAY_NONE = outcome_t'(1) << COUNT_NONE;
+
+  // serial arithmetic, mod 2^32
+  function automatic bit seq_before(seq_t a, seq_t b);
+    seq_t difference;
+    difference = b - a;
+    return difference != 0 && difference[31] == 1'b0;
+  endfunction
+
+  function automatic stamp_t stamp_of(record_t record);
+    return record[47:0];
+  endfunction
+
+  function automatic bit is_marker(record_t record);
+    return record[127:120] == 8'hFF;
+  endfunction
+
+  // a record held by a unit, not yet released or skipped
+  typedef struct {
+    record_t record;
+    realtime accepted;
+    bit sure;
+    outcome_t fallback;
+  } entry_t;
+
+  typedef struct {
+    seq_t first;
+    seq_t count;
+    realtime seen;
+  } request_t;
+
+  // realtime members are filled one by one, not through an assignment pattern
+  function automatic entry_t make_entry(record_t record, realtime accepted, bit sure, outcome_t fallback);
+    entry_t entry;
+    entry.record = record;
+    entry.accepted = accepted;
+    entry.sure = sure;
+    entry.fallback = fallback;
+    return entry;
+  endfunction
+
+  typedef struct {
+    int unit;
+    int waiting_unit;
+    stamp_t stamp;
+    stamp_t waiting_stamp;
+    seq_t seq;
+    longint position;
+  } suspect_t;
+
+  typedef struct {
+    realtime from_time;
+    realtime done_time;
+    int value;
+  } timeout_step_t;
+
+  function automatic timeout_step_t timeout_step(realtime from_time, realtime done_time, int value);
+    timeout_step_t step;
+    step.from_time = from_time;
+    step.done_time = done_time;
+    step.value = value;
+    return step;
+  endfunction
+
+  class itasca_seq_ref_unit;
+    int unit;
+    bit enabled;
+    realtime stable_from;
+    bit synced;
+    bit draining;
+    seq_t sync_seq;
+    seq_t next_release;
+    stamp_t last_stamp;
+    bit after_marker;
+    realtime current_since;
+    realtime last_egress;
+    entry_t stored[seq_t];
+    realtime presented[seq_t];
+    bit has_highest;
+    seq_t highest;
+    bit has_request;
+    seq_t request_end;
+    request_t requests[$];
+    int released;
+    int markers;
+
+    function new(int unit);
+      this.unit = unit;
+      enabled = 1;
+      stable_from = 0;
+      forget();
+    endfunction
+
+    function void forget();
+      synced = 0;
+      draining = 0;
+      after_marker = 0;
+      has_highest = 0;
+      has_request = 0;
+      stored.delete();
+      presented.delete();
+      requests.delete();
+    endfunction
+
+    // serial "seq is ahead of what the unit has released"
+    function bit pending(seq_t seq);
+      return synced && !seq_before(seq, next_release);
+    endfunction
+
+    function seq_t first_missing();
+      seq_t probe;
+      probe = next_release;
+      while (stored.exists(probe))
+        probe++;
+      return probe;
+    endfunction
+
+    // earliest time a sequence after seq was offered at its feed port or stored
+    function realtime first_later(seq_t seq, bit sure_only);
+      realtime earliest;
+      earliest = 1.0e18;
+      foreach (presented[key])
+        if (seq_before(seq, key) && presented[key] < earliest)
+          earliest = presented[key];
+      foreach (stored[key])
+        if (seq_before(seq, key) && stored[key].accepted < earliest && (stored[key].sure || !sure_only))
+          earliest = stored[key].accepted;
+      return earliest;
+    endfunction
+
+    function void prune();
+      seq_t keys[$];
+      foreach (presented[key])
+        if (seq_before(key, next_release))
+          keys.push_back(key);
+      foreach (keys[i])
+        presented.delete(keys[i]);
+    endfunction
+
+    function void note_seen(seq_t seq);
+      if (!has_highest || seq_before(highest, seq)) begin
+        highest = seq;
+        has_highest = 1;
+      end
+    endfunction
+  endclass
+
+  class itasca_seq_ref;
+    int num_units;
+    real cycle_ns;
+    int errors;
+    int error_limit;
+    bit core_running;
+    bit in_reset;
+    bit check_requests_cover_markers;
+    bit check_merge_order;
+    itasca_seq_ref_unit units[];
+    timeout_step_t timeouts[$];
+    longint certain[COUNT_KINDS];
+    outcome_t unresolved[$];
+    suspect_t suspects[$];
+    longint position;
+    int hold_checks;
+    int order_checks;
+
+    // a record is picked only once the record this many places ahead has left
+    int buffer_places;
+    realtime recent [int];
+
+    // picks come in egress order, so no pick is earlier than one before it
+    realtime stream_floor;
+
+    // cycles from a feed handshake until the unit surely acts on the record
+    int settle_cycles;
+
+    function new(int num_units, real cycle_ns, int timeout);
+      this.num_units = num_units;
+      this.cycle_ns = cycle_ns;
+      error_limit = 40;
+      settle_cycles = 14;
+      buffer_places = 272;
+      check_requests_cover_markers = 1;
+      check_merge_order = 1;
+      units = new[num_units];
+      foreach (units[u])
+        units[u] = new(u);
+      restart(0, (32'd1 << num_units) - 1, timeout);
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= error_limit)
+        $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
+    endfunction
+
+    // core family reset, from its release on
+    function void restart(realtime now, bit [31:0] enable, int timeout);
+      in_reset = 0;
+      core_running = 1;
+      foreach (units[u]) begin
+        units[u].forget();
+        units[u].enabled = enable[u];
+        units[u].stable_from = now;
+      end
+      foreach (certain[k])
+        certain[k] = 0;
+      unresolved.delete();
+      suspects.delete();
+      stream_floor = now;
+      timeouts.delete();
+      timeouts.push_back(timeout_step(now, now, timeout));
+    endfunction
+
+    function void reset_asserted();
+      in_reset = 1;
+      core_running = 0;
+    endfunction
+
+    // smallest timeout in force at any time from since to now
+    function int timeout_floor(realtime since);
+      int floor;
+      floor = 32'h7fff_ffff;
+      foreach (timeouts[i]) begin
+        bit in_force;
+        in_force = i + 1 == timeouts.size() || timeouts[i + 1].done_time > since;
+        if (in_force && timeouts[i].value < floor)
+          floor = timeouts[i].value;
+      end
+      return floor;
+    endfunction
+
+    // the new timeout may act from the start of its write until the write ends
+    function void timeout_written(realtime started, int value);
+      timeouts.push_back(timeout_step(started, 1.0e18, value));
+    endfunction
+
+    function void timeout_settled(realtime done);
+      timeout_step_t step;
+      step = timeouts[$];
+      step.done_time = done;
+      timeouts[$] = step;
+    endfunction
+
+    // the new enables may act from the start of the write; records for a
+    // changing unit are not judged until the write has ended
+    function void enable_written(bit [31:0] enable);
+      foreach (units[u]) begin
+        if (units[u].enabled != enable[u]) begin
+          units[u].enabled = enable[u];
+          units[u].stable_from = 1.0e18;
+          if (!enable[u] && units[u].synced) begin
+            units[u].synced = 0;
+            units[u].draining = 1;
+          end
+          if (enable[u]) begin
+            drop_all(units[u], MAY_NONE);
+            units[u].forget();
+          end
+        end
+      end
+    endfunction
+
+    function void enable_settled(realtime done);
+      foreach (units[u])
+        if (units[u].stable_from > done)
+          units[u].stable_from = done + settle_cycles * cycle_ns;
+    endfunction
+
+    function void drop_all(itasca_seq_ref_unit unit, outcome_t fallback);
+      foreach (unit.stored[key])
+        unresolved.push_back(unit.stored[key].fallback | fallback);
+      unit.stored.delete();
+    endfunction
+
+    // the record was offered at its port for the first time
+    function void offered(int port, int unit, seq_t seq, record_t record, realtime now);
+      itasca_seq_ref_unit state;
+      if (in_reset || port > 3 || unit >= num_units || is_marker(record) || unit % 4 != port)
+        return;
+      state = units[unit];
+      if (!state.enabled || !state.synced)
+        return;
+      if (!state.pending(seq))
+        return;
+      if (!state.presented.exists(seq))
+        state.presented[seq] = now;
+      state.note_seen(seq);
+    endfunction
+
+    // earliest time the unit can have started waiting at seq
+    function realtime wait_start_floor(itasca_seq_ref_unit state, seq_t seq);
+      realtime floor;
+      floor = state.first_later(seq, 0);
+      if (seq == state.next_release && state.current_since > floor)
+        floor = state.current_since;
+      return floor;
+    endfunction
+
+    // a skip at seq cannot have happened before now
+    function bit skip_possible(itasca_seq_ref_unit state, seq_t seq, realtime now);
+      realtime start;
+      start = wait_start_floor(state, seq);
+      if (start > now)
+        return 0;
+      return now + 4 * cycle_ns >= start + timeout_floor(start) * cycle_ns;
+    endfunction
+
+    function void count(count_kind_e kind);
+      certain[kind]++;
+    endfunction
+
+    // one handshake on a feed port (0..3) or the gap-fill port (4)
+    function void accepted(int port, int unit, seq_t seq, record_t record, realtime now);
+      itasca_seq_ref_unit state;
+      bit gapfill;
+      seq_t missing;
+      seq_t offset;
+      bit skip;
+
+      gapfill = port == 4;
+      if (in_reset)
+        return;
+
+      if (is_marker(record)) begin
+        count(COUNT_MARKER_IN);
+        return;
+      end
+
+      if (unit >= num_units || (!gapfill && unit % 4 != port)) begin
+        count(COUNT_FOREIGN);
+        return;
+      end
+
+      state = units[unit];
+      if (now < state.stable_from) begin
+        error($sformatf("unit %0d: record %0d accepted while its enable changes", unit, seq));
+        return;
+      end
+
+      if (!state.enabled) begin
+        count(COUNT_DISABLED);
+        return;
+      end
+
+      // first multicast record synchronizes
+      if (!state.synced) begin
+        if (gapfill) begin
+          count(COUNT_LATE);
+          return;
+        end
+        drop_all(state, MAY_NONE);
+        state.forget();
+        state.synced = 1;
+        state.sync_seq = seq;
+        state.next_release = seq;
+        state.current_since = now;
+        state.last_egress = now;
+        state.stored[seq] = make_entry(record, now, 1'b1, MAY_LATE);
+        state.note_seen(seq);
+        return;
+      end
+
+      if (!state.pending(seq)) begin
+        count(COUNT_LATE);
+        return;
+      end
+
+      if (!gapfill && !state.presented.exists(seq))
+        state.presented[seq] = now;
+      state.note_seen(seq);
+
+      missing = state.first_missing();
+      skip = skip_possible(state, missing, now);
+
+      // a second copy
+      if (state.stored.exists(seq)) begin
+        if (!skip && seq_before(missing, seq))
+          count(COUNT_DUPLICATE);
+        else
+          unresolved.push_back(MAY_DUPLICATE | MAY_LATE);
+        return;
+      end
+
+      // the unit's own E lies between next_release and missing
+      offset = seq - missing;
+      if (gapfill && offset >= 256) begin
+        if (!skip)
+          count(COUNT_AHEAD);
+        else
+          state.stored[seq] = make_entry(record, now, 1'b0, MAY_AHEAD | MAY_LATE);
+        return;
+      end
+      if (gapfill && seq - state.next_release >= 256) begin
+        state.stored[seq] = make_entry(record, now, 1'b0, MAY_AHEAD | MAY_LATE);
+        return;
+      end
+      state.stored[seq] = make_entry(record, now, !skip, MAY_LATE);
+    endfunction
+
+    function void gapreq(int unit, seq_t first, int count_value, realtime now);
+      itasca_seq_ref_unit state;
+      if (in_reset)
+        return;
+      count(COUNT_GAPREQS);
+      if (unit >= num_units) begin
+        error($sformatf("gap request for unit %0d", unit));
+        return;
+      end
+      state = units[unit];
+      if (count_value < 1 || count_value > 256)
+        error($sformatf("gap request (%0d, %0d, %0d): count out of 1..256", unit, first, count_value));
+      if (!state.synced && !state.draining) begin
+        error($sformatf("gap request (%0d, %0d, %0d) from an unsynchronized unit", unit, first, count_value));
+        return;
+      end
+      if (!state.synced)
+        return;
+      if (!seq_before(state.sync_seq, first))
+        error($sformatf("gap request (%0d, %0d, %0d) at or before the first sequence %0d", unit, first, count_value, state.sync_seq));
+      if (state.has_request && seq_before(first, state.request_end))
+        error($sformatf("gap request (%0d, %0d, %0d) overlaps the previous one ending at %0d", unit, first, count_value, state.request_end));
+      if (!state.has_highest || !seq_before(first + count_value - 1, state.highest))
+        error($sformatf("gap request (%0d, %0d, %0d) reaches past the highest sequence seen", unit, first, count_value));
+      state.has_request = 1;
+      state.request_end = first + count_value;
+      begin
+        request_t request;
+        request.first = first;
+        request.count = count_value;
+        request.seen = now;
+        state.requests.push_back(request);
+      end
+    endfunction
+
+    function bit was_requested(itasca_seq_ref_unit state, seq_t seq);
+      foreach (state.requests[i])
+        if (seq - state.requests[i].first < state.requests[i].count)
+          return 1;
+      return 0;
+    endfunction
+
+    // one transfer on egress
+    function void egress(int unit, seq_t seq, record_t record, realtime now);
+      itasca_seq_ref_unit state;
+      if (in_reset)
+        return;
+      position++;
+      recent[position % 512] = now;
+      count(COUNT_EGRESS);
+      if (unit >= num_units) begin
+        error($sformatf("egress from unit %0d", unit));
+        return;
+      end
+      state = units[unit];
+      resolve_suspects(unit, is_marker(record));
+      if (is_marker(record))
+        egress_marker(state, seq, record, now);
+      else
+        egress_record(state, seq, record, now);
+      state.last_egress = now;
+    endfunction
+
+    function void egress_marker(itasca_seq_ref_unit state, seq_t first, record_t record, realtime now);
+      seq_t skipped;
+      realtime start;
+      int timeout;
+      seq_t keys[$];
+
+      count(COUNT_MARKERS);
+      skipped = record[79:48];
+      if (record[119:80] != 0)
+        error($sformatf("unit %0d marker %0d: reserved bits %h", state.unit, first, record[119:80]));
+      if (!state.synced) begin
+        if (!state.draining)
+          error($sformatf("unit %0d: marker %0d from an unsynchronized unit", state.unit, first));
+        return;
+      end
+      if (first != state.next_release)
+        error($sformatf("unit %0d: marker for %0d, expected the next sequence %0d", state.unit, first, state.next_release));
+      if (skipped == 0 || skipped[31])
+        error($sformatf("unit %0d: marker for %0d with count %0d", state.unit, first, skipped));
+      if (record[47:0] != state.last_stamp)
+        error($sformatf("unit %0d: marker timestamp %0d, last released %0d", state.unit, record[47:0], state.last_stamp));
+      if (state.after_marker)
+        error($sformatf("unit %0d: two markers in a row at %0d", state.unit, first));
+
+      // no marker before the timeout can have run out
+      start = wait_start_floor(state, state.next_release);
+      timeout = timeout_floor(start);
+      if (now + 2 * cycle_ns < start + timeout * cycle_ns)
+        error($sformatf("unit %0d: marker for %0d at %0.3f ns, the wait began at %0.3f ns at the earliest with timeout %0d",
+                        state.unit, first, now, start, timeout));
+      if (check_requests_cover_markers && !was_requested(state, first))
+        error($sformatf("unit %0d: marker for %0d, which was never requested", state.unit, first));
+
+      // what it skips must not have been stored in time
+      foreach (state.stored[key])
+        if (key - first < skipped)
+          keys.push_back(key);
+      foreach (keys[i]) begin
+        entry_t entry;
+        entry = state.stored[keys[i]];
+        if (entry.accepted + settle_cycles * cycle_ns < start + timeout * cycle_ns - 2 * cycle_ns)
+          error($sformatf("unit %0d: marker (%0d, %0d) skips %0d, accepted at %0.3f ns", state.unit, first, skipped,
+                          keys[i], entry.accepted));
+        unresolved.push_back(entry.fallback);
+        state.stored.delete(keys[i]);
+      end
+
+      if (start + timeout * cycle_ns > stream_floor && start + timeout * cycle_ns < now)
+        stream_floor = start + timeout * cycle_ns;
+      state.markers++;
+      state.next_release = first + skipped;
+      state.current_since = start + timeout * cycle_ns;
+      state.after_marker = 1;
+      state.prune();
+    endfunction
+
+    function void egress_record(itasca_seq_ref_unit state, seq_t seq, record_t record, realtime now);
+      entry_t entry;
+
+      if (!state.synced && state.draining) begin
+        if (state.stored.exists(seq) && seq == state.next_release && state.stored[seq].record == record) begin
+          state.stored.delete(seq);
+          state.next_release++;
+          state.last_stamp = stamp_of(record);
+          return;
+        end
+        error($sformatf("unit %0d: record %0d leaves after the unit was disabled", state.unit, seq));
+        return;
+      end
+      if (!state.synced) begin
+        error($sformatf("unit %0d: record %0d from an unsynchronized unit", state.unit, seq));
+        return;
+      end
+      if (seq != state.next_release) begin
+        error($sformatf("unit %0d: record %0d, expected %0d", state.unit, seq, state.next_release));
+        state.next_release = seq;
+      end
+      if (!state.stored.exists(seq)) begin
+        error($sformatf("unit %0d: record %0d was never stored", state.unit, seq));
+        state.next_release = seq + 1;
+        state.last_stamp = stamp_of(record);
+        return;
+      end
+      entry = state.stored[seq];
+      if (entry.record != record)
+        error($sformatf("unit %0d: record %0d is %h, expected %h", state.unit, seq, record, entry.record));
+
+      if (check_merge_order) begin
+        check_hold(state, entry, record, now);
+        check_oldest(state, entry, record, now);
+      end
+      stream_floor = pick_floor(entry);
+
+      state.stored.delete(seq);
+      state.released++;
+      state.next_release = seq + 1;
+      state.last_stamp = stamp_of(record);
+      state.current_since = entry.accepted;
+      state.after_marker = 0;
+      state.prune();
+    endfunction
+
+    // earliest time the merge can have picked the record at this position
+    function realtime pick_floor(entry_t entry);
+      realtime floor;
+      floor = entry.accepted + 2 * cycle_ns;
+      if (position > buffer_places && recent.exists((position - buffer_places) % 512))
+        if (recent[(position - buffer_places) % 512] > floor)
+          floor = recent[(position - buffer_places) % 512];
+      if (stream_floor > floor)
+        floor = stream_floor;
+      return floor;
+    endfunction
+
+    // the hold rule against every unit that surely waits
+    function void check_hold(itasca_seq_ref_unit state, entry_t entry, record_t record, realtime now);
+      realtime picked;
+      picked = pick_floor(entry);
+      foreach (units[u]) begin
+        itasca_seq_ref_unit other;
+        realtime start;
+        other = units[u];
+        if (u == state.unit || !other.synced || !other.enabled || other.stable_from > picked)
+          continue;
+        if (other.stored.exists(other.next_release))
+          continue;
+        hold_checks++;
+        if (stamp_of(record) < other.last_stamp)
+          continue;
+        start = other.first_later(other.next_release, 1);
+        if (start + settle_cycles * cycle_ns > picked)
+          continue;
+        suspects.push_back('{state.unit, u, stamp_of(record), other.last_stamp, other.next_release, position});
+      end
+    endfunction
+
+    // a marker right behind settles a suspect, since the wait had ended
+    function void resolve_suspects(int unit, bit marker);
+      suspect_t keep[$];
+      foreach (suspects[i]) begin
+        if (marker && suspects[i].waiting_unit == unit)
+          continue;
+        if (position - suspects[i].position > 3) begin
+          error($sformatf("unit %0d record with timestamp %0d passed while unit %0d waited at %0d with timestamp %0d",
+                          suspects[i].unit, suspects[i].stamp, suspects[i].waiting_unit, suspects[i].seq,
+                          suspects[i].waiting_stamp));
+          continue;
+        end
+        keep.push_back(suspects[i]);
+      end
+      suspects = keep;
+    endfunction
+
+    // an older head that surely stood ready must go first
+    function void check_oldest(itasca_seq_ref_unit state, entry_t entry, record_t record, realtime now);
+      realtime picked;
+      picked = pick_floor(entry);
+      foreach (units[u]) begin
+        itasca_seq_ref_unit other;
+        entry_t head;
+        other = units[u];
+        if (u == state.unit || !other.synced || !other.enabled || other.stable_from > picked)
+          continue;
+        if (!other.stored.exists(other.next_release))
+          continue;
+        head = other.stored[other.next_release];
+        if (!head.sure || head.accepted + settle_cycles * cycle_ns > picked)
+          continue;
+        order_checks++;
+        if (stamp_of(head.record) < stamp_of(record) || (stamp_of(head.record) == stamp_of(record) && u < state.unit))
+          error($sformatf("unit %0d record %0d (timestamp %0d) passed unit %0d record %0d (timestamp %0d)",
+                          state.unit, state.next_release, stamp_of(record), u, other.next_release,
+                          stamp_of(head.record)));
+      end
+    endfunction
+
+    // everything stored must be out once the bench has drained
+    function int outstanding();
+      int total;
+      total = 0;
+      foreach (units[u])
+        if (units[u].synced)
+          total += units[u].stored.size();
+      return total;
+    endfunction
+
+    function void finish_checks();
+      foreach (units[u])
+        if (units[u].draining)
+          drop_all(units[u], MAY_NONE);
+      resolve_suspects(-1, 0);
+      foreach (suspects[i])
+        error($sformatf("unit %0d record with timestamp %0d passed while unit %0d waited at %0d",
+                        suspects[i].unit, suspects[i].stamp, suspects[i].waiting_unit, suspects[i].seq));
+      suspects.delete();
+      foreach (units[u])
+        if (units[u].synced)
+          foreach (units[u].stored[key])
+            error($sformatf("unit %0d: record %0d accepted at %0.3f ns never left", u, key, units[u].stored[key].accepted));
+    endfunction
+
+    // expected range of one counter after draining
+    function void expected(count_kind_e kind, output longint low, output longint high);
+      low = certain[kind];
+      high = certain[kind];
+      foreach (unresolved[i])
+        if (unresolved[i][kind])
+          high++;
+    endfunction
+
+    // the drop counters together account for every unresolved arrival
+    function void expected_drops(output longint low, output longint high);
+      low = 0;
+      for (int k = 0; k < DROP_KINDS; k++)
+        low += certain[k];
+      high = low;
+      foreach (unresolved[i]) begin
+        high++;
+        if (!unresolved[i][COUNT_NONE])
+          low++;
+      end
+    endfunction
+  endclass
+
+endpackage
