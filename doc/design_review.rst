@@ -1,0 +1,330 @@
+=========================
+Itasca-SEQ design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the statement of work and the plan. They worked concrete cases
+through it and reported faults they could show, each with its failing case.
+Findings R1 to R12 come from the review of the plan, and R13 to R18 from a
+second review of the plan with those fixes in. Every fix is part of the
+*Itasca-SEQ specification*, and each row names the testbench run
+(``+test=NAME``) or the flow report that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Unit 1 at ``E = 1000`` with an empty window gets 1300. It is held at
+       ``feed1`` with ready low, nothing is stored, so no gap is seen, no
+       request leaves and no timeout runs. ``feed1`` and unit 5 hang for good
+     - blocking
+     - A held record counts as the highest seen sequence. The run up to it is
+       requested as far as the window reaches, the head waits under the
+       timeout, and the marker skips to the next stored or held record with a
+       32-bit count
+     - ``+test=gaps`` (990 to 999, then 1300, with unit 5 behind it:
+       requests covering 1000 to 1255 once each, marker (1000, 300), then
+       1300 and unit 5), message model
+   * - R2
+     - A gap-fill for 1000 is classified against ``E = 1000``, the timeout
+       moves ``E`` to 1001 before the write, bit 232 stays set, 1256 is dropped
+       as a duplicate and 1000 is released in its place
+     - serious
+     - One owner of ``E`` and the bitmap. Records are classified and stored in
+       one stage at the mid-beat edge and skips happen only at beat edges, so
+       every record is checked against the ``E`` that a skip has left, and one
+       that a skip passed is dropped as late. The skipped sequences hold no
+       valid bits
+     - ``+test=gaps`` (arrival swept around the expiry, run past
+       ``seq + 256``), pipeline model
+   * - R3
+     - ``rst_n`` stops the dividers, so synchronous-reset ready and valid flops
+       see no edge and stay high, and the first edge after release completes a
+       handshake into logic still in reset
+     - serious
+     - The divided clocks stop low after the domains have been reset with
+       the clocks running, restart on release, and the domains release
+       together on one ``clk_i`` edge six ``clk_i`` cycles later. Ready and
+       valid fall before any of this (see R17)
+     - ``+test=core_reset``, the unknown-output check in every run,
+       four-state reset simulation
+   * - R4
+     - Unit 2 picks 500 (timestamp 1000) with 501 missing and 502 stored.
+       Registered eligibility lets unit 5's 1004 pass in the next cycle, the
+       fill brings 501 (1002), and egress order is 1000, 1004, 1002
+     - serious
+     - Each head registers a look-ahead flag, and a pick of a flagged head
+       masks every other head for the next cycle
+     - ``+test=merge``, pipeline model
+   * - R5
+     - After ``rst_n`` the core runs on defaults until the configuration
+       arrives, so a disabled unit passes records. ``hresetn`` alone pushes
+       defaults into the running core
+     - serious
+     - After ``rst_n`` the core keeps its ports not ready until the whole
+       configuration has arrived. After ``hresetn`` alone the register file
+       reads the configuration back from the core
+     - ``+test=core_reset`` (non-default configuration, traffic from the first
+       beat after release), ``+test=bus_reset`` (egress compared transfer by
+       transfer and cycle by cycle with a run without the reset)
+   * - R6
+     - A two-entry prefetch with a five-cycle read loop drains a backlogged
+       unit at 0.4 to 0.5 records per ``clk_m``, so the workload has no
+       headroom
+     - serious
+     - The prefetch holds six records counting reads in flight, in two banks
+       of three, one per read slot, derived from the read loop. A unit that
+       was presenting records holds the merge while its next record is read
+     - ``+test=backpressure`` (200 records behind a gap that fills,
+       ``FIGURE drain_per_kcycle``), ``+test=workload``
+   * - R7
+     - The platform's SRAM model ORs each write into the word, so the second
+       record at an address reads back as the OR of both, and four-state runs
+       read X
+     - serious
+     - The wrappers use the project's SRAM model, in which a write replaces the
+       word, with the macro's read timing, and the design never uses read data
+       from a cycle with chip enable low
+     - ``+test=config`` (``E`` and ``E + 256`` of one unit),
+       ``+test=workload`` (2,100 records per unit)
+   * - R8
+     - A record of type ``8'hFF`` is refused, so under valid/ready it is never
+       taken and the port hangs
+     - serious
+     - Such records are taken, dropped and counted
+     - ``+test=config`` (on each feed port and on ``gapfill``, ready high in
+       the next beat, counter up by one), ``+test=random``
+   * - R9
+     - One latency target for all trees puts divider, mux and trunk into
+       ``clk_w``'s 350 ps as well, 371 ps in RVT before any fanout
+     - blocking
+     - ``clk_w`` has its own target near 300 ps, and the divided clocks lag by
+       about 40 ps. Trunk, root, muxes and clock gates use LVT or SLVT cells
+     - Clock tree report at the slow corner: insertion per clock, skew per
+       domain and per crossing pair
+   * - R10
+     - Three egress macros stacked against the east edge in the north-east
+       cover the middle of the edge where the egress pins go, and put a
+       ``clk_w`` sink 393 um from the clock pin
+     - serious
+     - The egress column stands 15 um in from the east edge at mid-height
+       beside the merge, and the pins are reached over it on M5 to M7
+     - Floorplan check in CI (pin sides, macro placement), pin access in
+       global routing, insertion at the egress macro clock pins
+   * - R11
+     - ``gapreq`` on ``clk_i`` sits on the east edge where only ``clk_m`` was
+       forwarded, so its budget counts from a clock pin 205 um away
+     - serious
+     - ``clk_i`` is forwarded on both edges and ``clk_m`` on the east, each a
+       generated clock on its port
+     - Port budgets at sign-off, floorplan check in CI
+   * - R12
+     - The outline used the macros' Liberty area and flops before scan, and the
+       SRAM inputs miss hold at the fast corner by about 13 ps on 1,326 pins,
+       6,600 cells of padding
+     - serious
+     - The outline comes from the scan-replaced cell area and the LEF macro
+       area. The SRAM clock pins are clocked about 20 ps ahead of their slot
+       registers
+     - Utilization check in CI after scan replacement, hold slack and hold
+       buffer count at the fast corner
+   * - R13
+     - With the gap queue full, a new request is dropped, and the missing
+       records that the TCP engine could have sent are lost to the timeout
+     - serious
+     - Requests are never dropped. Each unit keeps the pointer ``R`` to its
+       next unrequested sequence and advances it only when the queue accepts
+     - ``+test=gaps`` (twenty requests held back while ``gapreq_ready`` is
+       low, none lost), message model
+   * - R14
+     - ``hresetn`` rises while ``rst_n`` still holds ``clk_m`` stopped, and the
+       read-back is never acknowledged, so the AHB stalls. Or a ``rst_n``
+       pulse during a read-back leaves half the shadow at old values while the
+       core runs on reset values
+     - serious
+     - The ``hclk`` side sees the core's reset through a synchronizer. While it
+       is set, the register file abandons the read-back, loads reset values
+       into the whole shadow, answers core accesses with ERROR, and sends the
+       configuration once the core runs
+     - ``+test=both_resets``
+   * - R15
+     - Unit 0 has 100 stored, 101 to 399 lost and 400 held at its port. The
+       look-ahead flag looks only at stored records, so the pick of 100 does
+       not mask the others and a newer record passes the wait
+     - serious
+     - The flag is set when the next sequence is missing and a later one is
+       stored or held at the port
+     - ``+test=merge`` (400 held at ``feed0`` behind the wait), pipeline
+       model
+   * - R16
+     - ``hresetn`` in the middle of a configuration write resets the handshake
+       data, and the core takes a corrupted value
+     - serious
+     - Handshake data registers have no reset and change only while the
+       handshake is idle. A read-back starts only when the old request and
+       acknowledge have cleared on both sides
+     - ``+test=bus_reset`` (``hresetn`` with a write in flight)
+   * - R17
+     - Ready and valid fall asynchronously with ``rst_n`` while the
+       neighbours' clocks run, which breaks the output budgets and can make a
+       neighbour see half a handshake
+     - serious
+     - The fall of ``rst_n`` is synchronized. Port-clock registers drop ready
+       and valid at a clock edge first, then the domains are reset, then the
+       dividers stop
+     - ``+test=core_reset`` (no handshake in reset), the check in every run
+       that handshake outputs change only at their own clock edges, port
+       budgets at sign-off
+   * - R18
+     - Taking the slot number from the divider's count puts functional loads on
+       the divider, forces it late on the tree, and breaks the 80 ps skew
+     - serious
+     - No functional data come from the clock root. A ``clk_i`` toggle
+       register, sampled by ``clk_w`` registers, rebuilds the slot number,
+       and a ``clk_m`` toggle does the same for the egress slots
+     - Clock tree report (crossing pairs), ``+test=workload``
+
+The first review did not reach these topics, which are left to the designers'
+own checks: static IR drop with real strap widths, the SLVT share, scan chain
+balance, the merge tree's depth at the slow corner and at ``NUM_UNITS = 10``,
+entering and leaving shift mode, and the ``hclk`` crossings.
+
+
+Changes since the review
+========================
+
+The design made the following changes to the reviewed plan, and the runs
+named cover their behaviour. The changes were reviewed in the same way as the
+plan, and the findings follow in the next section.
+
+.. list-table:: Changes after the review
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``clk_m`` and ``clk_i`` are ``clk_w`` pulses through clock gates, high
+       for 400 ps, instead of flop dividers
+     - With flop dividers a zero-delay simulation sees a ``clk_w`` register
+       captured on a shared edge one cycle early, in RTL and gate-level runs
+     - Every run, the clock report, timing at sign-off
+   * - Records are classified and stored in one stage at the mid-beat edge,
+       and skips happen only at beat edges, instead of a second offset check
+       in a later write stage
+     - Gives the R2 fix by construction, with no stage in which a store and a
+       skip can meet
+     - ``+test=gaps``, pipeline model
+   * - A unit that was idle does not hold the merge while its first new record
+       is read, where the plan let every unit with its record at ``E`` stored
+       hold
+     - In the sustained workload every unit is idle between records, and the
+       plan's rule would stall the merge for most cycles
+     - ``+test=workload``, ``+test=merge``
+   * - The look-ahead flag is set whenever nothing is buffered behind the head
+       record and a later record is stored or held
+     - Covers the R15 definition with less logic, at the cost of a bubble when
+       the next record is only being read
+     - ``+test=merge``, ``+test=backpressure``
+   * - A wait expires only at a beat edge and after the five-cycle search for
+       the skip target
+     - The skip target must be exact, and skips must keep off the mid-beat
+       edge where stores land
+     - ``+test=timeouts``
+   * - ``NUM_UNITS`` is 6, with nine macros, instead of the planned 8
+     - Trial synthesis gave about 9,000 cells per unit, so no legal count
+       comes near the planned 52,000 cells, and six (about 70,000 cells) is
+       the nearest
+     - Every testbench run, the cell count and utilization checks of the flow
+
+
+Review of the changes
+=====================
+
+Findings R19 to R24 come from the review of the changed plan. Each was worked
+through the design as built.
+
+.. list-table:: Findings on the changes
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - Unit 2 at ``E = 100`` stores 105 and posts (2, 100, 5). If ``R`` then
+       stops at 105, every in-order record above the gap (106, 107 and on)
+       posts a request for a record already stored, and the useless fills
+       crowd out the real ones on the gap-fill port
+     - serious
+     - Held in part. ``R`` already moved past ``H``, so in-order records
+       posted nothing, but records that arrived while a request waited for the
+       queue widened it over stored records. Fix: the request pointer walks
+       the bitmap and a request covers exactly one missing run, ``R`` never
+       falls behind ``E``, and only a record stored after its run was found
+       can still be covered
+     - ``+test=gaps`` (a full queue with 1001 and 1003 arriving gives
+       (1, 1000, 1) and (1, 1002, 1)), ``+test=workload`` (no gap request on
+       in-order traffic), message model
+   * - R20
+     - A ``rst_n`` pulse of a few ``clk_w`` cycles leaves a short bubble in a
+       free-running shift-register sequencer, so the ports open again while a
+       domain is still in reset, and the clock gates never close
+     - serious
+     - Held in part. The thermometer already drained only after it had
+       filled, so a pulse of a few cycles ran the whole sequence, but a pulse
+       shorter than one ``clk_w`` cycle between two edges, or any pulse while
+       ``clk_w`` was stopped, was missed. Fix: ``rst_n`` first clears a catch
+       register asynchronously, whose release is synchronized, so any pulse
+       that clears it runs the whole sequence once ``clk_w`` runs
+     - ``+test=core_reset``, which has no short ``rst_n`` pulse yet
+   * - R21
+     - A store opens a wait that reaches the merge four edges later. (a) A
+       flagged pick of the unit's head in between leaves a cycle open.
+       (b) An idle unit whose later record is stored lets other units' newer
+       records pass for three edges
+     - serious
+     - Held. Fix: the checker's result at the store edge counts in the hold
+       decision at once, the look-ahead flag also sees a record arriving at
+       the pick edge, and the merge picks nothing at the two edges after a
+       wait opens, until the limit includes it
+     - ``+test=merge``, pipeline model
+   * - R22
+     - After ``hresetn`` the read-back waits for an acknowledge from a core
+       whose clocks ``rst_n`` has stopped, and the AHB stalls for as long as
+       ``rst_n`` stays low
+     - serious
+     - Held in part. The register file already saw the core's reset through a
+       synchronizer (R14), but after power-up with ``rst_n`` low the
+       acknowledge could keep its power-up value of 1, and the wait for a
+       quiet acknowledge then stalled every access. Fix: while the core is in
+       reset the register file skips that wait, and it starts a handshake
+       only with the acknowledge low
+     - ``+test=both_resets``
+   * - R23
+     - After ``rst_n`` alone, a stale gap-fill record that answers a request
+       sent before the reset is taken first and synchronizes the unit far
+       behind the live feed
+     - serious
+     - None needed. Only a multicast record synchronizes a unit, and a
+       gap-fill record for an unsynchronized unit is dropped as late
+     - ``+test=core_reset``
+   * - R24
+     - At six units synthesis gives about 70,000 cells against the planned
+       52,000, before clock-tree and hold buffers, so no legal unit count
+       meets the size
+     - serious
+     - Open. The per-unit cost (about 9,000 cells, mostly the prefetch banks,
+       capture and slot registers and the unit state) has to come down by
+       about a quarter, or the size is settled against the statement of work
+       before RTL freeze
+     - Cell count of the flow
+

@@ -1,0 +1,1281 @@
+=========================
+Itasca-SEQ specification
+=========================
+
+Itasca-SEQ takes market-data records from four multicast feed ports and one
+TCP gap-fill port, puts each unit's records back into sequence order, and
+merges the units into one stream ordered by exchange timestamp. The venue
+splits its feed by symbol range into units, and every unit numbers its
+records with its own 32-bit sequence. Records are lost or reordered on the
+multicast path, so the block keeps a reorder window per unit, asks the TCP
+offload engine for what is missing, and, when recovery takes too long, gives
+up on the missing records and says so in the stream with a gap marker.
+
+The block is one flat design named ``itasca_seq`` in ASAP7. It runs at
+1.25 GHz at its fastest clock and holds ``NUM_UNITS + 3`` SRAM macros. The
+plan had eight units, 11 macros and about 52,000 cells, and after trial
+synthesis the block is built with six units and nine macros (see
+`Units and pipeline`_). The chip carries four instances, one per venue.
+Ports and registers are specified in the *Itasca-SEQ interface* document, and
+what chip integration needs to know is in *Itasca-SEQ integration notes*.
+
+
+Overview and data flow
+======================
+
+Data flows from west to east. A record enters on one of the feed ports
+(``feed0`` to ``feed3``), each a valid/ready port on ``clk_i`` that carries a
+4-bit unit number, a 32-bit sequence number and a 128-bit record. Unit ``u``
+always arrives on feed port ``u mod 4``, so with six units ports 0 and 1
+carry two units each (port 1 carries units 1 and 5) and ports 2 and 3 one
+each. The gap-fill port has the same form and can carry any unit.
+
+The record waits in its port register until the unit's checker compares its
+sequence number with the unit's expected sequence ``E``. A record inside the
+unit's 256-entry window is written into the unit's window SRAM at the address
+given by the low eight bits of its sequence number, and its bit in the unit's
+valid bitmap is set. The unit's head reads records out of the window in
+sequence order into a small prefetch buffer and offers the next one to the
+merge. The merge picks, in every ``clk_m`` cycle, the head record with the
+oldest exchange timestamp and passes it to the egress buffer, which drives the
+egress port toward the book builder at one record per ``clk_m`` cycle.
+
+When a unit sees a record beyond a missing one, it posts a gap request (unit,
+first sequence, count) into the gap queue, which sends it to the TCP engine on
+the ``gapreq`` port. The engine answers on the gap-fill port, and the
+recovered records are stored like any other. While a unit waits for a missing
+record, the merge holds back newer records from the other units, so that the
+merged stream stays in timestamp order. The wait ends when the gap is filled,
+or when the programmed timeout expires and the head emits a gap marker and
+skips ahead.
+
+As an example, take unit 1 at ``E = 1000`` with records 1000 and 1001 on the
+way and 1002 lost. Records 1000 and 1001 are stored and leave in order. Record
+1003 arrives, so the unit posts the request (1, 1002, 1) and starts waiting
+once 1001 has left. The TCP engine sends 1002 on the gap-fill port, it is
+stored, and unit 1 releases 1002 and 1003 in order. Had the engine not answered
+within the timeout, unit 1 would have emitted a marker for 1002 with a count of
+one and gone on with 1003.
+
+
+Units and pipeline
+==================
+
+The unit count is the parameter ``NUM_UNITS``. Any value from 6 to 10 is
+legal, and the top level sets 6. The plan had 8, but trial synthesis of the
+full design gives about 9,000 cells per unit, most of them in the head's
+prefetch banks and the unit state, so that no legal count comes near the
+planned 52,000 cells. Six units, the nearest, give about 70,000 cells with the
+current RTL, against about 85,000 for eight. Every figure below is for six
+units unless it says otherwise. Each unit has its own checker, window and
+head, and the other blocks are shared.
+
+.. list-table:: Blocks
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - Block
+     - Clock
+     - Count
+     - Job
+   * - Feed port
+     - ``clk_i``
+     - 5
+     - Port register with one skid entry for ``feed0`` to ``feed3`` and
+       ``gapfill``, drops of foreign, marker-type and disabled records,
+       holding of records ahead of the window
+   * - Checker
+     - ``clk_m``
+     - ``NUM_UNITS``
+     - Classifies each record against ``E`` and requests the window write
+   * - Unit state
+     - ``clk_m``
+     - ``NUM_UNITS``
+     - Owns ``E``, the 256-bit valid bitmap, the highest seen sequence ``H``,
+       the request pointer ``R``, the held record and the last released
+       timestamp ``L``, and prepares the unit's gap request
+   * - Window
+     - ``clk_w``
+     - ``NUM_UNITS``
+     - Slot registers, one 256x128 SRAM (``fakeram_256x128``) and read
+       capture
+   * - Head
+     - ``clk_m``
+     - ``NUM_UNITS``
+     - Reads records in order into the prefetch buffer, runs the gap timeout,
+       finds the skip target, emits gap markers, registers its merge
+       eligibility
+   * - Gap queue
+     - ``clk_m`` to ``clk_i``
+     - 1
+     - Round-robin arbiter, sixteen-entry queue and the ``gapreq`` port
+   * - Merge
+     - ``clk_m``
+     - 1
+     - Picks the oldest eligible head in every cycle and computes the hold
+       limit
+   * - Egress
+     - ``clk_m``, ``clk_w`` slots
+     - 1
+     - 256-entry buffer in three 256x64 SRAMs (``fakeram_256x64``), output
+       stage and egress port
+   * - Registers
+     - ``hclk``, ``clk_m``
+     - 1
+     - AHB-Lite slave with the configuration shadow, handshake, and the
+       core's copy of the configuration
+   * - Clock and reset
+     - ``clk_w``
+     - 1
+     - Clock gates for the divided clocks, scan clock muxes, reset controller
+       and synchronizers
+
+The checker and the head read one copy of the unit's state, and only the unit
+state changes it, so neither ever decides on a stale copy. SRAMs, clock gates
+and synchronizers sit behind wrappers.
+
+
+Beats and edges
+---------------
+
+A ``clk_i`` cycle is called a beat. It holds two ``clk_m`` cycles and four
+``clk_w`` cycles, and every ``clk_i`` rising edge is also a ``clk_m`` and a
+``clk_w`` rising edge. We call the ``clk_m`` edge that starts a beat the beat
+edge and the one in the middle the mid-beat edge. The core uses them in a
+fixed way.
+
+* Port handshakes happen at beat edges.
+* Every record in a port register is classified, and stored or dropped, at the
+  mid-beat edge.
+* Skips and gap request posts happen at beat edges, and reads and picks at any
+  ``clk_m`` edge.
+
+The ``clk_m`` logic learns which edge comes next without looking at the clock
+gates. A toggle register on ``clk_i`` changes at every beat edge, ``clk_w``
+registers sample it and rebuild the position within the beat, and one more
+register tells the ``clk_m`` logic. The egress slots are found the same way
+from a ``clk_m`` toggle. This keeps functional loads off the clock root, so
+that it can sit early on the clock tree (see `Clock structure`_).
+
+
+Window slots
+------------
+
+Each window macro is single-ported and must serve a multicast write, a
+gap-fill write and the head's reads in every beat. It therefore runs on
+``clk_w``, which gives four macro cycles (slots) per beat, and the slots have
+fixed uses.
+
+.. list-table:: Window slots in one beat
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Slot
+     - Slot registers loaded
+     - Use
+   * - 0
+     - at the beat edge
+     - Multicast write
+   * - 1
+     - one ``clk_w`` cycle later
+     - Gap-fill write
+   * - 2
+     - at the mid-beat edge
+     - Head read issued at the beat edge
+   * - 3
+     - one ``clk_w`` cycle later
+     - Head read issued at the mid-beat edge
+
+The macro works at the ``clk_w`` edge after its slot registers are loaded, and
+its read data are captured in ``clk_w`` registers beside the macro one edge
+later. Both reads of a beat are pushed into the head's prefetch banks at the
+mid-beat edge of the following beat. A slot with nothing to do leaves the
+macro's chip enable low.
+
+The demand fits exactly. A unit is carried by one feed port, and a port takes
+at most one record per beat, so a unit never needs more than one multicast
+write per beat. The gap-fill port takes at most one record per beat for all
+units together. Two reads per beat are one read per ``clk_m`` cycle, which is
+the egress rate, so a single unit with a backlog can drain at the full egress
+rate. A record stored at a mid-beat edge is written in slot 0 of the next beat
+and can be read in slot 2 of that same beat, after its write.
+
+
+Egress rate
+-----------
+
+The sustained workload offers one record every second ``clk_i`` cycle on each
+of the four feed ports. That is 4 x 0.5 = 2 records per ``clk_i`` cycle, and
+because a ``clk_i`` cycle is two ``clk_m`` cycles, it is one record per
+``clk_m`` cycle, exactly the egress port's rate. Input and output rates are
+equal, so a cycle in which the merge picks nothing is lost for good, and the
+goal of 995 egress transfers per 1000 ``clk_m`` cycles allows no more than five
+such cycles in a thousand. The merge must therefore pick in every cycle while
+records are present. The only planned bubble is the look-ahead mask (see
+`Merge and hold rule`_), which costs one cycle after a flagged pick, and the
+workload's in-order traffic raises the flag only when a unit's next record is
+stored while the one before it waits at the head. The workload run measures
+the rate.
+
+
+Latency
+-------
+
+An in-sequence record on an idle feed must reach the egress port within
+14 ``clk_m`` cycles (22.4 ns) of its feed handshake, with ``egress_ready``
+high. The first budget allowed 12, and the pipeline as built takes 8, counted
+from the handshake edge to the edge after which ``egress_valid`` is high. The
+latency run sees 8 or 9, depending on its random timing.
+
+.. list-table:: Latency of an in-sequence record on an idle feed
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, ending at
+     - ``clk_m`` cycles
+   * - Port register, classified and stored at the mid-beat edge
+     - 1
+   * - Read issued at the next beat edge, written in slot 0 of that beat
+     - 1
+   * - Read in slot 2, captured beside the macro at the next beat edge
+     - 2
+   * - Pushed into a prefetch bank at the mid-beat edge
+     - 1
+   * - Head register loaded
+     - 1
+   * - Merge pick into the egress input register
+     - 1
+   * - Egress output stage, ``egress_valid`` high
+     - 1
+   * - Total
+     - 8
+
+The first budget's two cycles of waiting for the write slot do not occur,
+because the checker always finishes at a mid-beat edge and slot 0 follows at
+the next beat edge. The six cycles of margin leave room for a register stage
+should the checker, the window read or the merge need one at the slow corner.
+
+
+Prefetch depth
+--------------
+
+A head keeps a few records ahead of the merge so that a unit with a backlog
+can release one record per ``clk_m`` cycle. The depth follows from the read
+loop. The head has two prefetch banks of three records, one for each read
+slot, so that each entry is written only from its own capture register. Reads
+issued at a beat edge use slot 2 and the first bank, and reads issued at a
+mid-beat edge use slot 3 and the second bank. An order register records which
+bank holds each record, oldest first, so the head loads them in sequence
+order.
+
+For one bank, a read issued at beat edge ``n`` is pushed into the bank at the
+mid-beat edge ``n + 1``, can be loaded into the head register from beat edge
+``n + 2``, and its freed entry is seen by the issue logic at ``n + 3``. A bank
+issues at most once per beat, so to issue in every beat it needs three entries,
+counting reads in flight. Two banks of three make the six records of the
+prefetch, which give one read and one head load per ``clk_m`` cycle. With two
+entries in all, one backlogged unit would drain at about 0.4 records per
+cycle.
+
+
+Gap queue
+---------
+
+Each unit offers at most one request per beat, and a round-robin arbiter
+takes one request per beat into the sixteen-entry queue, starting from the
+unit after the last one taken. A unit that is not taken keeps its request and
+offers it again. The queue sends one request per beat at most while
+``gapreq_ready`` is high. With the queue's output register and the ``gapreq``
+port register, 18 requests can be inside the block.
+
+At the largest size every one of ten units can have a request waiting at
+once, and six entries are left for the follow-on requests that units post as
+their windows move. The depth affects only how soon a request leaves. A
+request is never dropped (see `Gap requests`_).
+
+
+Sequence rules
+==============
+
+This section is written so that a reference model can be built from it. All
+sequence arithmetic is modulo 2^32, and the rules are per unit unless said
+otherwise.
+
+
+Unit state
+----------
+
+.. list-table:: Per-unit state
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Name
+     - Meaning
+   * - synced
+     - The unit has taken its first record since reset or since it was last
+       disabled
+   * - ``E``
+     - Expected sequence, the next sequence the unit will release. Records in
+       the prefetch buffer and the head register still count as stored at
+       their sequence until the merge picks them
+   * - valid
+     - One bit per window address, set while the record with that address
+       (sequence modulo 256) in ``[E, E+256)`` is stored
+   * - ``H``
+     - Highest seen sequence, the highest sequence that is stored or has been
+       held at the unit's port
+   * - ``R``
+     - Request pointer, the next sequence that has been neither requested nor
+       seen as ``H``
+   * - ``L``
+     - Last released timestamp, ``record[47:0]`` of the unit's last record
+       picked by the merge
+   * - waiting
+     - The unit waits on a gap, and its timer counts the wait's ``clk_m``
+       cycles
+
+A unit is unsynchronized after ``rst_n`` and for as long as it is disabled.
+Its valid bits, prefetch, head register and pending request are then clear,
+and ``UNIT_EXPECTED`` reads 0.
+
+
+Serial arithmetic and the window
+--------------------------------
+
+For a record with sequence ``s`` and a synchronized unit, the offset is
+``d = (s - E) mod 2^32``, and ``s`` is later than another sequence ``t`` when
+``(s - t) mod 2^32`` lies in ``[1, 2^31)``.
+
+* A record with ``d < 256`` is inside the window.
+* A record with ``256 <= d < 2^31`` is ahead of the window.
+* A record with ``d >= 2^31`` is late, behind ``E``.
+
+The window covers ``[E, E+256)``. Because ``E`` is the next sequence to be
+released, address ``s mod 256`` is free again as soon as the record at ``s``
+has been picked, and record ``s + 256`` can then be stored there. The SRAM
+write replaces the whole word.
+
+
+Classification of a record
+--------------------------
+
+Every record in a port register is classified at a mid-beat edge by the first
+matching row below. The first three rows are decided at the port, the rest by
+the unit's checker against the unit's state as it stands before that edge.
+
+.. list-table:: Classification, first match wins
+   :header-rows: 1
+   :widths: 48 30 22
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - Feed port ``p`` and ``unit mod 4 != p``, or ``unit >= NUM_UNITS`` on
+       any port
+     - Dropped
+     - ``CNT_FOREIGN``
+   * - ``record[127:120]`` is ``8'hFF``
+     - Dropped
+     - ``CNT_MARKER_IN``
+   * - Unit disabled in ``UNIT_ENABLE``
+     - Dropped
+     - ``CNT_DISABLED``
+   * - Unit unsynchronized, multicast
+     - ``E = H = s``, stored, unit synchronized
+     - none
+   * - Unit unsynchronized, gap-fill
+     - Dropped
+     - ``CNT_LATE``
+   * - ``d >= 2^31``
+     - Dropped
+     - ``CNT_LATE``
+   * - ``256 <= d < 2^31``, multicast
+     - Held at its port, ``H = s`` if later than ``H``
+     - none
+   * - ``256 <= d < 2^31``, gap-fill
+     - Dropped
+     - ``CNT_AHEAD``
+   * - ``d < 256`` and the valid bit of ``s`` is set
+     - Dropped
+     - ``CNT_DUPLICATE``
+   * - ``d < 256``
+     - Stored, valid bit set, ``H = s`` if later than ``H``
+     - none
+
+The checker reads ``E`` and the bitmap as they stand before the mid-beat edge,
+so a release at that same edge is not yet seen. A record for the sequence
+being released at that edge is a duplicate, and a multicast record at the new
+``E + 255`` is held for one more beat.
+
+A dropped record has still been taken at its port, so it never holds up the
+port. The type byte ``8'hFF`` belongs to the block's own gap marker, which is
+why an inbound record of that type is never passed on.
+
+A unit can get a multicast record and a gap-fill record at the same mid-beat
+edge. Both are classified against the same state, with one exception, which
+is that a multicast record stored at that edge sets the valid bit that the
+gap-fill record sees. So a gap-fill record of the same sequence is a duplicate,
+and a gap-fill record in the beat in which a multicast record synchronizes
+the unit is late, because the unit was unsynchronized when the beat began.
+
+
+Held records
+------------
+
+A multicast record ahead of the window stays in its port register and is
+classified again at every mid-beat edge until the window reaches it. Its port
+takes at most one more record into its skid entry and then drops ready, so the
+whole port waits, and the other units on that port wait too. The held record
+is stored as soon as ``d < 256``, and it is dropped and counted
+``CNT_DISABLED`` if its unit is disabled while it waits. ``E`` never passes a
+held record, because ``E`` moves only by releases and by skips to the next
+stored or held record, so a held record never becomes late or a duplicate.
+
+A held record counts as the highest seen sequence. This matters because the
+window may be empty. A unit at ``E = 1000`` with nothing stored that receives
+1300 must still request the missing run and start its timeout, or the port
+would stay blocked for good.
+
+
+Gap requests
+------------
+
+A unit asks for exactly the runs of missing sequences below its highest seen
+record. Its request pointer ``R`` walks forward through the window over the
+valid bitmap, one quarter of the bitmap (64 addresses) per ``clk_m`` cycle, by
+these rules.
+
+1. When the unit synchronizes at ``s``, ``R = E = s``. At the edge after a sync
+   or a skip, ``R`` is raised to ``E`` if it is behind, and a run found below
+   the new ``E`` is withdrawn. The unit finds and offers nothing in that cycle.
+2. Over stored records, ``R`` moves on to the first missing sequence, but not
+   past ``min(H + 1, E + 256)``.
+3. From a missing sequence, the walker looks for the first stored or held
+   record after it, no further than ``min(H, E + 256)``. That record, or the
+   window end ``E + 256``, ends the run.
+4. The run ``[R, end)`` is offered to the gap queue as
+   ``(unit, R, end - R)`` one edge later, at the next beat edge, and again at
+   every beat edge until the queue takes it. The walker stops meanwhile. Once
+   the run is taken, ``R = end`` and the walk goes on, stepping over the
+   stored records that follow.
+
+A request ``(u, F, N)`` therefore has ``F >= E``, ``F + N <= E + 256`` and
+``1 <= N <= 256``. When its run was found, every sequence in it was neither
+stored, held nor requested before, and ``F + N`` was a stored or held record
+or the window end. A request is never dropped, and each missing sequence is
+requested at most once while it stays inside the window. A record that is
+stored after its run was found and before the queue takes the request is
+still covered by it, and its gap-fill copy is then a duplicate. In-order
+traffic produces no requests at all. A run that reaches the window end is
+requested in pieces as ``E`` moves, each piece exact.
+
+Take the first review case. Unit 1 has released 990 to 999, so ``E = 1000``.
+Record 1300 arrives and is held, the window ends at 1256, and the unit posts
+(1, 1000, 256). If the TCP engine fills 1000 to 1009 and they are released,
+the window moves to ``E = 1010``, and the unit posts (1, 1256, 10). Had 1300
+arrived while 997 to 999 were still in the head, the window would have ended
+at 1253, and the run would have gone out as (1, 1000, 253), then (1, 1253, 1)
+and (1, 1254, 2) as ``E`` moved, the same 256 sequences in three requests.
+
+With several records arriving while the queue is full, the runs stay exact.
+Unit 1 at ``E = 1000`` that receives 1001 and 1003 while 1000 and 1002 are
+lost posts (1, 1000, 1) and (1, 1002, 1).
+
+
+Waits, timeouts and markers
+---------------------------
+
+A synchronized unit waits when the record at ``E`` is missing and a later
+record is stored or held at its port. The timer counts the wait's ``clk_m``
+cycles. It starts at zero in the cycle after the edge that made the record at
+``E`` missing (for example the pick of ``E - 1``) or that stored the first
+later record, and it restarts for each new wait. Meanwhile the head searches
+the bitmap for the first stored record after ``E``, one quarter of the bitmap
+per cycle, which takes five cycles, and folds in records stored during the
+search. A wait ends in one of two ways.
+
+* The record at ``E`` is stored. The wait ends without a marker.
+* The wait expires. With ``e0`` the edge at the end of the wait's first cycle,
+  the skip happens at the beat edge right after the first mid-beat edge ``m``
+  with ``m >= e0 + GAP_TIMEOUT``, and never before ``e0 + 6``, because the
+  search must have finished. A record at ``E`` stored at that mid-beat edge
+  still cancels the skip.
+
+``GAP_TIMEOUT`` is compared in every cycle, so a value written during a wait
+applies to that wait from the next ``clk_m`` cycle, and a value at or below the
+time already waited expires the wait at the next beat edge at which the rule
+above allows it. Values from 0 to 5 all give the shortest wait.
+
+On expiry, at one beat edge, the unit takes the skip target ``T``, the first
+stored sequence after ``E``, or the held record's sequence when nothing after
+``E`` is stored, and then
+
+* puts one gap marker into its head register, with ``egress_seq = E``,
+  ``record[47:0] = L``, ``record[79:48] = T - E`` (the count of skipped
+  sequences, 32 bits), ``record[127:120] = 8'hFF`` and every other record bit
+  0,
+* sets ``E = T``, and ``R`` follows by rule 1 of `Gap requests`_.
+
+The skipped sequences hold no valid bits, since ``T`` is the first stored
+sequence after ``E``. The target can lie beyond the window when the only later
+record is held at the port, so the count can exceed 256. In the first review
+case, the wait expires with 1300 still held, the marker reads
+(1000, count 300), ``E`` becomes 1300, the held record is stored at the next
+mid-beat edge, and 1300 leaves after the marker, followed by unit 5's waiting
+records on the same port.
+
+A marker goes through the merge like a record, with ``L`` as its timestamp,
+and picking it does not change ``L`` or ``E``. The unit's own hold, still in
+the registered limit for up to two cycles after the skip, keeps the marker
+back meanwhile.
+
+
+Skips and stores
+----------------
+
+A skip and a store can never act on a unit's state at the same edge, because
+records are classified and stored only at mid-beat edges and skips happen only
+at beat edges. Every record is classified against the ``E`` that any skip has
+left, so a skipped sequence is never released, and record ``s + 256`` is never
+dropped as a duplicate of a skipped ``s``. Seen from the ports, a record whose
+handshake falls close to an expiry still has one of two outcomes, and each is
+consistent.
+
+* The record is stored before the expiry. The wait ends without a marker, or
+  the skip stops at that record.
+* The expiry comes first. The record is counted ``CNT_LATE`` if the skip passed
+  its sequence, and is otherwise classified normally.
+
+In terms of the port, a record taken at a beat edge before the skip's beat
+edge is classified at the mid-beat edge in between, so it is stored, and one
+taken at the skip's beat edge or later meets the new ``E``. With 105 to 109
+missing and 110 stored, for example, a gap-fill of 107 taken before the skip's
+beat edge gives the marker (105, count 2), then 107, then the marker
+(108, count 2) at the next expiry, and one taken at the skip's beat edge or
+later gives the marker (105, count 5) and counts 107 late.
+
+
+Configuration changes
+---------------------
+
+A unit whose bit in ``UNIT_ENABLE`` is 0 is unsynchronized, and its valid bits,
+prefetch, head register and pending request are clear, in every ``clk_m``
+cycle from the one in which the new value reaches the core. No marker is
+emitted. At most the record that the merge picked in that same cycle still
+leaves. Records of the unit in a port register, a held one included, are
+dropped and counted ``CNT_DISABLED`` at the next mid-beat edge. Requests that
+the gap queue has already taken still go out. When the unit is enabled again,
+its next multicast record synchronizes it.
+
+A ``GAP_TIMEOUT`` change applies as described in
+`Waits, timeouts and markers`_.
+
+
+Merge and hold rule
+===================
+
+In every ``clk_m`` cycle in which the egress buffer can take a record, the
+merge picks, among the heads that hold a record and are eligible, the one with
+the lowest 48-bit timestamp ``record[47:0]``, compared as unsigned numbers.
+Equal timestamps go to the lower unit number. The picked record goes straight
+into the egress input register, the unit releases it (``E = E + 1``,
+``L = record[47:0]``, valid bit cleared), and the head presents its next record
+from its prefetch buffer at the same edge.
+
+The hold rule keeps the merged stream in order across a gap. A unit holds the
+merge back while its head register is empty and something is still stored or
+held for it, provided the unit has not gone idle since it last presented a
+record or waited. A waiting unit therefore always holds, and so does a unit
+with a backlog whose next record is still being read. A unit goes idle when
+nothing is stored or held for it, and an idle unit that receives new records
+holds nothing back until its first record reaches its head, unless it starts
+to wait. Disabled and unsynchronized units never hold. While any unit holds, a
+head record of another unit is eligible only if its timestamp is strictly less
+than the limit, the smallest ``L`` among the holding units.
+
+The exception for idle units is needed for throughput. In the sustained
+workload every unit gets one record every four or eight ``clk_m`` cycles and
+goes idle in between. If a unit held from the moment its record was stored,
+several units would be reading a first record at any time, each with an ``L``
+older than every record present, and the merge would stall for most cycles.
+The cost is that a record can leave before an older record of an idle unit
+that was still on its way to that unit's head, which is the same as the older
+record having arrived a few cycles later.
+
+The merge compares registered timestamps and eligibility in a tree of
+``ceil(log2(NUM_UNITS))`` levels, because the full comparison and a fresh
+eligibility would not fit in one 1.6 ns cycle. The hold state and the limit are
+registered as well, so a new hold needs two edges to reach the eligibility,
+and two mechanisms cover those edges.
+
+* A wait opened by a store. The checker's result counts in the unit's hold
+  decision at the store edge itself, and the merge picks nothing at the two
+  edges that follow a wait opening, until the limit includes it.
+* A hold opened by a pick. Each head registers a look-ahead flag with its
+  record. The flag is set when the head register holds a record, nothing is
+  buffered behind it, and a later record is stored or held, or is being
+  stored at that same edge. When the merge picks a flagged head, it picks
+  nothing at the next edge, and the picked timestamp joins the limit for the
+  edge after, by which time the unit's own hold is in force. The flag covers
+  every record whose next sequence is missing, and also, at the cost of a
+  bubble, one whose next record is still being read.
+
+For the reference model this gives three rules, with edges counted as
+``clk_m`` rising edges and a record picked at edge ``k`` handed to the egress
+input register at ``k``.
+
+1. If a record taken at edge ``t`` opens a wait for unit ``u`` (``u`` is
+   synchronized and not already holding, its record at ``E`` is neither
+   stored nor in its head, prefetch or read path, and the record is not the
+   one at ``E``), no record of any unit is picked at edges ``t + 2`` and
+   ``t + 3``, and from ``t + 4`` until the wait ends a record of another unit
+   is picked only if its timestamp is less than ``u``'s ``L``. A record picked
+   at ``t + 1`` is not held back, because it was chosen while the new record
+   was still in its port register.
+2. If the merge picks the head of unit ``u`` at edge ``k`` and ``u`` then
+   holds, no record is picked at ``k + 1``, and from ``k + 2`` the limit,
+   ``u``'s ``L``, which is the picked timestamp, applies.
+3. At any pick at edge ``k``, every other unit that held during the cycle
+   before ``k`` has an ``L`` greater than the picked timestamp.
+
+Take unit 2 picking 500 (timestamp 1000) in cycle ``t``, with 501 missing and
+502 stored. Record 500 carries the flag, so no head is picked in ``t+1``, and
+from ``t+2`` unit 2 holds with ``L = 1000``. Unit 5's record with timestamp 1004
+is held back. The gap-fill brings 501 (timestamp 1002), and egress order is
+1000, 1002, 1004. Without the mask, unit 5's 1004 would have left in ``t+1``
+ahead of 1002.
+
+The flag counts a record held at the port as later. A unit at 100 with 101 to
+399 lost and 400 held at its port must set the flag on 100, or the merge would
+let another unit's newer record pass in the cycle after 100.
+
+
+Egress
+======
+
+The egress buffer absorbs backpressure from the book builder. A picked record
+goes into the egress input register. From there it goes straight into a
+four-entry flop output stage while nothing older
+is buffered and the stage has room, which is the normal case with
+``egress_ready`` high and the path counted in the latency. Otherwise it goes to
+the store, 256 entries of 164 bits (unit, sequence and record) in three 256x64
+macros side by side, which leaves 28 bits unused. Once a record has gone into
+the store, later records follow it there until the store has drained, so
+egress order is exactly pick order.
+
+A single-port macro cannot take a write and a read in one ``clk_m`` cycle, so
+the egress macros run on ``clk_w`` with one write slot and one read slot in
+each ``clk_m`` cycle. A read is issued only when an output entry is free for it,
+counting reads in flight. ``egress_valid`` and the data come from the output
+stage's first entry, and ``egress_ready`` goes only into the output stage's
+registers, which is what the port's 0.96 ns inside the block allows.
+
+When the store holds 256 records the merge stops picking, the windows fill,
+records ahead of a full window are held at their ports, and the feed ports'
+ready falls. At one record per ``clk_m`` cycle, 256 entries cover 410 ns of
+stalled book builder before the first port stops.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Clock
+     - Source
+     - Period
+     - Loads
+   * - ``clk_w``
+     - Pin at the south-west corner (chip PLL)
+     - 0.8 ns
+     - Window and egress macros, slot and capture registers, clock root
+   * - ``clk_m``
+     - Every second ``clk_w`` pulse, through a clock gate
+     - 1.6 ns
+     - Checkers, unit state, heads, merge, egress logic and port
+   * - ``clk_i``
+     - Every fourth ``clk_w`` pulse, through a clock gate
+     - 3.2 ns
+     - Feed, gap-fill and gap-request port registers
+   * - ``hclk``
+     - Pin on the north edge (fabric)
+     - 5.0 ns
+     - AHB slave and shadow registers, asynchronous to the rest
+   * - ``scan_clk``
+     - Pin at the south-west corner
+     - 10 ns
+     - Every scan flop, in shift mode only
+
+The divided clocks are ``clk_w`` pulses that a clock gate lets through, one in
+two for ``clk_m`` and one in four for ``clk_i``, under a two-bit count on
+``clk_w``. Every divided rising edge is therefore a ``clk_w`` rising edge, and
+each divided clock is high for one ``clk_w`` high phase (400 ps). Flop
+dividers would also give aligned edges in silicon, but in a zero-delay
+simulation a ``clk_w`` register captured by a divided-clock register on a
+shared edge would then be seen a cycle early. With gated pulses all three
+domains switch in the same simulation step, so RTL and gate-level runs behave
+as the hardware does. No design register uses a falling edge.
+
+Paths among the three related clocks are timed as single-cycle paths at the
+nearest edge pair, which gives 800 ps to any path with a ``clk_w`` end and
+1.6 ns to paths between ``clk_m`` and ``clk_i``. None of them is false, and
+none is multicycle.
+
+The ``hclk`` crossings use a four-phase request and acknowledge handshake with
+two-flop synchronizers on each side. The data travel in registers that change
+only while the handshake is idle, so they are stable whenever the other side
+samples them, and those paths are bounded at one ``clk_m`` period with hold
+cut.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk_w``, ``clk_m`` and ``clk_i`` family, and ``hresetn``
+resets the ``hclk`` side. Both assert asynchronously at their pins and are
+synchronized inside. All flops except reset synchronizers use synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. The family's
+domain resets ``rst_w``, ``rst_m`` and ``rst_i`` are registered active-high
+signals, one per clock.
+
+The reset controller runs on ``clk_w``, which must keep running during
+``rst_n``. ``rst_n`` clears a catch register asynchronously, so that even a
+pulse shorter than a ``clk_w`` cycle, or one while ``clk_w`` is stopped, is
+kept. The catch register's release is synchronized, and its output passes a
+two-flop synchronizer into a 36-stage thermometer register, which fills with
+ones while the synchronized level is low and drains from the top once it is
+high again. Taps on the thermometer
+walk through the steps below, in one order on assertion and in the reverse
+order on release. No port completes a transfer while the logic behind it is in
+reset, and a neighbour on a forwarded clock always sees ready and valid fall
+at a clock edge before the clock stops.
+
+.. list-table:: ``rst_n`` sequence (times in ``clk_w`` cycles)
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Step
+     - Action
+     - Seen at the ports
+   * - 1
+     - ``rst_n`` falls, clears the catch register and is synchronized
+       (2 cycles)
+     - Nothing yet
+   * - 2
+     - ``ports_enable`` falls (1 cycle later)
+     - Feed and gap-fill ready and ``gapreq_valid`` fall at the next ``clk_i``
+       edge, ``egress_valid`` at the next ``clk_m`` edge
+   * - 3
+     - ``rst_w``, ``rst_m`` and ``rst_i`` assert (8 cycles later) with the
+       clocks running, and ``STATUS.CORE_RESET`` starts on its way to ``hclk``
+     - Ready and valid low, forwarded clocks running
+   * - 4
+     - The clock gates close with ``clk_m`` and ``clk_i`` low (24 cycles, six
+       beats, later)
+     - Forwarded clocks low
+   * - 5
+     - ``rst_n`` rises, the catch register releases (2 cycles) and the level is
+       synchronized (2 cycles), and the thermometer drains once it is full
+     - Nothing yet
+   * - 6
+     - The clock gates open again (4 cycles into the drain), the first pulse
+       common to ``clk_m`` and ``clk_i``
+     - Forwarded clocks running
+   * - 7
+     - Domain resets release on one common ``clk_i`` edge (24 cycles, six
+       beats, later)
+     - Ready and valid low
+   * - 8
+     - ``ports_enable`` rises (7 cycles later)
+     - Ready still low
+   * - 9
+     - The register file sends ``UNIT_ENABLE``, ``GAP_TIMEOUT`` and then
+       ``CONFIG_DONE``
+     - Feed and gap-fill ready rise at the ``clk_i`` edge after
+       ``CONFIG_DONE`` arrives
+
+A drain always starts from a full thermometer, so once ``rst_n`` has cleared
+the catch register the whole sequence runs, even if ``rst_n`` rises again at
+once, and the times between steps 6, 7 and 8 are always the same. ``clk_w``
+must run for at least 38 cycles after ``rst_n`` falls, 2 for the synchronizer
+and 36 to fill the thermometer, which at power-up also flushes whatever value
+it powered up with. The ports open again no earlier than 78 ``clk_w`` cycles
+after the fall, plus the configuration send.
+
+After ``rst_n`` alone, the core's configuration registers take their reset
+values, but the core keeps the feed and gap-fill ports not ready until the
+register file has sent the whole configuration held in its shadow registers.
+The core therefore never handles a record under a configuration that software
+did not write. Counters reset with ``rst_n`` only.
+
+After ``hresetn`` alone, the shadow registers take their reset values, the
+register file waits until the handshake has been quiet for eight ``hclk``
+cycles, and then reads ``UNIT_ENABLE`` and ``GAP_TIMEOUT`` back from the core.
+While the core is in reset it skips that wait, because the acknowledge may
+hold its power-up value when the core's clocks have never run, and it starts
+a handshake only with the acknowledge low.
+The running core never changes, and its egress stream is the same as without
+the reset. AHB accesses wait until the read-back ends. The quiet period makes
+sure that any old request and acknowledge have cleared on both sides before
+the read-back starts, and the handshake data registers have no reset and change
+only when a request is raised on an idle handshake, so a reset in the middle of
+a handshake can never hand the core a changed value.
+
+Resets can overlap. The ``hclk`` side keeps a synchronized copy of the core's
+reset (``STATUS.CORE_RESET``), and when it sees the core in reset while it
+reads back, sends the configuration or runs, it abandons what it was doing. An
+unfinished read-back is replaced by reset values in the whole shadow. Core
+registers then answer ERROR, and the configuration is sent once the core is
+out of reset. Two cases show why.
+
+* ``hresetn`` rises first while ``rst_n`` is still low. The core's clocks are
+  stopped, so a read-back would never be acknowledged and the AHB would stall.
+  With the core reset visible, no read-back starts, the shadow holds reset
+  values, and these are sent to the core after it comes out of reset.
+* A short ``rst_n`` pulse arrives during a read-back. Half the shadow would
+  hold the old core's values and half the reset values while the core runs on
+  reset values. Abandoning the read-back and loading reset values everywhere
+  keeps the shadow and the core equal.
+
+The outcome at every port during and after each reset is tabulated in the
+*Itasca-SEQ interface* document, section "Resets".
+
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both
+``scan_mode`` and ``scan_en`` are high, the clock root's count holds, and the
+clock muxes at the clock root put ``scan_clk`` on all four trees. There are 16
+scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 hold
+the flops of the ``clk_w``, ``clk_m`` and ``clk_i`` domains and are balanced in
+length, and chain 15 holds the ``hclk`` flops, so no chain mixes ``hclk`` with
+the other domains. No chain ends on a synchronizer's first stage. The clock
+root's count and the reset synchronizers are not scanned. SRAM chip enables are
+held low while ``scan_mode`` is high. Clock gates are ICGx1_ASAP7_75t_R cells
+with their test enable on ``scan_en``, except the two in the clock root, which
+only make the divided clocks and which the muxes bypass in shift mode. The
+state after
+shifting is arbitrary, so both resets must be applied before the block returns
+to functional use.
+
+
+Floorplan
+=========
+
+The outline is square and is sized from the cell area after scan replacement
+and the macros' LEF outlines at a starting utilization of 53%. The plan's
+estimate for eight units and the synthesis of the current RTL at six units
+compare as follows.
+
+.. list-table:: Area (um2)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Plan, 8 units
+     - Current, 6 units
+   * - Window macros, 16.72 x 84 um, 1,404.48 each
+     - 11,235.84
+     - 8,426.88
+   * - 3 egress macros, 16.72 x 42 um, 702.24 each
+     - 2,106.72
+     - 2,106.72
+   * - Standard cells, flops at the size of their scan twins
+     - 11,000
+     - 11,685
+   * - Cells and macros
+     - 24,343
+     - 22,219
+   * - Core at 53%
+     - 45,930
+     - 41,922
+   * - Core side (um)
+     - 214.3
+     - 204.7
+
+The plan's estimate put the core near 215 um for eight units. The synthesis
+at six units gives about 70,000 cells, and with every flop counted at the size
+of its scan twin they take 11,685 um2. The Liberty area of the macros must not
+be used, because the LEF outline is what blocks placement. The floorplan
+script computes the core in this way from the synthesized netlist, rounds it
+up to whole rows of 0.27 um, 759 rows or 204.93 um, and adds a margin of
+2.16 um (eight rows) on each side, so the die is 209.25 um square. The outline
+follows each synthesis until RTL freeze and then stays fixed. At
+``NUM_UNITS = 8`` the same RTL gave a core of 227.9 um, and at 10 the macros
+alone take 16,151 um2.
+
+The placement follows the data flow from west to east. With ``C`` the core's
+side, the regions below are in um from the core's south-west corner, with the
+figures for the core of 204.93 um.
+
+.. list-table:: Regions of the core
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - Region
+     - Extent
+     - Contents
+   * - West band
+     - x 0 to the window field (32.2)
+     - Five port register banks, ``gapfill`` at mid-height because it feeds
+       every unit
+   * - South window row
+     - y 0 to 84
+     - Ports 2 and 3 (units 2 and 3), one facing pair at the west end of the
+       field, flush with the core's south edge
+   * - Centre band
+     - y 84 to ``C - 99.12`` (105.8)
+     - Checkers, unit state and heads at the channel mouths, head-to-merge
+       buses, clock root
+   * - North window row
+     - 84 um high, up to ``C - 15.12`` (105.8 to 189.8)
+     - Ports 0 and 1 (units 0, 4, 1 and 5), two facing pairs
+   * - North strip
+     - the top 15.12 um (189.8 to 204.9)
+     - AHB slave, register file, ``hclk`` tree
+   * - East band
+     - x from the window field (141.0) to ``C``
+     - Merge at mid-height, egress macro column, egress output stage, gap
+       queue and ``gapreq`` port in the south-east, which the south row
+       leaves free
+
+Each facing pair is a macro mirrored about the y axis (MY, pins east) and a
+macro unrotated (R0, pins west) around a channel 15 um wide that holds both
+units' slot and capture registers. A pair is 16.72 + 15 + 16.72 = 48.44 um wide,
+and each pair holds the two units of one feed port (units ``p`` and ``p + 4``),
+or at six units the single units of ports 2 and 3. The two pairs of a row stand
+12 um apart, so the window field is 2 x 48.44 + 12 = 108.88 um wide, centred
+between the core's west edge and the egress column (x 32.2 to 141.0). The rows
+are in port order, ports 0 and 1 in the north and ports 2 and 3 in the south,
+matching the feed pins, which run from ``feed0`` in the north to ``feed3`` in
+the south. The north strip is 15.12 um (56 rows) high. A fence keeps every
+cell out of a channel except the slot and capture registers of its pair and
+the gates between them and the macro pins.
+
+The egress macros form one column of 3 x 42 = 126 um at mid-height, 15 um in
+from the east edge (x ``C - 31.72`` to ``C - 15``, 173.2 to 189.9, and y 39.5
+to 165.5), unrotated with their pins facing west toward the merge. Their
+obstructions stop at M4, so the output stage and the egress pins in the strip
+along the east edge are reached over them on M5 to M7. A column against the
+edge would cover the middle of the east edge where the egress pins belong, and
+would put a ``clk_w`` sink far from the clock root.
+
+Macros are placed on the manufacturing grid and on track by a script that
+finds them by master name, with halos of 1 um.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``feed0``, ``feed1``, ``gapfill``, ``feed2``, ``feed3`` from north to
+       south, each in its fifth of the edge (166 each), ``clk_i_out_west``
+       between ``feed1`` and ``gapfill``
+     - 831
+   * - East
+     - ``egress`` (166) in the middle 60 um with ``clk_m_out`` beside it,
+       ``gapreq`` (47) in the south part with ``clk_i_out_east``
+     - 215
+   * - North
+     - AHB-Lite (86), ``hclk``, ``hresetn``, in the middle 100 um
+     - 88
+   * - South
+     - ``clk_w``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en`` at the
+       west end, ``scan_in`` and ``scan_out`` (16 each) spread over the edge
+       above their chains
+     - 37
+
+The west edge is the crowded one. Its pins use the horizontal layers M4
+(48 nm track pitch) and M6 (64 nm). A feed port's fifth of the edge, about
+40 um, holds about 830 M4 and 620 M6 tracks for its 166 pins, so there is
+ample room.
+
+
+Clock structure
+===============
+
+The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
+are far from it. A ``clk_w`` trunk of six large SLVT inverters on M6 and M7,
+with a non-default rule of twice the width and spacing, runs from the pin to
+the clock root near the die centre in about 125 ps, and ``scan_clk`` runs
+beside it in the same way. The clock root (``u_clock_root``) holds the two-bit
+count, the clock gates for ``clk_m`` and ``clk_i``, and the four scan clock
+muxes ``u_mux_w``, ``u_mux_m``, ``u_mux_i`` and ``u_mux_h``. ``clk_m`` and
+``clk_i`` are defined at the outputs of their muxes. The trees are built from
+the clock sources, so that the clock gates inside the core (about 125 of them)
+are part of the trees, with a skew bound of 40 ps and a slew limit of 60 ps.
+Each forwarded clock has a buffer of its own at its port, which the tree
+reaches as a sink. Trunk, root, muxes, gates and tree buffers use LVT or SLVT
+cells, and they count in the SLVT share (at most 35% of cells). The ``hclk``
+tree is local to the north strip.
+
+.. list-table:: Insertion delay at the slow corner (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - ``clk_w``
+     - ``clk_m``, ``clk_i``
+   * - Pin to clock root (trunk)
+     - 125
+     - 125
+   * - Mux, and clock gate for the divided clocks
+     - 20
+     - 60
+   * - Tree from the root to the farthest sink
+     - 155
+     - 155
+   * - Target
+     - 300
+     - 340
+   * - Limit
+     - 350
+     - 420
+   * - Margin
+     - 50
+     - 80
+
+The divided clocks lag ``clk_w`` by about 40 ps at the root, the delay of
+their clock gate. We do not pad ``clk_w`` to match, because a full matching
+delay would put that delay into ``clk_w``'s 350 ps as well, and one estimate
+of that path came to 371 ps in RVT before any fanout level. At a crossing the
+lag adds to the difference between the two trees, and the trees' own skew
+bound of 40 ps leaves the rest of the 80 ps for it. CRPR removes the shared
+trunk, so only the trees count at crossings, and the clock report lists every
+crossing pair.
+
+Built from the sources, the tree builder balances the three trees against one
+another rather than keeping ``clk_w`` early. On the latest layout at eight
+units its estimate gave mean insertion delays of 347, 345 and 336 ps for
+``clk_w``, ``clk_m`` and ``clk_i``. That keeps crossings close, but leaves
+``clk_w`` almost no margin on its 350 ps, and the worst ``clk_w`` sink, an
+egress macro clock pin, is the one to watch. The run records give the measured
+figures.
+
+A crossing from ``clk_m`` or ``clk_i`` to ``clk_w`` has 800 ps. Less 24 ps of
+setup uncertainty and up to 80 ps of skew, about 700 ps remain for
+clock-to-output, logic and setup, and the crossings are planned register to
+register with at most a mux between. A path launched by ``clk_w`` into a
+``clk_m`` or ``clk_i`` register also has 800 ps, because the ``clk_w`` edge
+just before the divided edge launches it, so the read data of the window and
+egress macros pass from their ``clk_w`` capture registers into ``clk_m``
+registers with at most a mux between. In that direction the divided clock
+arrives up to 80 ps late at hold, which the hold repair covers with a buffer
+or two on those paths.
+
+The window macros' clock pins are taken off the tree before it is built and
+then driven by a buffer of their own at each macro, tuned to arrive about
+20 ps ahead of their slot registers. The macro's hold time of 50 ps against a
+slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
+by about 13 ps on each of the 1,050 macro input pins (138 on each window
+macro, 74 on each egress macro), and padding them at five buffers a pin would
+cost about 5,250 cells. The early clock costs the write path 20 ps and gives
+the read path the same 20 ps.
+
+The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
+the wire across the channel and the capture register's setup leave roughly
+450 ps of the 800 ps period. The macro figures come from a typical-corner model
+only, which the constraints derate by 10% rather than the cells' 5%, so the
+read and hold margins stated here are estimates.
+
+Our own clock report gives insertion at the slow corner per clock, skew per
+domain and skew for every register pair that crosses among ``clk_w``,
+``clk_m`` and ``clk_i``.
+
+
+Power
+=====
+
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
+straps at a 10.8 um pitch that carry the block's supply pins. Each SRAM brings
+its supplies as M4 bars, and M5 straps over the macro take them up to the M6
+straps. Signal routing stays on M1 to M7.
+
+Static IR drop is held to 3% of the supply per rail at the block's own supply
+pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
+macro to the power of the workload run, 28.5 mW of macro power for six
+units. The macros are the largest loads and sit in the window field, and the
+strap pitch is tightened there first if the drop exceeds the limit. Cell power
+comes from the workload's activity and is to be measured. The block sits
+inside the chip's grid, and the chip's drop to the block's pins adds to the
+block's own.
+
+
+Verification plan
+=================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The testbench is self-checking against the model and is written by someone
+other than the RTL's author. It drives every port as a neighbour would, on the
+forwarded clocks, answers gap requests from an archive of every record it
+published, and checks every output transfer and the registers through AHB.
+
+The reference model follows `Sequence rules`_ and `Merge and hold rule`_ at
+transaction level. It predicts what the ports show, and where the outcome
+depends on timing inside the block it accepts each outcome that the rules
+allow.
+
+* Each unit's egress stream is a contiguous run of records and markers from
+  its first record, and every record equals its first stored copy. Markers
+  have a count of at least one, start at the next expected sequence, carry the
+  last released timestamp, never come two in a row, and start at a sequence
+  that was requested before.
+* A marker must not leave before ``GAP_TIMEOUT`` cycles, the smallest value in
+  force, after the earliest time its wait could have begun, and it may not skip
+  a record that was stored 14 cycles before that point.
+* Gap requests have a count of 1 to 256, come from a synchronized unit, never
+  overlap the unit's previous request and never reach its highest seen
+  sequence. The directed cases check their exact contents.
+* The merge order is checked where the rules decide it with a margin of 14
+  cycles. A record is an error if it leaves while another unit's older record
+  (or equal, of a lower unit) had been stored 14 cycles before the record's
+  earliest pick time, or if its timestamp is not below the ``L`` of a unit that
+  surely waits, unless that unit's marker follows within three transfers. The
+  directed merge cases check the exact order.
+* The counters, ``UNIT_EXPECTED`` and ``UNIT_STATE`` are compared once traffic
+  has drained, exactly where the model is sure and as a range otherwise, and
+  the six drop counters must add up exactly.
+
+Every run also checks that no feed or gap-fill handshake, gap request or
+egress transfer happens from three ``clk_i`` cycles after ``rst_n`` falls until
+four after it rises, that ready and valid change only at their own clock's
+rising edge, that an offered gap request or egress record keeps its valid and
+data until taken, that no control output is unknown once the resets have
+acted, and that every AHB error has the two-cycle form and every wait ends.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - One record every second ``clk_i`` cycle on each feed port with
+       ``egress_ready`` high, 2,100 records per port and unit pair, sequence
+       wrap on two units, no gap request allowed. Prints
+       ``FIGURE egress_per_kcycle N`` (at least 995) and gives the activity
+       for power
+   * - ``+test=latency``
+     - 64 single in-sequence records on idle feeds and one in-sequence
+       gap-fill record per unit. Prints ``FIGURE idle_latency_cycles N`` (at
+       most 14)
+   * - ``+test=gaps``
+     - Exact gap requests and fills, the held record over an empty window (R1),
+       gap-fill arrival swept over 26 ``clk_m`` cycles around an expiry with
+       both outcomes required and ``seq + 256`` after it (R2), and a full gap
+       queue that loses no request (R13)
+   * - ``+test=timeouts``
+     - Marker timing, a timeout that restarts for each wait, ``GAP_TIMEOUT``
+       shortened and lengthened during a wait, a skip of 127, the marker's
+       timestamp, the waiting bit, and the hold during a wait
+   * - ``+test=merge``
+     - Exact order for R4, ties, the record held at the port behind a wait
+       (R15), and the model's counterexamples swept over the delay of a
+       unit's next record
+   * - ``+test=backpressure``
+     - Egress stopped and released, ready at 55% with workload traffic, and
+       201 records draining behind one gap (R6, prints
+       ``FIGURE drain_per_kcycle N``)
+   * - ``+test=core_reset``
+     - ``rst_n`` alone mid-traffic with a non-default configuration, core
+       accesses during the reset, and a core read in the first ``hclk`` cycle
+       after the core runs again
+   * - ``+test=bus_reset``
+     - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
+       cycle by cycle with an undisturbed run, the first access at the third
+       ``hclk`` edge, and ``hresetn`` during a configuration write (R16)
+   * - ``+test=both_resets``
+     - Both resets low with ``hresetn`` released first, ``rst_n`` pulses
+       during the read-back, and ``rst_n`` during a configuration write (R14)
+   * - ``+test=config``
+     - Register map, reset values and error responses, marker-type and
+       foreign records on every port (R8), ``E`` and ``E + 256`` in one window
+       address (R7), every drop counter, a same-beat multicast and gap-fill
+       pair, disable and enable of a waiting unit, and a timeout change
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Constrained random traffic with loss, late resends, unrecoverable
+       records, duplicates, foreign and marker-type records, gap-fill after
+       random delays, ``gapreq_ready`` and ``egress_ready`` stalls, and
+       sequence wrap
+
+These are the twelve runs, about 4 s together. The testbench does not check
+the exact cycle of a pick, the choice among late, duplicate and ahead for a
+record that arrives within reach of a skip (only the sums and ranges), the
+exact requests in random traffic, the gap queue's depth and arbitration
+order, throughput other than the workload and drain figures, scan mode, other
+unit counts, AHB accesses at the first two ``hclk`` edges after ``hresetn``,
+and enable changes while the affected unit's records are at the ports. A
+short ``rst_n`` pulse is not among its cases yet.
+
+Two small Murphi models check sequence recovery and the merge hold, because
+they are the ordering and replay rules of a link protocol. The message model
+takes every order in which records, requests and expiries can meet, and the
+pipeline model follows the checker, head and merge cycle by cycle. Both run
+under ``make model``, outside CI. Their sizes, what they leave out, their
+results and the broken variants that must fail are in the *Protocol models*
+document, and each counterexample there is replayed through the ports by a
+directed case of the testbench.
+
+The models settled several points that the plan left open, and the design
+follows most of them. The table shows where it does and where it does not.
+
+.. list-table:: Model decisions and the design
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Point the models settled
+     - In the design
+   * - ``R`` steps past ``H`` once the record at ``H`` is stored, so a stored
+       record is not requested again
+     - As in the models, and ``R`` also steps over every other stored record
+       (rule 2 of `Gap requests`_)
+   * - A request covers ``R`` to ``min(H, E + 256) - 1``, and may include
+       records that arrived before the request was posted
+     - Narrower. A request covers one missing run, found by walking the
+       bitmap, and only a record stored between the run being found and the
+       request being taken can be covered, its gap-fill copy then a duplicate
+   * - ``E`` moves at the pick, and valid bits stay set while a record is read
+       or in the prefetch
+     - As in the models
+   * - Eligibility is computed for the record that the head will present in
+       the next cycle
+     - As in the models
+   * - Markers take part in the merge with ``L`` as their timestamp, obey the
+       hold rule and can set the mask
+     - As in the models
+   * - A skip and a store in the same cycle resolve in favour of the skip, and
+       the store counts as late
+     - They never meet, because stores happen at mid-beat edges and skips at
+       beat edges. A record classified after a skip that passed it is late,
+       which is the same outcome
+   * - A unit holds while its head is empty and it has seen a record at or
+       after ``E`` anywhere, port register and checker included
+     - Narrower. A record counts once it is stored or held, and a unit that
+       was idle does not hold while its first record is read (see
+       `Merge and hold rule`_). The models' rule would stall the merge in the
+       sustained workload, which the models, with two units and three records
+       each, do not exercise
+   * - The look-ahead flag is set when the head would be empty after its pick
+       while the unit has seen a later record, including one still in the port
+       register or checker
+     - Narrower in the same way. It looks at records stored or held, or being
+       stored at the pick edge, so a record still in its port register when
+       the head is picked counts as arriving later
+
+The last two rows mean that the pipeline model checks a stricter hold rule than
+the design implements. This difference is open. The model needs the design's
+rule, or a run that shows the stricter rule keeping the workload's rate.
+
+Each finding of the design review has a test or run, listed in the
+*Itasca-SEQ design review* document. Sign-off adds gate-level runs of the same
+testbench, coverage, mutants, equivalence, timing in both modes at the slow and
+fast corners, the port budgets, and the layout checks. Our own scripts cover a
+scan shift simulation through every chain, a short four-state simulation in
+which no control output is unknown after reset, the clock report, the SLVT
+share and the floorplan checks.
