@@ -246,6 +246,7 @@ module itasca_seq #(
     .rst_m         (rst_m),
     .ports_enable  (ports_enable),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .merge_valid   (merge_valid),
     .merge_ready   (merge_ready),
     .merge_unit    (merge_unit),

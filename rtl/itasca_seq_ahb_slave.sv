@@ -142,7 +142,7 @@ module itasca_seq_ahb_slave #(
   assign start_pending = state == OFFLINE && !core_reset;
   assign hold_all = state == SETTLE || readback_busy || start_pending;
   assign abandon = core_reset && (readback_busy || sending || core_running);
-  assign leave_offline = start_pending && !local_write;
+  assign leave_offline = start_pending && !local_write && !acknowledge;
 
   // handshake start for a waiting access
   assign access_start = state == RUNNING && !core_reset && access_wait && !access_started
@@ -169,8 +169,13 @@ module itasca_seq_ahb_slave #(
       end
 
       case (state)
+        // While the core family is in reset its side of the link is held clear,
+        // and its clocks may be stopped with the acknowledge at its power-up
+        // value, so we go offline at once instead of waiting for a quiet link.
         SETTLE: begin
-          if (acknowledge) begin
+          if (core_reset) begin
+            state <= OFFLINE;
+          end else if (acknowledge) begin
             settle_count <= '0;
           end else if (settle_count == $bits(settle_count)'(SETTLE_CYCLES - 1)) begin
             state <= OFFLINE;

@@ -109,6 +109,7 @@ module itasca_seq_core #(
   logic [NUM_UNITS-1:0][127:0] head_record;
   logic [NUM_UNITS-1:0][47:0]  next_timestamp;
   logic [NUM_UNITS-1:0]        hold;
+  logic [NUM_UNITS-1:0]        wait_opening;
   logic [NUM_UNITS-1:0][47:0]  last_timestamp;
   logic [NUM_UNITS-1:0]        request_accept;
   logic [NUM_UNITS-1:0]        request_valid;
@@ -259,6 +260,7 @@ module itasca_seq_core #(
       .head_record      (head_record[u]),
       .next_timestamp   (next_timestamp[u]),
       .hold             (hold[u]),
+      .wait_opening     (wait_opening[u]),
       .last_timestamp   (last_timestamp[u]),
       .request_accept   (request_accept[u]),
       .request_valid    (request_valid[u]),
@@ -275,7 +277,6 @@ module itasca_seq_core #(
   ) u_merge (
     .clk_m           (clk_m),
     .rst_m           (rst_m),
-    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_eligible   (head_eligible),
     .head_look_ahead (head_look_ahead),
@@ -284,6 +285,7 @@ module itasca_seq_core #(
     .head_record     (head_record),
     .next_timestamp  (next_timestamp),
     .hold            (hold),
+    .wait_opening    (wait_opening),
     .last_timestamp  (last_timestamp),
     .pick            (pick),
     .hold_any        (hold_any),

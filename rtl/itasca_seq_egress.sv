@@ -13,6 +13,7 @@ module itasca_seq_egress (
   input  logic         rst_m,
   input  logic         ports_enable,
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   input  logic         merge_valid,
   output logic         merge_ready,
@@ -42,6 +43,7 @@ module itasca_seq_egress (
   logic input_to_store;
   entry_t input_entry;
   logic [7:0] input_address;
+  logic input_clock;
 
   logic [8:0] stored;
   logic [7:0] write_pointer;
@@ -110,12 +112,17 @@ module itasca_seq_egress (
     end
   end
 
-  always_ff @(posedge clk_m) begin
-    if (transfer) begin
-      input_to_store <= !bypass;
-      input_entry <= {merge_unit, merge_seq, merge_record};
-      input_address <= write_pointer;
-    end
+  itasca_seq_clock_gate u_input_gate (
+    .clk     (clk_m),
+    .enable  (transfer),
+    .scan_en (scan_en),
+    .gclk    (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_to_store <= !bypass;
+    input_entry <= {merge_unit, merge_seq, merge_record};
+    input_address <= write_pointer;
   end
 
   // store pointers

@@ -26,6 +26,7 @@ module itasca_seq_head (
   // stores now, and the stores of the last mid-beat edge
   input  logic         feed_sync,
   input  logic         feed_store,
+  input  logic         feed_hold,
   input  logic         gap_store,
   input  logic [31:0]  feed_seq,
   input  logic         feed_written,
@@ -52,6 +53,7 @@ module itasca_seq_head (
   output logic         eligible,
   output logic         look_ahead,
   output logic         hold,
+  output logic         wait_opening,
 
   // state actions
   output logic         release_head,
@@ -87,6 +89,7 @@ module itasca_seq_head (
   logic [8:0]   skip_offset;
   logic         gap_nearer;
   logic         filled;
+  logic         fill_at_expected;
   logic [31:0]  skip_count;
   logic [127:0] marker_record;
 
@@ -144,6 +147,11 @@ module itasca_seq_head (
   logic         new_before_limit;
   logic         current_before_limit;
   logic         beyond_head;
+  logic         arriving;
+  logic         arriving_not_expected;
+  logic         arriving_not_next;
+  logic         arriving_after_release;
+  logic         arriving_after_head;
 
   assign clear = rst_m | ~unit_enable;
   assign beat_edge = ~check_cycle;
@@ -256,11 +264,13 @@ module itasca_seq_head (
 
   assign held_distance = {distance_low[16] ? distance_high_borrow : distance_high, distance_low[15:0]};
 
+  assign fill_at_expected = (feed_store & (feed_seq[7:0] == expected[7:0])) | (gap_store & (gap_seq[7:0] == expected[7:0]));
+
   always_ff @(posedge clk_m) begin
     if (clear) begin
       filled <= 1'b0;
     end else if (check_cycle) begin
-      filled <= (feed_store & (feed_seq[7:0] == expected[7:0])) | (gap_store & (gap_seq[7:0] == expected[7:0]));
+      filled <= fill_at_expected;
     end
   end
 
@@ -442,11 +452,24 @@ module itasca_seq_head (
     marker_seq <= expected;
   end
 
+  // Records the checker takes at this edge, other than the one the head needs
+  // next. Counting them here puts a new wait into the hold register at the store
+  // edge itself rather than one edge later.
+  assign arriving = feed_store | gap_store | feed_hold;
+  assign arriving_not_expected = arriving & ~fill_at_expected;
+  assign arriving_not_next = (feed_store & (feed_seq[7:0] != expected[7:0] + 8'd1)) | (gap_store & (gap_seq[7:0] != expected[7:0] + 8'd1)) | feed_hold;
+  assign arriving_after_release = release_head ? arriving_not_next : arriving_not_expected;
+  assign arriving_after_head = head_marker ? arriving_not_expected : arriving_not_next;
+
+  // A stored or held record that finds E missing opens a wait. The merge blocks
+  // every pick for the two edges until the hold limit includes it.
+  assign wait_opening = synced & unit_enable & ~expected_present & arriving_not_expected & ~hold;
+
   // A unit that was presenting or waiting holds the merge while its head register
   // is empty and something is still stored or held for it. A unit that was idle
   // holds nothing while its first record is read.
-  assign pending_after = (valid_count > {8'd0, release_head}) | held | held_here;
-  assign active_next = synced & unit_enable & pending_after & (active | head_valid | wait_now);
+  assign pending_after = (valid_count > {8'd0, release_head}) | held | held_here | arriving_after_release;
+  assign active_next = synced & unit_enable & pending_after & (active | head_valid | wait_now | wait_opening);
 
   always_ff @(posedge clk_m) begin
     if (rst_m) begin
@@ -476,6 +499,6 @@ module itasca_seq_head (
 
   // look-ahead: the next record is not in a bank yet although something lies beyond
   assign beyond_head = head_marker ? (valid_count != 9'd0) : (valid_count > 9'd1);
-  assign look_ahead = head_valid & ~next_ready & (beyond_head | held | held_here);
+  assign look_ahead = head_valid & ~next_ready & (beyond_head | held | held_here | arriving_after_head);
 
 endmodule

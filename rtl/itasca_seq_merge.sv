@@ -1,6 +1,7 @@
 // Timestamp merge of the unit heads.
-// Every clk_m cycle a comparison tree picks the eligible head with the oldest
-// timestamp, ties going to the lower unit, into the output register. The heads
+// Every clk_m cycle a comparison tree offers the eligible head with the oldest
+// timestamp, ties going to the lower unit, and the egress input register takes it
+// when the egress is ready, which picks it. The heads
 // register their eligibility against the hold limit, the smallest last released
 // timestamp among holding units, which is one cycle old; so after a look-ahead
 // pick every other head is masked for a cycle and the picked timestamp joins the
@@ -12,7 +13,6 @@ module itasca_seq_merge #(
 ) (
   input  logic                        clk_m,
   input  logic                        rst_m,
-  input  logic                        scan_en,
 
   input  logic [NUM_UNITS-1:0]        head_valid,
   input  logic [NUM_UNITS-1:0]        head_eligible,
@@ -22,6 +22,7 @@ module itasca_seq_merge #(
   input  logic [NUM_UNITS-1:0][127:0] head_record,
   input  logic [NUM_UNITS-1:0][47:0]  next_timestamp,
   input  logic [NUM_UNITS-1:0]        hold,
+  input  logic [NUM_UNITS-1:0]        wait_opening,
   input  logic [NUM_UNITS-1:0][47:0]  last_timestamp,
 
   output logic [NUM_UNITS-1:0]        pick,
@@ -62,12 +63,13 @@ module itasca_seq_merge #(
   logic [2*LEAVES-1:1][47:0]  limit_node;
 
   logic                       picking;
+  logic                       opened_first;
+  logic                       opened_second;
   logic [3:0]                 winner;
   logic [127:0]               picked_record;
   logic [31:0]                picked_seq;
   logic                       picked_look_ahead;
   logic                       picked_marker;
-  logic                       output_clock;
 
   // first level for the next cycle: a head that is picked or empty now shows its
   // next record then
@@ -134,7 +136,8 @@ module itasca_seq_merge #(
   end
 
   assign winner = node_unit[1];
-  assign picking = node_valid[1] & (~merge_valid | merge_ready);
+  assign merge_valid = node_valid[1] & ~opened_first & ~opened_second;
+  assign picking = merge_valid & merge_ready;
 
   always_comb begin
     for (int u = 0; u < NUM_UNITS; u++) begin
@@ -160,27 +163,11 @@ module itasca_seq_merge #(
 
   assign marker_picked = picking & picked_marker;
 
-  // output register
-  always_ff @(posedge clk_m) begin
-    if (rst_m) begin
-      merge_valid <= 1'b0;
-    end else begin
-      merge_valid <= picking | (merge_valid & ~merge_ready);
-    end
-  end
-
-  itasca_seq_clock_gate u_output_gate (
-    .clk     (clk_m),
-    .enable  (picking),
-    .scan_en (scan_en),
-    .gclk    (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    merge_unit <= winner;
-    merge_seq <= picked_seq;
-    merge_record <= picked_record;
-  end
+  // The offered head goes straight to the egress input register, which is the
+  // only register between the pick and the egress buffer.
+  assign merge_unit = winner;
+  assign merge_seq = picked_seq;
+  assign merge_record = picked_record;
 
   // Mask after a look-ahead pick. While masked, the picked timestamp also limits the
   // heads' next eligibility.
@@ -191,6 +178,19 @@ module itasca_seq_merge #(
       masked <= picking & picked_look_ahead;
     end
     masked_timestamp <= picked_record[47:0];
+  end
+
+  // A wait opened by a store is in the hold register at the store edge, in the
+  // limit one edge later and in the eligibility the edge after, so the merge picks
+  // nothing for those two edges.
+  always_ff @(posedge clk_m) begin
+    if (rst_m) begin
+      opened_first <= 1'b0;
+      opened_second <= 1'b0;
+    end else begin
+      opened_first <= |wait_opening;
+      opened_second <= opened_first;
+    end
   end
 
   // hold limit, smallest last released timestamp among holding units

@@ -5,17 +5,7 @@ package itasca_seq_pkg;
   localparam int RECORD_BITS = 128;
   localparam int SEQ_BITS = 32;
   localparam int UNIT_BITS = 4;
-  localparam int TS_BITS = 48;
-  localparam int TS_LSB = 0;
-  localparam int TYPE_LSB = 120;
-  localparam int MARKER_COUNT_LSB = 48;
   localparam logic [7:0] TYPE_GAP_MARKER = 8'hFF;
-
-  // window and request sizes
-  localparam int WINDOW_DEPTH = 256;
-  localparam int WINDOW_ADDR_BITS = 8;
-  localparam int GAPREQ_COUNT_BITS = 9;
-  localparam int GAP_QUEUE_DEPTH = 16;
 
   // feed ports
   localparam int FEED_PORTS = 4;
@@ -30,9 +20,7 @@ package itasca_seq_pkg;
 
   // serial arithmetic on sequence numbers, modulo 2^32
   function automatic logic seq_before(input logic [31:0] first, input logic [31:0] second);
-    logic [31:0] difference;
-    difference = first - second;
-    return difference[31];
+    return (first - second) >= 32'h8000_0000;
   endfunction
 
 endpackage

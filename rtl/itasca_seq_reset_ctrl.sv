@@ -25,18 +25,27 @@ module itasca_seq_reset_ctrl (
   localparam int DOMAIN_TAP = 8;
   localparam int STOP_TAP = 32;
 
+  logic rst_n_caught;
   logic reset_request_n;
   logic release_armed;
   logic draining;
   logic [STAGES-1:0] stage;
 
-  // rst_n fall and rise both synchronized
+  // A reset synchronizer catches a low pulse of any width, or one that comes while
+  // clk_w is stopped, and stretches it to at least one clk_w cycle. Its asynchronous
+  // fall is then synchronized again before the thermometer sees it.
+  itasca_seq_reset_sync u_rst_catch (
+    .clk         (clk_w),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_n_caught)
+  );
+
   itasca_seq_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_rst_sync (
     .clk (clk_w),
-    .d   (rst_n),
+    .d   (rst_n_caught),
     .q   (reset_request_n)
   );
 

@@ -43,6 +43,7 @@ module itasca_seq_unit (
   output logic [127:0] head_record,
   output logic [47:0]  next_timestamp,
   output logic         hold,
+  output logic         wait_opening,
   output logic [47:0]  last_timestamp,
 
   // gap request
@@ -162,6 +163,7 @@ module itasca_seq_unit (
     .last_timestamp  (last_timestamp),
     .feed_sync       (feed_sync),
     .feed_store      (feed_store),
+    .feed_hold       (feed_hold),
     .gap_store       (gap_store),
     .feed_seq        (feed_seq),
     .feed_written    (feed_write),
@@ -184,6 +186,7 @@ module itasca_seq_unit (
     .eligible        (head_eligible),
     .look_ahead      (head_look_ahead),
     .hold            (hold),
+    .wait_opening    (wait_opening),
     .release_head    (release_head),
     .skip            (skip),
     .skip_to_held    (skip_to_held),

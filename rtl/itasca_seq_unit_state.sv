@@ -49,21 +49,38 @@ module itasca_seq_unit_state (
   import itasca_seq_pkg::*;
 
   logic        clear;
-  logic [31:0] next_request;
   logic [31:0] window_end;
-  logic        highest_beyond_window;
   logic [31:0] request_limit;
-  logic        limit_is_highest;
-  logic [31:0] highest_after;
-  logic [31:0] request_span;
-  logic        span_postable;
-  logic        span_empty;
-  logic [31:0] request_after;
-  logic        request_bump;
+  logic [31:0] request_reach;
+  logic [31:0] cursor;
+  logic [31:0] cursor_base;
+  logic        settle;
+  logic        in_run;
+  logic        request_pending;
+  logic        request_counted;
+  logic [31:0] run_start;
+  logic [8:0]  run_end;
+  logic [31:0] cursor_group;
+  logic        cursor_stored;
+  logic        over_stored;
+  logic [31:0] above_cursor;
+  logic [31:0] search_bits;
+  logic        search_hit;
+  logic [4:0]  search_position;
+  logic [5:0]  limit_position;
+  logic [5:0]  reach_position;
+  logic        at_reach;
+  logic        at_limit;
+  logic        walk_idle;
+  logic [5:0]  found_position;
+  logic [5:0]  bound_position;
+  logic [5:0]  stop_position;
+  logic [26:0] cursor_next_group;
+  logic [31:0] stop_seq;
+  logic        run_ends;
+  logic        walk_step;
   logic [8:0]  count_up;
   logic [8:0]  count_down;
-  logic        skipped;
-  logic        request_prepared;
   logic        held_clock;
   logic        release_clock;
 
@@ -159,67 +176,122 @@ module itasca_seq_unit_state (
     end
   end
 
-  // The request limit min(H, E + 256) is one edge old when used; H and E only grow,
-  // so it never asks beyond what is missing.
+  // Request bounds, one edge old when used. The run end may not pass
+  // min(H, E + 256), and the cursor may not pass min(H + 1, E + 256). Both only
+  // grow between a sync or skip and the next, so an old value is never too far.
   assign window_end = {expected[31:8] + 24'd1, expected[7:0]};
-  assign highest_beyond_window = seq_before(window_end, highest);
 
   always_ff @(posedge clk_m) begin
-    request_limit <= highest_beyond_window ? window_end : highest;
-    limit_is_highest <= ~highest_beyond_window;
-    highest_after <= highest + 32'd1;
+    request_limit <= seq_before(window_end, highest) ? window_end : highest;
+    request_reach <= seq_before(highest, window_end) ? highest + 32'd1 : window_end;
   end
 
-  assign request_span = request_limit - next_request;
-  assign span_empty = (request_span == 32'd0);
-  assign span_postable = ~span_empty & ((request_span[31:8] == 24'd0) | (request_span == 32'd256));
+  // Request walker. The cursor R is the first sequence that is neither requested
+  // nor known to be stored. Each step looks at the rest of the cursor's 32-bit
+  // group of the bitmap: over stored records it moves to the first clear bit, and
+  // from a missing record it finds the first stored one, which ends the run. A run
+  // that reaches the group end goes on in the next group.
+  assign cursor_group = valid[{cursor[7:5], 5'd0} +: 32];
+  assign cursor_stored = cursor_group[cursor[4:0]];
+  assign over_stored = ~in_run & cursor_stored;
+  assign search_bits = (over_stored ? ~cursor_group : cursor_group) & above_cursor;
 
-  always_ff @(posedge clk_m) begin
-    if (clear) begin
-      request_prepared <= 1'b0;
-      request_bump <= 1'b0;
-    end else if (check_cycle) begin
-      request_prepared <= synced & ~skipped & span_postable;
-      request_bump <= synced & ~skipped & span_empty & limit_is_highest;
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      above_cursor[i] = (i[4:0] >= cursor[4:0]);
     end
   end
 
-  // A skip at the beat edge withdraws the request. H itself was seen, so the
-  // frontier steps over it.
-  assign request_valid = request_prepared & ~skip;
-  assign request_first = next_request;
-
-  always_ff @(posedge clk_m) begin
-    if (check_cycle) begin
-      request_count <= request_span[8:0];
-      request_after <= limit_is_highest ? highest_after : request_limit;
-    end
-  end
-
-  // The frontier catches up with a skip at the next mid-beat edge, which keeps the
-  // serial compare off the skip path; no request is prepared at that edge.
-  always_ff @(posedge clk_m) begin
-    if (clear) begin
-      skipped <= 1'b0;
-    end else if (skip) begin
-      skipped <= 1'b1;
-    end else if (check_cycle) begin
-      skipped <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_m) begin
-    if (clear) begin
-      next_request <= 32'd0;
-    end else if (feed_sync) begin
-      next_request <= feed_seq;
-    end else if (check_cycle) begin
-      if (skipped & seq_before(next_request, expected)) begin
-        next_request <= expected;
+  always_comb begin
+    search_hit = 1'b0;
+    search_position = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (search_bits[i]) begin
+        search_hit = 1'b1;
+        search_position = i[4:0];
       end
-    end else if ((request_valid & request_accept) | (request_bump & ~skip)) begin
-      next_request <= request_after;
     end
   end
+
+  // bounds as positions in the cursor's group, 32 meaning a later group
+  assign limit_position = (request_limit[31:5] == cursor[31:5]) ? {1'b0, request_limit[4:0]} : 6'd32;
+  assign reach_position = (request_reach[31:5] == cursor[31:5]) ? {1'b0, request_reach[4:0]} : 6'd32;
+  assign at_reach = (reach_position[4:0] == cursor[4:0]) & ~reach_position[5];
+  assign at_limit = (limit_position[4:0] == cursor[4:0]) & ~limit_position[5];
+
+  assign found_position = search_hit ? {1'b0, search_position} : 6'd32;
+  assign bound_position = over_stored ? reach_position : limit_position;
+  assign stop_position = (found_position < bound_position) ? found_position : bound_position;
+  assign cursor_next_group = cursor[31:5] + 27'd1;
+  assign stop_seq = {stop_position[5] ? cursor_next_group : cursor[31:5], stop_position[4:0]};
+  assign run_ends = ~over_stored & ~stop_position[5];
+
+  // Idle when nothing is known beyond the cursor, or when the cursor stands on the
+  // record held at the port that a skip has just made E.
+  assign walk_idle = ~in_run & (at_reach | (at_limit & ~cursor_stored));
+  assign walk_step = synced & ~settle & ~request_pending & ~walk_idle;
+
+  // After a sync or a skip the cursor comes up to E at the next edge and the walk
+  // waits one edge for the bounds. A run found below the new E was skipped.
+  assign cursor_base = in_run ? run_start : cursor;
+
+  always_ff @(posedge clk_m) begin
+    if (clear) begin
+      settle <= 1'b0;
+      in_run <= 1'b0;
+      request_pending <= 1'b0;
+      cursor <= 32'd0;
+    end else if (feed_sync) begin
+      settle <= 1'b1;
+      in_run <= 1'b0;
+      request_pending <= 1'b0;
+      cursor <= feed_seq;
+    end else if (skip) begin
+      settle <= 1'b1;
+    end else if (settle) begin
+      settle <= 1'b0;
+      in_run <= 1'b0;
+      cursor <= seq_before(cursor_base, expected) ? expected : cursor_base;
+      if (seq_before(run_start, expected)) begin
+        request_pending <= 1'b0;
+      end
+    end else if (request_pending) begin
+      if (request_accept) begin
+        request_pending <= 1'b0;
+      end
+    end else if (walk_step) begin
+      cursor <= stop_seq;
+      if (~over_stored) begin
+        in_run <= ~run_ends;
+        request_pending <= run_ends;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_m) begin
+    if (walk_step & ~in_run & ~over_stored & ~settle & ~skip & ~feed_sync) begin
+      run_start <= cursor;
+    end
+  end
+
+  always_ff @(posedge clk_m) begin
+    if (walk_step & run_ends & ~settle & ~skip & ~feed_sync) begin
+      run_end <= stop_seq[8:0];
+    end
+  end
+
+  // The count is taken from registers one edge after the run is found, which keeps
+  // the subtraction off the walker's path. A skip withdraws the request at its edge.
+  always_ff @(posedge clk_m) begin
+    if (clear) begin
+      request_counted <= 1'b0;
+    end else begin
+      request_counted <= request_pending & ~request_accept;
+    end
+    request_count <= run_end - run_start[8:0];
+  end
+
+  assign request_valid = request_pending & request_counted & ~skip & ~settle;
+  assign request_first = run_start;
 
 endmodule
