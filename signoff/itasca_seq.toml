@@ -2,10 +2,13 @@
 include = "signoff/itasca_seq.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final/itasca_seq"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final/itasca_seq.def"
-gds = "build/flow/final/itasca_seq.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # Modes
 [[mode]]
@@ -35,3 +38,39 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Power
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb_slave.request", "u_regs.u_config.acknowledge", "u_regs.u_config.cfg_done", "u_reset_ctrl.stage[8]"]
+reason = "request and acknowledge of the four-phase register handshake, the configured flag and the core-reset status each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_rst_catch.first", "u_reset_ctrl.u_rst_catch.second"]
+reason = "rst_n clears the catch flops asynchronously and releases through them; its fall is then synchronized again before the reset sequencer acts"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_hreset_sync.first", "u_regs.u_hreset_sync.second"]
+reason = "hresetn asserts the hclk reset asynchronously and releases it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb_slave.command_write", "u_regs.u_ahb_slave.command_done", "u_regs.u_ahb_slave.command_data", "u_regs.u_ahb_slave.command_address"]
+to = ["u_regs.u_config.held_write", "u_regs.u_config.held_done", "u_regs.u_config.held_data", "u_regs.u_config.held_address"]
+reason = "the command is held stable from before the request rises until the acknowledge returns, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config.read_data"]
+to = ["u_regs.u_ahb_slave.read_capture"]
+reason = "read data is held stable while the acknowledge is high, and the register slave captures it only on the synchronized acknowledge"
+
+# Bus inputs that the registers do not need
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the widest register holds 20 bits, and a slave without bursts tells NONSEQ from IDLE by htrans[1] alone"
