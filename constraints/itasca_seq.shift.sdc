@@ -17,10 +17,21 @@ source constraints/itasca_seq.common.sdc
 source /opt/signoff/sdc.tcl
 
 # every other port
+# The specification gives every port a budget in shift too, so the functional ports keep theirs.
+# Their paths end on the D pins of scan flops, which the cells check whatever scan_en holds.
 set shift_clock [at_mean_arrival scan_clk]
-set shift_inputs [all_inputs -no_clocks]
+set shift_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {rst_n hresetn} ? [continue] : $port} }]
 set shift_outputs [all_outputs]
 set_input_delay {*}$shift_clock -max 3000 $shift_inputs
 set_input_delay {*}$shift_clock -min 0 $shift_inputs
 set_output_delay {*}$shift_clock -max 3000 $shift_outputs
 set_output_delay {*}$shift_clock -min 0 $shift_outputs
+
+# asynchronous resets
+# rst_n enters a two-flop synchronizer on the clk_w pin and hresetn the asynchronous clears of the
+# hclk reset synchronizer, in shift as in the functional mode, so both are only bounded by the
+# same 1.6 ns. rst_n carries a zero input delay so that its path into the synchronizer has a
+# start; its hold check is cut because the synchronizer absorbs any timing of the release.
+set_input_delay 0 -clock scan_clk [get_ports rst_n]
+set_max_delay 1600 -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]

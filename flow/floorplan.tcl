@@ -100,14 +100,17 @@ foreach row [list $north_row $south_row] y [list [expr {$core_high - $north_stri
 
 # egress macros
 # One column at mid-height, set in from the east edge, pins facing west toward the merge.
+# The macros stand apart by a gap, because the clock pin at the top of each west edge is too
+# close to an abutting neighbour's obstruction for the router to reach it cleanly.
 set buffers [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [$inst getName] : [continue]}
 }]]
 set egress_height [expr {double([$egress_master getHeight]) / $dbu}]
-set egress_y [expr {$core_low + ($core_size - [llength $buffers] * $egress_height) / 2}]
+set column_height [expr {[llength $buffers] * $egress_height + ([llength $buffers] - 1) * $egress_gap}]
+set egress_y [expr {$core_low + ($core_size - $column_height) / 2}]
 foreach name $buffers {
     place_macro -macro_name $name -location [list $egress_x $egress_y] -orientation R0
-    set egress_y [expr {$egress_y + $egress_height}]
+    set egress_y [expr {$egress_y + $egress_height + $egress_gap}]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -143,7 +146,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # pins
 # Each interface keeps its bit order along its edge. The clock, reset and scan clock pins sit at
-# the south-west corner, and each chain's scan ports on the south edge below its strip.
+# the south-west corner, and the scan ports on the south edge.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -177,11 +180,45 @@ place_pin -pin_name rst_n -layer M5 -location [list [expr {$core_low + 2.0}] 0] 
 place_pin -pin_name scan_clk -layer M5 -location [list [expr {$core_low + 3.0}] 0] -force_to_die_boundary
 place_pin -pin_name scan_mode -layer M5 -location [list [expr {$core_low + 4.0}] 0] -force_to_die_boundary
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_low + 5.0}] 0] -force_to_die_boundary
-set strip [expr {$core_size / ($scan_chains - 1)}]
+
+# scan ports
+# Each chain's ports would sit below its strip, but the edge margin under a macro or channel that
+# stands on the core's south edge cannot carry their wires, and global routing was congested there.
+# So the ports keep their order and are spread over the stretches of the edge left open.
+set blocked {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] == int(round($core_low * $dbu))} {
+        lappend blocked [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}]]
+    }
+}
+foreach entry $channels {
+    lassign [lindex $entry 0] x0 y0 x1 y1
+    if {$y0 == $core_low} { lappend blocked [list $x0 $x1] }
+}
+set open_spans {}
+set span_start [expr {$core_low + 7.0}]
+foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    if {$low > $span_start} { lappend open_spans [list $span_start $low] }
+    set span_start [expr {max($span_start, $high)}]
+}
+lappend open_spans [list $span_start [expr {$core_high - 8.0}]]
+set open_length 0.0
+foreach span $open_spans {
+    set open_length [expr {$open_length + [lindex $span 1] - [lindex $span 0]}]
+}
+
 for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
-    set x [expr {$core_low + ($chain + 0.25) * $strip}]
-    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list $x 0] -force_to_die_boundary
-    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$x + $strip / 2}] 0] -force_to_die_boundary
+    foreach pin [list scan_in\[$chain\] scan_out\[$chain\]] share [list [expr {$chain + 0.25}] [expr {$chain + 0.75}]] {
+        set offset [expr {$share / ($scan_chains - 1) * $open_length}]
+        foreach span $open_spans {
+            lassign $span low high
+            if {$offset <= $high - $low} break
+            set offset [expr {$offset - ($high - $low)}]
+        }
+        place_pin -pin_name $pin -layer M5 -location [list [expr {$low + $offset}] 0] -force_to_die_boundary
+    }
 }
 set chain [expr {$scan_chains - 1}]
 place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$core_high - 6.0}] 0] -force_to_die_boundary

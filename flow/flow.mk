@@ -18,7 +18,8 @@ DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-CONSTRAINTS := constraints/itasca_seq.func.sdc constraints/itasca_seq.shift.sdc constraints/itasca_seq.common.sdc
+# The stages read only the functional constraints. The shift mode is audited on the placed database.
+CONSTRAINTS := constraints/itasca_seq.func.sdc constraints/itasca_seq.common.sdc
 FLOW_LIBRARY := flow/setup.tcl flow/settings.tcl
 
 export THREADS DESIGN_TOP NUM_UNITS PLATFORM_DIR SLOW_LIBS MACRO_LIBS DONT_USE_CELLS FLOW_DIR
@@ -98,7 +99,8 @@ test-checks:
 		> $(FLOW_DIR)/test_checks/slvt.log; test $$? -eq 1 && grep -q "FAIL: SLVT share above" $(FLOW_DIR)/test_checks/slvt.log
 	@python3 scripts/check_floorplan.py $(BAD_LAYOUT) $(CHECK_LEFS) --settings tests/cases/flow_checks/bad_settings.tcl \
 		> $(FLOW_DIR)/test_checks/floorplan.log; test $$? -eq 1
-	@for finding in "not square" "an egress macro is not unrotated" "pin feed0_valid is on the south edge" \
+	@for finding in "not square" "an egress macro is not unrotated" "egress macros u_buffer and u_buffer_1 stand 0.000 um apart" \
+		"pin feed0_valid is on the south edge" "pin scan_in.0. lies under a macro" \
 		"chain 0 does not reach" "routes up to M8" "has no pins on M7"; do \
 		grep -q "^FAIL: .*$$finding" $(FLOW_DIR)/test_checks/floorplan.log || { echo "missed: $$finding"; exit 1; }; done
 	@echo "layout checks reject the broken layout"

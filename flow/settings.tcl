@@ -6,6 +6,8 @@ set core_margin 2.16
 set window_channel 15.0
 set window_pair_gap 12.0
 set egress_edge_gap 15.0
+# The egress gap is the macro halo rounded up to whole M4 tracks, on which the macros are placed.
+set egress_gap 1.104
 set north_strip 15.12
 set macro_halo 1.08
 

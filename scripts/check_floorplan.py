@@ -23,6 +23,8 @@ try:
     target = float(flow["core_utilization"])
     channel = float(flow["window_channel"])
     edge_gap = float(flow["egress_edge_gap"])
+    egress_gap = float(flow["egress_gap"])
+    halo = float(flow["macro_halo"])
     top_layer = flow["max_routing_layer"]
 except (CheckError, KeyError, ValueError) as error:
     fail_unreadable(f"cannot read the layout or the settings: {error}")
@@ -109,6 +111,10 @@ if buffers:
         fail(f"egress column ends {x1 - right:.2f} um from the east edge, not {edge_gap}")
     if abs((bottom + top) / 2 - (y0 + y1) / 2) > 5.0:
         fail("egress column is not at mid-height")
+    stacked = sorted(buffers.items(), key=lambda item: item[1][1])
+    for (lower, (_, ly, _, lh, _)), (upper, (_, uy, *_)) in zip(stacked, stacked[1:]):
+        if uy - (ly + lh) < egress_gap - 1e-3:
+            fail(f"egress macros {lower} and {upper} stand {uy - ly - lh:.3f} um apart, less than {egress_gap}")
 
 # channel keep-outs
 fences = [region for region in layout.regions.values() if region["type"] == "FENCE"]
@@ -176,6 +182,17 @@ for pin in signal_pins:
         if side(pin) != edge or not low <= along(pin) <= high:
             fail(f"pin {name} is on the {side(pin)} edge at {100 * along(pin):.0f}%, not {edge} {100 * low:.0f}-{100 * high:.0f}%")
             break
+
+# Scan ports stay out of the edge margin under a macro or channel that stands on the core's south
+# edge, halo included.
+south = [(x - halo, x + w + halo) for x, y, w, *_ in list(windows.values()) + list(buffers.values()) if abs(y - y0) < 1e-3]
+south += [(box[0], box[2]) for box, *_ in channels if abs(box[1] - y0) < 1e-3]
+for pin in signal_pins:
+    name = pin.replace("\\", "")
+    if re.match(r"^scan_(in|out)\[", name) and layout.pins[pin]["place"] and side(pin) == "south":
+        x = layout.pins[pin]["place"][0]
+        if any(low < x < high for low, high in south):
+            fail(f"pin {name} lies under a macro or channel on the south edge")
 
 # scan chains
 # Each chain runs from scan_in[k] through the SI pins of its flops to scan_out[k]; repair may

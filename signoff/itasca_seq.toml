@@ -4,9 +4,10 @@ design = "design.json"
 
 [vars]
 layout = "build/flow/final/itasca_seq"
+synthesis = "build/flow/synth.v"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$synthesis"
 def = "$layout.def"
 gds = "$layout.gds"
 

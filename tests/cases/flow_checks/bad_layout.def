@@ -4,12 +4,15 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN itasca_seq ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 64320 54320 ) ;
-ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 1110 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 2160 2430 N DO 1110 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 2160 51890 FS DO 1110 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
-    - u_buffer fakeram_256x64 + FIXED ( 40000 5000 ) FS ;
+DIEAREA ( 0 0 ) ( 164320 154320 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 2960 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 2160 2430 N DO 2960 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 151890 FS DO 2960 BY 1 STEP 54 0 ;
+COMPONENTS 9 ;
+    - u_buffer fakeram_256x64 + FIXED ( 100000 5000 ) FS ;
+    - u_buffer_1 fakeram_256x64 + FIXED ( 100000 47000 ) N ;
+    - u_buffer_2 fakeram_256x64 + FIXED ( 100000 89000 ) N ;
+    - u_window fakeram_256x128 + FIXED ( 4000 2160 ) N ;
     - u_logic_0 INVx1_ASAP7_75t_SL + PLACED ( 2160 2160 ) FS ;
     - u_logic_1 INVx1_ASAP7_75t_SL + PLACED ( 2376 2160 ) FS ;
     - u_logic_2 INVx1_ASAP7_75t_SL + PLACED ( 2592 2160 ) FS ;
