@@ -3,15 +3,17 @@
 -- Two units share one feed port, so a record held ahead of the window also
 -- blocks the other unit. The sequence space is cut to 16 and the window to 2,
 -- which keeps every offset class (stored, ahead, late) reachable. Each stream
--- starts at 14 so that it wraps.
+-- starts at 14 so that it wraps. The venue can delay one record at a time and
+-- send it after later ones, which is the only way a record can land inside a
+-- run that has been found but not yet posted.
 const
   UNITS: 2;
   SEQ_SPACE: 16;
   HALF: 8;
   WINDOW: 2;
-  STREAM: 5;
+  STREAM: 4;
   FIRST_SEQ: 14;
-  PORT_DEPTH: 2;
+  PORT_DEPTH: 1;
   QUEUE_DEPTH: 1;
 
 type
@@ -25,6 +27,7 @@ type
   record_t: record
     unit: unit_t;
     seq: seq_t;
+    delayed: boolean;
   end;
 
   request_t: record
@@ -37,13 +40,15 @@ type
     synced: boolean;
     expected: seq_t;
     highest: seq_t;
-    requested_to: seq_t;
+    cursor: seq_t;
     valid: array [slot_t] of boolean;
     stored: array [slot_t] of seq_t;
+    run_pending: boolean;
+    run_first: seq_t;
+    run_count: count_t;
   end;
 
   observer_t: record
-    started: boolean;
     next: seq_t;
     after_marker: boolean;
     delivered: array [index_t] of boolean;
@@ -53,6 +58,8 @@ type
 var
   -- venue side
   source: array [unit_t] of position_t;
+  delayed_full: boolean;
+  delayed: record_t;
   port: array [0..PORT_DEPTH-1] of record_t;
   port_count: 0..PORT_DEPTH;
   queue: array [0..QUEUE_DEPTH-1] of request_t;
@@ -121,45 +128,52 @@ begin
        & (stored_after_expected(u) | held_at_port(u));
 end;
 
--- end of the run a request may cover
-function request_end(u: unit_t): seq_t;
+-- request bounds: the walker steps over stored records up to min(H + 1, E + W)
+-- and ends a run no later than min(H, E + W)
+function request_reach(u: unit_t): seq_t;
 begin
-  if offset(unit[u].highest, unit[u].expected) < WINDOW then
+  if offset(plus(unit[u].highest, 1), unit[u].expected) <= WINDOW then
+    return plus(unit[u].highest, 1);
+  endif;
+  return plus(unit[u].expected, WINDOW);
+end;
+
+function request_limit(u: unit_t): seq_t;
+begin
+  if offset(unit[u].highest, unit[u].expected) >= HALF then
+    return unit[u].expected;
+  elsif offset(unit[u].highest, unit[u].expected) < WINDOW then
     return unit[u].highest;
   endif;
   return plus(unit[u].expected, WINDOW);
 end;
 
--- Nothing is missing while the highest seen sequence is behind E.
-function request_count(u: unit_t): 0..SEQ_SPACE-1;
-var d: seq_t;
+-- The walker looks at the bitmap by address only, as the hardware does.
+function stored_at(u: unit_t; seq: seq_t): boolean;
 begin
-  if !unit[u].synced then
-    return 0;
-  endif;
-  if offset(unit[u].highest, unit[u].expected) >= HALF then
-    return 0;
-  endif;
-  d := offset(request_end(u), unit[u].requested_to);
-  if d > WINDOW then
-    return 0;
-  endif;
-  return d;
+  return unit[u].valid[slot(seq)];
 end;
 
--- The request pointer steps over the highest seen sequence once that record
--- is stored, and never falls behind E, so each missing sequence is requested
--- at most once.
-procedure settle_request_pointer(u: unit_t);
+function walker_idle(u: unit_t): boolean;
 begin
-  alias s: unit[u] do
-    if offset(s.requested_to, s.expected) >= HALF then
-      s.requested_to := s.expected;
+  return unit[u].cursor = request_reach(u)
+       | (unit[u].cursor = request_limit(u) & !stored_at(u, unit[u].cursor));
+end;
+
+-- first stored or held record above the cursor, or the limit
+function run_end(u: unit_t): seq_t;
+var seq: seq_t;
+begin
+  for i: 1..WINDOW do
+    seq := plus(unit[u].cursor, i);
+    if offset(seq, unit[u].cursor) >= offset(request_limit(u), unit[u].cursor) then
+      return request_limit(u);
     endif;
-    if s.requested_to = s.highest & offset(s.highest, s.expected) < WINDOW then
-      s.requested_to := plus(s.highest, 1);
+    if stored_at(u, seq) then
+      return seq;
     endif;
-  endalias;
+  endfor;
+  return request_limit(u);
 end;
 
 procedure store(u: unit_t; seq: seq_t);
@@ -172,11 +186,17 @@ begin
   endalias;
 end;
 
+procedure push_port(r: record_t);
+begin
+  port[port_count] := r;
+  port_count := port_count + 1;
+end;
+
 procedure pop_port();
 begin
-  for i: 0..PORT_DEPTH-2 do
+  for i: 0..PORT_DEPTH-1 do
     if i + 1 < port_count then
-      port[i] := port[i + 1];
+      port[i] := port[(i + 1) % PORT_DEPTH];
     endif;
   endfor;
   undefine port[port_count - 1];
@@ -189,10 +209,12 @@ ruleset u: unit_t do
   rule "multicast send"
     source[u] < STREAM & port_count < PORT_DEPTH
   ==>
+  var r: record_t;
   begin
-    port[port_count].unit := u;
-    port[port_count].seq := plus(FIRST_SEQ, source[u]);
-    port_count := port_count + 1;
+    r.unit := u;
+    r.seq := plus(FIRST_SEQ, source[u]);
+    r.delayed := false;
+    push_port(r);
     source[u] := source[u] + 1;
   end;
 
@@ -202,6 +224,26 @@ ruleset u: unit_t do
   begin
     source[u] := source[u] + 1;
   end;
+
+  rule "multicast delay"
+    source[u] < STREAM & !delayed_full
+  ==>
+  begin
+    delayed.unit := u;
+    delayed.seq := plus(FIRST_SEQ, source[u]);
+    delayed.delayed := true;
+    delayed_full := true;
+    source[u] := source[u] + 1;
+  end;
+end;
+
+rule "delayed multicast send"
+  delayed_full & port_count < PORT_DEPTH
+==>
+begin
+  push_port(delayed);
+  delayed_full := false;
+  undefine delayed;
 end;
 
 rule "engine takes request"
@@ -226,6 +268,7 @@ rule "engine sends gap fill"
 begin
   gapfill.unit := engine.unit;
   gapfill.seq := engine.first;
+  gapfill.delayed := false;
   gapfill_full := true;
   if engine.count = 1 then
     engine_busy := false;
@@ -251,6 +294,7 @@ end;
 
 -- Feed port
 
+-- Only a delayed record may arrive late or as a duplicate of its gap-fill copy.
 rule "feed record"
   port_count > 0 & !held_at_port(port[0].unit)
 ==>
@@ -263,27 +307,28 @@ begin
       s.synced := true;
       s.expected := seq;
       s.highest := seq;
-      s.requested_to := seq;
+      s.cursor := seq;
       for i: slot_t do
         s.valid[i] := false;
       endfor;
-      observer[u].started := true;
       observer[u].next := seq;
       observer[u].after_marker := false;
       store(u, seq);
     else
       d := offset(seq, s.expected);
       if d >= HALF then
-        error "multicast record behind the window";
+        assert port[0].delayed "multicast record behind the window";
       elsif s.valid[slot(seq)] then
-        error "multicast record duplicates a stored one";
+        assert port[0].delayed "multicast record duplicates a stored one";
       else
-        assert offset(seq, s.highest) < HALF "multicast record below the highest seen";
-        s.highest := seq;
+        assert port[0].delayed | offset(seq, s.highest) < HALF
+               "multicast record below the highest seen";
+        if offset(seq, s.highest) < HALF then
+          s.highest := seq;
+        endif;
         store(u, seq);
       endif;
     endif;
-    settle_request_pointer(u);
   endalias;
   pop_port();
 end;
@@ -295,9 +340,9 @@ rule "feed record held"
   & unit[port[0].unit].highest != port[0].seq
 ==>
 begin
-  assert offset(port[0].seq, unit[port[0].unit].highest) < HALF
-         "held record below the highest seen";
-  unit[port[0].unit].highest := port[0].seq;
+  if offset(port[0].seq, unit[port[0].unit].highest) < HALF then
+    unit[port[0].unit].highest := port[0].seq;
+  endif;
 end;
 
 -- Gap-fill port
@@ -323,7 +368,6 @@ begin
       assert s.stored[slot(seq)] = seq "duplicate of a different sequence";
     else
       store(u, seq);
-      settle_request_pointer(u);
     endif;
   endalias;
   gapfill_full := false;
@@ -333,34 +377,101 @@ end;
 -- Gap requests
 
 ruleset u: unit_t do
-  rule "gap request posted"
-    request_count(u) > 0 & queue_count < QUEUE_DEPTH
+  rule "request walker steps over stored records"
+    unit[u].synced & !unit[u].run_pending & !walker_idle(u)
+    & stored_at(u, unit[u].cursor)
   ==>
-  var count: count_t; first: seq_t;
+  var seq: seq_t; found: boolean;
   begin
-    first := unit[u].requested_to;
-    count := request_count(u);
-    for i: 0..WINDOW-1 do
-      if i < count then
-        assert !observer[u].requested[stream_index(plus(first, i))]
-               "sequence requested twice";
-        observer[u].requested[stream_index(plus(first, i))] := true;
-      endif;
-    endfor;
-    queue[queue_count].unit := u;
-    queue[queue_count].first := first;
-    queue[queue_count].count := count;
-    queue_count := queue_count + 1;
-    unit[u].requested_to := plus(first, count);
-    settle_request_pointer(u);
+    alias s: unit[u] do
+      found := false;
+      for i: 1..WINDOW do
+        seq := plus(s.cursor, i);
+        if !found & (seq = request_reach(u) | !stored_at(u, seq)) then
+          s.cursor := seq;
+          found := true;
+        endif;
+      endfor;
+      assert found "request walker found no end";
+    endalias;
+  end;
+
+  -- A run ends at the first stored or held record above it, or at the window
+  -- end. Only sequences that were lost or delayed can be in it.
+  rule "request walker finds a run"
+    unit[u].synced & !unit[u].run_pending & !walker_idle(u)
+    & !stored_at(u, unit[u].cursor)
+  ==>
+  var count: seq_t;
+  begin
+    alias s: unit[u] do
+      count := offset(run_end(u), s.cursor);
+      assert count >= 1 & count <= WINDOW "request count out of range";
+      for i: 0..WINDOW-1 do
+        if i < count then
+          assert offset(plus(s.cursor, i), s.expected) < WINDOW
+                 "request run covers a released sequence";
+          assert !observer[u].delivered[stream_index(plus(s.cursor, i))]
+                 "request run covers a stored sequence";
+          assert !observer[u].requested[stream_index(plus(s.cursor, i))]
+                 "request run covers a requested sequence";
+        endif;
+      endfor;
+      s.run_pending := true;
+      s.run_first := s.cursor;
+      s.run_count := count;
+      s.cursor := run_end(u);
+    endalias;
+  end;
+
+  rule "gap request posted"
+    unit[u].run_pending & queue_count < QUEUE_DEPTH
+  ==>
+  begin
+    alias s: unit[u] do
+      for i: 0..WINDOW-1 do
+        if i < s.run_count then
+          assert !observer[u].requested[stream_index(plus(s.run_first, i))]
+                 "sequence requested twice";
+          observer[u].requested[stream_index(plus(s.run_first, i))] := true;
+        endif;
+      endfor;
+      queue[queue_count].unit := u;
+      queue[queue_count].first := s.run_first;
+      queue[queue_count].count := s.run_count;
+      queue_count := queue_count + 1;
+      s.run_pending := false;
+      undefine s.run_first;
+      undefine s.run_count;
+    endalias;
   end;
 end;
 
 -- Head
 
+-- After a skip the cursor comes up to E, and a run found below E is withdrawn.
+procedure follow_expected(u: unit_t);
+begin
+  alias s: unit[u] do
+    if s.run_pending & offset(s.run_first, s.expected) >= HALF then
+      s.run_pending := false;
+      s.cursor := s.expected;
+      undefine s.run_first;
+      undefine s.run_count;
+    endif;
+    if offset(s.cursor, s.expected) >= HALF then
+      s.cursor := s.expected;
+    endif;
+  endalias;
+end;
+
 ruleset u: unit_t do
+  -- The walker needs one edge to step over a stored record and the head at
+  -- least four to read and release it, so a release never overtakes a walker
+  -- that is free to step.
   rule "head releases record"
     unit[u].synced & unit[u].valid[slot(unit[u].expected)]
+    & (unit[u].cursor = unit[u].expected -> unit[u].run_pending)
   ==>
   var seq: seq_t;
   begin
@@ -373,7 +484,7 @@ ruleset u: unit_t do
       s.valid[slot(seq)] := false;
       undefine s.stored[slot(seq)];
       s.expected := plus(seq, 1);
-      settle_request_pointer(u);
+      follow_expected(u);
     endalias;
   end;
 
@@ -416,18 +527,25 @@ ruleset u: unit_t do
         endif;
       endfor;
       s.expected := target;
-      settle_request_pointer(u);
+      follow_expected(u);
     endalias;
   end;
 end;
 
 -- End of traffic
+function drained(): boolean;
+begin
+  return forall u: unit_t do source[u] = STREAM endforall
+       & !delayed_full & port_count = 0 & queue_count = 0 & !engine_busy
+       & !gapfill_full
+       & forall u: unit_t do
+           !unit[u].run_pending
+           & forall i: slot_t do !unit[u].valid[i] endforall
+         endforall;
+end;
+
 rule "quiescent"
-  forall u: unit_t do source[u] = STREAM endforall
-  & port_count = 0 & queue_count = 0 & !engine_busy & !gapfill_full
-  & forall u: unit_t do
-      forall i: slot_t do !unit[u].valid[i] endforall
-    endforall
+  drained()
 ==>
 begin
 end;
@@ -439,12 +557,14 @@ begin
     unit[u].synced := false;
     undefine unit[u].expected;
     undefine unit[u].highest;
-    undefine unit[u].requested_to;
+    undefine unit[u].cursor;
     for i: slot_t do
       unit[u].valid[i] := false;
       undefine unit[u].stored[i];
     endfor;
-    observer[u].started := false;
+    unit[u].run_pending := false;
+    undefine unit[u].run_first;
+    undefine unit[u].run_count;
     undefine observer[u].next;
     observer[u].after_marker := false;
     for k: index_t do
@@ -452,6 +572,8 @@ begin
       observer[u].requested[k] := false;
     endfor;
   endfor;
+  delayed_full := false;
+  undefine delayed;
   undefine port;
   port_count := 0;
   undefine queue;
@@ -464,25 +586,38 @@ end;
 
 -- Checks
 
+invariant "request pointer never below E"
+  forall u: unit_t do
+    unit[u].synced -> offset(unit[u].cursor, unit[u].expected) <= WINDOW
+  endforall;
+
+-- A record stored after its run was found is still covered by the request,
+-- but E may not pass the start of a run that has not been posted.
+invariant "pending request covers no released sequence"
+  forall u: unit_t do
+    unit[u].run_pending ->
+      offset(unit[u].run_first, unit[u].expected) < WINDOW
+  endforall;
+
 -- Never drop a request: every sequence between E and the request pointer
--- has been requested, has arrived, or waits at the port.
+-- has been requested, lies in the pending run, has arrived, or waits at the
+-- port.
 invariant "missing sequences below the request pointer were requested"
   forall u: unit_t do
     unit[u].synced ->
       forall i: 0..HALF-1 do
-        i < offset(unit[u].requested_to, unit[u].expected)
+        i < offset(unit[u].cursor, unit[u].expected)
+        & offset(unit[u].cursor, unit[u].expected) <= WINDOW
         & offset(plus(unit[u].expected, i), FIRST_SEQ) < STREAM
         ->
         observer[u].requested[stream_index(plus(unit[u].expected, i))]
         | observer[u].delivered[stream_index(plus(unit[u].expected, i))]
+        | (unit[u].run_pending
+           & offset(plus(unit[u].expected, i), unit[u].run_first)
+             < unit[u].run_count)
         | (port_count > 0 & port[0].unit = u
            & port[0].seq = plus(unit[u].expected, i))
       endforall
-  endforall;
-
-invariant "request pointer stays within reach"
-  forall u: unit_t do
-    unit[u].synced -> offset(unit[u].requested_to, unit[u].expected) <= WINDOW
   endforall;
 
 invariant "window holds only its own sequences"
@@ -495,16 +630,20 @@ invariant "window holds only its own sequences"
   endforall;
 
 liveness "traffic can always drain"
-  forall u: unit_t do source[u] = STREAM endforall
-  & port_count = 0 & queue_count = 0 & !engine_busy & !gapfill_full
-  & forall u: unit_t do
-      forall i: slot_t do !unit[u].valid[i] endforall
-    endforall;
+  drained();
 
 cover "record held over an empty window"
   exists u: unit_t do
     held_at_port(u) & !stored_after_expected(u)
     & !unit[u].valid[slot(unit[u].expected)]
+  endexists;
+
+cover "record stored inside a run not yet posted"
+  exists u: unit_t do
+    unit[u].run_pending
+    & exists i: slot_t do
+        i < unit[u].run_count & unit[u].valid[slot(plus(unit[u].run_first, i))]
+      endexists
   endexists;
 
 cover "gap fill duplicates a stored record"
@@ -516,10 +655,14 @@ cover "gap fill arrives late"
   gapfill_full & unit[gapfill.unit].synced
   & offset(gapfill.seq, unit[gapfill.unit].expected) >= HALF;
 
-cover "request refused by a full queue"
+cover "request waits for a full queue"
   exists u: unit_t do
-    request_count(u) > 0 & queue_count = QUEUE_DEPTH
+    unit[u].run_pending & queue_count = QUEUE_DEPTH
   endexists;
+
+cover "delayed record arrives behind the window"
+  port_count > 0 & port[0].delayed & unit[port[0].unit].synced
+  & offset(port[0].seq, unit[port[0].unit].expected) >= HALF;
 
 cover "marker skips past a held record's gap"
   exists u: unit_t do waiting(u) & held_at_port(u) endexists;

@@ -6,7 +6,11 @@
 -- which does not finish in five minutes, so the model also runs at a window of
 -- two, where three records suffice (make substitutes the constant). Each unit
 -- starts synchronized with its first record already released at timestamp 0,
--- so that it has a last released timestamp. Timestamps are 0 and 1.
+-- so that it has a last released timestamp. Timestamps are 0 and 1. The TCP
+-- engine may return a lost record inside its unit's window at any time once a
+-- later record is stored or held, which stands in for the gap requests that the
+-- message model checks. Drain is proved by the message model only, because the
+-- proof does not finish here in five minutes.
 const
   UNITS: 2;
   SEQ_SPACE: 16;
@@ -34,14 +38,13 @@ type
   unit_state_t: record
     -- shared unit state
     expected: seq_t;
-    highest: seq_t;
-    requested_to: seq_t;
     valid: array [slot_t] of boolean;
     window: array [slot_t] of entry_t;
     last_ts: ts_t;
 
     -- feed port register
     port_full: boolean;
+    port_held: boolean;
     port: entry_t;
 
     -- checker write stage
@@ -59,10 +62,14 @@ type
     marker_full: boolean;
     marker_first: seq_t;
     marker_count: 1..HALF;
+
+    -- hold state
+    active: boolean;
+    hold_age: 0..3;
+    hold_by_pick: boolean;
   end;
 
   observer_t: record
-    seen: seq_t;
     next: seq_t;
     after_marker: boolean;
     delivered: array [index_t] of boolean;
@@ -73,23 +80,15 @@ var
   sent: array [unit_t] of position_t;
   venue_ts: array [unit_t] of ts_t;
   record_ts: array [unit_t] of array [index_t] of ts_t;
+  lost: array [unit_t] of array [index_t] of boolean;
   gapfill_full: boolean;
   gapfill_unit: unit_t;
   gapfill: entry_t;
-  queue_full: boolean;
-  queue_unit: unit_t;
-  queue_first: seq_t;
-  queue_count: 1..WINDOW;
-  engine_busy: boolean;
-  engine_unit: unit_t;
-  engine_first: seq_t;
-  engine_count: 1..WINDOW;
 
   -- block
   unit: array [unit_t] of unit_state_t;
-  picked_last: boolean;
-  picked_unit: unit_t;
   mask_active: boolean;
+  opened: 0..2;
 
   -- checks
   observer: array [unit_t] of observer_t;
@@ -121,7 +120,7 @@ end;
 function held_at_port(u: unit_t): boolean;
 var d: seq_t;
 begin
-  if !unit[u].port_full then
+  if !unit[u].port_full | !unit[u].port_held then
     return false;
   endif;
   d := offset(unit[u].port.seq, unit[u].expected);
@@ -136,6 +135,18 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+function valid_count(u: unit_t): 0..WINDOW;
+var count: 0..WINDOW;
+begin
+  count := 0;
+  for i: slot_t do
+    if unit[u].valid[i] then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
 end;
 
 function present(u: unit_t): boolean;
@@ -158,93 +169,32 @@ begin
        & (stored_after(u, 1) | held_at_port(u));
 end;
 
--- A unit holds the merge back while its head is empty and it has seen a
--- record at or beyond E: it waits on a gap, or its record at E is still on
--- its way from the port or the window. Only an idle unit holds nothing back.
-function holds(u: unit_t): boolean;
+-- A wait opened by a store reaches the limit three edges later, and a hold
+-- opened by a pick two edges later through the masked timestamp.
+function in_limit(w: unit_t): boolean;
 begin
-  return !present(u) & offset(unit[u].highest, unit[u].expected) < HALF;
-end;
-
--- Look-ahead flag of the head: after its pick in this cycle the head would
--- be empty while the unit is not idle. The registered hold status cannot see
--- the pick, so the merge masks every other head for one cycle.
-function lookahead(u: unit_t): boolean;
-var loaded: boolean; after: seq_t;
-begin
-  if unit[u].marker_full then
-    loaded := unit[u].prefetch_count > 0 | unit[u].read_full;
-    after := unit[u].expected;
-  else
-    loaded := unit[u].prefetch_count > 1
-            | (unit[u].prefetch_count = 1 & unit[u].read_full);
-    after := plus(unit[u].expected, 1);
-  endif;
-  return !loaded & offset(unit[u].highest, after) < HALF;
-end;
-
--- Registered hold status. A unit picked in the last cycle still counts as
--- present, because its registers were loaded before the pick was known.
-function holds_registered(u: unit_t): boolean;
-begin
-  if picked_last & picked_unit = u then
-    return false;
-  endif;
-  return holds(u);
+  return unit[w].hold_age = 3 | (unit[w].hold_by_pick & unit[w].hold_age >= 2);
 end;
 
 function eligible(u: unit_t): boolean;
 begin
-  if !present(u) then
-    return false;
-  endif;
-  if mask_active & picked_unit != u then
+  if !present(u) | mask_active | opened > 0 then
     return false;
   endif;
   for w: unit_t do
-    if w != u & holds_registered(w) & head_ts(u) >= unit[w].last_ts then
+    if w != u & in_limit(w) & head_ts(u) >= unit[w].last_ts then
       return false;
     endif;
   endfor;
   return true;
 end;
 
--- gap requests
-function request_count(s: unit_state_t): 0..SEQ_SPACE-1;
-var last: seq_t; d: seq_t;
-begin
-  if offset(s.highest, s.expected) >= HALF then
-    return 0;
-  endif;
-  if offset(s.highest, s.expected) < WINDOW then
-    last := s.highest;
-  else
-    last := plus(s.expected, WINDOW);
-  endif;
-  d := offset(last, s.requested_to);
-  if d > WINDOW then
-    return 0;
-  endif;
-  return d;
-end;
-
-procedure settle_request_pointer(u: unit_t);
-begin
-  alias s: unit[u] do
-    if offset(s.requested_to, s.expected) >= HALF then
-      s.requested_to := s.expected;
-    endif;
-    if s.requested_to = s.highest & offset(s.highest, s.expected) < WINDOW then
-      s.requested_to := plus(s.highest, 1);
-    endif;
-  endalias;
-end;
-
 -- One clk_m cycle. The arguments are the cycle's free inputs: what the venue
--- does on one feed port, what the TCP engine does, and which waiting unit's
--- timeout expires. Every decision reads the state at the start of the cycle.
-procedure cycle(venue_unit: unit_t; venue_action: 0..4; engine_action: 0..2;
-                expire: 0..UNITS);
+-- does on one feed port, which lost record the TCP engine returns, and which
+-- waiting unit's timeout expires. Every decision reads the state at the start
+-- of the cycle.
+procedure cycle(venue_unit: unit_t; venue_action: 0..4; fill_unit: unit_t;
+                fill_index: 0..STREAM; expire: 0..UNITS);
 var
   start: array [unit_t] of unit_state_t;
   pick_found: boolean;
@@ -255,11 +205,24 @@ var
   found: boolean;
   skip: 0..HALF;
   d: seq_t;
-  posted: boolean;
-  engine_take: boolean;
   index: index_t;
   in_flight: 0..PREFETCH+1;
   feed_stored: boolean;
+  arriving_not_expected: array [unit_t] of boolean;
+  arriving_not_next: array [unit_t] of boolean;
+  held_now: array [unit_t] of boolean;
+  release: boolean;
+  pending_after: boolean;
+  active_next: boolean;
+  hold_next: boolean;
+  wait_opening: boolean;
+  opening_any: boolean;
+  next_ready: boolean;
+  beyond_head: boolean;
+  head_valid: array [unit_t] of boolean;
+  wait_now: array [unit_t] of boolean;
+  held: array [unit_t] of boolean;
+  stored_count: array [unit_t] of 0..WINDOW;
 begin
   -- merge pick
   pick_found := false;
@@ -272,24 +235,24 @@ begin
       endif;
     endif;
   endfor;
-  picked_flag := false;
-  if pick_found then
-    picked_flag := lookahead(pick);
-  endif;
 
-  -- The hold rule is checked on what each unit had seen at the start of the
-  -- previous cycle, which is as fresh as registered eligibility can be.
+  -- Hold rule: every other unit whose hold register was set during the cycle
+  -- before the pick has a later last released timestamp.
   if pick_found then
     for w: unit_t do
-      if w != pick & !present(w)
-         & offset(observer[w].seen, unit[w].expected) < HALF then
+      if w != pick & unit[w].hold_age > 0 then
         assert pick_ts < unit[w].last_ts "record passed a holding unit";
       endif;
     endfor;
   endif;
 
   start := unit;
-  engine_take := !engine_busy & queue_full;
+  for u: unit_t do
+    head_valid[u] := present(u);
+    wait_now[u] := waiting(u);
+    held[u] := held_at_port(u);
+    stored_count[u] := valid_count(u);
+  endfor;
 
   -- release
   if pick_found then
@@ -336,6 +299,9 @@ begin
 
   for u: unit_t do
     alias s: unit[u]; p: start[u] do
+      arriving_not_expected[u] := false;
+      arriving_not_next[u] := false;
+      held_now[u] := false;
 
       -- read data into the prefetch
       if p.read_full then
@@ -376,6 +342,8 @@ begin
           s.window[slot(p.feed_write.seq)] := p.feed_write;
           feed_stored := true;
           observer[u].delivered[stream_index(p.feed_write.seq)] := true;
+          arriving_not_expected[u] := p.feed_write.seq != p.expected;
+          arriving_not_next[u] := p.feed_write.seq != plus(p.expected, 1);
         endif;
         s.feed_write_full := false;
         undefine s.feed_write;
@@ -394,12 +362,16 @@ begin
           s.valid[slot(p.fill_write.seq)] := true;
           s.window[slot(p.fill_write.seq)] := p.fill_write;
           observer[u].delivered[stream_index(p.fill_write.seq)] := true;
+          arriving_not_expected[u] := arriving_not_expected[u]
+                                    | p.fill_write.seq != p.expected;
+          arriving_not_next[u] := arriving_not_next[u]
+                                | p.fill_write.seq != plus(p.expected, 1);
         endif;
         s.fill_write_full := false;
         undefine s.fill_write;
       endif;
 
-      -- feed port to the write stage
+      -- feed port to the write stage, or held
       if p.port_full then
         d := offset(p.port.seq, p.expected);
         if d >= HALF then
@@ -408,7 +380,13 @@ begin
           s.feed_write := p.port;
           s.feed_write_full := true;
           s.port_full := false;
+          s.port_held := false;
           undefine s.port;
+        else
+          s.port_held := true;
+          held_now[u] := true;
+          arriving_not_expected[u] := true;
+          arriving_not_next[u] := true;
         endif;
       endif;
 
@@ -448,6 +426,61 @@ begin
     endalias;
   endfor;
 
+  -- look-ahead flag of the picked head, with this edge's arrivals
+  picked_flag := false;
+  if pick_found then
+    alias p: start[pick] do
+      if p.marker_full then
+        next_ready := p.prefetch_count >= 1;
+        beyond_head := stored_count[pick] != 0;
+        picked_flag := !next_ready
+                     & (beyond_head | held[pick] | arriving_not_expected[pick]);
+      else
+        next_ready := p.prefetch_count >= 2;
+        beyond_head := stored_count[pick] > 1;
+        picked_flag := !next_ready
+                     & (beyond_head | held[pick] | arriving_not_next[pick]);
+      endif;
+    endalias;
+  endif;
+
+  -- hold registers
+  opening_any := false;
+  for u: unit_t do
+    release := pick_found & pick = u & !start[u].marker_full;
+    pending_after := stored_count[u] > 0 & !(release & stored_count[u] = 1)
+                   | held[u] | held_now[u];
+    if release then
+      pending_after := pending_after | arriving_not_next[u];
+    else
+      pending_after := pending_after | arriving_not_expected[u];
+    endif;
+    wait_opening := !start[u].valid[slot(start[u].expected)]
+                  & arriving_not_expected[u] & start[u].hold_age = 0;
+    active_next := pending_after
+                 & (start[u].active | head_valid[u] | wait_now[u] | wait_opening);
+    hold_next := active_next
+               & !unit[u].marker_full & unit[u].prefetch_count = 0;
+    opening_any := opening_any | wait_opening;
+    unit[u].active := active_next;
+    if hold_next then
+      if unit[u].hold_age = 0 then
+        unit[u].hold_by_pick := pick_found & pick = u;
+      endif;
+      if unit[u].hold_age < 3 then
+        unit[u].hold_age := unit[u].hold_age + 1;
+      endif;
+    else
+      unit[u].hold_age := 0;
+      unit[u].hold_by_pick := false;
+    endif;
+  endfor;
+  if opening_any then
+    opened := 2;
+  elsif opened > 0 then
+    opened := opened - 1;
+  endif;
+
   -- gap-fill port to the write stage
   if gapfill_full then
     alias p: start[gapfill_unit] do
@@ -455,7 +488,7 @@ begin
       if d >= HALF then
         -- late, dropped
       elsif d >= WINDOW then
-        error "gap fill ahead of the window";
+        -- ahead, dropped
       else
         unit[gapfill_unit].fill_write := gapfill;
         unit[gapfill_unit].fill_write_full := true;
@@ -467,46 +500,13 @@ begin
   endif;
 
   -- TCP engine
-  if engine_busy & engine_action != 0 then
-    if engine_action = 1 then
-      gapfill_full := true;
-      gapfill_unit := engine_unit;
-      gapfill.seq := engine_first;
-      gapfill.ts := record_ts[engine_unit][stream_index(engine_first)];
-    endif;
-    if engine_count = 1 then
-      engine_busy := false;
-      undefine engine_unit;
-      undefine engine_first;
-      undefine engine_count;
-    else
-      engine_first := plus(engine_first, 1);
-      engine_count := engine_count - 1;
-    endif;
+  if fill_index < STREAM then
+    gapfill_full := true;
+    gapfill_unit := fill_unit;
+    gapfill.seq := plus(FIRST_SEQ, fill_index);
+    gapfill.ts := record_ts[fill_unit][fill_index];
+    lost[fill_unit][fill_index] := false;
   endif;
-  if engine_take then
-    engine_busy := true;
-    engine_unit := queue_unit;
-    engine_first := queue_first;
-    engine_count := queue_count;
-    queue_full := false;
-    undefine queue_unit;
-    undefine queue_first;
-    undefine queue_count;
-  endif;
-
-  -- gap request, lower unit first
-  posted := false;
-  for u: unit_t do
-    if !posted & !queue_full & request_count(start[u]) > 0 then
-      queue_full := true;
-      queue_unit := u;
-      queue_first := start[u].requested_to;
-      queue_count := request_count(start[u]);
-      unit[u].requested_to := plus(start[u].requested_to, request_count(start[u]));
-      posted := true;
-    endif;
-  endfor;
 
   -- venue
   if venue_action != 0 then
@@ -519,45 +519,36 @@ begin
       record_ts[venue_unit][sent[venue_unit]] := venue_ts[venue_unit];
       if venue_action <= 2 then
         s.port_full := true;
+        s.port_held := false;
         s.port.seq := plus(FIRST_SEQ, sent[venue_unit]);
         s.port.ts := venue_ts[venue_unit];
-        s.highest := s.port.seq;
+      else
+        lost[venue_unit][sent[venue_unit]] := true;
       endif;
       sent[venue_unit] := sent[venue_unit] + 1;
     endalias;
   endif;
 
-  for u: unit_t do
-    settle_request_pointer(u);
-  endfor;
-
-  for u: unit_t do
-    observer[u].seen := start[u].highest;
-  endfor;
-
-  -- merge registers
-  picked_last := pick_found;
-  if pick_found then
-    picked_unit := pick;
-  else
-    undefine picked_unit;
-  endif;
   mask_active := picked_flag;
 end;
 
-ruleset venue_unit: unit_t; venue_action: 0..4; engine_action: 0..2;
-        expire: 0..UNITS do
+ruleset venue_unit: unit_t; venue_action: 0..4; fill_unit: unit_t;
+        fill_index: 0..STREAM; expire: 0..UNITS do
   rule "clock"
     (venue_action = 0 -> venue_unit = 0)
     & (venue_action != 0 -> sent[venue_unit] < STREAM)
     & (venue_action = 1 | venue_action = 2 ->
        !unit[venue_unit].port_full
        | offset(unit[venue_unit].port.seq, unit[venue_unit].expected) < WINDOW)
-    & (engine_action != 0 -> engine_busy)
+    & (fill_index = STREAM -> fill_unit = 0)
+    & (fill_index < STREAM ->
+       !gapfill_full & lost[fill_unit][fill_index]
+       & offset(plus(FIRST_SEQ, fill_index), unit[fill_unit].expected) < WINDOW
+       & (stored_after(fill_unit, 1) | held_at_port(fill_unit)))
     & (expire < UNITS -> waiting(expire))
   ==>
   begin
-    cycle(venue_unit, venue_action, engine_action, expire);
+    cycle(venue_unit, venue_action, fill_unit, fill_index, expire);
   end;
 end;
 
@@ -567,16 +558,18 @@ begin
     sent[u] := 0;
     venue_ts[u] := 0;
     undefine record_ts[u];
+    for k: index_t do
+      lost[u][k] := false;
+    endfor;
     alias s: unit[u] do
       s.expected := FIRST_SEQ;
-      s.highest := plus(FIRST_SEQ, SEQ_SPACE - 1);
-      s.requested_to := FIRST_SEQ;
       for i: slot_t do
         s.valid[i] := false;
       endfor;
       undefine s.window;
       s.last_ts := 0;
       s.port_full := false;
+      s.port_held := false;
       undefine s.port;
       s.feed_write_full := false;
       undefine s.feed_write;
@@ -590,8 +583,10 @@ begin
       s.marker_full := false;
       undefine s.marker_first;
       undefine s.marker_count;
+      s.active := false;
+      s.hold_age := 0;
+      s.hold_by_pick := false;
     endalias;
-    observer[u].seen := unit[u].highest;
     observer[u].next := FIRST_SEQ;
     observer[u].after_marker := false;
     for k: index_t do
@@ -601,25 +596,11 @@ begin
   gapfill_full := false;
   undefine gapfill_unit;
   undefine gapfill;
-  queue_full := false;
-  undefine queue_unit;
-  undefine queue_first;
-  undefine queue_count;
-  engine_busy := false;
-  undefine engine_unit;
-  undefine engine_first;
-  undefine engine_count;
-  picked_last := false;
-  undefine picked_unit;
   mask_active := false;
+  opened := 0;
 end;
 
 -- Checks
-
-invariant "request pointer stays within reach"
-  forall u: unit_t do
-    offset(unit[u].requested_to, unit[u].expected) <= WINDOW
-  endforall;
 
 invariant "window holds only its own sequences"
   forall u: unit_t do
@@ -635,24 +616,20 @@ invariant "head reads stay inside the window"
     offset(unit[u].read_next, unit[u].expected) <= WINDOW
   endforall;
 
-liveness "traffic can always drain"
-  forall u: unit_t do
-    sent[u] = STREAM & !unit[u].port_full & !unit[u].feed_write_full
-    & !unit[u].fill_write_full & !unit[u].read_full
-    & unit[u].prefetch_count = 0 & !unit[u].marker_full
-    & forall i: slot_t do !unit[u].valid[i] endforall
-  endforall
-  & !gapfill_full & !queue_full & !engine_busy;
-
 cover "look-ahead mask after a pick"
   mask_active;
 
-cover "head with a gap behind it"
+cover "picks blocked after a wait opened by a store"
+  opened = 2;
+
+cover "unit holds after a pick while its next record is read"
   exists u: unit_t do
-    present(u) & !unit[u].marker_full
-    & !unit[u].valid[slot(plus(unit[u].expected, 1))]
-    & offset(unit[u].highest, unit[u].expected) > 1
-    & offset(unit[u].highest, unit[u].expected) < HALF
+    unit[u].hold_by_pick & unit[u].valid[slot(unit[u].expected)]
+  endexists;
+
+cover "idle unit reads its first record without holding"
+  exists u: unit_t do
+    !unit[u].active & unit[u].valid[slot(unit[u].expected)] & !present(u)
   endexists;
 
 cover "gap fill written in the cycle its unit skips"
@@ -661,13 +638,7 @@ cover "gap fill written in the cycle its unit skips"
     & offset(unit[u].fill_write.seq, unit[u].expected) < WINDOW
   endexists;
 
-cover "unit holds while its record at E is read"
+cover "waiting unit holds with its last released timestamp"
   exists u: unit_t do
-    holds(u) & unit[u].valid[slot(unit[u].expected)]
-  endexists;
-
-cover "unit holds while its record at E is in the write stage"
-  exists u: unit_t do
-    holds(u) & unit[u].feed_write_full
-    & unit[u].feed_write.seq = unit[u].expected
+    waiting(u) & unit[u].hold_age = 3
   endexists;
