@@ -55,6 +55,11 @@ module itasca_seq_unit_state (
   logic [31:0] cursor;
   logic [31:0] cursor_base;
   logic        settle;
+  logic        run_passed;
+  logic        cursor_passed;
+  logic        overtaken;
+  logic        realign;
+  logic [31:0] expected_after;
   logic        in_run;
   logic        request_pending;
   logic        request_counted;
@@ -226,14 +231,24 @@ module itasca_seq_unit_state (
   assign stop_seq = {stop_position[5] ? cursor_next_group : cursor[31:5], stop_position[4:0]};
   assign run_ends = ~over_stored & ~stop_position[5];
 
+  // E ahead of the cursor or of an unposted run
+  assign cursor_base = in_run ? run_start : cursor;
+  assign run_passed = seq_before(run_start, expected);
+  assign cursor_passed = seq_before(cursor_base, expected);
+  assign overtaken = cursor_passed | (request_pending & run_passed);
+  assign realign = settle | overtaken;
+  assign expected_after = release_head ? expected + 32'd1 : expected;
+
   // Idle when nothing is known beyond the cursor, or when the cursor stands on the
   // record held at the port that a skip has just made E.
   assign walk_idle = ~in_run & (at_reach | (at_limit & ~cursor_stored));
-  assign walk_step = synced & ~settle & ~request_pending & ~walk_idle;
+  assign walk_step = synced & ~realign & ~request_pending & ~walk_idle;
 
-  // After a sync or a skip the cursor comes up to E at the next edge and the walk
-  // waits one edge for the bounds. A run found below the new E was skipped.
-  assign cursor_base = in_run ? run_start : cursor;
+  // After a sync or a skip the walk waits one edge for the bounds. A record stored
+  // inside a waiting run can be released before the queue takes the run, so E can
+  // pass the run's start at any edge. The run is then withdrawn and the cursor is
+  // set to E as it stands after that edge, and the walker finds again whatever part
+  // of the run is still missing. Nothing is offered or found while E is ahead.
 
   always_ff @(posedge clk_m) begin
     if (clear) begin
@@ -248,11 +263,11 @@ module itasca_seq_unit_state (
       cursor <= feed_seq;
     end else if (skip) begin
       settle <= 1'b1;
-    end else if (settle) begin
+    end else if (realign) begin
       settle <= 1'b0;
       in_run <= 1'b0;
-      cursor <= seq_before(cursor_base, expected) ? expected : cursor_base;
-      if (seq_before(run_start, expected)) begin
+      cursor <= overtaken ? expected_after : cursor_base;
+      if (run_passed) begin
         request_pending <= 1'b0;
       end
     end else if (request_pending) begin
@@ -291,7 +306,7 @@ module itasca_seq_unit_state (
     request_count <= run_end - run_start[8:0];
   end
 
-  assign request_valid = request_pending & request_counted & ~skip & ~settle;
+  assign request_valid = request_pending & request_counted & ~skip & ~realign;
   assign request_first = run_start;
 
 endmodule
