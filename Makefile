@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-own
+.PHONY: help ci ci-function ci-early signoff signoff-own check-slvt-final
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
@@ -38,3 +38,26 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
+
+# Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
+# command, then the project's own checks of what the command does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/itasca_seq
+OWN_CHECKS := clock-report test-clock-report scan-shift test-scan-shift four-state check-slvt-final
+signoff: finish handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
+
+check-slvt-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	python3 scripts/check_slvt.py $(FINAL_DIR)/$(DESIGN_TOP).def --limit 0.35

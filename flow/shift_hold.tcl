@@ -1,0 +1,65 @@
+# Hold repair in scan shift, where scan_clk drives every tree and the scan inputs are timed; a
+# session of its own, because the functional constraints leave the shift paths untimed
+
+source flow/corners.tcl
+load_stage $::env(HOLD_FROM) 1 shift
+
+set block [ord::get_db_block]
+set routed [expr {[llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]] > 0}]
+
+# parasitics
+if {$routed} {
+    extract_for_timing $::env(HOLD_TO)
+} else {
+    estimate_parasitics -placement
+}
+report_corner_slack
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+
+# repair
+# Hold is held to 15 ps, 5 more than in the functional mode: the shift paths read up to 3 ps worse
+# in the open timer than here, and a block's hold reads a few picoseconds worse again at its top. On
+# a routed block the fillers make room for the hold buffers and the touched nets are routed again.
+set hold_margin 15
+if {[worst_slack -min] < $hold_margin} {
+    if {$routed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    repair_timing -hold -hold_margin $hold_margin
+
+    # forwarded clock ports
+    # In shift the forwarded clocks are timed as data at their ports, which the hold repair leaves
+    # alone because the nets carry a clock; small buffers ahead of each port make up the difference.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach port {clk_m_out clk_i_out_west clk_i_out_east} {
+        set bterm [$block findBTerm $port]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set added 0
+        while {$added < 4} {
+            set path [find_timing_paths -to [get_ports $port] -path_delay min -corner fast]
+            if {![llength $path] || [get_property [lindex $path 0] slack] >= $hold_margin} break
+            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_SL -location $location \
+                -buffer_name ${port}_hold_$added -net_name ${port}_hold_net_$added
+            incr added
+        }
+        puts "$port: $added hold buffers"
+    }
+    detailed_placement
+    if {$routed} {
+        global_route -end_incremental
+        detailed_route -output_drc $flow_dir/reports/$::env(HOLD_TO)_drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+        filler_placement $fill_cells
+        global_connect
+        extract_for_timing $::env(HOLD_TO)
+    } else {
+        estimate_parasitics -placement
+    }
+    check_placement
+    report_corner_slack
+    report_checks -path_delay min -group_path_count 5 -format end -corner fast
+}
+
+save_stage $::env(HOLD_TO)
