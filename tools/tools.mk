@@ -60,3 +60,8 @@ ci-equiv: $(FLOW_DIR)/place.odb
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
+
+# Four-state simulation of the RTL: no control output may be unknown after reset
+.PHONY: four-state
+four-state:
+	bash tools/four_state_check.sh
