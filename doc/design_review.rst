@@ -7,8 +7,10 @@ were given only the statement of work and the plan. They worked concrete cases
 through it and reported faults they could show, each with its failing case.
 Findings R1 to R12 come from the review of the plan, and R13 to R18 from a
 second review of the plan with those fixes in. Every fix is part of the
-*Itasca-SEQ specification*, and each row names the testbench run
-(``+test=NAME``) or the flow report that covers it.
+*Itasca-SEQ specification*. Each row names what covers it: a testbench run
+(``+test=NAME``), a model run of ``make model`` or a broken variant of
+``make model-faults``, a make target of the flow or its checks, or a run in
+the run records (flow runs p1 to p9, back-end runs b1 to b8, sign-off run s1).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -30,7 +32,8 @@ second review of the plan with those fixes in. Every fix is part of the
        32-bit count
      - ``+test=gaps`` (990 to 999, then 1300, with unit 5 behind it:
        requests covering 1000 to 1255 once each, marker (1000, 300), then
-       1300 and unit 5), message model
+       1300 and unit 5), ``make model`` (messages), ``make model-faults``
+       (messages_held_ignored)
    * - R2
      - A gap-fill for 1000 is classified against ``E = 1000``, the timeout
        moves ``E`` to 1001 before the write, bit 232 stays set, 1256 is dropped
@@ -42,7 +45,8 @@ second review of the plan with those fixes in. Every fix is part of the
        that a skip passed is dropped as late. The skipped sequences hold no
        valid bits
      - ``+test=gaps`` (arrival swept around the expiry, run past
-       ``seq + 256``), pipeline model
+       ``seq + 256``), ``make model`` (pipeline), ``make model-faults``
+       (pipeline_skip_keeps_bits)
    * - R3
      - ``rst_n`` stops the dividers, so synchronous-reset ready and valid flops
        see no edge and stay high, and the first edge after release completes a
@@ -52,8 +56,8 @@ second review of the plan with those fixes in. Every fix is part of the
        the clocks running, restart on release, and the domains release
        together on one ``clk_i`` edge six ``clk_i`` cycles later. Ready and
        valid fall before any of this (see R17)
-     - ``+test=core_reset``, the unknown-output check in every run,
-       four-state reset simulation
+     - ``+test=core_reset``, the check in every run that no handshake happens
+       in reset, ``make four-state``
    * - R4
      - Unit 2 picks 500 (timestamp 1000) with 501 missing and 502 stored.
        Registered eligibility lets unit 5's 1004 pass in the next cycle, the
@@ -61,7 +65,8 @@ second review of the plan with those fixes in. Every fix is part of the
      - serious
      - Each head registers a look-ahead flag, and a pick of a flagged head
        masks every other head for the next cycle
-     - ``+test=merge``, pipeline model
+     - ``+test=merge`` (exact order), ``make model`` (pipeline),
+       ``make model-faults`` (pipeline_no_mask)
    * - R5
      - After ``rst_n`` the core runs on defaults until the configuration
        arrives, so a disabled unit passes records. ``hresetn`` alone pushes
@@ -106,8 +111,8 @@ second review of the plan with those fixes in. Every fix is part of the
      - blocking
      - ``clk_w`` has its own target near 300 ps, and the divided clocks lag by
        about 40 ps. Trunk, root, muxes and clock gates use LVT or SLVT cells
-     - Clock tree report at the slow corner: insertion per clock, skew per
-       domain and per crossing pair
+     - ``make clock-report`` (run b8: latest arrival 334.1, 340.1 and
+       333.2 ps at SS, worst crossing skew 36.4 ps)
    * - R10
      - Three egress macros stacked against the east edge in the north-east
        cover the middle of the edge where the egress pins go, and put a
@@ -115,15 +120,16 @@ second review of the plan with those fixes in. Every fix is part of the
      - serious
      - The egress column stands 15 um in from the east edge at mid-height
        beside the merge, and the pins are reached over it on M5 to M7
-     - Floorplan check in CI (pin sides, macro placement), pin access in
-       global routing, insertion at the egress macro clock pins
+     - ``make check-floorplan`` (pin sides, macro placement), global routing
+       of run b8 with no edge over capacity, ``make clock-report``
    * - R11
      - ``gapreq`` on ``clk_i`` sits on the east edge where only ``clk_m`` was
        forwarded, so its budget counts from a clock pin 205 um away
      - serious
      - ``clk_i`` is forwarded on both edges and ``clk_m`` on the east, each a
        generated clock on its port
-     - Port budgets at sign-off, floorplan check in CI
+     - Port budgets in the slack check of sign-off run s1,
+       ``make check-floorplan``
    * - R12
      - The outline used the macros' Liberty area and flops before scan, and the
        SRAM inputs miss hold at the fast corner by about 13 ps on 1,326 pins,
@@ -132,8 +138,8 @@ second review of the plan with those fixes in. Every fix is part of the
      - The outline comes from the scan-replaced cell area and the LEF macro
        area. The SRAM clock pins are clocked about 20 ps ahead of their slot
        registers
-     - Utilization check in CI after scan replacement, hold slack and hold
-       buffer count at the fast corner
+     - ``make check-utilization`` after scan replacement, hold slack at FF
+       in run b8 (+15.0 ps), window macro clock leads in run b8
    * - R13
      - With the gap queue full, a new request is dropped, and the missing
        records that the TCP engine could have sent are lost to the timeout
@@ -141,7 +147,7 @@ second review of the plan with those fixes in. Every fix is part of the
      - Requests are never dropped. Each unit keeps the pointer ``R`` to its
        next unrequested sequence and advances it only when the queue accepts
      - ``+test=gaps`` (twenty requests held back while ``gapreq_ready`` is
-       low, none lost), message model
+       low, none lost), ``make model`` (messages)
    * - R14
      - ``hresetn`` rises while ``rst_n`` still holds ``clk_m`` stopped, and the
        read-back is never acknowledged, so the AHB stalls. Or a ``rst_n``
@@ -160,8 +166,8 @@ second review of the plan with those fixes in. Every fix is part of the
      - serious
      - The flag is set when the next sequence is missing and a later one is
        stored or held at the port
-     - ``+test=merge`` (400 held at ``feed0`` behind the wait), pipeline
-       model
+     - ``+test=merge`` (400 held at ``feed0`` behind the wait), ``make model``
+       (pipeline_window2)
    * - R16
      - ``hresetn`` in the middle of a configuration write resets the handshake
        data, and the core takes a corrupted value
@@ -180,7 +186,7 @@ second review of the plan with those fixes in. Every fix is part of the
        dividers stop
      - ``+test=core_reset`` (no handshake in reset), the check in every run
        that handshake outputs change only at their own clock edges, port
-       budgets at sign-off
+       budgets in the slack check of sign-off run s1
    * - R18
      - Taking the slot number from the divider's count puts functional loads on
        the divider, forces it late on the tree, and breaks the 80 ps skew
@@ -188,12 +194,14 @@ second review of the plan with those fixes in. Every fix is part of the
      - No functional data come from the clock root. A ``clk_i`` toggle
        register, sampled by ``clk_w`` registers, rebuilds the slot number,
        and a ``clk_m`` toggle does the same for the egress slots
-     - Clock tree report (crossing pairs), ``+test=workload``
+     - ``make clock-report`` (crossing pairs), ``+test=workload``
 
 The first review did not reach these topics, which are left to the designers'
-own checks: static IR drop with real strap widths, the SLVT share, scan chain
-balance, the merge tree's depth at the slow corner and at ``NUM_UNITS = 10``,
-entering and leaving shift mode, and the ``hclk`` crossings.
+own checks: static IR drop with real strap widths (sign-off run s1), the SLVT
+share (``make check-slvt``), scan chain balance (``make scan-shift``), the
+merge tree's depth at the slow corner (flow and back-end runs) and at
+``NUM_UNITS = 10`` (not checked), entering and leaving shift mode (not
+checked), and the ``hclk`` crossings (crossing check of sign-off run s1).
 
 
 Changes since the review
@@ -220,7 +228,7 @@ plan, and the findings follow in the next section.
        in a later write stage
      - Gives the R2 fix by construction, with no stage in which a store and a
        skip can meet
-     - ``+test=gaps``, pipeline model
+     - ``+test=gaps``, ``make model`` (pipeline)
    * - A unit that was idle does not hold the merge while its first new record
        is read, where the plan let every unit with its record at ``E`` stored
        hold
@@ -239,9 +247,10 @@ plan, and the findings follow in the next section.
      - ``+test=timeouts``
    * - ``NUM_UNITS`` is 6, with nine macros, instead of the planned 8
      - Trial synthesis gave about 9,000 cells per unit, so no legal count
-       comes near the planned 52,000 cells, and six (about 70,000 cells) is
-       the nearest
-     - Every testbench run, the cell count and utilization checks of the flow
+       comes near the planned 52,000 cells, and six (64,895 cells in the
+       trial) is the nearest
+     - Every testbench run, the unit-count trial in the run records,
+       ``make check-utilization``
 
 
 Review of the changes
@@ -273,7 +282,8 @@ through the design as built.
        can still be covered
      - ``+test=gaps`` (a full queue with 1001 and 1003 arriving gives
        (1, 1000, 1) and (1, 1002, 1)), ``+test=workload`` (no gap request on
-       in-order traffic), message model
+       in-order traffic), ``make model`` (messages), ``make model-faults``
+       (messages_old_request_rule)
    * - R20
      - A ``rst_n`` pulse of a few ``clk_w`` cycles leaves a short bubble in a
        free-running shift-register sequencer, so the ports open again while a
@@ -285,7 +295,8 @@ through the design as built.
        ``clk_w`` was stopped, was missed. Fix: ``rst_n`` first clears a catch
        register asynchronously, whose release is synchronized, so any pulse
        that clears it runs the whole sequence once ``clk_w`` runs
-     - ``+test=core_reset``, which has no short ``rst_n`` pulse yet
+     - ``+test=core_reset`` (a 0.32 ns pulse between two ``clk_w`` edges
+       mid-traffic)
    * - R21
      - A store opens a wait that reaches the merge four edges later. (a) A
        flagged pick of the unit's head in between leaves a cycle open.
@@ -296,7 +307,9 @@ through the design as built.
        decision at once, the look-ahead flag also sees a record arriving at
        the pick edge, and the merge picks nothing at the two edges after a
        wait opens, until the limit includes it
-     - ``+test=merge``, pipeline model
+     - ``+test=merge`` (a wait opened by a store at 16 offsets, with the pick
+       edges checked), ``make model`` (pipeline), ``make model-faults``
+       (pipeline_no_open_block)
    * - R22
      - After ``hresetn`` the read-back waits for an acknowledge from a core
        whose clocks ``rst_n`` has stopped, and the AHB stalls for as long as
@@ -308,7 +321,9 @@ through the design as built.
        quiet acknowledge then stalled every access. Fix: while the core is in
        reset the register file skips that wait, and it starts a handshake
        only with the acknowledge low
-     - ``+test=both_resets``
+     - ``+test=both_resets`` (``hresetn`` released first with ``rst_n``
+       low). No testbench run starts with the acknowledge at 1, so the
+       power-up case itself has no test
    * - R23
      - After ``rst_n`` alone, a stale gap-fill record that answers a request
        sent before the reset is taken first and synchronizes the unit far
@@ -325,6 +340,49 @@ through the design as built.
      - Open. The per-unit cost (about 9,000 cells, mostly the prefetch banks,
        capture and slot registers and the unit state) has to come down by
        about a quarter, or the size is settled against the statement of work
-       before RTL freeze
-     - Cell count of the flow
+       before RTL freeze. The RTL as built gives about 69,500 cells after
+       synthesis, and the routed layout 94,757 with its tree and hold buffers
+     - ``make synth`` cell count, run b8 for the placed count
 
+
+Later changes and model findings
+================================
+
+Two changes came after the review of the changed plan, and neither has had a
+review of its own. The message model found R25 in the design as then built.
+
+.. list-table:: Later findings and changes
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R25
+     - With the gap queue full, unit 1 at ``E = 1000`` receives 1001, so the
+       run (1, 1000, 1) waits. 1000 arrives late, is stored inside the run
+       and leaves with 1001. The run still goes out for a released sequence,
+       whose fill is late. With a longer wait ``E`` also passes the run's
+       end, ``R`` stays below ``E``, and the walker reads bitmap addresses
+       that now belong to sequences 256 higher, so released sequences are
+       requested again. A skip to a record stored inside a waiting run left
+       the rest of the run unrequested
+     - serious
+     - Whenever ``E`` passes ``R`` or the first sequence of a waiting run, by
+       a release, a skip or a sync, the run is withdrawn and ``R`` is set to
+       ``E`` at the next edge (rule 5 of the specification's section "Gap
+       requests"). One late copy remains possible, for a run that the queue
+       takes at the edge that releases its first sequence, which no test
+       sets up
+     - ``+test=gaps`` (both cases, exact requests), ``make model``
+       (messages), ``make model-faults`` (messages_keep_passed_run)
+   * - Change
+     - The merge output register is removed, and the egress input register
+       takes the pick at the pick edge. The register was a second copy of
+       the egress input register
+     - none
+     - Saves about 330 cells and one ``clk_m`` of latency. The egress holds
+       one record fewer while stopped, 518 at a feed port in all
+     - ``+test=latency`` (8 cycles), ``+test=backpressure`` (518 records)

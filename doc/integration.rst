@@ -182,10 +182,11 @@ Scan
 Both signals are static within a mode. The block has 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 hold the flops of the
 ``clk_w``, ``clk_m`` and ``clk_i`` domains, balanced in length, and chain 15
-holds the ``hclk`` flops, so it is much shorter than the others (124 flops
-against about 1,400 on the eight-unit layout). ``scan_out`` is tied to 0 in
-the RTL, and the chains
-are stitched in layout, so only the final netlist carries them. The scan ports
+holds the ``hclk`` flops, so it is much shorter than the others. On the latest
+routed netlist (back-end run b8) chains 0 to 14 hold 1,121 to 1,123 flops and
+chain 15 holds 122, and a shift simulation through every chain of that
+netlist passes. ``scan_out`` is tied to 0 in the RTL, and the chains are
+stitched in layout, so only the final netlist carries them. The scan ports
 are timed at 30% of the scan clock period in shift mode.
 
 The SRAMs are not scanned, and their chip enables are held low while
@@ -207,8 +208,8 @@ Static IR drop inside the block is held to 3% of the supply, measured from the
 block's M7 pins. The chip's grid down to those pins adds its own drop, so the
 chip must keep its share of the total budget outside the block.
 
-The figures below are placeholders until the workload run on the final netlist
-gives the activity. They are per instance, and the chip has four.
+The figures below are per instance, and the chip has four. Cell power is not
+yet reported from a run.
 
 .. list-table:: Power per instance
    :header-rows: 1
@@ -230,20 +231,65 @@ gives the activity. They are per instance, and the chip has four.
      - to be measured
      - Final netlist
    * - Worst static IR drop
-     - to be measured
-     - Power grid analysis
+     - 1.00% on VDD, 0.98% on VSS
+     - Sign-off run s1, static, on the layout of back-end run b7
 
 The macro figures are the values the grid analysis adds for each macro and
-rest on the macros' typical model, so they are estimates.
+rest on the macros' typical model, so they and the IR drop are estimates.
 
 
 Physical
 ========
 
 The block is square. Its outline follows the synthesis after scan replacement
-until RTL freeze, and then stays fixed. With the current RTL at six units the
-core is 204.93 um and the die 209.25 um on a side, and the final value is in
+until RTL freeze, and then stays fixed. On the latest layout at six units the
+core is 204.12 um and the die 208.44 um on a side, and the final value is in
 the block's LEF. Feed and gap-fill pins are on the west
-edge, egress and gap-request pins on the east edge, AHB on the north edge, and
-clock, reset and scan pins at the west end of the south edge. The chip may
-route over the block on layers above M7 only.
+edge, egress and gap-request pins on the east edge, AHB on the north edge,
+clock, reset and scan control pins at the west end of the south edge, and the
+scan data pins along the south edge. The chip may route over the block on
+layers above M7 only.
+
+The latest routed layout gives the figures below. Run b8 is the last back-end
+run and s1 the first sign-off run, which took the layout of run b7. Both
+layouts come from the RTL before the last change to the gap-request walker,
+which has not yet been through the flow. The runs are described in the run
+records.
+
+.. list-table:: Figures from the flow
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 208.44 um square
+     - b8
+   * - Standard cells, without fill and taps
+     - 94,757
+     - b8
+   * - Cell and macro area, utilization
+     - 24,347 um2, 58%
+     - b8
+   * - SLVT share of cells
+     - 4.8%
+     - b8
+   * - Setup slack at SS (``clk_w``, ``clk_m``, ``clk_i``)
+     - +144.5, +153.2, +122.3 ps
+     - b8
+   * - Hold slack at FF
+     - +15.0 ps
+     - b8
+   * - Latest clock arrival at SS (``clk_w``, ``clk_m``, ``clk_i``)
+     - 334.1, 340.1, 333.2 ps
+     - b8
+   * - Setup and hold in both modes at every corner
+     - pass
+     - s1
+   * - Slew on the ``scan_mode`` and ``scan_en`` nets
+     - fails, up to 1.1 ns against 320 ps
+     - s1
+
+The slew failure does not affect functional timing, since both signals are
+static, but it is a sign-off failure that the layout must still fix.

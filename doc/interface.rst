@@ -345,9 +345,14 @@ most. Each sequence is requested at most once while it stays inside its unit's
 window, and a request is never dropped. A request covers one run of missing
 sequences, as the specification's section "Gap requests" says, and in-order
 traffic produces none. A run that reaches the end of the window goes out in
-pieces as the window moves. A request can cover a record that was stored after
-its run was found and before the gap queue took it, and the answer for that
-record is then dropped as a duplicate.
+pieces as the window moves. ``gapreq_first`` is never below the unit's ``E``
+as it stood before the edge at which the gap queue took the request, and a
+run that ``E`` passes while it waits for the queue is withdrawn and never
+appears on the port. A request can cover a record that was stored after its
+run was found and before the gap queue took it, and the answer for that
+record is then dropped as a duplicate. If the queue takes a run at the edge
+at which the run's first sequence is released, the answer for that sequence
+is dropped as late.
 
 
 Egress port
@@ -378,10 +383,10 @@ A gap marker has this form.
 
 The egress port moves at most one record per ``clk_m`` cycle, in merge order.
 While ``egress_ready`` is low the egress takes up to 260 records before the
-merge stops, 256 for its store, one of which may still be in the input
-register, and four in its output stage. A feed port whose only unit is behind a
-stopped egress therefore takes 518 records at most, 260 in the egress, 256 in
-the unit's window and two in the port.
+merge stops, 256 in its store, counting the one in its input register, and
+four in its output stage. A feed port whose only unit is behind a stopped
+egress therefore takes exactly 518 records, 260 in the egress, 256 in the
+unit's window and two in the port, and then holds its ready low.
 
 
 AHB-Lite port
@@ -731,6 +736,17 @@ resource, with their outcome, or a note that the order is free.
    * - Several units offering gap requests in one beat
      - The queue takes one per beat in round-robin order from the unit after
        the last one taken. The others keep their requests, and none is lost
+   * - A gap request waiting for the queue and a release, skip or sync that
+       moves ``E`` past its first sequence
+     - The request is withdrawn, and the unit searches again from the new
+       ``E``, so only sequences still missing are requested
+   * - The queue taking a gap request at the edge that releases its first
+       sequence
+     - The request goes out, and the answer for that sequence is dropped and
+       counted ``CNT_LATE``
+   * - A record stored inside a gap request's run before the queue takes it
+     - The request goes out unchanged, and the answer for that record is
+       dropped and counted ``CNT_DUPLICATE``
    * - Several heads with equal timestamps
      - The lower unit number goes first
    * - A write and a read of the egress store in one ``clk_m`` cycle

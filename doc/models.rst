@@ -176,13 +176,15 @@ Counterexamples and their tests
 Each counterexample is replayed through the ports by a directed testbench case.
 
 Run below E (messages_keep_passed_run)
-   The trace is given under Results. The ``+test=gaps`` run can replay it
-   with ``gapreq_ready`` low and the queue full. Unit 1 at ``E = 1000``
-   receives 1001 with 1000 missing, so the run (1, 1000, 1) waits. 1000 then
-   arrives on feed1, is stored and is released with 1001, and 1002 and 1003
-   follow in order. When ``gapreq_ready`` rises, the specification allows no
-   request at all. The design as built sends (1, 1000, 1) and can then ask
-   for 1001 again. This case is not yet in the testbench.
+   The trace is given under Results. The ``+test=gaps`` run replays it with
+   ``gapreq_ready`` low and the queue full. Unit 1 receives the record after
+   a missing one, so a run of one waits. The missing record then arrives on
+   feed1, is stored and is released, and no request for it may go out when
+   ``gapreq_ready`` rises. The same case goes on with a skip to a record
+   stored inside a waiting run of five, after which exactly one request, for
+   the two sequences after the skip target, must go out. The design before
+   the withdrawal rule sent the passed run and then asked for released
+   sequences again.
 
 Old request rule (messages_old_request_rule)
    Unit 0 stores 14 and releases it while ``R`` stays at 14. 15 is stored, and

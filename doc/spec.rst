@@ -63,11 +63,12 @@ Units and pipeline
 
 The unit count is the parameter ``NUM_UNITS``. Any value from 6 to 10 is
 legal, and the top level sets 6. The plan had 8, but trial synthesis of the
-full design gives about 9,000 cells per unit, most of them in the head's
+full design gave about 9,000 cells per unit, most of them in the head's
 prefetch banks and the unit state, so that no legal count comes near the
-planned 52,000 cells. Six units, the nearest, give about 70,000 cells with the
-current RTL, against about 85,000 for eight. Every figure below is for six
-units unless it says otherwise. Each unit has its own checker, window and
+planned 52,000 cells. The trial gave 64,895 cells at six units and 82,332 at
+eight, and six, the nearest, was chosen. With the RTL as built, synthesis at
+six units gives about 69,500 cells. The run records give each count with its
+run. Every figure below is for six units unless it says otherwise. Each unit has its own checker, window and
 head, and the other blocks are shared.
 
 .. list-table:: Blocks
@@ -225,7 +226,7 @@ An in-sequence record on an idle feed must reach the egress port within
 14 ``clk_m`` cycles (22.4 ns) of its feed handshake, with ``egress_ready``
 high. The first budget allowed 12, and the pipeline as built takes 8, counted
 from the handshake edge to the edge after which ``egress_valid`` is high. The
-latency run sees 8 or 9, depending on its random timing.
+latency run (``+test=latency``) measures 8.
 
 .. list-table:: Latency of an in-sequence record on an idle feed
    :header-rows: 1
@@ -284,7 +285,7 @@ Gap queue
 Each unit offers at most one request per beat, and a round-robin arbiter
 takes one request per beat into the sixteen-entry queue, starting from the
 unit after the last one taken. A unit that is not taken keeps its request and
-offers it again. The queue sends one request per beat at most while
+offers it again, unless ``E`` passes it meanwhile (rule 5 of `Gap requests`_). The queue sends one request per beat at most while
 ``gapreq_ready`` is high. With the queue's output register and the ``gapreq``
 port register, 18 requests can be inside the block.
 
@@ -442,12 +443,11 @@ Gap requests
 
 A unit asks for exactly the runs of missing sequences below its highest seen
 record. Its request pointer ``R`` walks forward through the window over the
-valid bitmap, one quarter of the bitmap (64 addresses) per ``clk_m`` cycle, by
-these rules.
+valid bitmap. In each ``clk_m`` cycle it looks at the rest of the 32-bit group
+of the bitmap that holds ``R``, so a run of 256 takes at most nine steps. The
+walk follows these rules.
 
-1. When the unit synchronizes at ``s``, ``R = E = s``. At the edge after a sync
-   or a skip, ``R`` is raised to ``E`` if it is behind, and a run found below
-   the new ``E`` is withdrawn. The unit finds and offers nothing in that cycle.
+1. When the unit synchronizes at ``s``, ``R = E = s``.
 2. Over stored records, ``R`` moves on to the first missing sequence, but not
    past ``min(H + 1, E + 256)``.
 3. From a missing sequence, the walker looks for the first stored or held
@@ -455,19 +455,37 @@ these rules.
    window end ``E + 256``, ends the run.
 4. The run ``[R, end)`` is offered to the gap queue as
    ``(unit, R, end - R)`` one edge later, at the next beat edge, and again at
-   every beat edge until the queue takes it. The walker stops meanwhile. Once
-   the run is taken, ``R = end`` and the walk goes on, stepping over the
-   stored records that follow.
+   every beat edge until the queue takes it. The walker stops meanwhile. Once the run is taken,
+   ``R = end`` and the walk goes on, stepping over the stored records that
+   follow.
+5. Whenever ``E`` passes ``R``, or passes the first sequence of a run that the
+   queue has not yet taken, at any edge and whether by a release, a skip or a
+   sync, the run is withdrawn, and at the next edge ``R`` is set to ``E``. The
+   unit finds and offers nothing in the cycle in between. The edge after a
+   skip or a sync is such a pause in every case, because the walker's bounds
+   need one edge to follow the new ``E``.
 
-A request ``(u, F, N)`` therefore has ``F >= E``, ``F + N <= E + 256`` and
-``1 <= N <= 256``. When its run was found, every sequence in it was neither
-stored, held nor requested before, and ``F + N`` was a stored or held record
-or the window end. A request is never dropped, and each missing sequence is
-requested at most once while it stays inside the window. A record that is
-stored after its run was found and before the queue takes the request is
-still covered by it, and its gap-fill copy is then a duplicate. In-order
-traffic produces no requests at all. A run that reaches the window end is
-requested in pieces as ``E`` moves, each piece exact.
+A request ``(u, F, N)`` therefore has ``1 <= N <= 256`` and
+``F + N <= E + 256``, and ``F`` is not below ``E`` as it stands before the
+edge at which the queue takes the request. When its run was found, every
+sequence in it was neither stored, held nor requested before, and ``F + N`` was
+a stored or held record or the window end. A request is never dropped, and no
+sequence is requested twice while it stays inside the window. In-order traffic
+produces no requests at all. A run that reaches the window end is requested in
+pieces as ``E`` moves, each piece exact.
+
+A request can still cover a record that the unit already has in two cases.
+
+* A record stored inside a run after the run was found and before the queue
+  takes it is still covered, and its gap-fill copy is dropped as a duplicate.
+  If that record is released before the queue takes the run, rule 5 withdraws
+  the run.
+* The queue can take a run at the same edge at which the merge releases the
+  run's first sequence. The request then goes out with ``F`` equal to the
+  released sequence, and its gap-fill copy is dropped as late, like that of any
+  record released after its request left. Withdrawing the run at that edge
+  would put the merge's pick on the request arbiter's path, so we accept the
+  one late copy.
 
 Take the first review case. Unit 1 has released 990 to 999, so ``E = 1000``.
 Record 1300 arrives and is held, the window ends at 1256, and the unit posts
@@ -480,6 +498,17 @@ and (1, 1254, 2) as ``E`` moved, the same 256 sequences in three requests.
 With several records arriving while the queue is full, the runs stay exact.
 Unit 1 at ``E = 1000`` that receives 1001 and 1003 while 1000 and 1002 are
 lost posts (1, 1000, 1) and (1, 1002, 1).
+
+Two cases show rule 5, both with the queue full. Unit 1 at ``E = 1000``
+receives 1001, so the run (1, 1000, 1) waits. Record 1000 then arrives late
+on ``feed1``, is stored, and leaves with 1001. ``E`` has passed the run, the
+run is withdrawn, and no request for unit 1 goes out. In the second case unit 1
+at ``E = 1000`` receives 1005, so the run (1, 1000, 5) waits, and 1002 arrives
+and is stored inside it. The wait for 1000 expires, the unit skips to 1002 with
+the marker (1000, count 2), the run is withdrawn, and the walker starts again
+at 1002. It steps over 1002 and finds (1, 1003, 2), which is the only request
+that goes out. Had ``R`` been raised only to the end of the withdrawn run,
+1003 and 1004 would never have been requested.
 
 
 Waits, timeouts and markers
@@ -514,7 +543,7 @@ stored sequence after ``E``, or the held record's sequence when nothing after
   ``record[47:0] = L``, ``record[79:48] = T - E`` (the count of skipped
   sequences, 32 bits), ``record[127:120] = 8'hFF`` and every other record bit
   0,
-* sets ``E = T``, and ``R`` follows by rule 1 of `Gap requests`_.
+* sets ``E = T``, and ``R`` follows by rule 5 of `Gap requests`_.
 
 The skipped sequences hold no valid bits, since ``T`` is the first stored
 sequence after ``E``. The target can lie beyond the window when the only later
@@ -620,9 +649,10 @@ and two mechanisms cover those edges.
   every record whose next sequence is missing, and also, at the cost of a
   bubble, one whose next record is still being read.
 
-For the reference model this gives three rules, with edges counted as
-``clk_m`` rising edges and a record picked at edge ``k`` handed to the egress
-input register at ``k``.
+For the reference model this gives three rules. Edges are ``clk_m`` rising
+edges, ``t`` is the edge of a record's feed or gap-fill handshake, and a record
+picked at edge ``k`` is handed to the egress input register at ``k``. With the
+egress buffer empty, ``egress_valid`` for it rises at ``k + 1``.
 
 1. If a record taken at edge ``t`` opens a wait for unit ``u`` (``u`` is
    synchronized and not already holding, its record at ``E`` is neither
@@ -633,10 +663,14 @@ input register at ``k``.
    at ``t + 1`` is not held back, because it was chosen while the new record
    was still in its port register.
 2. If the merge picks the head of unit ``u`` at edge ``k`` and ``u`` then
-   holds, no record is picked at ``k + 1``, and from ``k + 2`` the limit,
-   ``u``'s ``L``, which is the picked timestamp, applies.
-3. At any pick at edge ``k``, every other unit that held during the cycle
-   before ``k`` has an ``L`` greater than the picked timestamp.
+   holds (its next record is not in the prefetch, and ``u`` has seen a later
+   record, including one stored or held at edge ``k``), no record is picked at
+   ``k + 1``, and from ``k + 2`` the limit, ``u``'s ``L``, which is the picked
+   timestamp, applies.
+3. At any pick at edge ``k``, every other unit whose hold register was set
+   during the cycle before ``k`` has an ``L`` greater than the picked
+   timestamp. A unit's hold register is set at the edge at which its wait
+   opens or its head empties, as in rules 1 and 2.
 
 Take unit 2 picking 500 (timestamp 1000) in cycle ``t``, with 501 missing and
 502 stored. Record 500 carries the flag, so no head is picked in ``t+1``, and
@@ -653,10 +687,10 @@ let another unit's newer record pass in the cycle after 100.
 Egress
 ======
 
-The egress buffer absorbs backpressure from the book builder. A picked record
-goes into the egress input register. From there it goes straight into a
-four-entry flop output stage while nothing older
-is buffered and the stage has room, which is the normal case with
+The egress buffer absorbs backpressure from the book builder. The merge has
+no output register of its own, and a picked record goes into the egress input
+register at the pick edge. From there it goes straight into a four-entry flop
+output stage while nothing older is buffered and the stage has room, which is the normal case with
 ``egress_ready`` high and the path counted in the latency. Otherwise it goes to
 the store, 256 entries of 164 bits (unit, sequence and record) in three 256x64
 macros side by side, which leaves 28 bits unused. Once a record has gone into
@@ -670,10 +704,14 @@ counting reads in flight. ``egress_valid`` and the data come from the output
 stage's first entry, and ``egress_ready`` goes only into the output stage's
 registers, which is what the port's 0.96 ns inside the block allows.
 
-When the store holds 256 records the merge stops picking, the windows fill,
-records ahead of a full window are held at their ports, and the feed ports'
-ready falls. At one record per ``clk_m`` cycle, 256 entries cover 410 ns of
-stalled book builder before the first port stops.
+The store counts the record in the input register as one of its 256. The
+merge stops picking when the store would hold 256 records after the edge,
+which leaves the egress with 256 records in the store and four in the output
+stage. The windows then fill, records ahead of a full window are held at
+their ports, and the feed ports' ready falls. At one record per ``clk_m``
+cycle the egress alone covers about 416 ns of stalled book builder before the
+merge stops. What a feed port takes in all is given in the
+*Itasca-SEQ interface* document, section "Egress port".
 
 
 Clocks, resets and modes
@@ -854,9 +892,11 @@ the flops of the ``clk_w``, ``clk_m`` and ``clk_i`` domains and are balanced in
 length, and chain 15 holds the ``hclk`` flops, so no chain mixes ``hclk`` with
 the other domains. No chain ends on a synchronizer's first stage. The clock
 root's count and the reset synchronizers are not scanned. SRAM chip enables are
-held low while ``scan_mode`` is high. Clock gates are ICGx1_ASAP7_75t_R cells
-with their test enable on ``scan_en``, except the two in the clock root, which
-only make the divided clocks and which the muxes bypass in shift mode. The
+held low while ``scan_mode`` is high. The clock-gate wrapper holds an
+ICGx1_ASAP7_75t_R cell, and the layout swaps every one for the ICGx2_ASAP7_75t_SL
+cell of the same function before the tree is built. Every clock gate has its
+test enable on ``scan_en``, except the two in the clock root, which only make
+the divided clocks and which the muxes bypass in shift mode. The
 state after
 shifting is arbitrary, so both resets must be applied before the block returns
 to functional use.
@@ -867,8 +907,8 @@ Floorplan
 
 The outline is square and is sized from the cell area after scan replacement
 and the macros' LEF outlines at a starting utilization of 53%. The plan's
-estimate for eight units and the synthesis of the current RTL at six units
-compare as follows.
+estimate for eight units and the synthesis behind the latest layout at six
+units (flow run p9 in the run records, 68,975 cells) compare as follows.
 
 .. list-table:: Area (um2)
    :header-rows: 1
@@ -885,31 +925,30 @@ compare as follows.
      - 2,106.72
    * - Standard cells, flops at the size of their scan twins
      - 11,000
-     - 11,685
+     - 11,512
    * - Cells and macros
      - 24,343
-     - 22,219
+     - 22,046
    * - Core at 53%
      - 45,930
-     - 41,922
+     - 41,596
    * - Core side (um)
      - 214.3
-     - 204.7
+     - 203.9
 
-The plan's estimate put the core near 215 um for eight units. The synthesis
-at six units gives about 70,000 cells, and with every flop counted at the size
-of its scan twin they take 11,685 um2. The Liberty area of the macros must not
-be used, because the LEF outline is what blocks placement. The floorplan
-script computes the core in this way from the synthesized netlist, rounds it
-up to whole rows of 0.27 um, 759 rows or 204.93 um, and adds a margin of
-2.16 um (eight rows) on each side, so the die is 209.25 um square. The outline
-follows each synthesis until RTL freeze and then stays fixed. At
-``NUM_UNITS = 8`` the same RTL gave a core of 227.9 um, and at 10 the macros
-alone take 16,151 um2.
+The plan's estimate put the core near 215 um for eight units. With every flop
+counted at the size of its scan twin, the cells of that synthesis take
+11,512 um2. The Liberty area of the macros must not be used, because the LEF
+outline is what blocks placement. The floorplan script computes the core in
+this way from the synthesized netlist, rounds it up to whole rows of 0.27 um,
+756 rows or 204.12 um, and adds a margin of 2.16 um (eight rows) on each side,
+so the die is 208.44 um square. The outline follows each synthesis until RTL
+freeze and then stays fixed, so the RTL as built, at about 69,500 cells, will
+move it slightly. At ``NUM_UNITS = 10`` the macros alone take 16,151 um2.
 
 The placement follows the data flow from west to east. With ``C`` the core's
 side, the regions below are in um from the core's south-west corner, with the
-figures for the core of 204.93 um.
+figures for the core of 204.12 um.
 
 .. list-table:: Regions of the core
    :header-rows: 1
@@ -919,7 +958,7 @@ figures for the core of 204.93 um.
      - Extent
      - Contents
    * - West band
-     - x 0 to the window field (32.2)
+     - x 0 to the window field (31.8)
      - Five port register banks, ``gapfill`` at mid-height because it feeds
        every unit
    * - South window row
@@ -927,17 +966,17 @@ figures for the core of 204.93 um.
      - Ports 2 and 3 (units 2 and 3), one facing pair at the west end of the
        field, flush with the core's south edge
    * - Centre band
-     - y 84 to ``C - 99.12`` (105.8)
+     - y 84 to ``C - 99.12`` (105.0)
      - Checkers, unit state and heads at the channel mouths, head-to-merge
        buses, clock root
    * - North window row
-     - 84 um high, up to ``C - 15.12`` (105.8 to 189.8)
+     - 84 um high, up to ``C - 15.12`` (105.0 to 189.0)
      - Ports 0 and 1 (units 0, 4, 1 and 5), two facing pairs
    * - North strip
-     - the top 15.12 um (189.8 to 204.9)
+     - the top 15.12 um (189.0 to 204.1)
      - AHB slave, register file, ``hclk`` tree
    * - East band
-     - x from the window field (141.0) to ``C``
+     - x from the window field (140.6) to ``C``
      - Merge at mid-height, egress macro column, egress output stage, gap
        queue and ``gapreq`` port in the south-east, which the south row
        leaves free
@@ -948,16 +987,20 @@ units' slot and capture registers. A pair is 16.72 + 15 + 16.72 = 48.44 um wide,
 and each pair holds the two units of one feed port (units ``p`` and ``p + 4``),
 or at six units the single units of ports 2 and 3. The two pairs of a row stand
 12 um apart, so the window field is 2 x 48.44 + 12 = 108.88 um wide, centred
-between the core's west edge and the egress column (x 32.2 to 141.0). The rows
+between the core's west edge and the egress column (x 31.8 to 140.6). The rows
 are in port order, ports 0 and 1 in the north and ports 2 and 3 in the south,
 matching the feed pins, which run from ``feed0`` in the north to ``feed3`` in
 the south. The north strip is 15.12 um (56 rows) high. A fence keeps every
 cell out of a channel except the slot and capture registers of its pair and
 the gates between them and the macro pins.
 
-The egress macros form one column of 3 x 42 = 126 um at mid-height, 15 um in
-from the east edge (x ``C - 31.72`` to ``C - 15``, 173.2 to 189.9, and y 39.5
-to 165.5), unrotated with their pins facing west toward the merge. Their
+The egress macros form one column at mid-height, 15 um in from the east edge
+(x ``C - 31.72`` to ``C - 15``, 172.4 to 189.1), unrotated with their pins
+facing west toward the merge. The three macros stand 1.104 um apart, their
+1.08 um halo rounded up to whole 48 nm M4 tracks, so the column is
+3 x 42 + 2 x 1.104 = 128.2 um high (y 38.0 to 166.2). Abutted macros left two
+M4 spacing violations at their touching pin corners that no reroute cleared
+(see the run records). Their
 obstructions stop at M4, so the output stage and the egress pins in the strip
 along the east edge are reached over them on M5 to M7. A column against the
 edge would cover the middle of the east edge where the egress pins belong, and
@@ -987,8 +1030,9 @@ finds them by master name, with halos of 1 um.
      - 88
    * - South
      - ``clk_w``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en`` at the
-       west end, ``scan_in`` and ``scan_out`` (16 each) spread over the edge
-       above their chains
+       west end, ``scan_in`` and ``scan_out`` (16 each) in chain order over
+       the parts of the edge that no window macro or channel on the core edge
+       covers
      - 37
 
 The west edge is the crowded one. Its pins use the horizontal layers M4
@@ -1008,8 +1052,8 @@ beside it in the same way. The clock root (``u_clock_root``) holds the two-bit
 count, the clock gates for ``clk_m`` and ``clk_i``, and the four scan clock
 muxes ``u_mux_w``, ``u_mux_m``, ``u_mux_i`` and ``u_mux_h``. ``clk_m`` and
 ``clk_i`` are defined at the outputs of their muxes. The trees are built from
-the clock sources, so that the clock gates inside the core (about 125 of them)
-are part of the trees, with a skew bound of 40 ps and a slew limit of 60 ps.
+the clock sources, so that the clock gates inside the core (125 of them) are
+part of the trees, with a skew bound of 40 ps and a slew limit of 60 ps.
 Each forwarded clock has a buffer of its own at its port, which the tree
 reaches as a sink. Trunk, root, muxes, gates and tree buffers use LVT or SLVT
 cells, and they count in the SLVT share (at most 35% of cells). The ``hclk``
@@ -1041,8 +1085,9 @@ tree is local to the north strip.
      - 50
      - 80
 
-The divided clocks lag ``clk_w`` by about 40 ps at the root, the delay of
-their clock gate. We do not pad ``clk_w`` to match, because a full matching
+The table is the plan's budget. In it the divided clocks lag ``clk_w`` by
+about 40 ps at the root, the delay of their clock gate. We do not pad
+``clk_w`` to match, because a full matching
 delay would put that delay into ``clk_w``'s 350 ps as well, and one estimate
 of that path came to 371 ps in RVT before any fanout level. At a crossing the
 lag adds to the difference between the two trees, and the trees' own skew
@@ -1051,12 +1096,40 @@ trunk, so only the trees count at crossings, and the clock report lists every
 crossing pair.
 
 Built from the sources, the tree builder balances the three trees against one
-another rather than keeping ``clk_w`` early. On the latest layout at eight
-units its estimate gave mean insertion delays of 347, 345 and 336 ps for
-``clk_w``, ``clk_m`` and ``clk_i``. That keeps crossings close, but leaves
-``clk_w`` almost no margin on its 350 ps, and the worst ``clk_w`` sink, an
-egress macro clock pin, is the one to watch. The run records give the measured
-figures.
+another rather than keeping ``clk_w`` early, and every limit is met that way,
+so nothing was forced. On the latest routed layout (back-end run b8 in the run
+records) our clock report gives the following at the slow corner, with
+parasitics extracted.
+
+.. list-table:: Measured insertion and skew at the slow corner (ps, run b8)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - Mean
+     - Latest
+     - Limit
+     - Skew
+   * - ``clk_w``
+     - 317.9
+     - 334.1
+     - 350
+     - 49.3
+   * - ``clk_m``
+     - 319.3
+     - 340.1
+     - 420
+     - 40.8
+   * - ``clk_i``
+     - 318.6
+     - 333.2
+     - 420
+     - 33.0
+
+The three trees end within about 2 ps of one another on average, so the
+crossings are close. Of 192,638 register pairs that cross among the three
+clocks, the largest skew is 36.4 ps (``clk_m`` to ``clk_i``), against the
+limit of 80 ps. ``clk_w`` has the least margin, 16 ps on its 350 ps.
 
 A crossing from ``clk_m`` or ``clk_i`` to ``clk_w`` has 800 ps. Less 24 ps of
 setup uncertainty and up to 80 ps of skew, about 700 ps remain for
@@ -1071,7 +1144,9 @@ or two on those paths.
 
 The window macros' clock pins are taken off the tree before it is built and
 then driven by a buffer of their own at each macro, tuned to arrive about
-20 ps ahead of their slot registers. The macro's hold time of 50 ps against a
+20 ps ahead of their slot registers. In run b8 the window macros' clocks lead
+their slot registers by 20.6 to 33.1 ps at the slow corner, with one or two
+delay buffers each, and the egress macros' by 10.7 to 12.0 ps. The macro's hold time of 50 ps against a
 slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
 by about 13 ps on each of the 1,050 macro input pins (138 on each window
 macro, 74 on each egress macro), and padding them at five buffers a pin would
@@ -1130,8 +1205,9 @@ allow.
   force, after the earliest time its wait could have begun, and it may not skip
   a record that was stored 14 cycles before that point.
 * Gap requests have a count of 1 to 256, come from a synchronized unit, never
-  overlap the unit's previous request and never reach its highest seen
-  sequence. The directed cases check their exact contents.
+  overlap the unit's previous request, never reach its highest seen sequence,
+  and never cover a record that was stored 14 cycles before the run could have
+  been found. The directed cases check their exact contents.
 * The merge order is checked where the rules decide it with a margin of 14
   cycles. A record is an error if it leaves while another unit's older record
   (or equal, of a lower unit) had been stored 14 cycles before the record's
@@ -1168,24 +1244,30 @@ acted, and that every AHB error has the two-cycle form and every wait ends.
    * - ``+test=gaps``
      - Exact gap requests and fills, the held record over an empty window (R1),
        gap-fill arrival swept over 26 ``clk_m`` cycles around an expiry with
-       both outcomes required and ``seq + 256`` after it (R2), and a full gap
-       queue that loses no request (R13)
+       both outcomes required and ``seq + 256`` after it (R2), a full gap
+       queue that loses no request (R13), a gap-fill record beyond ``H`` in
+       the beat of the unit's next multicast record, and the two waiting runs
+       that ``E`` passes in `Gap requests`_ (R25)
    * - ``+test=timeouts``
      - Marker timing, a timeout that restarts for each wait, ``GAP_TIMEOUT``
-       shortened and lengthened during a wait, a skip of 127, the marker's
+       shortened and lengthened during a wait, a skip of 127, skip targets on
+       every position of a bitmap group in every unit, the marker's
        timestamp, the waiting bit, and the hold during a wait
    * - ``+test=merge``
      - Exact order for R4, ties, the record held at the port behind a wait
-       (R15), and the model's counterexamples swept over the delay of a
-       unit's next record
+       (R15), the model's counterexamples swept over the delay of a unit's
+       next record, and a wait opened by a store at 16 offsets in a stream of
+       other units (R21), with the pick edges of rules 1 and 2 of
+       `Merge and hold rule`_ checked
    * - ``+test=backpressure``
      - Egress stopped and released, ready at 55% with workload traffic, and
        201 records draining behind one gap (R6, prints
        ``FIGURE drain_per_kcycle N``)
    * - ``+test=core_reset``
      - ``rst_n`` alone mid-traffic with a non-default configuration, core
-       accesses during the reset, and a core read in the first ``hclk`` cycle
-       after the core runs again
+       accesses during the reset, a core read in the first ``hclk`` cycle
+       after the core runs again, and a ``rst_n`` pulse of 0.32 ns between two
+       ``clk_w`` edges mid-traffic (R20)
    * - ``+test=bus_reset``
      - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
        cycle by cycle with an undisturbed run, the first access at the third
@@ -1204,14 +1286,19 @@ acted, and that every AHB error has the two-cycle form and every wait ends.
        random delays, ``gapreq_ready`` and ``egress_ready`` stalls, and
        sequence wrap
 
-These are the twelve runs, about 4 s together. The testbench does not check
-the exact cycle of a pick, the choice among late, duplicate and ahead for a
-record that arrives within reach of a skip (only the sums and ranges), the
-exact requests in random traffic, the gap queue's depth and arbitration
-order, throughput other than the workload and drain figures, scan mode, other
-unit counts, AHB accesses at the first two ``hclk`` edges after ``hresetn``,
-and enable changes while the affected unit's records are at the ports. A
-short ``rst_n`` pulse is not among its cases yet.
+These are the twelve runs, about 4 s together. Besides the checks above, every
+run holds each gap request to the rules of `Gap requests`_, and, while
+``egress_ready`` has stayed high, holds each pick to rules 1 and 2 of
+`Merge and hold rule`_ at its exact edge. The testbench does not check the
+exact cycle of a pick in other traffic, the choice among late, duplicate and
+ahead for a record that arrives within reach of a skip (only the sums and
+ranges), the exact requests in random traffic, the gap queue's depth and
+arbitration order, throughput other than the workload and drain figures, scan
+mode (a separate shift simulation of the routed netlist covers the chains),
+other unit counts, AHB accesses at the first two ``hclk`` edges after
+``hresetn``, and enable changes while the affected unit's records are at the
+ports. The one late copy that rule 5 of `Gap requests`_ accepts, a run taken
+at the edge that releases its first sequence, is not set up by any case.
 
 Two small Murphi models check sequence recovery and the merge hold, because
 they are the ordering and replay rules of a link protocol. The message model
@@ -1222,8 +1309,8 @@ results and the broken variants that must fail are in the *Protocol models*
 document, and each counterexample there is replayed through the ports by a
 directed case of the testbench.
 
-The models settled several points that the plan left open, and the design
-follows most of them. The table shows where it does and where it does not.
+The models settled several points that the plan left open. The table shows
+what they settled and how the design follows it.
 
 .. list-table:: Model decisions and the design
    :header-rows: 1
@@ -1231,15 +1318,16 @@ follows most of them. The table shows where it does and where it does not.
 
    * - Point the models settled
      - In the design
-   * - ``R`` steps past ``H`` once the record at ``H`` is stored, so a stored
-       record is not requested again
-     - As in the models, and ``R`` also steps over every other stored record
-       (rule 2 of `Gap requests`_)
-   * - A request covers ``R`` to ``min(H, E + 256) - 1``, and may include
-       records that arrived before the request was posted
-     - Narrower. A request covers one missing run, found by walking the
-       bitmap, and only a record stored between the run being found and the
-       request being taken can be covered, its gap-fill copy then a duplicate
+   * - ``R`` steps over stored records, so a stored record is never requested
+     - As in the message model, which follows the walker of `Gap requests`_
+       and reads the bitmap by address as the design does
+   * - A run that waits for the gap queue can come to cover a record stored
+       after the run was found, whose gap-fill copy is then a duplicate
+     - As in the models
+   * - A waiting run that ``E`` passes is withdrawn and ``R`` is set to ``E``
+     - As in the models (rule 5 of `Gap requests`_). The message model found
+       the fault in an earlier design that raised ``R`` only after a skip or
+       a sync
    * - ``E`` moves at the pick, and valid bits stay set while a record is read
        or in the prefetch
      - As in the models
@@ -1254,23 +1342,17 @@ follows most of them. The table shows where it does and where it does not.
      - They never meet, because stores happen at mid-beat edges and skips at
        beat edges. A record classified after a skip that passed it is late,
        which is the same outcome
-   * - A unit holds while its head is empty and it has seen a record at or
-       after ``E`` anywhere, port register and checker included
-     - Narrower. A record counts once it is stored or held, and a unit that
-       was idle does not hold while its first record is read (see
-       `Merge and hold rule`_). The models' rule would stall the merge in the
-       sustained workload, which the models, with two units and three records
-       each, do not exercise
-   * - The look-ahead flag is set when the head would be empty after its pick
-       while the unit has seen a later record, including one still in the port
-       register or checker
-     - Narrower in the same way. It looks at records stored or held, or being
-       stored at the pick edge, so a record still in its port register when
-       the head is picked counts as arriving later
+   * - The hold rule, the look-ahead flag and the block after a wait opened by
+       a store
+     - As in the pipeline model, which checks rule 3 of
+       `Merge and hold rule`_ with the design's own hold logic, idle units
+       included
 
-The last two rows mean that the pipeline model checks a stricter hold rule than
-the design implements. This difference is open. The model needs the design's
-rule, or a run that shows the stricter rule keeping the workload's rate.
+The pipeline model counts a wait from the store edge, with one more checker
+stage than the design, and the message model leaves out the one late copy
+that rule 5 of `Gap requests`_ accepts, because in that model a release and
+the queue taking a request are separate steps. What else the models leave out is listed in
+the *Protocol models* document.
 
 Each finding of the design review has a test or run, listed in the
 *Itasca-SEQ design review* document. Sign-off adds gate-level runs of the same

@@ -1,0 +1,302 @@
+====
+Runs
+====
+
+These are the runs of the flow that decided something, in the order they were
+made. Runs p1 to p9 go from synthesis through placement, runs b1 to b8 from a
+placed database through clock trees, routing and the ECO to the final views,
+and s1 is the first whole run of the sign-off command. Each run that changed
+the design or the flow has a record of its own, named in the last column.
+
+Setup slack (WNS) is in ps at the slow corner (SS) for ``clk_w``, ``clk_m`` and
+``clk_i``, and TNS in ns. The placement runs use ideal clocks, and their hold
+figure is at SS. The back-end runs give hold at the fast corner (FF) and
+setup with extracted parasitics after the ECO. Global-route overflow counts
+gcell edges over the router's adjusted capacity (15% reserve); in no run did
+an edge exceed its real capacity. Area is that of cells and macros, and cells
+count the synthesized netlist and, after the slash, the standard cells placed
+(without fill and taps). A dash means the figure was not measured or not kept.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 5 13 20 8 15 5 7 8 5 7 11 9
+
+   * - Run
+     - Name
+     - RTL or change
+     - Stage
+     - WNS SS (w, m, i)
+     - TNS
+     - Hold
+     - GR overflow
+     - DRC
+     - Area um2
+     - Cells
+     - Record
+   * - p1
+     - first-synthesis
+     - First full RTL, eight units, balanced synthesis
+     - place
+     - +11.7, -187.0, +316.6
+     - -4.5
+     - -8.4 (SS)
+     - -
+     - -
+     - 30,826
+     - 104,457 / -
+     - unit-count
+   * - p2
+     - gated-clock-root
+     - Divided clocks become gated ``clk_w`` pulses
+     - place
+     - -57.9, -178.6, +333.9
+     - -37.1
+     - -
+     - -
+     - -
+     - -
+     - 105,436 / -
+     - gated-clock-root
+   * - p3
+     - balanced-repair
+     - Port buffers and setup repair added
+     - place
+     - +182.1, -209.7, +399.6
+     - -54.0
+     - +10.9 (SS)
+     - -
+     - -
+     - 28,023
+     - 77,792 / 92,745
+     - synthesis-goal
+   * - p4
+     - speed-goal
+     - Synthesis for speed
+     - place
+     - +160.4, +25.4, +409.6
+     - 0
+     - +8.1 (SS)
+     - -
+     - -
+     - 28,152
+     - 81,943 / -
+     - synthesis-goal
+   * - p5
+     - speed-scan-buffers
+     - Speed goal, ``scan_en`` and ``scan_mode`` buffered by repair
+     - place
+     - +162.6, +113.4, +352.6
+     - 0
+     - +16.5 (SS)
+     - 1,844 edges (probe)
+     - -
+     - 28,206
+     - 82,332 / 91,881
+     - synthesis-goal
+   * - p5b
+     - balanced-compare
+     - Same RTL as p5, balanced goal
+     - place
+     - +175.8, +52.5, +397.9
+     - 0
+     - +16.5 (SS)
+     - -
+     - -
+     - 27,932
+     - 77,449 / 89,771
+     - synthesis-goal
+   * - p6
+     - hclk-exceptions
+     - ``hclk`` exceptions narrowed to existing pairs, eight units
+     - place
+     - +228.0, +71.1, +390.7
+     - 0
+     - +17.7 (SS)
+     - 2,701 edges (probe)
+     - -
+     - 28,510
+     - 84,541 / 94,530
+     - none
+   * - u
+     - unit-trial
+     - Synthesis at six to ten units
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64,895 to 100,202
+     - unit-count
+   * - p7
+     - six-units
+     - Six units, first request walker, egress macros apart, scan pins moved
+     - place
+     - +204.9, +105.6, +390.0
+     - 0
+     - +17.0 (SS)
+     - -
+     - -
+     - -
+     - 70,083 / 78,630
+     - first-backend-chain
+   * - p8
+     - six-units-b
+     - Intermediate RTL
+     - place
+     - +189.2, +136.7, +399.0
+     - 0
+     - +18.3 (SS)
+     - -
+     - -
+     - -
+     - 67,626 / 75,112
+     - none
+   * - p9
+     - six-units-c
+     - Request walker on 32-bit groups, hold and reset fixes, merge output
+       register removed
+     - place
+     - +189.0, +135.1, +395.5
+     - 0
+     - +18.0 (SS)
+     - 56 edges (probe)
+     - -
+     - -
+     - 68,975 / 77,203
+     - none
+   * - b1
+     - buffer-trunk
+     - One tree per root mux, buffer trunk, eight units
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-trees
+   * - b2
+     - source-trees
+     - Trees built from the clock sources
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-trees
+   * - b3
+     - first-backend-chain
+     - First run to the final views, eight units
+     - finish
+     - +127.8, +142.9, +148.1
+     - 0
+     - -3.0
+     - 225 tracks
+     - 2
+     - -
+     - -
+     - first-backend-chain
+   * - b4
+     - shift-hold
+     - Shift-mode hold repair, eight units
+     - finish
+     - +153.4, +140.3, +122.0
+     - 0
+     - +3.4
+     - 199 edges
+     - 2
+     - 29,861
+     - -
+     - none
+   * - b5
+     - slvt-clock-gates
+     - Six units, egress macros apart, clock gates ICGx2 SLVT
+     - finish
+     - +119.4, +129.8, +82.7
+     - 0
+     - +9.9
+     - 139 edges
+     - 0
+     - 24,307
+     - -
+     - clock-trees
+   * - b6
+     - port-shift-hold
+     - Forwarded clock ports in the shift hold repair
+     - finish
+     - +169.8, +159.6, +139.7
+     - 0
+     - +9.3
+     - 89 edges
+     - 0
+     - 24,001
+     - -
+     - clock-trees
+   * - b7
+     - openroad-scripts
+     - Layout scripts with OpenROAD commands only, p9 placement
+     - finish
+     - +165.4, +159.5, +131.8
+     - 0
+     - +10.0
+     - 108 edges
+     - 0
+     - 24,147
+     - - / 92,198
+     - none
+   * - b8
+     - shift-margin
+     - Shift hold repaired to a 15 ps margin, p9 placement
+     - finish
+     - +144.5, +153.2, +122.3
+     - 0
+     - +15.0
+     - 135 edges
+     - 0
+     - 24,347
+     - - / 94,757
+     - none
+   * - s1
+     - first-signoff
+     - Sign-off command on the layout of b7
+     - sign-off
+     - pass
+     - 0
+     - pass
+     - -
+     - pass
+     - -
+     - -
+     - first-signoff
+
+Run p6 and the runs before it are at eight units, like b1 to b4. The global
+route of p5, p6 and p9 was a probe on the placed database, not a stage of the
+flow. The DRC count of the back-end runs is that of the router's check after
+detailed routing. Run s1 ran the kit's deck on 89 of the die's 441 windows and
+judged none of its 51,894 markers, which all lie in 13 rules that stock blocks
+break too.
+
+The notes kept with runs b6 to b8 name one placement for all three. The final
+databases of b7 and b8 carry the die of p9 (208.44 um); for b6 the database was
+not kept. Every layout here comes from RTL before the last change to the
+gap-request walker (withdrawal of a run that ``E`` passes), which has not yet
+been through the flow. Synthesis of that RTL alone gives 69,507 cells.
+
+Records
+=======
+
+Each record below has a file of its own in this folder under its name.
+
+* unit-count: runs p1 and u, the first synthesis and the choice of six units.
+* synthesis-goal: runs p3 to p5b, speed against balanced synthesis.
+* gated-clock-root: run p2, the divided clocks as gated pulses.
+* first-backend-chain: run b3, the first run to the final views, and the
+  egress macro spacing.
+* clock-trees: runs b1, b2, b5, b6 and b8, insertion and the SRAM clock lead.
+* first-signoff: run s1, the first whole sign-off run.
