@@ -18,8 +18,8 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 	@echo "make model     protocol models (outside CI)"
 
-# Function: lock, design and bench; mutants once the bench passes
-CI_FUNCTION_CHECKS := lock,design,bench
+# Function: lock, design, bench, mutants and coverage
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
 

@@ -50,6 +50,7 @@ package itasca_seq_ref_pkg;
     record_t record;
     realtime accepted;
     bit sure;
+    bit behind_held;
     outcome_t fallback;
   } entry_t;
 
@@ -65,6 +66,7 @@ package itasca_seq_ref_pkg;
     entry.record = record;
     entry.accepted = accepted;
     entry.sure = sure;
+    entry.behind_held = 0;
     entry.fallback = fallback;
     return entry;
   endfunction
@@ -104,6 +106,7 @@ package itasca_seq_ref_pkg;
     bit after_marker;
     realtime current_since;
     realtime last_egress;
+    realtime last_pick;
     entry_t stored[seq_t];
     realtime presented[seq_t];
     bit has_highest;
@@ -127,6 +130,7 @@ package itasca_seq_ref_pkg;
       after_marker = 0;
       has_highest = 0;
       has_request = 0;
+      last_pick = 0;
       stored.delete();
       presented.delete();
       requests.delete();
@@ -158,6 +162,23 @@ package itasca_seq_ref_pkg;
       return earliest;
     endfunction
 
+    // Earliest handshake of a record after seq that surely reached the unit then.
+    // A record taken into the skid entry behind a held one reaches the unit later,
+    // so it does not count, and unknown tells that there is one.
+    function realtime first_arrival(seq_t seq, output bit unknown);
+      realtime earliest;
+      earliest = 1.0e18;
+      unknown = 0;
+      foreach (stored[key])
+        if (seq_before(seq, key) && stored[key].sure) begin
+          if (stored[key].behind_held)
+            unknown = 1;
+          else if (stored[key].accepted < earliest)
+            earliest = stored[key].accepted;
+        end
+      return earliest;
+    endfunction
+
     function void prune();
       seq_t keys[$];
       foreach (presented[key])
@@ -184,6 +205,11 @@ package itasca_seq_ref_pkg;
     bit in_reset;
     bit check_requests_cover_markers;
     bit check_merge_order;
+
+    // egress_ready has been high throughout, so a record leaves two cycles after its pick
+    bit exact_picks;
+    int exact_hold_checks;
+    bit port_holding [5];
     itasca_seq_ref_unit units[];
     timeout_step_t timeouts[$];
     longint certain[COUNT_KINDS];
@@ -214,6 +240,7 @@ package itasca_seq_ref_pkg;
       units = new[num_units];
       foreach (units[u])
         units[u] = new(u);
+      exact_picks = 0;
       restart(0, (32'd1 << num_units) - 1, timeout);
     endfunction
 
@@ -237,6 +264,8 @@ package itasca_seq_ref_pkg;
       unresolved.delete();
       suspects.delete();
       stream_floor = now;
+      foreach (port_holding[p])
+        port_holding[p] = 0;
       timeouts.delete();
       timeouts.push_back(timeout_step(now, now, timeout));
     endfunction
@@ -346,10 +375,15 @@ package itasca_seq_ref_pkg;
       seq_t missing;
       seq_t offset;
       bit skip;
+      bit behind;
 
       gapfill = port == 4;
       if (in_reset)
         return;
+
+      // a feed record right behind one held ahead of its window waits in the skid entry
+      behind = port_holding[port];
+      port_holding[port] = 0;
 
       if (is_marker(record)) begin
         count(COUNT_MARKER_IN);
@@ -425,6 +459,13 @@ package itasca_seq_ref_pkg;
         return;
       end
       state.stored[seq] = make_entry(record, now, !skip, MAY_LATE);
+      if (!gapfill) begin
+        entry_t entry;
+        entry = state.stored[seq];
+        entry.behind_held = behind;
+        state.stored[seq] = entry;
+        port_holding[port] = seq - state.next_release >= 256;
+      end
     endfunction
 
     function void gapreq(int unit, seq_t first, int count_value, realtime now);
@@ -451,6 +492,7 @@ package itasca_seq_ref_pkg;
         error($sformatf("gap request (%0d, %0d, %0d) overlaps the previous one ending at %0d", unit, first, count_value, state.request_end));
       if (!state.has_highest || !seq_before(first + count_value - 1, state.highest))
         error($sformatf("gap request (%0d, %0d, %0d) reaches past the highest sequence seen", unit, first, count_value));
+      check_request_run(state, first, count_value);
       state.has_request = 1;
       state.request_end = first + count_value;
       begin
@@ -460,6 +502,26 @@ package itasca_seq_ref_pkg;
         request.seen = now;
         state.requests.push_back(request);
       end
+    endfunction
+
+    // The run was found after some record at or beyond its end had arrived, and
+    // nothing in it was stored or held then.
+    function void check_request_run(itasca_seq_ref_unit state, seq_t first, int count_value);
+      realtime found_after;
+      seq_t run_end;
+      run_end = first + count_value;
+      found_after = 1.0e18;
+      foreach (state.stored[key])
+        if (!seq_before(key, run_end) && state.stored[key].accepted < found_after)
+          found_after = state.stored[key].accepted;
+      foreach (state.presented[key])
+        if (!seq_before(key, run_end) && state.presented[key] < found_after)
+          found_after = state.presented[key];
+      foreach (state.stored[key])
+        if (key - first < count_value && state.stored[key].sure &&
+            state.stored[key].accepted + settle_cycles * cycle_ns < found_after)
+          error($sformatf("gap request (%0d, %0d, %0d) covers %0d, stored at %0.3f ns before the run could be found",
+                          state.unit, first, count_value, key, state.stored[key].accepted));
     endfunction
 
     function bit was_requested(itasca_seq_ref_unit state, seq_t seq);
@@ -483,11 +545,59 @@ package itasca_seq_ref_pkg;
       end
       state = units[unit];
       resolve_suspects(unit, is_marker(record));
+      if (exact_picks && check_merge_order)
+        check_hold_exact(unit, record, now - 2 * cycle_ns);
       if (is_marker(record))
         egress_marker(state, seq, record, now);
       else
         egress_record(state, seq, record, now);
       state.last_egress = now;
+      state.last_pick = now - 2 * cycle_ns;
+    endfunction
+
+    // The hold rule at the pick edge itself. A wait opened by a record taken at
+    // edge t stops every pick at t + 2 and t + 3 and limits other units from t + 2.
+    // A pick at edge k after which its unit waits stops the pick at k + 1 and
+    // limits other units from k + 1.
+    function void check_hold_exact(int unit, record_t record, realtime picked);
+      foreach (units[u]) begin
+        itasca_seq_ref_unit other;
+        realtime arrival;
+        realtime start;
+        bit unknown;
+        bit after_pick;
+        int edges;
+        other = units[u];
+        if (u == unit || !other.synced || !other.enabled)
+          continue;
+        arrival = other.first_arrival(other.next_release, unknown);
+        if (arrival > 1.0e17 || other.stable_from > arrival)
+          continue;
+
+        // a gap filled two edges before the pick may have ended the wait
+        if (other.stored.exists(other.next_release))
+          if (other.stored[other.next_release].accepted + 1.5 * cycle_ns < picked)
+            continue;
+
+        after_pick = arrival < other.last_pick - 0.5 * cycle_ns;
+        start = after_pick ? other.last_pick : arrival;
+        edges = $rtoi((picked - start) / cycle_ns + (picked > start ? 0.5 : -0.5));
+
+        // the timeout may have run out, which ends the wait
+        if (picked >= start + (timeout_floor(start - 2 * cycle_ns) - 2) * cycle_ns)
+          continue;
+
+        exact_hold_checks++;
+        if (after_pick && edges == 1)
+          error($sformatf("unit %0d picked the edge after unit %0d's record with timestamp %0d, which left it waiting at %0d",
+                          unit, u, other.last_stamp, other.next_release));
+        else if (!after_pick && !unknown && (edges == 2 || edges == 3))
+          error($sformatf("unit %0d picked %0d edges after a record of unit %0d that opened a wait at %0d",
+                          unit, edges, u, other.next_release));
+        else if (edges >= (after_pick ? 1 : 2) && stamp_of(record) >= other.last_stamp)
+          error($sformatf("unit %0d timestamp %0d picked %0d edges into unit %0d's wait at %0d with timestamp %0d",
+                          unit, stamp_of(record), edges, u, other.next_release, other.last_stamp));
+      end
     endfunction
 
     function void egress_marker(itasca_seq_ref_unit state, seq_t first, record_t record, realtime now);
@@ -537,8 +647,8 @@ package itasca_seq_ref_pkg;
         state.stored.delete(keys[i]);
       end
 
-      if (start + timeout * cycle_ns > stream_floor && start + timeout * cycle_ns < now)
-        stream_floor = start + timeout * cycle_ns;
+      if (start + (timeout - 3) * cycle_ns > stream_floor && start + timeout * cycle_ns < now)
+        stream_floor = start + (timeout - 3) * cycle_ns;
       state.markers++;
       state.next_release = first + skipped;
       state.current_since = start + timeout * cycle_ns;

@@ -458,6 +458,8 @@ module itasca_seq_tb;
 
     #(drive_ns);
     egress_ready = checks_on && !egress_stall && ($urandom_range(99) < egress_duty);
+    if (checks_on && !egress_ready)
+      model.exact_picks = 0;
   end
 
   function automatic void egress_taken(int unit, seq_t seq, record_t record);
@@ -491,12 +493,22 @@ module itasca_seq_tb;
   realtime east_rise;
   realtime egress_rise;
 
-  always @(port_ready)
+  // Event loops rather than always blocks: one simulator takes an always block
+  // that only reads $realtime for combinational logic and never runs it again.
+  initial forever begin
+    @(port_ready);
     west_change = $realtime;
-  always @(gapreq_valid)
+  end
+
+  initial forever begin
+    @(gapreq_valid);
     east_change = $realtime;
-  always @(egress_valid)
+  end
+
+  initial forever begin
+    @(egress_valid);
     egress_change = $realtime;
+  end
 
   always @(posedge clk_i_out_west) begin
     if (checks_on && west_change > west_rise && west_change != $realtime)
@@ -527,6 +539,26 @@ module itasca_seq_tb;
   always @(negedge clk_m_out)
     if (checks_on && egress_change > egress_rise)
       error("egress_valid changed after a clk_m edge");
+
+  realtime bus_change;
+  realtime bus_rise;
+  realtime bus_reset_change;
+
+  initial forever begin
+    @(hreadyout or hresp or hrdata);
+    bus_change = $realtime;
+  end
+
+  initial forever begin
+    @(hresetn);
+    bus_reset_change = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    if (checks_on && bus_change > bus_rise && bus_change != $realtime && bus_reset_change < bus_rise)
+      error("AHB outputs changed between hclk rising edges");
+    bus_rise = $realtime;
+  end
 
   // no control output unknown once the resets have acted
   always @(negedge clk_w)
@@ -776,6 +808,7 @@ module itasca_seq_tb;
     core_reset_release();
     wait_running(3000);
     checks_on = 1'b1;
+    model.exact_picks = 1;
   endtask
 
   // units on a feed port take turns
@@ -1157,8 +1190,150 @@ module itasca_seq_tb;
     if (released(5, 77) && egress_at[key_of(5, 77)] < egress_at[key_of(1, 1300)])
       error("R1: unit 5 passed the held record on feed1");
 
+    // the skip to the held record raises R with E, so 1256 to 1299 are never asked for
+    wait_cycles(40);
+    for (int i = 4; i < request_log.size(); i++)
+      error($sformatf("R1: gap request (%0d, %0d, %0d) after the skip to the held record", request_log[i].unit,
+                      request_log[i].first, request_log[i].count));
+
     test_expiry_race();
     test_full_queue();
+    test_fill_ahead();
+    test_overtaken();
+  endtask
+
+  // A run that waits for a full gap queue is withdrawn once E passes it, either by
+  // the late record itself or by a skip to a record stored inside the run. The
+  // queue stays full for longer than the timeout, so the skip's marker is for a
+  // run that never went out.
+  task automatic test_overtaken();
+    seq_t base [MAX_UNITS];
+    seq_t first;
+    realtime at;
+    realtime marker_at;
+    int requests_before;
+    int queued;
+    int unit1_requests;
+    stamp_t stamp;
+
+    set_timeout(3000);
+    stamp = 48'h0000_5C00_0000;
+    for (int u = 0; u < num_units; u++) begin
+      base[u] = next_of(u, 50000 + 1000 * u);
+      send(u, base[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++)
+      wait_egress(u, base[u], 300, at);
+    requests_before = request_log.size();
+
+    // the queue and its port fill with one-record gaps of the other units, which are then filled
+    gapreq_stall = 1'b1;
+    wait_cycles(4);
+    queued = 0;
+    for (int gap = 1; queued < 20; gap += 2) begin
+      for (int u = 0; u < num_units && queued < 20; u++)
+        if (u != 1) begin
+          publish(u, base[u] + gap, stamp + 10 * gap);
+          send(u, base[u] + gap + 1, stamp + 10 * gap + 5);
+          queued++;
+        end
+      wait_cycles(40);
+    end
+    queued = 0;
+    for (int gap = 1; queued < 20; gap += 2)
+      for (int u = 0; u < num_units && queued < 20; u++)
+        if (u != 1) begin
+          fill(u, base[u] + gap);
+          queued++;
+        end
+    wait_ports_idle();
+    wait_cycles(40);
+
+    // the run (first, 1) waits, then its record comes late and is released
+    first = base[1] + 1;
+    send(1, first + 1, stamp + 500);
+    wait_cycles(40);
+    send(1, first, stamp + 498);
+    wait_egress(1, first + 1, 200, at);
+
+    // the run (first + 2, 5) waits, first + 4 is stored inside it and the wait expires
+    set_timeout(200);
+    model.check_requests_cover_markers = 0;
+    send(1, first + 7, stamp + 560);
+    wait_cycles(40);
+    send(1, first + 4, stamp + 530);
+    wait_marker(1, first + 2, 2, 400, marker_at);
+    wait_egress(1, first + 4, 100, at);
+    model.check_requests_cover_markers = 1;
+    set_timeout(3000);
+
+    gapreq_stall = 1'b0;
+    wait_cycles(200);
+    unit1_requests = 0;
+    for (int i = requests_before; i < request_log.size(); i++)
+      if (request_log[i].unit == 1) begin
+        unit1_requests++;
+        if (request_log[i].first != first + 5 || request_log[i].count != 2)
+          error($sformatf("gap request (1, %0d, %0d) after E passed a waiting run, expected only (1, %0d, 2)",
+                          request_log[i].first, request_log[i].count, first + 5));
+      end
+    if (unit1_requests != 1)
+      error($sformatf("%0d gap requests from unit 1 after E passed its waiting runs, expected 1", unit1_requests));
+    publish(1, first + 5, stamp + 540);
+    publish(1, first + 6, stamp + 550);
+    fill(1, first + 5);
+    fill(1, first + 6);
+    wait_egress(1, first + 7, 300, at);
+  endtask
+
+  // A gap-fill record beyond the highest sequence, taken in the same beat as the
+  // unit's next multicast record, is the new highest, so the run between them is
+  // requested.
+  task automatic test_fill_ahead();
+    seq_t first [MAX_UNITS];
+    realtime at;
+    int requests_before;
+    stamp_t stamp;
+    bit found;
+
+    stamp = 48'h0000_5800_0000;
+    for (int u = 0; u < num_units; u++) begin
+      first[u] = next_of(u, 30000 + 1000 * u);
+      send(u, first[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++)
+      wait_egress(u, first[u], 300, at);
+    requests_before = request_log.size();
+
+    for (int u = 0; u < num_units; u++) begin
+      publish(u, first[u] + 2, stamp + 20 + u);
+      publish(u, first[u] + 3, stamp + 30 + u);
+      publish(u, first[u] + 4, stamp + 40 + u);
+      send(u, first[u] + 1, stamp + 10 + u, port_cycle + 4 + 3 * u);
+      fill(u, first[u] + 4, port_cycle + 4 + 3 * u);
+    end
+    wait_requests(requests_before + num_units, 300);
+    for (int u = 0; u < num_units; u++) begin
+      if (accept_time.exists(key_of(u, first[u] + 1)) && gapfill_time.exists(key_of(u, first[u] + 4)))
+        if (accept_time[key_of(u, first[u] + 1)] != gapfill_time[key_of(u, first[u] + 4)])
+          error($sformatf("unit %0d: multicast and gap-fill ahead not taken on one edge", u));
+      found = 0;
+      for (int i = requests_before; i < request_log.size(); i++)
+        if (request_log[i].unit == u)
+          if (found || request_log[i].first != first[u] + 2 || request_log[i].count != 2)
+            error($sformatf("gap request (%0d, %0d, %0d) with a gap-fill ahead, expected (%0d, %0d, 2)", u,
+                            request_log[i].first, request_log[i].count, u, first[u] + 2));
+          else
+            found = 1;
+      if (!found)
+        error($sformatf("unit %0d: no gap request for the run below a gap-fill ahead", u));
+    end
+    for (int u = 0; u < num_units; u++) begin
+      fill(u, first[u] + 2);
+      fill(u, first[u] + 3);
+    end
+    for (int u = 0; u < num_units; u++)
+      wait_egress(u, first[u] + 4, 300, at);
   endtask
 
   // R2: gap-fill arrival swept around a timeout expiry, then run past seq + 256
@@ -1222,8 +1397,9 @@ module itasca_seq_tb;
       error("expiry race sweep did not reach both outcomes");
   endtask
 
-  // R13: a full gap queue holds the next request back and loses none, and the
-  // run that waits grows over a record that arrives meanwhile
+  // R13: a full gap queue holds the next request back and loses none. A waiting
+  // request keeps the one run it was found with, so two gaps close together go
+  // out as two requests and the record between them is not asked for.
   task automatic test_full_queue();
     seq_t base [MAX_UNITS];
     realtime at;
@@ -1231,6 +1407,7 @@ module itasca_seq_tb;
     int queued;
     stamp_t stamp;
     bit found;
+    bit [31:0] duplicates;
 
     set_timeout(3000);
     resync_all();
@@ -1271,10 +1448,10 @@ module itasca_seq_tb;
       error("gap requests taken while gapreq_ready was low");
 
     gapreq_stall = 1'b0;
-    wait_requests(requests_before + 21, 400);
+    wait_requests(requests_before + 22, 400);
     wait_cycles(40);
-    if (request_log.size() != requests_before + 21)
-      error($sformatf("%0d requests after the queue filled, expected 21", request_log.size() - requests_before));
+    if (request_log.size() != requests_before + 22)
+      error($sformatf("%0d requests after the queue filled, expected 22", request_log.size() - requests_before));
     queued = 0;
     for (int gap = 4; queued < 20; gap += 2)
       for (int u = 0; u < num_units && queued < 20; u++)
@@ -1287,18 +1464,25 @@ module itasca_seq_tb;
             error($sformatf("gap request (%0d, %0d, 1) lost behind the full queue", u, base[u] + gap));
           queued++;
         end
-    found = 0;
-    for (int i = requests_before; i < request_log.size(); i++)
-      if (request_log[i].unit == 1) begin
-        if (found || request_log[i].first != 1000 || request_log[i].count != 3)
-          error($sformatf("unit 1 request (%0d, %0d) behind the full queue, expected one request (1000, 3)",
-                          request_log[i].first, request_log[i].count));
-        found = 1;
-      end
-    if (!found)
-      error("unit 1 request lost behind the full queue");
+    begin
+      seq_t unit1_first [$];
+      int unit1_count [$];
+      for (int i = requests_before; i < request_log.size(); i++)
+        if (request_log[i].unit == 1) begin
+          unit1_first.push_back(request_log[i].first);
+          unit1_count.push_back(request_log[i].count);
+        end
+      if (unit1_first.size() != 2 || unit1_first[0] != 1000 || unit1_count[0] != 1 || unit1_first[1] != 1002 ||
+          unit1_count[1] != 1)
+        foreach (unit1_first[i])
+          error($sformatf("unit 1 request (%0d, %0d) behind the full queue, expected (1000, 1) and (1002, 1)",
+                          unit1_first[i], unit1_count[i]));
+      if (unit1_first.size() == 0)
+        error("unit 1 requests lost behind the full queue");
+    end
 
-    // the engine answers every sequence it was asked for
+    // the engine answers every sequence it was asked for, and nothing is a duplicate
+    reg_read(ADDR_COUNTERS + 12'h008, duplicates);
     for (int i = requests_before; i < request_log.size(); i++)
       for (int k = 0; k < request_log[i].count; k++)
         if (archive.exists(key_of(request_log[i].unit, request_log[i].first + k)))
@@ -1307,6 +1491,8 @@ module itasca_seq_tb;
     for (int u = 0; u < num_units; u++)
       if (u != 1)
         wait_egress(u, base[u] + 5, 400, at);
+    wait_cycles(20);
+    reg_check(ADDR_COUNTERS + 12'h008, duplicates, "CNT_DUPLICATE after the answers to a full queue");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1400,6 +1586,126 @@ module itasca_seq_tb;
     wait_egress(3, 200, 100, at);
     if (marker_at >= 0 && egress_log[marker_index(3, 73)].record[47:0] != stamp + 220)
       error("marker does not carry the last released timestamp");
+
+    test_skip_targets();
+  endtask
+
+  // Skips on every unit at once, whose targets land on each of the 64 positions
+  // of a bitmap group in turn. The target comes right behind the last record before
+  // the gap, so the head finds it by walking the bitmap rather than at its store.
+  // Then a record held ahead of the window on every unit: the skip to it raises R
+  // with E, so the rest of the skipped run is never requested.
+  task automatic test_skip_targets();
+    seq_t next [MAX_UNITS];
+    seq_t target [MAX_UNITS];
+    realtime at;
+    stamp_t stamp;
+    int requests_before;
+
+    stamp = 48'h0000_6800_0000;
+    set_timeout(24);
+    for (int u = 0; u < num_units; u++) begin
+      next[u] = next_of(u, 40000 + 1000 * u);
+      send(u, next[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++) begin
+      wait_egress(u, next[u], 300, at);
+      next[u]++;
+    end
+
+    for (int round = 0; round < 64; round++) begin
+      stamp += 100;
+      for (int u = 0; u < num_units; u++) begin
+        seq_t position;
+        position = 32'((round * 37 + u * 11) % 64);
+        target[u] = next[u] + 2 + ((position - next[u] - 2) & 32'h3F);
+        send(u, next[u], stamp + u);
+        send(u, target[u], stamp + 10 + u);
+      end
+      // each unit's wait starts after the previous unit's marker, by the hold rule
+      for (int u = 0; u < num_units; u++) begin
+        wait_marker(u, next[u] + 1, target[u] - next[u] - 1, 800, at);
+        wait_egress(u, target[u], 800, at);
+        next[u] = target[u] + 1;
+      end
+    end
+
+    requests_before = request_log.size();
+    stamp += 100;
+    for (int u = 0; u < num_units; u++)
+      send(u, next[u] + 300, stamp + u);
+    for (int u = 0; u < num_units; u++) begin
+      wait_marker(u, next[u], 300, 1000, at);
+      wait_egress(u, next[u] + 300, 800, at);
+    end
+    wait_cycles(40);
+    for (int i = requests_before; i < request_log.size(); i++)
+      if (request_log[i].first != next[request_log[i].unit] || request_log[i].count != 256)
+        error($sformatf("gap request (%0d, %0d, %0d) around a skip to a held record, expected (%0d, %0d, 256)",
+                        request_log[i].unit, request_log[i].first, request_log[i].count, request_log[i].unit,
+                        next[request_log[i].unit]));
+    if (request_log.size() - requests_before != num_units)
+      error($sformatf("%0d gap requests around the skips to held records, expected %0d",
+                      request_log.size() - requests_before, num_units));
+
+    test_skip_during_walk();
+  endtask
+
+  // A record far beyond the gap arrives so that the request walker is still
+  // crossing the bitmap toward it when the wait expires. The arrival is swept
+  // over the expiry edge, in both clk_m phases of the walk's last step.
+  task automatic test_skip_during_walk();
+    seq_t next [MAX_UNITS];
+    realtime at;
+    stamp_t stamp;
+    int requests_before;
+    int distance;
+    int lead_beats;
+    longint start;
+
+    stamp = 48'h0000_6C00_0000;
+    set_timeout(40);
+    for (int u = 0; u < num_units; u++) begin
+      next[u] = next_of(u, 45000 + 1000 * u);
+      send(u, next[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++) begin
+      wait_egress(u, next[u], 300, at);
+      next[u]++;
+    end
+
+    for (int round = 0; round < 24; round++) begin
+      stamp += 1000;
+      distance = round % 2 == 0 ? 200 : 232;
+      lead_beats = 2 + round / 2;
+      requests_before = request_log.size();
+      start = port_cycle + 2;
+      for (int u = 0; u < num_units; u++) begin
+        send(u, next[u] + 1, stamp + u, start);
+        send(u, next[u] + distance, stamp + 500 + u, start + 20 - lead_beats);
+      end
+      for (int u = 0; u < num_units; u++) begin
+        wait_marker(u, next[u], 1, 400, at);
+        wait_marker(u, next[u] + 2, distance - 2, 400, at);
+        wait_egress(u, next[u] + distance, 400, at);
+      end
+      for (int u = 0; u < num_units; u++) begin
+        int found;
+        found = 0;
+        for (int i = requests_before; i < request_log.size(); i++)
+          if (request_log[i].unit == u) begin
+            found++;
+            if (!(request_log[i].first == next[u] && request_log[i].count == 1) &&
+                !(request_log[i].first == next[u] + 2 && request_log[i].count == distance - 2))
+              error($sformatf("gap request (%0d, %0d, %0d) with a skip during the walk, expected (%0d, %0d, 1) and (%0d, %0d, %0d)",
+                              u, request_log[i].first, request_log[i].count, u, next[u], u, next[u] + 2, distance - 2));
+          end
+        if (found != 2)
+          error($sformatf("unit %0d: %0d gap requests with a skip during the walk, expected 2", u, found));
+      end
+      for (int u = 0; u < num_units; u++)
+        next[u] += distance + 1;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1519,6 +1825,80 @@ module itasca_seq_tb;
       next2 += 2;
       wait_cycles(20);
     end
+
+    test_wait_opening();
+  endtask
+
+  // Waits that open in the middle of a stream on feeds 1 to 3. In even rounds unit 0
+  // stands idle and a record beyond its gap arrives; the merge may still pick at
+  // the next edge and then nothing newer than unit 0 until the fill. In odd rounds
+  // unit 0 releases two records just before its gap and the record beyond it comes
+  // 1 to 8 beats later, so that it is stored before, at or after that pick.
+  task automatic test_wait_opening();
+    seq_t next [MAX_UNITS];
+    seq_t gap;
+    stamp_t base;
+    longint start;
+    realtime at;
+    realtime taken;
+    int from;
+    int delay;
+    int last_edges;
+    int boundary;
+
+    set_timeout(3000);
+    for (int u = 0; u < 4; u++)
+      next[u] = next_of(u, 60000 + 1000 * u);
+    boundary = 0;
+
+    for (int round = 0; round < 32; round++) begin
+      base = 48'h0000_D000_0000 + round * 48'h0010_0000;
+      delay = round % 2 == 0 ? 4 + round / 2 : 4 + (round / 2) % 2;
+      send(0, next[0], base);
+      wait_egress(0, next[0], 200, at);
+      gap = next[0] + 1;
+      wait_cycles(10);
+      from = egress_log.size();
+      start = port_cycle + 2;
+      for (int i = 0; i < 24; i++)
+        for (int u = 1; u < 4; u++) begin
+          send(u, next[u], base + 10 + 4 * i + u, start + i);
+          next[u]++;
+        end
+      if (round % 2 == 0) begin
+        publish(0, gap, base + 1);
+        send(0, gap + 1, base + 100000, start + delay);
+      end else begin
+        gap = gap + 2;
+        send(0, gap - 2, base + 10 + 4 * delay, start + delay);
+        send(0, gap - 1, base + 12 + 4 * delay, start + delay + 1);
+        publish(0, gap, base + 13 + 4 * delay);
+        send(0, gap + 1, base + 100000, start + delay + 1 + 1 + round / 4);
+      end
+      fill(0, gap, start + 40);
+      wait_egress(0, gap + 1, 400, at);
+      next[0] = gap + 2;
+
+      // nothing of the stream is picked later than the edge after the opening record
+      if (round % 2 == 0 && at >= 0) begin
+        taken = accept_time[key_of(0, gap + 1)];
+        last_edges = -100;
+        for (int i = from; i < egress_log.size(); i++) begin
+          if (egress_log[i].unit == 0)
+            break;
+          last_edges = cycles_between(taken, egress_log[i].at) - 2;
+        end
+        if (last_edges > 1)
+          error($sformatf("stream record picked %0d edges after unit 0's record %0d opened a wait", last_edges, gap + 1));
+        if (last_edges == 1)
+          boundary++;
+      end
+      wait_cycles(40);
+    end
+    $display("wait opening: a stream record was picked at the edge after the opening record in %0d of 16 rounds",
+             boundary);
+    if (boundary == 0)
+      error("wait opening sweep never had a pick at the edge after the opening record");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1545,9 +1925,9 @@ module itasca_seq_tb;
     wait_cycles(1400);
     taken_held = handshakes[3] - taken_before;
     $display("backpressure: feed3 took %0d records against a stopped egress", taken_held);
-    // store 256, output stage 4, input register 1, window 256, port main and skid entries 2
-    if (taken_held < 519 || taken_held > 520)
-      error($sformatf("feed3 took %0d records with egress stopped, expected 519", taken_held));
+    // store 256 with its input register, output stage 4, window 256, port main and skid entries 2
+    if (taken_held != 518)
+      error($sformatf("feed3 took %0d records with egress stopped, expected 518", taken_held));
     wait_cycles(200);
     if (handshakes[3] - taken_before != taken_held)
       error("feed3 kept taking records with the window full");
@@ -1630,6 +2010,7 @@ module itasca_seq_tb;
     int waited;
     bit [31:0] enable;
     stamp_t stamp;
+    longint handshake_mark;
 
     stamp = 48'h0000_8000_0000;
     fill_auto = 1'b1;
@@ -1676,6 +2057,7 @@ module itasca_seq_tb;
 
     // the core took the written timeout, not its reset value
     fill_auto = 1'b0;
+    handshake_mark = handshakes[0];
     send_range(2, 7000, 3, stamp + 100000, 10);
     wait_egress(2, 7002, 200, at);
     send(2, 7004, stamp + 100040);
@@ -1685,6 +2067,31 @@ module itasca_seq_tb;
     waited = cycles_between(taken, marker_at);
     if (waited < 150 || waited > 175)
       error($sformatf("after rst_n the marker came %0d cycles into the wait, timeout 150", waited));
+
+    // A pulse shorter than a clk_w cycle, between two edges, still runs the whole
+    // sequence. The ports stay closed for at least 70 clk_w from the fall, and the
+    // model starts again while the domains are surely in reset.
+    set_enable(32'h0);
+    wait_cycles(40);
+    set_enable(enable);
+    wait_cycles(40);
+    fill_auto = 1'b1;
+    reset_traffic(20000, stamp + 200000, 300, 17);
+    while (handshakes[0] <= handshake_mark + 40)
+      #(cycle_ns);
+    @(posedge clk_w);
+    #(period_ns * 0.3);
+    core_reset_assert();
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    closed_until = $realtime + 70 * period_ns;
+    core_expected_running = 1;
+    wait_ns(40 * period_ns);
+    model.restart($realtime, config_enable, config_timeout);
+    wait_running(3000);
+    wait_ports_idle();
+    drain(3000);
+    check_counters("after a short rst_n pulse");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2139,6 +2546,15 @@ module itasca_seq_tb;
     check_unit_registers("unit 5 disabled");
     check_counters("unit 5 disabled");
 
+    // every unit disabled, one record each on its own port
+    set_enable(32'h0);
+    wait_cycles(30);
+    for (int u = 0; u < num_units; u++)
+      send(u, 77000 + u, stamp + 3500 + u);
+    wait_ports_idle();
+    wait_cycles(30);
+    check_counters("every unit disabled");
+
     // enable again: a new first record resyncs far away
     set_enable(enable_all);
     wait_cycles(30);
@@ -2313,6 +2729,9 @@ module itasca_seq_tb;
     port_edge = 0;
     m_edge = 0;
     east_edge = 0;
+    bus_change = 0;
+    bus_rise = 0;
+    bus_reset_change = 0;
     west_change = 0;
     east_change = 0;
     egress_change = 0;
@@ -2381,8 +2800,8 @@ module itasca_seq_tb;
 
   task automatic finish_run();
     errors += model.errors;
-    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes", test_name, egress_log.size(),
-             request_log.size(), handshake_log.size());
+    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge", test_name,
+             egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("bench failed");
