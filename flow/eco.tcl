@@ -25,12 +25,29 @@ puts "eco: [llength $flagged] nets flagged by the checker"
 # repair
 # Hold is held to 10 ps here, because sign-off's own extraction has read a few picoseconds worse.
 # Fillers come out so that repair buffers find room, and go back after the reroute.
+# Slew and capacitance are judged on extracted wires too. Case analysis hides the nets behind
+# scan_mode and scan_en from the count and from repair, while sign-off judges their slew (0.97 ns
+# on the inverted scan_mode net once the tree step had moved the root muxes), so both ports are
+# freed for the count and the design-rule repair.
+proc rule_violations {} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    return $count
+}
 set hold_margin 10
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $hold_margin}]
-if {$setup_miss || $hold_miss || [llength $flagged]} {
+set rule_count [rule_violations]
+puts "eco: $rule_count slew and capacitance violations"
+if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
     remove_fillers
     global_route -start_incremental
+    if {$rule_count} {
+        unset_case_analysis [get_ports {scan_mode scan_en}]
+        repair_design
+        set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    }
     if {$setup_miss} { repair_timing -setup -setup_margin 5 }
     if {$hold_miss} { repair_timing -hold -hold_margin $hold_margin }
     detailed_placement
@@ -46,6 +63,7 @@ if {$setup_miss || $hold_miss || [llength $flagged]} {
     check_placement
     extract_for_timing eco_func
     report_corner_slack
+    puts "eco: [rule_violations] slew and capacitance violations left"
 }
 
 save_stage eco_func
