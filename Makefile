@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-own check-slvt-final
+.PHONY: help ci ci-function ci-early signoff signoff-own check-slvt-final layout-picture
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
@@ -61,3 +61,8 @@ signoff-own:
 
 check-slvt-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	python3 scripts/check_slvt.py $(FINAL_DIR)/$(DESIGN_TOP).def --limit 0.35
+
+# Picture of the routed GDS for the README (doc/img/itasca_seq.png is this target's output)
+layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< \
+		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=doc/img/$(DESIGN_TOP).png -rd size=640
