@@ -274,6 +274,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - -
      - -
      - first-signoff
+   * - s2
+     - second-signoff
+     - Fresh build of the final RTL with buffered scan ports (``build/run2``)
+     - sign-off, stopped
+     - pass
+     - 0
+     - pass
+     - 0 over capacity
+     - -
+     - -
+     - 69,507 / -
+     - second-signoff
+   * - s3
+     - final-signoff
+     - ECO repairs slew with the scan ports freed from case analysis (``build/run3``)
+     - sign-off
+     - +144.3, +148.0, +100.5 (flow); sign-off +103.2 (func SS)
+     - 0
+     - +11.1 (sign-off, func FF)
+     - 0 over capacity
+     - 0
+     - 24,300
+     - 69,507 / 94,360
+     - final-signoff
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -284,9 +308,9 @@ break too.
 
 The notes kept with runs b6 to b8 name one placement for all three. The final
 databases of b7 and b8 carry the die of p9 (208.44 um); for b6 the database was
-not kept. Every layout here comes from RTL before the last change to the
-gap-request walker (withdrawal of a run that ``E`` passes), which has not yet
-been through the flow. Synthesis of that RTL alone gives 69,507 cells.
+not kept. Runs b1 to b8 and s1 come from RTL before the last change to the
+gap-request walker (withdrawal of a run that ``E`` passes). Runs s2 and s3 are
+built from the frozen RTL, whose synthesis gives 69,507 cells.
 
 Records
 =======
@@ -300,3 +324,5 @@ Each record below has a file of its own in this folder under its name.
   egress macro spacing.
 * clock-trees: runs b1, b2, b5, b6 and b8, insertion and the SRAM clock lead.
 * first-signoff: run s1, the first whole sign-off run.
+* second-signoff: run s2, buffered scan ports, stopped at the slew check.
+* final-signoff: run s3, the whole sign-off run that the README quotes.
