@@ -1361,3 +1361,13 @@ fast corners, the port budgets, and the layout checks. Our own scripts cover a
 scan shift simulation through every chain, a short four-state simulation in
 which no control output is unknown after reset, the clock report, the SLVT
 share and the floorplan checks.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the version that sign-off runs s2 and s3 were built from.
+It fixes the outline as a square die of 208.71 um with a core of 204.39 um,
+sized at 53% starting utilization from the scan-replaced cell area and the
+macros' LEF area. From here on an RTL change needs a reason from a report, a
+review or a failing test, named with the change.

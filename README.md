@@ -71,7 +71,7 @@ module (GDS merge), Python 3 and GNU make. `make model` also needs `rumur`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout flow as a small Tcl library driven by make |
 | `tools/` | everything that names the four EDA tools: command variables, the synthesis script, hooks |
-| `scripts/` | the project's own checks and helpers (clock report, layout checks, GDS merge) |
+| `scripts/` | the project's own checks and utilities (clock report, layout checks, GDS merge, layout picture) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | the run table and the records of the runs that decided something |
