@@ -56,7 +56,11 @@ report (``runs/reports/clock_report_s3.txt``), its tightened-limit failure case,
 the scan shift through all 16 chains and its broken-chain case, the four-state
 simulation of the RTL, and the SLVT share (3.9% of 94,360 cells).
 
-What was not run: the Murphi models are outside this run (``make model``), and
+What was not run: ``make signoff`` as one command from an empty build folder.
+The layout of s3 is the flow of s2, built from empty with ``make finish handoff``,
+with its ECO and later stages run again after the ECO change, and the command
+and the project's own checks were started by hand on that folder. The Murphi
+models are outside this run (``make model``), and
 the kit has no antenna rules, so that check had nothing to judge. The power
 figure uses the SRAMs' typical-only timing views and the macro power the
 specification gives, so it is an estimate.
