@@ -87,9 +87,10 @@ output_ns = [0.0, 2.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Clock pins, forwarded clocks and the reset in both modes: drive and load only
 [[timing.port]]
 name = ["clk_*", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -120,3 +121,8 @@ min = 995
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: square die 208.71 um on a side, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43560
