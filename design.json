@@ -14,6 +14,7 @@
     "rtl/itasca_seq_egress.sv",
     "rtl/itasca_seq_event_counter.sv",
     "rtl/itasca_seq_feed_port.sv",
+    "rtl/itasca_seq_gap_port.sv",
     "rtl/itasca_seq_gap_queue.sv",
     "rtl/itasca_seq_head.sv",
     "rtl/itasca_seq_merge.sv",

@@ -327,12 +327,18 @@ as the specification's section "Classification of a record" says.
 
 While the block runs (out of reset and configured), ``gapfill_ready`` is high
 in every ``clk_i`` cycle, and so is ``feedP_ready`` unless a record ahead of
-its unit's window is held in the port. Each port has a main entry and one skid
-entry. When the record in the main entry is held, the port takes at most one
-more record, into the skid entry, and ready is low from the edge that takes
-it. Ready rises again at the first beat edge after the mid-beat edge at which
-the held record was stored or dropped. Records behind a held record wait in
-order and are classified after it.
+its unit's window is held in the port. Each feed port has a main entry and one
+skid entry. When the record in the main entry is held, the port takes at most
+one more record, into the skid entry, and ready is low from the edge that
+takes it. Ready rises again at the first beat edge after the mid-beat edge at
+which the held record was stored or dropped. Records behind a held record wait
+in order and are classified after it.
+
+The gap-fill port never holds a record, because a gap-fill record ahead of the
+window is dropped. Its record is stored or dropped at the mid-beat edge after
+the handshake, so the port has a single register and no skid entry.
+``gapfill_ready`` follows the port enable one ``clk_i`` edge late and never
+depends on the traffic (see `Resets`_ for when the ports open and close).
 
 
 Gap request port

@@ -82,9 +82,9 @@ head, and the other blocks are shared.
    * - Feed port
      - ``clk_i``
      - 5
-     - Port register with one skid entry for ``feed0`` to ``feed3`` and
-       ``gapfill``, drops of foreign, marker-type and disabled records,
-       holding of records ahead of the window
+     - Port register with one skid entry for ``feed0`` to ``feed3``, port
+       register alone for ``gapfill``, drops of foreign, marker-type and
+       disabled records, holding of records ahead of the window
    * - Checker
      - ``clk_m``
      - ``NUM_UNITS``
@@ -189,9 +189,10 @@ fixed uses.
 
 The macro works at the ``clk_w`` edge after its slot registers are loaded, and
 its read data are captured in ``clk_w`` registers beside the macro one edge
-later. Both reads of a beat are pushed into the head's prefetch banks at the
-mid-beat edge of the following beat. A slot with nothing to do leaves the
-macro's chip enable low.
+later. Only slots 2 and 3 read, so the capture needs just the low bit of the
+slot number to pick the register for each read. Both reads of a beat are
+pushed into the head's prefetch banks at the mid-beat edge of the following
+beat. A slot with nothing to do leaves the macro's chip enable low.
 
 The demand fits exactly. A unit is carried by one feed port, and a port takes
 at most one record per beat, so a unit never needs more than one multicast
@@ -426,7 +427,9 @@ Held records
 A multicast record ahead of the window stays in its port register and is
 classified again at every mid-beat edge until the window reaches it. Its port
 takes at most one more record into its skid entry and then drops ready, so the
-whole port waits, and the other units on that port wait too. The held record
+whole port waits, and the other units on that port wait too. The gap-fill
+port needs no skid entry, because it drops a record ahead of the window
+instead of holding it. The held record
 is stored as soon as ``d < 256``, and it is dropped and counted
 ``CNT_DISABLED`` if its unit is disabled while it waits. ``E`` never passes a
 held record, because ``E`` moves only by releases and by skips to the next

@@ -75,11 +75,10 @@ module itasca_seq_core #(
   logic [3:0]                  feed_disabled;
   logic [3:0]                  feed_held;
 
-  logic                        gap_consume;
-  logic                        gap_main_valid;
-  logic [3:0]                  gap_main_unit;
-  logic [31:0]                 gap_main_seq;
-  logic [127:0]                gap_main_record;
+  logic                        gap_port_valid;
+  logic [3:0]                  gap_port_unit;
+  logic [31:0]                 gap_port_seq;
+  logic [127:0]                gap_port_record;
   logic                        gap_check;
   logic                        gap_foreign;
   logic                        gap_marker;
@@ -176,7 +175,7 @@ module itasca_seq_core #(
   end
 
   // gap-fill port
-  itasca_seq_feed_port u_gap_port (
+  itasca_seq_gap_port u_gap_port (
     .clk_i         (clk_i),
     .rst_i         (rst_i),
     .scan_en       (scan_en),
@@ -186,32 +185,23 @@ module itasca_seq_core #(
     .in_unit       (gapfill_unit),
     .in_seq        (gapfill_seq),
     .in_record     (gapfill_record),
-    .consume       (gap_consume),
-    .main_valid    (gap_main_valid),
-    .main_unit     (gap_main_unit),
-    .main_seq      (gap_main_seq),
-    .main_record   (gap_main_record)
+    .out_valid     (gap_port_valid),
+    .out_unit      (gap_port_unit),
+    .out_seq       (gap_port_seq),
+    .out_record    (gap_port_record)
   );
 
-  assign gap_check = check_cycle & gap_main_valid;
-  assign gap_foreign = (int'(gap_main_unit) >= NUM_UNITS);
-  assign gap_marker = ~gap_foreign & (gap_main_record[127:120] == TYPE_GAP_MARKER);
-  assign gap_disabled = ~gap_foreign & ~gap_marker & ~enable_by_unit[gap_main_unit];
-
-  always_ff @(posedge clk_m) begin
-    if (rst_m) begin
-      gap_consume <= 1'b0;
-    end else if (check_cycle) begin
-      gap_consume <= gap_main_valid;
-    end
-  end
+  assign gap_check = check_cycle & gap_port_valid;
+  assign gap_foreign = (int'(gap_port_unit) >= NUM_UNITS);
+  assign gap_marker = ~gap_foreign & (gap_port_record[127:120] == TYPE_GAP_MARKER);
+  assign gap_disabled = ~gap_foreign & ~gap_marker & ~enable_by_unit[gap_port_unit];
 
   // The gap-fill write slot comes after the port register has moved on, so the
   // record is kept in a clk_m copy until then.
   always_ff @(posedge clk_m) begin
     if (check_cycle) begin
-      gap_copy_address <= gap_main_seq[7:0];
-      gap_copy_record <= gap_main_record;
+      gap_copy_address <= gap_port_seq[7:0];
+      gap_copy_record <= gap_port_record;
     end
   end
 
@@ -221,7 +211,7 @@ module itasca_seq_core #(
 
     assign feed_hit[u] = feed_check[PORT] & ~feed_foreign[PORT] & ~feed_marker[PORT] & ~feed_disabled[PORT]
                          & (feed_main_unit[PORT] == 4'(u));
-    assign gap_hit[u] = gap_check & ~gap_foreign & ~gap_marker & ~gap_disabled & (gap_main_unit == 4'(u));
+    assign gap_hit[u] = gap_check & ~gap_foreign & ~gap_marker & ~gap_disabled & (gap_port_unit == 4'(u));
 
     itasca_seq_unit u_unit (
       .clk_w            (clk_w),
@@ -238,7 +228,7 @@ module itasca_seq_core #(
       .feed_seq         (feed_main_seq[PORT]),
       .feed_record      (feed_main_record[PORT]),
       .gap_hit          (gap_hit[u]),
-      .gap_seq          (gap_main_seq),
+      .gap_seq          (gap_port_seq),
       .gap_copy_address (gap_copy_address),
       .gap_copy_record  (gap_copy_record),
       .feed_hold        (feed_hold[u]),

@@ -1,4 +1,4 @@
-// Feed or gap-fill port register with one skid entry.
+// Feed port register with one skid entry.
 // The checker classifies the main entry at the mid-beat clk_m edge and answers
 // with consume, which the port acts on at the next clk_i edge. Ready is a register
 // that promises room for one more record, so a record taken while the main entry

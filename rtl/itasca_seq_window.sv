@@ -23,14 +23,14 @@ module itasca_seq_window (
 );
 
   logic [1:0]   slot_next;
-  logic [1:0]   presented_slot;
+  logic         presented_odd;
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_address;
   logic [127:0] sram_wdata;
   logic [127:0] sram_rdata;
   logic         macro_read;
-  logic [1:0]   macro_read_slot;
+  logic         macro_read_odd;
   logic         data_write;
   logic         data_clock;
   logic         first_clock;
@@ -111,27 +111,28 @@ module itasca_seq_window (
     .rdata     (sram_rdata)
   );
 
-  // read capture next to the macro
+  // Read capture next to the macro. Only slots 2 and 3 read, so the low slot bit
+  // alone tells the two reads apart.
   always_ff @(posedge clk_w) begin
     if (rst_w) begin
       macro_read <= 1'b0;
     end else begin
       macro_read <= sram_ce & ~sram_we;
     end
-    presented_slot <= slot_next;
-    macro_read_slot <= presented_slot;
+    presented_odd <= slot_next[0];
+    macro_read_odd <= presented_odd;
   end
 
   itasca_seq_clock_gate u_first_gate (
     .clk     (clk_w),
-    .enable  (macro_read & (macro_read_slot == 2'd2)),
+    .enable  (macro_read & ~macro_read_odd),
     .scan_en (scan_en),
     .gclk    (first_clock)
   );
 
   itasca_seq_clock_gate u_second_gate (
     .clk     (clk_w),
-    .enable  (macro_read & (macro_read_slot == 2'd3)),
+    .enable  (macro_read & macro_read_odd),
     .scan_en (scan_en),
     .gclk    (second_clock)
   );
