@@ -333,23 +333,30 @@ through the design as built.
        gap-fill record for an unsynchronized unit is dropped as late
      - ``+test=core_reset``
    * - R24
-     - At six units synthesis gives about 70,000 cells against the planned
-       52,000, before clock-tree and hold buffers, so no legal unit count
-       meets the size
+     - The plan's size of about 52,000 cells at eight units does not hold.
+       The first synthesis gave 64,895 cells at six units, before clock-tree
+       and hold buffers, so no legal unit count comes near the planned size
      - serious
-     - Open. The per-unit cost (about 9,000 cells, mostly the prefetch banks,
-       capture and slot registers and the unit state) has to come down by
-       about a quarter, or the size is settled against the statement of work
-       before RTL freeze. The RTL as built gives about 69,500 cells after
-       synthesis, and the routed layout 94,757 with its tree and hold buffers
-     - ``make synth`` cell count, run b8 for the placed count
+     - Settled. The size is corrected to the synthesized count at six units
+       rather than trimmed to the plan's figure. The first synthesis gave
+       64,895 cells, and the frozen RTL gives about 69,500 with synthesis
+       ready for scan. Nothing is removed to reach a size beyond the
+       gap-fill port's skid entry, which never filled, and the window's
+       redundant read-slot registers (R28). The routed layout has 94,757
+       cells with its tree and hold buffers
+     - ``make synth`` cell count, the unit-count trial in the run records,
+       run b8 for the placed count
 
 
 Later changes and model findings
 ================================
 
-Two changes came after the review of the changed plan, and neither has had a
-review of its own. The message model found R25 in the design as then built.
+Two changes came after the review of the changed plan, the withdrawal of a
+waiting gap request that ``E`` passes and the removal of the merge output
+register. The message model found R25 in the design as then built. Both
+changes, and the later removal of the gap-fill port's skid entry and of the
+window's redundant read-slot registers, were then reviewed in the same way
+from the specification and the statement of work, which gave R26 to R29.
 
 .. list-table:: Later findings and changes
    :header-rows: 1
@@ -374,8 +381,8 @@ review of its own. The message model found R25 in the design as then built.
        a release, a skip or a sync, the run is withdrawn and ``R`` is set to
        ``E`` at the next edge (rule 5 of the specification's section "Gap
        requests"). One late copy remains possible, for a run that the queue
-       takes at the edge that releases its first sequence, which no test
-       sets up
+       takes at the edge that releases its first sequence, which no
+       testbench run sets up (R26)
      - ``+test=gaps`` (both cases, exact requests), ``make model``
        (messages), ``make model-faults`` (messages_keep_passed_run)
    * - Change
@@ -386,3 +393,69 @@ review of its own. The message model found R25 in the design as then built.
      - Saves about 330 cells and one ``clk_m`` of latency. The egress holds
        one record fewer while stopped, 518 at a feed port in all
      - ``+test=latency`` (8 cycles), ``+test=backpressure`` (518 records)
+   * - R26
+     - The late copy left by R25 is real. With ``gapreq_ready`` low and 18
+       requests of other units inside the block, unit 1 has released 51000
+       and holds 51002, so the run (1, 51001, 1) waits. At ``clk_i`` edge
+       ``H`` ``feed1`` takes 51001 and ``feed0`` takes unit 0's next record,
+       one timestamp older. ``gapreq_ready`` rises after ``H + 3``, the first
+       request leaves at ``H + 4`` and the queue frees an entry at the next
+       mid-beat edge. At ``H + 5``, a beat edge, the merge picks 51001 one
+       edge after unit 0's record, and the queue takes (1, 51001, 1) at the
+       same edge. Egress carries unit 0's record, 51001 and 51002, the request
+       leaves at ``H + 22``, and its answer is counted ``CNT_LATE``. Without
+       the unit 0 record the pick lands on a mid-beat edge, so any one-edge
+       delay of the pick brings the case on in ordinary traffic
+     - minor
+     - None, as the specification's section "Gap requests" accepts it. No
+       record is lost or duplicated at egress, and the cost is one gap-fill
+       transfer. Withdrawing at that edge would put the pick tree in front of
+       the request arbiter and the queue's clock-gate enables, whose path
+       already arrives about 1.06 ns into the 1.6 ns cycle at the slow corner
+     - Not in the testbench. Shown once by a review run of the simulator on
+       the frozen RTL with a scratch case outside the repository, which swept
+       the release of ``gapreq_ready`` over ten ``clk_i`` cycles with and
+       without the older unit 0 record and found this one coincidence. A
+       directed case in ``+test=gaps`` is needed
+   * - R27
+     - Without the merge output register the pick tree drives the egress
+       input register, its clock-gate enable and the store count that sets
+       ``merge_ready``. Checked for a long path, a lost or doubled record at
+       a full store, and reset
+     - none
+     - No fault. ``merge_ready`` is a register, so nothing loops, and the
+       pick is counted in the store in the same cycle, so the store never
+       takes a 257th record and a read always precedes the write to its
+       address. The input register's data and enable were the merge output
+       register's before, so the deepest path is unchanged. Timing of the
+       layout of sign-off run s3 at the slow corner with extracted
+       parasitics, reported again for this review, gives 218.7 ps of slack
+       into the egress input register, 1,027 ps at its clock-gate enable and
+       374.4 ps at ``merge_ready``, against 166.9 ps on the worst
+       eligibility path. The interface's 260 and 518 records still hold
+     - Static timing as above, which was run. ``+test=backpressure`` and
+       ``+test=latency`` on the RTL with R28 in, run for this review
+   * - R28
+     - The gap-fill port's skid entry is removed and the window's read
+       capture keeps one slot bit instead of two. Checked that
+       ``gapfill_ready`` and the window reads still match the specification
+     - none
+     - No fault. Every gap-fill record is stored or dropped at the mid-beat
+       edge, so the old port's main entry was always free again at the next
+       ``clk_i`` edge and its skid entry never filled. The new port gives the
+       same ``gapfill_ready``, high in every ``clk_i`` cycle while the block
+       runs and low from the same edges in reset. Only slots 2 and 3 read,
+       so the low slot bit alone selects the capture register. Both were
+       checked by reading, not by equivalence
+     - ``+test=gaps`` and ``+test=config`` (same-beat multicast and gap-fill
+       pair) on the changed RTL, run for this review and passing
+   * - R29
+     - The documents still give the gap-fill port a skid entry, in the block
+       table of the specification's section "Units and pipeline" and in the
+       interface's section "Feed and gap-fill ports" ("Each port has a main
+       entry and one skid entry")
+     - minor
+     - Fixed with R28. Both texts now say that only the feed ports have a
+       skid entry and that the gap-fill port has a single register, whose
+       record is stored or dropped at the mid-beat edge after the handshake
+     - Reading only
