@@ -702,6 +702,66 @@ the shadow. A core read whose acknowledge arrives in the same cycle as
        it after the core's reset
 
 
+End of each reset
+=================
+
+Each reset ends at the ports in one defined cycle, and a transfer in that
+cycle has exactly one outcome.
+
+After ``rst_n`` the ends below come in this order. The times depend on the phase
+of ``hclk`` against ``clk_w``, so the rules are stated against the edges
+themselves.
+
+.. list-table:: End of ``rst_n`` at the ports
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - The reset ends, and the first transfer
+   * - ``STATUS``
+     - Reads 4 (``CORE_RESET`` alone) until the core's reset release has
+       crossed into ``hclk``, then 0 while the configuration is sent, then 1
+       (``CORE_RUNNING``). No other value appears, and accesses may wait during
+       the quiet period after the handshake that the reset abandoned
+   * - ``feedP_ready``, ``gapfill_ready``
+     - All five rise at one ``clk_i`` edge, the first after ``CONFIG_DONE``
+       reaches the core, which is before ``CORE_RUNNING`` is set. A record
+       offered earlier is taken at that edge and is the first record its unit
+       sees. A multicast record synchronizes its unit and leaves on egress, a
+       gap-fill record for an unsynchronized unit is counted ``CNT_LATE``, and
+       one for a disabled unit ``CNT_DISABLED``
+   * - Core registers on AHB
+     - ``CORE_RUNNING`` is set at one ``hclk`` edge. A ``STATUS`` read returns
+       the bit as it stands in its data phase, so the read whose address phase
+       is at that edge is the first to show it. A core register access is
+       decided at its address phase by the bit as it stood before the edge, so
+       an access with its address phase at that edge answers ERROR, and one at
+       the next edge or later is carried out and answers OKAY
+   * - ``gapreq_valid``, ``egress_valid``
+     - Low until a request or a record exists, which needs a record taken at
+       the feed or gap-fill ports
+
+In ``+test=core_reset``, with ``clk_w`` at 0.8 ns and ``hclk`` at 5 ns, the ready
+outputs rise 144 ``clk_w`` cycles (115.3 ns) after ``rst_n`` rises. The run
+releases ``rst_n`` three times at one phase of both clocks, finds the edge at
+which ``CORE_RUNNING`` is set, and then puts a core read at that edge and at the
+next, with a record on every port in the first ``clk_i`` cycle.
+
+After ``hresetn`` the slave's synchronizer releases at the second rising
+``hclk`` edge after ``hresetn`` rises, and the third edge is the one at which the
+reset ends. An address phase there is taken, waits for the read-back and
+completes OKAY with the value the core holds. A transfer at the first or second
+edge is ignored with ``hreadyout`` high. The ports of the core never see
+``hresetn``.
+
+At power-up with ``rst_n`` low the core's clocks may never have run, so the
+core's acknowledge can hold its power-up value of 0 or 1. The end of
+``hresetn`` is then the same third edge. An access there is answered with at
+most two wait states, ``STATUS`` reads 4, and a core register read answers
+ERROR within two wait states, whatever the acknowledge holds. Every testbench
+run begins this way.
+
+
 Where requests meet
 ===================
 

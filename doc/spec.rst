@@ -643,14 +643,23 @@ and two mechanisms cover those edges.
 * A wait opened by a store. The checker's result counts in the unit's hold
   decision at the store edge itself, and the merge picks nothing at the two
   edges that follow a wait opening, until the limit includes it.
-* A hold opened by a pick. Each head registers a look-ahead flag with its
-  record. The flag is set when the head register holds a record, nothing is
-  buffered behind it, and a later record is stored or held, or is being
-  stored at that same edge. When the merge picks a flagged head, it picks
-  nothing at the next edge, and the picked timestamp joins the limit for the
-  edge after, by which time the unit's own hold is in force. The flag covers
-  every record whose next sequence is missing, and also, at the cost of a
-  bubble, one whose next record is still being read.
+* A hold opened by a pick. Each head presents a look-ahead flag with its
+  record, and the merge reads it at the pick edge. The flag is high exactly
+  when the head register holds a record or a marker, the entry that the head
+  presents next (``E + 1`` behind a record, ``E`` behind a marker) is not yet
+  in a prefetch bank, and the unit has some other record. Other records are
+  those stored besides the head's own, a record held at the port or just made
+  ``E`` by a skip, and a record stored or held at that same edge unless it is
+  the very entry that the head presents next. When the merge picks a flagged
+  head, it picks nothing at the next edge, and the picked timestamp joins the
+  limit for the edge after, by which time the unit's own hold is in force.
+
+  So the flag is always high on a record whose next sequence is missing, and
+  it is high, at the cost of one bubble, on a record whose next record is
+  stored but still being read. It is low when the next record is stored at the
+  pick edge itself or later. The unit then goes idle at the pick, and the merge
+  picks another unit's eligible head at the next edge. A flag raised in any
+  other cycle is a fault, because it costs a pick that the rules require.
 
 For the reference model this gives three rules. Edges are ``clk_m`` rising
 edges, ``t`` is the edge of a record's feed or gap-fill handshake, and a record
@@ -665,11 +674,13 @@ egress buffer empty, ``egress_valid`` for it rises at ``k + 1``.
    is picked only if its timestamp is less than ``u``'s ``L``. A record picked
    at ``t + 1`` is not held back, because it was chosen while the new record
    was still in its port register.
-2. If the merge picks the head of unit ``u`` at edge ``k`` and ``u`` then
-   holds (its next record is not in the prefetch, and ``u`` has seen a later
-   record, including one stored or held at edge ``k``), no record is picked at
-   ``k + 1``, and from ``k + 2`` the limit, ``u``'s ``L``, which is the picked
-   timestamp, applies.
+2. If the merge picks the head of unit ``u`` at edge ``k`` and the head's
+   look-ahead flag is high (its next record is not in the prefetch, and ``u``
+   has another record, including one stored or held at edge ``k`` other than
+   the next one), no record is picked at ``k + 1``, and from ``k + 2`` the
+   limit, ``u``'s ``L``, which is the picked timestamp, applies. If the flag is
+   low, a pick at ``k + 1`` is required whenever another head is eligible and
+   no other rule stops it.
 3. At any pick at edge ``k``, every other unit whose hold register was set
    during the cycle before ``k`` has an ``L`` greater than the picked
    timestamp. A unit's hold register is set at the edge at which its wait
@@ -889,7 +900,22 @@ Modes
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both
 ``scan_mode`` and ``scan_en`` are high, the clock root's count holds, and the
-clock muxes at the clock root put ``scan_clk`` on all four trees. There are 16
+clock muxes at the clock root put ``scan_clk`` on all four trees.
+
+The clock root's two-bit count is clocked from the ``clk_w`` pin net, ahead of
+its mux, so it sees ``clk_w`` in both modes. While ``scan_mode`` is high it
+keeps its value at every ``clk_w`` edge, whatever ``rst_n`` does, and the
+muxes bypass the two divider gates. When ``scan_mode`` falls, the count goes on
+from the value ``c`` it held. The first ``clk_w`` edge after the fall is a
+``clk_m`` edge when ``c`` is even and a ``clk_i`` edge when ``c`` is 0, and
+from there the count steps as usual, so the first ``clk_i`` edge comes
+``(4 - c) mod 4`` and the first ``clk_m`` edge ``c mod 2`` ``clk_w`` edges
+after the fall. Held for ``4k + 1`` edges, the divided clocks therefore come
+back one ``clk_w`` cycle later than a free-running count would give.
+``scan_mode`` must change only while ``clk_w`` and ``scan_clk`` are low, so that
+no tree sees a short pulse. The run ``+test=both_resets`` holds the count at
+each of its four values for ``4k + 1`` edges with ``scan_clk`` low and checks
+the first ``clk_i_out_west`` and ``clk_m_out`` edges to the ``clk_w`` edge. There are 16
 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 hold
 the flops of the ``clk_w``, ``clk_m`` and ``clk_i`` domains and are balanced in
 length, and chain 15 holds the ``hclk`` flops, so no chain mixes ``hclk`` with

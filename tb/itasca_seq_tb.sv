@@ -793,9 +793,26 @@ module itasca_seq_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     wait_ns(64 * period_ns);
+
+    // R22 at power-up: the core's clocks have not run, so its acknowledge may hold
+    // any value. The first address phase after hresetn, at the third edge, is
+    // answered at once, STATUS shows the core in reset alone, and a core register
+    // read answers ERROR within two wait states.
     bus_reset_release();
-    repeat (2) @(posedge hclk);
-    reg_read(ADDR_ID, id);
+    first_bus_cycle();
+    bus_access(1'b0, ADDR_ID, '0, 3'd2, 1'b1, id);
+    if (bus_error || bus_waits > 2)
+      error($sformatf("ID read at the first edge after hresetn at power-up: error %b after %0d wait states", bus_error,
+                      bus_waits));
+    begin
+      bit [31:0] value;
+      bus_access(1'b0, ADDR_STATUS, '0, 3'd2, 1'b1, value);
+      if (bus_error || value != 32'h4)
+        error($sformatf("STATUS %h (error %b) at power-up with rst_n low, expected 4", value, bus_error));
+      bus_access(1'b0, ADDR_COUNTERS + 12'h020, '0, 3'd2, 1'b1, value);
+      if (!bus_error || bus_waits > 2)
+        error($sformatf("core read at power-up with rst_n low: error %b after %0d wait states", bus_error, bus_waits));
+    end
     num_units = id[7:0];
     if (id[31:8] != ID_PREFIX || num_units < 6 || num_units > 10) begin
       error($sformatf("ID reads %h", id));
@@ -1021,6 +1038,269 @@ module itasca_seq_tb;
   function automatic int cycles_between(realtime first, realtime last);
     return $rtoi((last - first) / cycle_ns + 0.5);
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // reset ends and shift mode
+
+  realtime open_time [PORTS];
+  bit [PORTS-1:0] open_seen;
+  bit [PORTS-1:0] open_next;
+  bit track_open;
+
+  always @(negedge clk_i_out_west)
+    if (track_open)
+      for (int p = 0; p < PORTS; p++)
+        if (!open_seen[p] && port_ready[p] === 1'b1)
+          open_next[p] = 1'b1;
+
+  always @(posedge clk_i_out_west)
+    for (int p = 0; p < PORTS; p++)
+      if (open_next[p]) begin
+        open_next[p] = 1'b0;
+        open_seen[p] = 1'b1;
+        open_time[p] = $realtime;
+      end
+
+  // clk_w and hclk repeat together after this time
+  function automatic real common_period();
+    for (int k = 1; k <= 400; k++)
+      if (k * period_ns / 5.0 - $rtoi(k * period_ns / 5.0 + 0.5) < 1.0e-6 && $rtoi(k * period_ns / 5.0 + 0.5) - k * period_ns / 5.0 < 1.0e-6)
+        return k * period_ns;
+    return 0;
+  endfunction
+
+  task automatic wait_phase(real period);
+    realtime next;
+    next = ($rtoi($realtime / period) + 1) * period + 0.3;
+    #(next - $realtime);
+  endtask
+
+  // STATUS read back to back from the current hclk edge on; address[i] is the edge,
+  // counted from the current one, that took the read whose data phase returned
+  // values[i], and waited[i] tells that the read had wait states
+  task automatic poll_status(int edges, output int address[$], output bit [31:0] values[$], output bit waited[$]);
+    bit ready;
+    bit pending;
+    int pending_edge;
+    bit [31:0] data;
+    while (bus_busy)
+      @(posedge hclk);
+    bus_busy = 1'b1;
+    address.delete();
+    values.delete();
+    waited.delete();
+    #(1.0);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_STATUS;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    ready = hreadyout;
+    pending = 1'b0;
+    for (int i = 1; i <= edges + 1; i++) begin
+      @(posedge hclk);
+      if (ready === 1'b1) begin
+        if (pending) begin
+          address.push_back(pending_edge);
+          values.push_back(data);
+          waited.push_back(i != pending_edge + 1);
+        end
+        pending = i <= edges;
+        pending_edge = i;
+      end
+      #(1.0);
+      if (i == edges) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+      @(negedge hclk);
+      ready = hreadyout;
+      data = hrdata;
+      if (hresp !== 1'b0)
+        error($sformatf("STATUS read around edge %0d after the reset answered ERROR", i));
+    end
+    bus_busy = 1'b0;
+  endtask
+
+  // The cycle in which rst_n ends at the ports. Three resets released at one phase
+  // of clk_w and hclk behave alike. The first finds the hclk edge after which STATUS
+  // first shows CORE_RUNNING, the second puts a core read at the next edge and the
+  // third at that edge, with one allowed outcome each. Every round offers a record
+  // on every port from the first clk_i cycle, which each port must take at the one
+  // edge at which all ready outputs rise.
+  task automatic test_reset_end();
+    bit [31:0] status [$];
+    int status_edge [$];
+    bit status_waited [$];
+    bit [31:0] value;
+    real period;
+    realtime released_at;
+    realtime left_at;
+    realtime opened [3];
+    int running_at;
+    int clear_at;
+    seq_t first [4];
+
+    period = common_period();
+    if (period == 0) begin
+      error("no common period of clk_w and hclk for the reset-end rounds");
+      return;
+    end
+    fill_auto = 1'b0;
+    running_at = -1;
+    clear_at = -1;
+    for (int round = 0; round < 3; round++) begin
+      wait_ports_idle();
+      drain(3000);
+      wait_phase(period);
+      core_reset_assert();
+      #(8 * period);
+      core_reset_release();
+      released_at = $realtime;
+
+      // one record per port, offered from the first clk_i cycle on
+      open_seen = '0;
+      open_next = '0;
+      track_open = 1'b1;
+      first = '{32'd81000, 32'd85000, 32'd82000, 32'd83000};
+      for (int p = 0; p < 4; p++) begin
+        int unit;
+        unit = p == 1 ? 5 : p;
+        first[p] += 10 * round;
+        send(unit, first[p], 48'h0000_F000_0000 + 100 * round + p, port_cycle);
+      end
+      publish(1, 90000 + round, 48'h0000_F000_0000);
+      fill(1, 90000 + round, port_cycle);
+
+      @(posedge hclk);
+      if (round == 0) begin
+        poll_status(100, status_edge, status, status_waited);
+        foreach (status[i]) begin
+          if (clear_at < 0 && status[i][2] == 1'b0)
+            clear_at = status_edge[i];
+          if (running_at < 0 && status[i][0] == 1'b1) begin
+            running_at = status_edge[i];
+            if (status_waited[i] || i == 0 || status_edge[i - 1] != running_at - 1 || status_waited[i - 1])
+              error("the STATUS reads around the edge at which CORE_RUNNING rose were not back to back");
+          end
+        end
+        foreach (status[i]) begin
+          bit [31:0] expected;
+          expected = (clear_at < 0 || status_edge[i] < clear_at) ? 32'h4 :
+                     (running_at < 0 || status_edge[i] < running_at) ? 32'h0 : 32'h1;
+          if (status[i] != expected) begin
+            error($sformatf("STATUS %h at edge %0d after rst_n rose, expected %h (clear at %0d, running at %0d)",
+                            status[i], status_edge[i], expected, clear_at, running_at));
+            break;
+          end
+        end
+        $display("rst_n end: CORE_RESET clear at hclk edge %0d, CORE_RUNNING at edge %0d after release", clear_at,
+                 running_at);
+        if (running_at < 0) begin
+          error("CORE_RUNNING never read 1 within 100 hclk cycles of the rst_n release");
+          return;
+        end
+      end else begin
+        // core read with its address phase at the edge after, then at the edge itself
+        repeat (round == 1 ? running_at : running_at - 1)
+          @(posedge hclk);
+        #(1.0);
+        bus_access(1'b0, ADDR_COUNTERS + 12'h00C, '0, 3'd2, 1'b1, value);
+        if (round == 1 && (bus_error || value != 0))
+          error($sformatf("core read at the edge after CORE_RUNNING rose: error %b value %0d, expected OKAY 0", bus_error,
+                          value));
+        if (round == 2 && !bus_error)
+          error("core read at the edge at which CORE_RUNNING rose did not answer ERROR");
+      end
+
+      // the ports open together and take their records at that edge
+      wait_ports_idle();
+      track_open = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        realtime taken;
+        if (!open_seen[p]) begin
+          error($sformatf("port %0d ready never rose after rst_n", p));
+          continue;
+        end
+        if (open_time[p] != open_time[0])
+          error($sformatf("port %0d ready rose at %0.3f ns, port 0 at %0.3f ns", p, open_time[p], open_time[0]));
+        taken = p == GAPFILL ? gapfill_time[key_of(1, 90000 + round)] : accept_time[key_of(p == 1 ? 5 : p, first[p])];
+        if (taken != open_time[p])
+          error($sformatf("port %0d took its first record at %0.3f ns, its ready rose at %0.3f ns", p, taken, open_time[p]));
+      end
+      opened[round] = open_time[0] - released_at;
+      if (round > 0 && opened[round] != opened[0])
+        error($sformatf("ready rose %0.3f ns after the rst_n release, in the first round %0.3f ns", opened[round], opened[0]));
+      if (round == 0)
+        $display("rst_n end: ready rose %0.3f ns (%0d clk_w cycles) after rst_n rose", opened[0], $rtoi(opened[0] / period_ns));
+      for (int p = 0; p < 4; p++)
+        wait_egress(p == 1 ? 5 : p, first[p], 200, left_at);
+    end
+  endtask
+
+  // Shift mode holds the dividers. scan_mode rises in the clk_w low phase once the
+  // count stands at held, stays high for 4k + 1 clk_w edges with scan_clk low, and
+  // falls in a low phase. The count resumes where it was held, so the first clk_i
+  // edge comes (4 - held) mod 4 clk_w edges and the first clk_m edge held mod 2
+  // edges after the first clk_w edge of functional mode.
+  task automatic scan_hold(int held, int edges);
+    realtime resume;
+    realtime first_i;
+    realtime first_m;
+
+    @(posedge clk_i_out_west);
+    repeat ((held + 3) % 4)
+      @(posedge clk_w);
+    @(negedge clk_w);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (edges)
+      @(posedge clk_w);
+    @(negedge clk_w);
+    #(period_ns / 8);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    resume = $realtime - period_ns / 8 + period_ns / 2;
+    fork
+      begin
+        @(posedge clk_i_out_west);
+        first_i = $realtime;
+      end
+      begin
+        @(posedge clk_m_out);
+        first_m = $realtime;
+      end
+    join
+    if (first_i - (resume + ((4 - held) % 4) * period_ns) > 0.001 || resume + ((4 - held) % 4) * period_ns - first_i > 0.001)
+      error($sformatf("count held at %0d over %0d clk_w edges: first clk_i edge %0.3f ns after resuming, expected %0.3f",
+                      held, edges, first_i - resume, ((4 - held) % 4) * period_ns));
+    if (first_m - (resume + (held % 2) * period_ns) > 0.001 || resume + (held % 2) * period_ns - first_m > 0.001)
+      error($sformatf("count held at %0d over %0d clk_w edges: first clk_m edge %0.3f ns after resuming, expected %0.3f",
+                      held, edges, first_m - resume, (held % 2) * period_ns));
+  endtask
+
+  task automatic test_scan_hold();
+    realtime at;
+    seq_t next;
+
+    wait_ports_idle();
+    drain(3000);
+    for (int held = 0; held < 4; held++)
+      scan_hold(held, 4 * (25 + 10 * held) + 1);
+
+    // both resets before functional use, then traffic again
+    core_reset_assert();
+    bus_reset_assert();
+    wait_ns(100.0);
+    bus_reset_release();
+    wait_ns(20.0);
+    core_reset_release();
+    wait_running(3000);
+    for (int u = 0; u < num_units; u++)
+      send_range(u, 95000 + 100 * u, 3, 48'h0000_F800_0000 + u, 8);
+    for (int u = 0; u < num_units; u++)
+      wait_egress(u, 95000 + 100 * u + 2, 300, at);
+  endtask
 
   // ---------------------------------------------------------------------------
   // workload: one record every second clk_i cycle on every feed port
@@ -1652,8 +1932,11 @@ module itasca_seq_tb;
   endtask
 
   // A record far beyond the gap arrives so that the request walker is still
-  // crossing the bitmap toward it when the wait expires. The arrival is swept
-  // over the expiry edge, in both clk_m phases of the walk's last step.
+  // crossing the bitmap toward it when the wait expires. The arrival is swept one
+  // beat at a time from the gap's first beat to past the expiry, and the two
+  // distances differ by one bitmap group, so the walk's last step meets the skip
+  // edge at every offset and in both clk_m phases. The requests must be exactly
+  // (next, 1) and then the run up to the far record.
   task automatic test_skip_during_walk();
     seq_t next [MAX_UNITS];
     realtime at;
@@ -1674,10 +1957,10 @@ module itasca_seq_tb;
       next[u]++;
     end
 
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 40; round++) begin
       stamp += 1000;
       distance = round % 2 == 0 ? 200 : 232;
-      lead_beats = 2 + round / 2;
+      lead_beats = round / 2;
       requests_before = request_log.size();
       start = port_cycle + 2;
       for (int u = 0; u < num_units; u++) begin
@@ -1694,11 +1977,14 @@ module itasca_seq_tb;
         found = 0;
         for (int i = requests_before; i < request_log.size(); i++)
           if (request_log[i].unit == u) begin
+            seq_t first;
+            int count;
+            first = found == 0 ? next[u] : next[u] + 2;
+            count = found == 0 ? 1 : distance - 2;
+            if (found >= 2 || request_log[i].first != first || request_log[i].count != count)
+              error($sformatf("gap request %0d of unit %0d is (%0d, %0d) with a skip during the walk, expected (%0d, 1) then (%0d, %0d)",
+                              found, u, request_log[i].first, request_log[i].count, next[u], next[u] + 2, distance - 2));
             found++;
-            if (!(request_log[i].first == next[u] && request_log[i].count == 1) &&
-                !(request_log[i].first == next[u] + 2 && request_log[i].count == distance - 2))
-              error($sformatf("gap request (%0d, %0d, %0d) with a skip during the walk, expected (%0d, %0d, 1) and (%0d, %0d, %0d)",
-                              u, request_log[i].first, request_log[i].count, u, next[u], u, next[u] + 2, distance - 2));
           end
         if (found != 2)
           error($sformatf("unit %0d: %0d gap requests with a skip during the walk, expected 2", u, found));
@@ -1827,6 +2113,85 @@ module itasca_seq_tb;
     end
 
     test_wait_opening();
+    test_flag_exact();
+  endtask
+
+  // transfers from index first to index last on consecutive clk_m edges, but for
+  // the bubbles that the flag rule predicts
+  function automatic void expect_no_bubble(int first, int last, int bubbles, string what);
+    int cycles;
+    if (first < 0 || last >= egress_log.size() || last < first) begin
+      error($sformatf("%s: egress transfers %0d to %0d missing", what, first, last));
+      return;
+    end
+    cycles = cycles_between(egress_log[first].at, egress_log[last].at) + 1;
+    if (cycles != last - first + 1 + bubbles)
+      error($sformatf("%s: %0d transfers took %0d clk_m cycles, expected %0d", what, last - first + 1, cycles,
+                      last - first + 1 + bubbles));
+  endfunction
+
+  // The look-ahead flag exactly. Unit 3 drains 40 records behind a filled gap at
+  // one per clk_m while unit 2, idle and older, gets E and then E + 1 some beats
+  // later. When E + 1 is stored at E's own pick edge or after it, the flag must
+  // stay low, unit 2 goes idle, and unit 3 is picked at the very next edge, so the
+  // 42 transfers take 42 cycles. E + 1 sits in either half of a window address
+  // range, so every bit of the sequence compare is used.
+  task automatic test_flag_exact();
+    seq_t next2;
+    seq_t next3;
+    seq_t first3;
+    stamp_t stamp;
+    longint start;
+    realtime at;
+    int from;
+    int delay;
+    seq_t offsets [4] = '{0, 100, 140, 250};
+
+    set_timeout(3000);
+    stamp = 48'h0000_E000_0000;
+    next3 = next_of(3, 70000);
+    next2 = next_of(2, 71000);
+    for (int round = 0; round < 12; round++) begin
+      delay = 3 + round % 3;
+      stamp += 48'h10_0000;
+
+      // unit 2 moves to the wanted window address with one skip
+      set_timeout(30);
+      send(2, next2, stamp);
+      wait_egress(2, next2, 200, at);
+      next2 = next2 + 1;
+      if (((next2 + 1) & 32'hFF) != offsets[round / 3]) begin
+        seq_t target;
+        target = next2 + ((offsets[round / 3] - next2 - 2) & 32'hFF);
+        send(2, target, stamp + 1);
+        wait_egress(2, target, 400, at);
+        next2 = target + 1;
+      end
+      set_timeout(3000);
+      wait_cycles(20);
+
+      // unit 3 waits at first3 with 39 records behind it
+      first3 = next3;
+      send(3, first3, stamp + 48'h1000);
+      publish(3, first3 + 1, stamp + 48'h1001);
+      for (int i = 2; i < 41; i++)
+        send(3, first3 + i, stamp + 48'h1000 + i);
+      wait_accepted(3, first3 + 40);
+      wait_cycles(20);
+      start = port_cycle + 2;
+      from = egress_log.size();
+      fill(3, first3 + 1, start);
+      send(2, next2, stamp + 10, start + 6);
+      send(2, next2 + 1, stamp + 11, start + 6 + delay);
+      wait_egress(3, first3 + 40, 400, at);
+      wait_egress(2, next2 + 1, 400, at);
+      if (released(3, first3 + 1))
+        expect_no_bubble(egress_at[key_of(3, first3 + 1)], egress_log.size() - 1, 0,
+                         $sformatf("flag round %0d, E + 1 = %0d at %0d beats", round, next2 + 1, delay));
+      next2 += 2;
+      next3 = first3 + 41;
+      wait_cycles(20);
+    end
   endtask
 
   // Waits that open in the middle of a stream on feeds 1 to 3. In even rounds unit 0
@@ -1977,8 +2342,9 @@ module itasca_seq_tb;
       cycles = cycles_between(first_at, at) + 1;
       $display("drain: 201 records in %0d clk_m cycles", cycles);
       $display("FIGURE drain_per_kcycle %0d", 201 * 1000 / cycles);
-      if (201.0 / cycles < 0.99)
-        error($sformatf("drain rate %0.3f records per clk_m, below 0.99", 201.0 / cycles));
+      // the next record is always in the prefetch, so no pick carries the flag
+      if (cycles != 201)
+        error($sformatf("drain of 201 records took %0d clk_m cycles, expected 201 with no bubble", cycles));
     end
   endtask
 
@@ -2037,15 +2403,16 @@ module itasca_seq_tb;
     reg_check(ADDR_GAP_TIMEOUT, 150, "GAP_TIMEOUT in core reset");
     wait_ns(150.0);
 
-    // the first cycles after release: feeds still offer, a core read goes out at once
+    // the first cycles after release: feeds still offer, a core read in the next
+    // hclk cycle finds the core still in reset
     fork
       core_reset_release();
       begin
         @(posedge hclk);
         #(1.0);
         bus_access(1'b0, ADDR_COUNTERS + 12'h014, '0, 3'd2, 1'b1, value);
-        if (!bus_error && value != 0)
-          error($sformatf("CNT_DISABLED reads %0d right after the core reset", value));
+        if (!bus_error)
+          error("core read in the first hclk cycle after rst_n rose did not answer ERROR");
       end
     join
     wait_ports_idle();
@@ -2092,6 +2459,7 @@ module itasca_seq_tb;
     wait_ports_idle();
     drain(3000);
     check_counters("after a short rst_n pulse");
+    test_reset_end();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2374,6 +2742,7 @@ module itasca_seq_tb;
       if (waited < 333 || waited > 360)
         error($sformatf("marker %0d cycles into the wait, the core should hold timeout 333", waited));
     end
+    test_scan_hold();
   endtask
 
   // ---------------------------------------------------------------------------
