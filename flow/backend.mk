@@ -68,13 +68,86 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/finish.stamp
 		--out $@.tmp > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
 	mv $@.tmp $@
 
-# timing views, one session a corner
+# hand-off views of the block: the merged GDS, the abstract, a timing view and parasitics at each
+# corner, the gate netlist and the constraints of both modes
 VIEW_CORNERS := slow typical fast
+VIEW_SDC_DIR := $(FLOW_DIR)/view_constraints
+VIEW_SDC := $(VIEW_SDC_DIR)/$(DESIGN_TOP).func.sdc
+MODE_SDCS := $(addprefix constraints/$(DESIGN_TOP).,func.sdc shift.sdc common.sdc)
+HANDOFF_VIEWS := $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).lef $(FINAL_DIR)/$(DESIGN_TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_TOP)_$(corner).lib $(FINAL_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(addprefix $(FINAL_DIR)/,$(MODE_SDCS))
+# The kit ships no layout for the SRAM macros, so the GDS holds them as empty cells.
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --final $(FINAL_DIR) --top $(DESIGN_TOP) \
+	--platform $(PLATFORM_DIR) --corners "$(VIEW_CORNERS)" --no-layout fakeram_256x128 --no-layout fakeram_256x64
 
-handoff: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_TOP)_$(corner).lib)
+.PHONY: check-views test-check-views
 
-$(FINAL_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/views.tcl
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
+handoff: check-views
+
+check-views: $(HANDOFF_VIEWS)
+	$(CHECK_VIEWS) --out $(FLOW_DIR)/check_views > $(FLOW_DIR)/check_views.log 2>&1 \
+		|| { cat $(FLOW_DIR)/check_views.log; exit 1; }
+	@grep "^VIEWS" $(FLOW_DIR)/check_views.log
+
+$(FINAL_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).gds ;
+
+$(FINAL_DIR)/$(DESIGN_TOP).lef: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/abstract.tcl
+	$(PNR_RUN) flow/abstract.tcl > $(FLOW_DIR)/abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/abstract.log; exit 1; }
+
+# The kit has one set of extraction rules, so every corner takes the same extracted parasitics.
+$(FINAL_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	cp $(FINAL_DIR)/$(DESIGN_TOP).spef $@
+
+# The views are written without driving cells on the ports, so the view copy of the constraints
+# drops them; the build stops if a driving cell is left or the source line is not found.
+$(VIEW_SDC): $(MODE_SDCS)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/$(DESIGN_TOP).common.sdc > $(@D)/$(DESIGN_TOP).common.sdc
+	sed 's|^source constraints/$(DESIGN_TOP).common.sdc$$|source $(@D)/$(DESIGN_TOP).common.sdc|' \
+		constraints/$(DESIGN_TOP).func.sdc > $@.tmp
+	grep -q '^source $(@D)/$(DESIGN_TOP).common.sdc$$' $@.tmp
+	! grep -q set_driving_cell $@.tmp $(@D)/$(DESIGN_TOP).common.sdc
+	mv $@.tmp $@
+
+$(FINAL_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP)_%.spef $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
+
+# The mode constraints keep their relative source lines, which hold when read from the view folder.
+$(FINAL_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The check must reject a copy of the views with one net taken out of the slow parasitics and one
+# pin out of the abstract, each by its own finding.
+BROKEN_VIEWS := $(FLOW_DIR)/broken_views
+test-check-views: $(HANDOFF_VIEWS)
+	rm -rf $(BROKEN_VIEWS)
+	@mkdir -p $(BROKEN_VIEWS)/constraints
+	@for view in $(filter-out %.lef %_slow.spef,$(HANDOFF_VIEWS)); do \
+		ln -s "$$(realpath $$view)" $(BROKEN_VIEWS)/$${view#$(FINAL_DIR)/}; done
+	awk '/^\*D_NET \*1 /{skip=1} !skip{print} skip && /^\*END/{skip=0}' \
+		$(FINAL_DIR)/$(DESIGN_TOP)_slow.spef > $(BROKEN_VIEWS)/$(DESIGN_TOP)_slow.spef
+	awk '/^  PIN scan_out\[9\]$$/{skip=1} !skip{print} skip && /^  END scan_out\[9\]$$/{skip=0}' \
+		$(FINAL_DIR)/$(DESIGN_TOP).lef > $(BROKEN_VIEWS)/$(DESIGN_TOP).lef
+	$(subst --final $(FINAL_DIR),--final $(BROKEN_VIEWS),$(CHECK_VIEWS)) --out $(BROKEN_VIEWS)/check \
+		> $(BROKEN_VIEWS)/check_views.log 2>&1; test $$? -eq 1
+	@grep -q "^FAIL: spef_slow: 1 drivers without parasitics" $(BROKEN_VIEWS)/check_views.log \
+		|| { echo "missed: the net taken out of the slow parasitics"; exit 1; }
+	@grep -q "^FAIL: liberty_pins_slow: .*extra scan_out\[9\]" $(BROKEN_VIEWS)/check_views.log \
+		|| { echo "missed: the pin taken out of the abstract"; exit 1; }
+	@grep -q "^VIEWS FAIL" $(BROKEN_VIEWS)/check_views.log
+	@echo "the view check rejects the broken parasitics and abstract"
+
+# The view as a black box against flat timing of the routed block, port by port, at SS and FF
+INTERFACE_DIR = $(FLOW_DIR)/interface_timing
+.PHONY: interface-timing
+interface-timing: $(foreach corner,slow fast,$(FINAL_DIR)/$(DESIGN_TOP)_$(corner).lib)
+	@for corner in slow fast; do \
+		TIMING_CORNER=$$corner sta -no_splash -exit flow/interface_timing.tcl > $(FLOW_DIR)/interface_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/interface_$$corner.log; exit 1; }; done
+	python3 scripts/interface_diff.py $(INTERFACE_DIR)/slow.csv $(INTERFACE_DIR)/fast.csv
 
 # insertion, skew and crossing skew of the routed trees
 clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds

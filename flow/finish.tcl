@@ -23,6 +23,5 @@ report_clock_skew
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# constraints and abstract
+# constraints
 write_sdc -map_hpins $final/$design_top.sdc
-write_abstract_lef $final/$design_top.lef

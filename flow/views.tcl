@@ -1,5 +1,7 @@
-# Timing view of the routed block at one corner; each corner is written in a session of its own,
-# because with both loaded the fast view takes the slow corner's clock-to-output times.
+# Timing view of the routed block at one corner. Each corner is written in a session of its own,
+# because with several loaded the fast view takes the slow corner's clock-to-output times. The
+# constraints are the view copy without driving cells: the timing model would otherwise count
+# the clock port's driver into every arc, and the chip times that driver itself.
 
 source flow/settings.tcl
 
@@ -27,8 +29,9 @@ foreach library $::env(MACRO_LIBS) {
 # routed block
 read_def $final/$design_top.def
 set ::clock_tree_built 1
-read_sdc constraints/itasca_seq.func.sdc
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $final/$design_top.spef
+read_spef $final/${design_top}_$corner.spef
 
-write_timing_model -library_name ${design_top}_$corner $final/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner $final/${design_top}_$corner.lib.tmp
+file rename -force $final/${design_top}_$corner.lib.tmp $final/${design_top}_$corner.lib
