@@ -22,7 +22,8 @@ SIM := poppy
 
 # equivalence
 EQUIV := eqcheck
-EQUIV_WALL_S := 1800
+# The proof of the placed netlist took 17 s on 8 threads; the bound leaves room for a slower host.
+EQUIV_WALL_S := 120
 
 # Equivalence of the placed netlist with the RTL. The checker refuses inputs in its working
 # folder and paths through links, so it runs in the real folder with its inputs one level down.
