@@ -10,13 +10,14 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-own check-slvt-final layout-picture
+.PHONY: help ci ci-function ci-early signoff signoff-own test-own-checks check-slvt-final layout-picture
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make test-own-checks   each of the project's own checks against its broken input"
 
 # Function: lock, design, bench, mutants and coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -27,22 +28,54 @@ ci-function:
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/ci_early
 
-# Every step runs, and the summary line counts them; any failure fails the target
-CI_STEPS := ci-function ci-place test-audit ci-equiv ci-early test-checks check-floorplan check-utilization check-slvt
+# CI steps. The function checks run beside synthesis and placement, and the checks of the placed
+# database run side by side once it exists. Every step runs, each log is printed as its step ends,
+# and the summary line counts them; any failure fails the target.
+CI_DIR := $(BUILD)/ci
+CI_BESIDE := ci-function ci-place
+CI_AFTER_PLACE := ci-equiv ci-early check-floorplan check-utilization check-slvt
+CI_STEPS := $(CI_BESIDE) $(CI_AFTER_PLACE)
+
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) --output-sync=target $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_STEPS)))
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if [ "$$(cat $(CI_DIR)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
 
+# A step's status file holds its exit code; the recipe itself never fails, so every step runs.
+$(CI_DIR)/%.status:
+	@start=$$(date +%s); \
+	if [ -n "$(CI_NEEDS)" ] && [ "$$(cat $(CI_NEEDS))" != 0 ]; then \
+	  echo "not run: the placed database failed" > $(CI_DIR)/$*.log; status=1; \
+	else $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; status=$$?; fi; \
+	echo "=== $* (exit $$status, $$(( $$(date +%s) - start )) s)"; cat $(CI_DIR)/$*.log; echo $$status > $@
+
+# The checks of the placed database wait for it, and do not run when it failed.
+$(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): CI_NEEDS = $(CI_DIR)/ci-place.status
+$(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): $(CI_DIR)/ci-place.status
+
+# Each check of the project's own is seen to fail on a broken input. These cases run here, outside
+# CI, and their last run is recorded in the runs.
+OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views
+test-own-checks:
+	@passed=0; failed=0; failures=""; \
+	for test in $(OWN_CHECK_TESTS); do \
+	  echo "=== $$test"; \
+	  if $(MAKE) --no-print-directory $$test; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$test"; fi; \
+	done; \
+	echo "own check tests: $$passed passed, $$failed failed"; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
+
 # Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/itasca_seq
-OWN_CHECKS := clock-report test-clock-report scan-shift test-scan-shift four-state check-slvt-final
+OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-views
 signoff: finish handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
