@@ -7,6 +7,19 @@ create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_w}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# forwarded clocks
+# The clock root muxes put scan_clk on the divided trees, so the forwarded clock pins carry it too.
+# The master is named because the timer otherwise searches the fan-in of the mux for it before
+# every timing update, which held a sign-off session for over 40 minutes.
+create_generated_clock -name clk_i_out_west -combinational -master_clock scan_clk \
+    -source [get_pins u_clock_root.u_mux_i.u_cell/Y] [get_ports clk_i_out_west]
+create_generated_clock -name clk_i_out_east -combinational -master_clock scan_clk \
+    -source [get_pins u_clock_root.u_mux_i.u_cell/Y] [get_ports clk_i_out_east]
+create_generated_clock -name clk_m_out -combinational -master_clock scan_clk \
+    -source [get_pins u_clock_root.u_mux_m.u_cell/Y] [get_ports clk_m_out]
+set_clock_uncertainty -setup 300 [get_clocks {clk_i_out_west clk_i_out_east clk_m_out}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_i_out_west clk_i_out_east clk_m_out}]
+
 # shift mode
 # scan_mode is held high so that the clock root muxes put scan_clk on all four trees.
 set_case_analysis 1 [get_ports scan_mode]
@@ -19,9 +32,10 @@ source /opt/signoff/sdc.tcl
 # every other port
 # The specification gives every port a budget in shift too, so the functional ports keep theirs.
 # Their paths end on the D pins of scan flops, which the cells check whatever scan_en holds.
+# The forwarded clock pins have a driver and a load only, as in the functional mode.
 set shift_clock [at_mean_arrival scan_clk]
 set shift_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {rst_n hresetn} ? [continue] : $port} }]
-set shift_outputs [all_outputs]
+set shift_outputs [lmap port [all_outputs] { expr {[string match clk_* [get_full_name $port]] ? [continue] : $port} }]
 set_input_delay {*}$shift_clock -max 3000 $shift_inputs
 set_input_delay {*}$shift_clock -min 0 $shift_inputs
 set_output_delay {*}$shift_clock -max 3000 $shift_outputs

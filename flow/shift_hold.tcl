@@ -27,25 +27,6 @@ if {[worst_slack -min] < $hold_margin} {
         global_route -start_incremental
     }
     repair_timing -hold -hold_margin $hold_margin
-
-    # forwarded clock ports
-    # In shift the forwarded clocks are timed as data at their ports, which the hold repair leaves
-    # alone because the nets carry a clock; small buffers ahead of each port make up the difference.
-    set dbu [$block getDbUnitsPerMicron]
-    foreach port {clk_m_out clk_i_out_west clk_i_out_east} {
-        set bterm [$block findBTerm $port]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        set added 0
-        while {$added < 4} {
-            set path [find_timing_paths -to [get_ports $port] -path_delay min -corner fast]
-            if {![llength $path] || [get_property [lindex $path 0] slack] >= $hold_margin} break
-            insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_SL -location $location \
-                -buffer_name ${port}_hold_$added -net_name ${port}_hold_net_$added
-            incr added
-        }
-        puts "$port: $added hold buffers"
-    }
     detailed_placement
     if {$routed} {
         global_route -end_incremental
