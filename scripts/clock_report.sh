@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs the clock report at the slow and fast corners, each in a session of its own, and joins them.
 # Usage: scripts/clock_report.sh --def DEF [--spef SPEF] --out REPORT [--sdc SDC] [--limit NAME=PS]...
-# Limits: clk_w, clk_m, clk_i (insertion), skew (within a domain), crossing (per register pair).
+# Limits: clk_w, clk_m, clk_i (insertion), skew (within a domain), crossing (per register or clock gate pair).
 set -u
 
 def="" spef="" out="" sdc="constraints/itasca_seq.func.sdc" limits=""
@@ -39,7 +39,7 @@ wait
 # A corner passes only with its own verdict line; a crash or a cut report is a miss.
 verdict=PASS
 {
-    echo "Clock insertion, skew and crossing skew of the routed block"
+    echo "Clock insertion, skew, forwarded clocks and crossing skew of the routed block"
     echo "layout $def"
     echo "limits in ps: clk_w 350, clk_m 420, clk_i 420, skew 80, crossing 80${limits:+; given on the command line:$limits}"
     for corner in slow fast; do
@@ -54,5 +54,5 @@ verdict=PASS
     echo "pairs: $work/slow_pairs.txt, $work/fast_pairs.txt"
     echo "CLOCK REPORT $verdict"
 } > "$out"
-cat "$out" | grep -E "^(insertion|skew|crossing|FAIL|VERDICT|CLOCK)"
+cat "$out" | grep -E "^(insertion|skew|forwarded|crossing|FAIL|VERDICT|CLOCK)"
 [ "$verdict" = PASS ]

@@ -1,4 +1,4 @@
-# Clock insertion, skew within each domain and skew at every crossing register pair, at one corner
+# Clock insertion, skew within each domain, forwarded clocks and skew at every crossing register pair, at one corner
 
 set corner $::env(CLOCK_REPORT_CORNER)
 set platform $::env(PLATFORM_DIR)
@@ -50,7 +50,8 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
 
 note "corner $corner ([expr {$corner eq "fast" ? "FF" : "SS"}] cell libraries), parasitics $parasitics"
 note "layout [file tail $::env(CLOCK_REPORT_DEF)], constraints [file tail $::env(CLOCK_REPORT_SDC)]"
-note "latency: arrival of the rising clock edge at the sink from the clk_w pin, midway between the early and late derates, in ps"
+note "insertion: late arrival of the rising clock edge at the sink from the clk_w pin, with the late derate, in ps"
+note "skew and crossings: arrivals midway between the early and late derates, in ps"
 
 # Latency of a clock pin from the clock's own edge, midway between early and late arrival;
 # empty when the timer finds no arrival there.
@@ -61,6 +62,13 @@ proc latency {pin} {
         return ""
     }
     expr {($late + $early) / 2.0}
+}
+
+# Late arrival of the rising edge, the insertion that the targets judge with on-chip variation
+proc late_latency {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} { return "" }
+    return $late
 }
 
 # sinks
@@ -82,17 +90,20 @@ foreach clock [lreverse $domains] {
 
 foreach clock $domains {
     set times {}
+    set late_times {}
     set unmeasured 0
     foreach entry [expr {[dict exists $sink_pins $clock] ? [dict get $sink_pins $clock] : {}}] {
         lassign $entry cell pin
         set time [latency $pin]
-        if {$time eq ""} {
+        set late [late_latency $pin]
+        if {$time eq "" || $late eq ""} {
             incr unmeasured
             dict unset sink_domain $cell
             continue
         }
         dict set sink_latency $cell $time
         lappend times [list $time $cell]
+        lappend late_times [list $late $cell]
     }
     if {$unmeasured} { miss "$clock: $unmeasured sinks without a clock arrival" }
     if {![llength $times]} {
@@ -101,11 +112,13 @@ foreach clock $domains {
     }
     set times [lsort -real -index 0 $times]
     lassign [lindex $times 0] earliest first_sink
-    lassign [lindex $times end] latest last_sink
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 0 }]] / [llength $times]}]
-    set skew [expr {$latest - $earliest}]
-    note [format "insertion %-6s sinks %6d  earliest %6.1f  mean %6.1f  latest %6.1f  limit %s  (latest at %s)" \
-        $clock [llength $times] $earliest $mean $latest [dict get $limits $clock] $last_sink]
+    lassign [lindex $times end] latest_middle
+    set skew [expr {$latest_middle - $earliest}]
+    set late_times [lsort -real -index 0 $late_times]
+    lassign [lindex $late_times end] latest last_sink
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $late_times { lindex $entry 0 }]] / [llength $late_times]}]
+    note [format "insertion %-6s sinks %6d  late arrival mean %6.1f  latest %6.1f  limit %s  (latest at %s)" \
+        $clock [llength $late_times] $mean $latest [dict get $limits $clock] $last_sink]
     note [format "skew      %-6s %6.1f  limit %s  (earliest at %s)" $clock $skew [dict get $limits skew] $first_sink]
     if {$latest > [dict get $limits $clock]} { miss [format "$clock insertion %.1f ps over %s" $latest [dict get $limits $clock]] }
     if {$skew > [dict get $limits skew]} { miss [format "$clock skew %.1f ps over %s" $skew [dict get $limits skew]] }
@@ -113,13 +126,48 @@ foreach clock $domains {
 
 puts "sinks measured after [expr {[clock seconds] - $::started}] s"
 
+# forwarded clocks
+# Each forwarded clock is held against the mean arrival at the registers of the ports it times,
+# which is what the port budgets count from. Its high pulse is the clk_w high phase by design.
+proc port_registers {patterns} {
+    set cells {}
+    foreach cell [get_fanout -from [get_ports -filter "direction == input" $patterns] -endpoints_only -only_cells] {
+        lappend cells [get_full_name $cell]
+    }
+    foreach cell [get_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -only_cells] {
+        lappend cells [get_full_name $cell]
+    }
+    lsort -unique [lmap cell $cells { expr {[dict exists $::sink_latency $cell] ? $cell : [continue]} }]
+}
+
+note "forwarded clocks: pin arrival against the mean arrival at its port registers, and the high pulse at the pin, midway and narrowest (early fall less late rise)"
+foreach {port patterns} {clk_i_out_west {feed* gapfill*} clk_i_out_east gapreq* clk_m_out egress*} {
+    set pin [sta::get_port_pin_error port [get_ports $port]]
+    set rise [latency $pin]
+    set values {}
+    foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+        set value [get_property $pin $property]
+        lappend values [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : ""}]
+    }
+    lassign $values late_rise early_rise late_fall early_fall
+    set registers [port_registers $patterns]
+    if {$rise eq "" || "" in $values || ![llength $registers]} {
+        miss "$port: no clock arrival at the pin or no port registers"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap cell $registers { dict get $sink_latency $cell }]] / [llength $registers]}]
+    set high [expr {($late_fall + $early_fall - $late_rise - $early_rise) / 2.0}]
+    set narrowest [expr {$early_fall - $late_rise}]
+    note [format "forwarded %-14s pin %6.1f  port registers %4d mean %6.1f  pin less mean %+6.1f  high pulse %6.1f (narrowest %6.1f)" \
+        $port $rise [llength $registers] $mean [expr {$rise - $mean}] $high $narrowest]
+}
+
 # crossing pairs
-# Every timed path from one of the three clocks to another ends at a capture register; each
-# register of the launching clock in that endpoint's fan-in forms a pair with it. The skew of a
-# pair is the capture latency less the launch latency, so a positive skew helps setup. Paths that
-# end at an output port have no capture register. A clock gate takes its enable at its own clock
-# pin, which stands above its registers in the tree by design, so those pairs are listed and
-# summed up apart and are not held to the register limit.
+# Every timed path from one of the three clocks to another ends at a capture register or at the
+# enable of a clock gate, whose latch captures it on the gate's clock pin; each register of the
+# launching clock in that endpoint's fan-in forms a pair with it, and both kinds are held to the
+# limit. The skew of a pair is the capture arrival less the launch arrival, so a positive skew
+# helps setup. Paths that end at an output port have no capture register.
 proc clock_gate_latency {pin} {
     foreach gate_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
         if {[get_property $gate_pin lib_pin_name] eq "CLK"} { return [latency $gate_pin] }
@@ -128,10 +176,9 @@ proc clock_gate_latency {pin} {
 }
 
 set pairs_file [open $::env(CLOCK_REPORT_PAIRS) w]
-puts $pairs_file "# corner $corner: launch clock, capture clock, skew in ps, launch register, capture register or clock gate"
-set pair_count 0
-set worst_pair ""
-set worst_skew 0.0
+puts $pairs_file "# corner $corner: launch clock, capture clock, skew, launch arrival, capture arrival in ps, launch register, capture register or clock gate"
+set pairs {}
+set gate_pairs {}
 foreach launch $domains {
     foreach capture $domains {
         if {$launch eq $capture} continue
@@ -145,9 +192,11 @@ foreach launch $domains {
         }
         foreach kind {register gate} {
             dict set count $kind 0
-            dict set low $kind ""
-            dict set high $kind ""
         }
+        set low ""
+        set high ""
+        set gate_low ""
+        set gate_high ""
         dict for {pin cell} $endpoints {
             set kind register
             if {![dict exists $sink_domain $cell]} {
@@ -162,42 +211,54 @@ foreach launch $domains {
             foreach start [get_fanin -to $pin -startpoints_only -only_cells -trace_arcs enabled] {
                 set start [get_full_name $start]
                 if {![dict exists $sink_domain $start] || [dict get $sink_domain $start] ne $launch} continue
-                set skew [expr {[dict get $sink_latency $cell] - [dict get $sink_latency $start]}]
-                puts $pairs_file [format "%s %s %+7.1f %s %s%s" $launch $capture $skew $start $cell \
-                    [expr {$kind eq "gate" ? " (clock gate)" : ""}]]
+                set launch_time [dict get $sink_latency $start]
+                set capture_time [dict get $sink_latency $cell]
+                set skew [expr {$capture_time - $launch_time}]
+                set line [format "%s %s %+7.1f %6.1f %6.1f %s %s%s" $launch $capture $skew $launch_time $capture_time \
+                    $start $cell [expr {$kind eq "gate" ? " (clock gate)" : ""}]]
+                puts $pairs_file $line
+                lappend pairs [list [expr {abs($skew)}] $line]
+                if {$kind eq "gate"} { lappend gate_pairs [list [expr {abs($skew)}] $line] }
                 dict incr count $kind
-                if {[dict get $low $kind] eq "" || $skew < [dict get $low $kind]} { dict set low $kind $skew }
-                if {[dict get $high $kind] eq "" || $skew > [dict get $high $kind]} { dict set high $kind $skew }
-                if {$kind eq "register" && (abs($skew) > abs($worst_skew) || $worst_pair eq "")} {
-                    set worst_skew $skew
-                    set worst_pair "$launch $start -> $capture $cell"
+                if {$low eq "" || $skew < $low} { set low $skew }
+                if {$high eq "" || $skew > $high} { set high $skew }
+                if {$kind eq "gate"} {
+                    if {$gate_low eq "" || $skew < $gate_low} { set gate_low $skew }
+                    if {$gate_high eq "" || $skew > $gate_high} { set gate_high $skew }
                 }
             }
         }
-        incr pair_count [dict get $count register]
-        puts "$launch -> $capture: [dict size $endpoints] endpoints, [dict get $count register] pairs, [expr {[clock seconds] - $started}] s"
-        if {[dict get $count register]} {
-            lassign [list [dict get $low register] [dict get $high register]] lowest highest
+        set total [expr {[dict get $count register] + [dict get $count gate]}]
+        puts "$launch -> $capture: [dict size $endpoints] endpoints, $total pairs, [expr {[clock seconds] - $started}] s"
+        if {$total} {
             note [format "crossing  %-6s -> %-6s pairs %7d  skew from %+6.1f to %+6.1f  limit %s" \
-                $launch $capture [dict get $count register] $lowest $highest [dict get $limits crossing]]
-            set largest [expr {max(abs($lowest), abs($highest))}]
+                $launch $capture $total $low $high [dict get $limits crossing]]
+            if {[dict get $count gate]} {
+                note [format "  of which to clock gate enables: %d pairs, skew from %+6.1f to %+6.1f" \
+                    [dict get $count gate] $gate_low $gate_high]
+            }
+            set largest [expr {max(abs($low), abs($high))}]
             if {$largest > [dict get $limits crossing]} {
                 miss [format "$launch -> $capture crossing skew %.1f ps over %s" $largest [dict get $limits crossing]]
             }
         } else {
             note [format "crossing  %-6s -> %-6s pairs %7d" $launch $capture 0]
         }
-        if {[dict get $count gate]} {
-            note [format "  to clock gate enables: %d pairs, skew from %+6.1f to %+6.1f (not judged)" \
-                [dict get $count gate] [dict get $low gate] [dict get $high gate]]
-        }
     }
 }
 close $pairs_file
-if {!$pair_count} {
+if {![llength $pairs]} {
     miss "no crossing register pair found"
 } else {
-    note [format "crossing pairs %d, largest skew %+.1f ps: %s" $pair_count $worst_skew $worst_pair]
+    set pairs [lsort -real -decreasing -index 0 $pairs]
+    set over [llength [lmap pair $pairs { expr {[lindex $pair 0] > [dict get $limits crossing] ? 1 : [continue]} }]]
+    set gates_over [llength [lmap pair $gate_pairs { expr {[lindex $pair 0] > [dict get $limits crossing] ? 1 : [continue]} }]]
+    note [format "crossing pairs %d, of which %d to clock gate enables; %d over the limit, %d of them to clock gate enables" \
+        [llength $pairs] [llength $gate_pairs] $over $gates_over]
+    note "worst twenty pairs: launch clock, capture clock, skew, launch arrival, capture arrival, launch register, capture register or clock gate"
+    foreach pair [lrange $pairs 0 19] {
+        note "  [lindex $pair 1]"
+    }
     note "each pair is listed in [file tail $::env(CLOCK_REPORT_PAIRS)]"
 }
 

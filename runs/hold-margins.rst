@@ -1,0 +1,109 @@
+==========================================
+Hold margins from the layout of run s3
+==========================================
+
+The flow repairs hold to a margin above zero so that the sign-off command,
+which extracts the layout again and times each corner in a session of its
+own, still finds no negative hold slack. The margins were 10 ps in the
+functional mode (clock tree and ECO stages) and 15 ps in scan shift. We
+derived them again from the final layout of run s3.
+
+Method
+======
+
+On the final netlist and parasitics of run s3 we timed hold at the fast
+corner (FF) in the open timer with the flow's corner setup, that is both
+corners in one session and the flow's SPEF read once, with the constraints
+that run s3 signed off. We then took the hold slack of every endpoint from the
+sign-off command's timing of run s3 at FF and subtracted it from the flow's.
+A positive difference means that the flow reads more slack than sign-off
+(the flow is optimistic there), and only that side needs a margin. The
+margin matters at endpoints that the repair leaves just above it, so the
+table judges the endpoints at which the flow reads from 0 to 30 ps.
+
+.. list-table:: Flow hold slack less sign-off hold slack at FF, run s3 (ps)
+   :header-rows: 1
+   :widths: 16 14 14 12 12 12 20
+
+   * - Mode
+     - Endpoints compared
+     - Flow 0 to 30 ps
+     - Median
+     - 99th percentile
+     - Largest
+     - Sign-off worst there
+   * - Functional
+     - 35,272
+     - 13,857
+     - -1.1
+     - +1.8
+     - +5.6
+     - 12.2
+   * - Scan shift
+     - 11,579
+     - 2,918
+     - -1.2
+     - +0.7
+     - +3.0
+     - 15.2
+
+Over all endpoints with the same startpoint in both timers the largest
+optimism is +12.9 ps in the functional mode and +8.8 ps in shift. It grows
+with the path, and every endpoint at which the flow is optimistic by more
+than 5.6 ps reads at least 33 ps in the flow, where no margin acts.
+
+Results
+=======
+
+The flow is optimistic by at most 5.6 ps in the functional mode and 3.0 ps in
+shift where a margin decides. We therefore propose 6 ps for the functional
+repair after routing (the ECO stage) and 4 ps for the shift repair after
+routing. With the old margins of 10 and 15 ps the sign-off worst hold of run
+s3 is 11.1 ps (functional) and 12.2 ps (shift) at FF. These are figures from
+one layout, so the margins should be checked again on the next one.
+
+The repairs at the clock tree stage time placement parasitics, whose
+difference from sign-off we did not measure here. Their margins (10 ps, and
+15 ps for shift) stay until that stage is compared in the same way.
+
+Two further differences came out of the comparison.
+
+* With both corners in one session, the open timer gives the divided clocks'
+  source path the slow corner's delays at FF too. The flow then reads hold up
+  to 85 ps worse than sign-off where ``clk_w`` launches into a ``clk_m`` or
+  ``clk_i`` register (worst -63.0 ps at a chain hop into
+  ``u_core.u_gap_queue``, where sign-off reads +11.6 ps), and 6,268
+  functional endpoints read under 10 ps in the flow against none at sign-off.
+  Such endpoints get hold buffers that sign-off does not ask for.
+* In shift, the scan enable holds the clock gates' test enable at 1, and the
+  open timer then passes no clock edge through the stock clock gate model.
+  The flow's shift timing sees 11,579 of the 35,270 hold endpoints that
+  sign-off times, so the shift repair never sees the registers behind clock
+  gates. They meet hold at sign-off (worst 12.2 ps, at a chain hop into
+  ``u_core.g_unit[0].u_unit.u_window``) only through the functional repair.
+
+Conditional checks of the scan flops
+====================================
+
+The scan flop's setup and hold checks on D come once for each value of SI
+with scan_en low, and once with no condition; those on SI likewise for each
+value of D with scan_en high. The timer keeps the unconditioned check, so in
+shift every functional input is timed and padded on its D pin, and in the
+functional mode every chain hop is timed on its SI pin. On run s3's layout
+at FF, the sign-off timing has 1,754 functional endpoints under 20 ps of hold
+slack, 1,301 of them on SI pins, and in shift 28 of 1,672 such endpoints are
+on D pins. Of the 16,219 hold buffers in the final netlist, 7,574 drive only
+SI pins and 5,236 only D pins.
+
+With its variable ``sta_cond_default_arcs_enabled`` at 0, the open timer
+drops the unconditioned arcs that it counts as defaults beside conditional
+ones. We tried it on the final netlist at FF with the flow's corner setup.
+Besides the unconditioned checks it drops the clock-to-output arc of every
+flop (16,958) and the clock arc of every clock gate (103). The timed hold
+endpoints fell from 35,272 to 225 in the functional mode and from 11,579 to 4
+in shift, and the unconstrained endpoints rose from 3 to 33,517 in the
+functional mode. The sign-off command's timer reads it from the constraints
+in the same way: in a trial timing run on the layout of run s3 with the
+variable set, its functional timing at FF had 930 hold endpoints (35,272 in
+run s3) and a clock arrival at 5,983 of the 16,958 clock sinks. The constraints
+therefore do not set it, and the checks stay as the cells give them.
