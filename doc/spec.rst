@@ -1196,10 +1196,32 @@ domain and skew for every register pair that crosses among ``clk_w``,
 Power
 =====
 
-The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
-straps at a 10.8 um pitch that carry the block's supply pins. Each SRAM brings
-its supplies as M4 bars, and M5 straps over the macro take them up to the M6
-straps. Signal routing stays on M1 to M7.
+The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at
+10.8 um, and M7 straps at 10.8 um that carry the block's supply pins. Each SRAM
+brings its supplies as M4 bars, and M5 straps over the macro take them up to
+the M6 straps. Signal routing stays on M1 to M7.
+
+Each level of the grid is sized from the drop it causes and the tracks it
+takes from the router. The budget is 3% of 0.7 V, 21 mV per rail. On the
+workload the block takes about 73 mW, 104 mA, of which about 86 mA feed the
+macros and 18 mA the cells. Spread over the cells, that current drops well
+under a millivolt on any level. The worst drop is local, at a strong cell such
+as a clock buffer, whose current runs along the M1 and M2 rails (28 ohm/um
+together) to the nearest M5 strap. Between straps p apart a cell sees at most
+I x 28 ohm/um x p / 4, but beside a macro a row can end just past a strap that
+it does not reach, and then the drop is up to I x 28 ohm/um x p. For the
+strongest leaf buffer (BUFx16f, about 75 uA on the workload) and p = 5.4 um
+that is 11 mV, half the budget, so M5 keeps its 5.4 um pitch with 0.12 um
+straps, which take 7% of its tracks; M5 has tracks to spare (23% used at global
+route). M6 is the layer the router needs most (41% used, and most of the
+congested edges), and it only carries current from the M5 straps up to M7, so it
+has a strap pair every 10.8 um, which takes 7.7% of its tracks rather than 15%.
+On one placement, doubling the M6 pitch raised our own analysis of the worst
+drop by 0.03 to 0.13 points. M7 keeps 0.544 um straps every 10.8 um (12% of its
+tracks), because they are the block's pins. On the layout of back-end run h7 in
+the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
+on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
+whose rail reaches a strap only 4.5 um to the east.
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress

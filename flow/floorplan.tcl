@@ -157,23 +157,79 @@ proc port_names {patterns} {
     return $names
 }
 
-set edge_span [expr {$die_size / 5.0}]
-foreach port {feed0 feed1 gapfill feed2 feed3} slot {4 3 2 1 0} {
-    set low [expr {$slot * $edge_span + 1.0}]
-    set high [expr {($slot + 1) * $edge_span - 1.0}]
-    set_io_pin_constraint -pin_names [port_names [list ${port}_valid ${port}_ready ${port}_unit* ${port}_seq* ${port}_record*]] \
-        -region left:$low-$high -group -order
+# Pin bands are taken from the macros and channels as placed above.
+proc macro_box {master_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lmap value [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
+                     [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+                     [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] \
+                     [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]] { expr {double($value) / $dbu} }
 }
-set middle [expr {$die_size / 2.0}]
+
+# The five record ports share the west edge in bands of equal length. The gap-fill band is centred
+# on the space between the two window rows, and the feed ports of each row share the edge beside it.
+set south_top -Inf
+set north_bottom Inf
+foreach inst [concat $north_row $south_row] {
+    set box [$inst getBBox]
+    if {[$box yMin] == int(round($core_low * $dbu))} {
+        set south_top [expr {max($south_top, double([$box yMax]) / $dbu)}]
+    } else {
+        set north_bottom [expr {min($north_bottom, double([$box yMin]) / $dbu)}]
+    }
+}
+set edge_span [expr {($core_high - $core_low) / 5.0}]
+set gapfill_low [expr {($south_top + $north_bottom - $edge_span) / 2}]
+set gapfill_high [expr {$gapfill_low + $edge_span}]
+set south_span [expr {($gapfill_low - $core_low) / 2}]
+set north_span [expr {($core_high - $gapfill_high) / 2}]
+foreach port {feed3 feed2 gapfill feed1 feed0} low [list $core_low [expr {$core_low + $south_span}] $gapfill_low \
+        $gapfill_high [expr {$gapfill_high + $north_span}]] high [list [expr {$core_low + $south_span}] $gapfill_low \
+        $gapfill_high [expr {$gapfill_high + $north_span}] $core_high] {
+    set_io_pin_constraint -pin_names [port_names [list ${port}_valid ${port}_ready ${port}_unit* ${port}_seq* ${port}_record*]] \
+        -region left:[expr {$low + 1}]-[expr {$high - 1}] -group -order
+}
+set_io_pin_constraint -pin_names clk_i_out_west -region left:[expr {$gapfill_high - 0.5}]-[expr {$gapfill_high + 0.5}]
+
+# The egress pins stand beside the middle bank of the egress column, from one gap below it to one
+# gap above, so that the output registers sit in the strip between the column and the edge. The
+# gap-request pins take the upper two thirds of the edge below the column, clear of the corner, and
+# each forwarded clock stands at the end of its interface's band.
+lassign [macro_box fakeram_256x64] column_x0 column_y0 column_x1 column_y1
+set bank_height [expr {double([$egress_master getHeight]) / $dbu}]
+set column_middle [expr {($column_y0 + $column_y1) / 2}]
+set egress_low [expr {$column_middle - $bank_height / 2 - $egress_gap}]
+set egress_high [expr {$column_middle + $bank_height / 2 + $egress_gap}]
 set_io_pin_constraint -pin_names [port_names {egress_valid egress_ready egress_unit* egress_seq* egress_record*}] \
-    -region right:[expr {$middle - 30}]-[expr {$middle + 30}] -group -order
+    -region right:$egress_low-$egress_high -group -order
+set_io_pin_constraint -pin_names clk_m_out -region right:[expr {$egress_high + 1}]-[expr {$egress_high + 2}]
+
+set gapreq_low [expr {$core_low + ($column_y0 - $core_low) / 3}]
+set gapreq_high [expr {$column_y0 - 3}]
 set_io_pin_constraint -pin_names [port_names {gapreq_valid gapreq_ready gapreq_unit* gapreq_first* gapreq_count*}] \
-    -region right:[expr {$core_low + 10}]-[expr {$core_low + 40}] -group -order
+    -region right:$gapreq_low-$gapreq_high -group -order
+set_io_pin_constraint -pin_names clk_i_out_east -region right:[expr {$gapreq_high + 1}]-[expr {$gapreq_high + 2}]
+
+# The AHB pins span the north row from the channel of its west pair to that of its east pair,
+# above the strip where the register file stands.
+set north_channels {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        if {[$box yMin] > int(round($core_low * $dbu))} {
+            lappend north_channels [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+}
+set north_channels [lsort -real $north_channels]
 set_io_pin_constraint -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}] \
-    -region top:[expr {$middle - 50}]-[expr {$middle + 50}] -group -order
-set_io_pin_constraint -pin_names clk_i_out_west -region left:[expr {3 * $edge_span - 1}]-[expr {3 * $edge_span}]
-set_io_pin_constraint -pin_names clk_m_out -region right:[expr {$middle + 31}]-[expr {$middle + 33}]
-set_io_pin_constraint -pin_names clk_i_out_east -region right:[expr {$core_low + 41}]-[expr {$core_low + 43}]
+    -region top:[lindex $north_channels 0]-[lindex $north_channels end] -group -order
 
 place_pin -pin_name clk_w -layer M5 -location [list [expr {$core_low + 1.0}] 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$core_low + 2.0}] 0] -force_to_die_boundary

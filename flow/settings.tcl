@@ -25,3 +25,9 @@ set min_clock_routing_layer M4
 
 # scan
 set scan_chains 16
+
+# hold repair
+# At the fast corner HB4xp67 delays about 40 ps and BUFx2 about 15 ps on a short wire, for 1.4 times
+# the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. Hold repair
+# frees them around its own call, so that synthesis and setup repair never take them.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -1,0 +1,337 @@
+=====================================
+Hold buffers of run s3 by their cause
+=====================================
+
+The routed layout of run s3 (``build/run3``, the layout the README quotes)
+carries 16,219 hold buffers, 17.2% of its 94,360 placed cells and 1,318.5 um2
+of its 13,536.2 um2 of cell area. Utilization is 58.2% (cells, taps and macros
+over the core of 41,775 um2). We counted them to see which causes are worth
+removing.
+
+Hold repair names each buffer ``hold`` and a number, in four sessions: the
+functional repair after the clock tree (``flow/cts.tcl``), the shift-mode
+repair that follows it (``flow/shift_hold.tcl``), the functional repair on
+global routes (``flow/route.tcl``), and the shift-mode repair after the ECO.
+The ECO's own functional repair added none in this run. A buffer belongs to
+the first stage database that holds its name. Each buffer was then followed
+through any further buffers to the pins it drives, and the worst hold path
+through those pins, in the mode of its session at the fast corner with the
+extracted parasitics of the ECO, gives its endpoint and start. A buffer that
+serves pins of more than one class (216 of them) counts in the class of most
+of its pins.
+
+.. list-table:: Hold buffers of run s3 by session
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Session
+     - Mode
+     - Buffers
+     - Share
+   * - After the clock tree
+     - func
+     - 6,291
+     - 38.8%
+   * - After the clock tree
+     - shift
+     - 5,983
+     - 36.9%
+   * - On global routes
+     - func
+     - 1,675
+     - 10.3%
+   * - After the ECO
+     - shift
+     - 2,270
+     - 14.0%
+
+.. list-table:: Hold buffers of run s3 by endpoint
+   :header-rows: 1
+   :widths: 52 14 12 22
+
+   * - Class
+     - Buffers
+     - Share
+     - Area um2
+   * - Scan hops (Q to SI), shift mode
+     - 4,373
+     - 27.0%
+     - 322.2
+   * - Scan hops (Q to SI), func mode, launch and capture on one clock
+     - 2,053
+     - 12.7%
+     - 167.4
+   * - Scan hops (Q to SI), func mode, crossing among ``clk_w``, ``clk_m``, ``clk_i``
+     - 1,162
+     - 7.2%
+     - 100.6
+   * - Shift mode, functional D pins behind input ports
+     - 3,330
+     - 20.5%
+     - 281.9
+   * - Shift mode, functional D pins, register to register
+     - 379
+     - 2.3%
+     - 30.2
+   * - Func mode, functional D pins behind input ports
+     - 2,867
+     - 17.7%
+     - 248.3
+   * - Func mode, crossings among ``clk_w``, ``clk_m``, ``clk_i``
+     - 816
+     - 5.0%
+     - 67.0
+   * - SRAM input pins, both modes
+     - 942
+     - 5.8%
+     - 76.4
+   * - Other (func D pins within one clock, one scan output)
+     - 297
+     - 1.8%
+     - 24.5
+   * - Total
+     - 16,219
+     - 100%
+     - 1,318.5
+
+Scan hops take 7,588 buffers (46.8%), the largest share. Shift-mode hold on
+functional D pins takes 3,709 (22.9%), most of it on the port registers behind
+the feed, gap-fill and AHB inputs, which the shift constraints time against
+``scan_clk`` with a minimum input delay of zero. The same port registers take
+another 2,867 in the functional mode. Port registers in the two modes
+together come to 6,576 buffers (40.5%). That is where the README's "two fifths"
+fits, while the shift-mode share alone is 22.9%. Crossings among the three
+related clocks need only 816, and the SRAM pins 942.
+
+The scan hops were then traced one by one: the clock gate and the clock tree
+leaf of the flop that drives each SI pin against those of its reader. A hop
+between two flops on one leaf carries 0.02 hold buffers on average, a hop
+between leaves of one clock gate 0.2, a hop between gates of one clock 0.69, and
+a hop between ``clk_w``, ``clk_m`` and ``clk_i`` 1.5 to 2.0. The stitching of
+run s3 took flops by place alone, so 9,178 of its 16,646 flop-to-flop hops
+joined different clock gates or clocks, and these carry 7,257 of the 7,798
+buffers that lie on scan hops (the figure counts a buffer shared with a D pin
+too).
+
+.. list-table:: Scan hops of run s3 by what they join
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Hop
+     - Hops
+     - Buffers
+     - Per hop
+   * - One clock gate, one leaf
+     - 6,116
+     - 129
+     - 0.02
+   * - One clock gate, two leaves
+     - 1,352
+     - 270
+     - 0.20
+   * - Two clock gates of one clock
+     - 8,150
+     - 5,594
+     - 0.69
+   * - Two of the clocks
+     - 1,028
+     - 1,663
+     - 1.62
+   * - From a scan port, or through a non-scan cell
+     - 306
+     - 142
+     - 0.46
+
+Every buffer is RVT, 11,550 of them BUFx2 and 4,669 BUFx4, because the kit's
+don't-use pattern for the weakest drives also bars the delay cells HB1xp67 to
+HB4xp67. The counts come from a script run on ``build/run3/flow/eco.odb`` and
+the stage databases of run s2, which s3 shares up to routing. Neither the
+script nor the tables are part of the flow.
+
+Changes
+=======
+
+Two of the causes lie in the layout scripts. The scan chains are now stitched
+clock by clock (``flow/scan.tcl``): root first, then clock gate, then place,
+with each chain starting at its southernmost flop so that both of its ports
+stay near the south edge. The chains stay 16, chains 0 to 14 hold 1,122 flops
+each and chain 15 the 122 ``hclk`` flops, and no chain ends on a
+synchronizer's first stage. In the routed layout of run h7, 14,569 of the
+16,952 hops join two flops on one leaf (6,116 in s3), only 106 join two gates
+or two clocks (9,178), and the scan hops carry 1,204 hold buffers (7,798).
+The scan wiring at placement grew from 41,400 um to 53,400 um of hop length,
+about 1% of the routed wire.
+
+The delay cells HB1xp67 to HB4xp67 are named in ``flow/settings.tcl``
+(``hold_cells``), and stay barred everywhere but inside a hold repair that
+frees them. Runs h2 and h4 freed them in every hold repair, runs h6 and h8 in
+the functional ones only (after the tree, on global routes, in the ECO). Each of
+these runs routed between 4,079 and 7,255 of them with no violation of the
+router's checker, and the sign-off ``routing`` check (the checker run afresh,
+opens and shorts) passed on run h8, which holds 4,182 delay cells
+(``build/h_fp/signoff_routing_n8``), so their pins are reachable.
+
+The runs below all start from the synthesis of run s3, with 4 threads, in
+``build/h_fp``. Run h0 rebuilds the flow of s3 from commit 3b3bdda and reproduces
+its layout to the cell (94,360 placed cells, 16,219 hold buffers). Figures are
+the flow's own (extracted, final stage): setup at the slow corner, hold at the
+fast corner, and the overflowing edges at global route against the router's
+15% reserve. Every run ended with no violation of the router's checker.
+
+.. list-table:: Runs of the layout changes
+   :header-rows: 1
+   :widths: 6 30 10 9 8 17 8 8 8
+
+   * - Run
+     - Change (folder)
+     - Hold buffers
+     - Placed cells
+     - Util. %
+     - Setup WNS ps (w, m, i)
+     - Hold func
+     - Hold shift
+     - GR edges
+   * - h0
+     - s3 rebuilt (``base0``)
+     - 16,219
+     - 94,360
+     - 58.16
+     - +143.8, +147.8, +100.6
+     - +12.4
+     - +14.0
+     - 65
+   * - h1
+     - chains by clock gate, pins from the macros (``n1``)
+     - 8,650
+     - 86,785
+     - 57.02
+     - +155.1, +134.5, +139.6
+     - +15.1
+     - +15.1
+     - 69
+   * - h2
+     - h1 with delay cells in every hold repair (``n2``)
+     - 7,127
+     - 85,259
+     - 56.36
+     - +102.8, +73.4, +85.6
+     - +15.3
+     - +15.3
+     - 131
+   * - h3
+     - h1 with M6 straps every 10.8 um (``n3``)
+     - 12,388
+     - 90,570
+     - 57.51
+     - +82.3, +85.8, -5.2
+     - +14.9
+     - +14.9
+     - 30
+   * - h4
+     - h3 with delay cells in every hold repair (``n4``)
+     - 7,291
+     - 85,473
+     - 56.32
+     - -159.6, +55.5, -107.6
+     - +14.9
+     - +14.9
+     - 52
+   * - h5
+     - h3, chains reversed to start south (``n5``)
+     - 9,204
+     - 86,989
+     - 57.01
+     - +37.2, +39.0, +183.3
+     - +14.8
+     - -17.4
+     - 29
+   * - h6
+     - h5 with delay cells in the functional repairs (``n6``)
+     - 7,921
+     - 85,812
+     - 56.53
+     - +20.4, -110.6, +146.4
+     - +14.8
+     - -16.6
+     - 72
+   * - h7
+     - the committed scripts: chains wrapped to start south, nearest flop first (``n7``)
+     - 9,159
+     - 87,147
+     - 56.92
+     - +130.5, +130.1, +103.3
+     - +14.5
+     - +14.5
+     - 31
+   * - h8
+     - h7 with delay cells in the functional repairs (``n8``)
+     - 6,710
+     - 84,694
+     - 56.20
+     - +172.3, +140.1, +109.9
+     - +14.2
+     - +14.6
+     - 48
+
+.. list-table:: Sign-off ``slack`` check, all modes and corners (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - s3
+     - h7
+     - h8
+   * - Setup WNS, func SS
+     - +103.2
+     - +111.0
+     - +112.5
+   * - Hold WNS, func FF
+     - +11.1
+     - +12.7
+     - +13.7
+   * - Hold WNS, shift FF
+     - +12.2
+     - +10.8
+     - +13.7
+   * - Setup WNS, shift SS
+     - +1230.3
+     - +1075.9
+     - +1058.8
+
+The sign-off ``slack`` check passed all 42 items on h7 and h8
+(``build/h_fp/signoff_slack_n7`` and ``signoff_slack_n8``), run from a copy of the
+repository whose constraints and layout scripts are those the layouts were
+built with (commit 3b3bdda with the changed scripts). In h7 the worst functional setup path runs
+from ``scan_in[9]`` to the first flop of its chain.
+
+Stitching by clock gate removes about 6,400 scan-hop buffers in every run. The
+rest moves from run to run by up to 3,000, nearly all of it on the port
+registers (the input ports against the mean clock arrival in both modes) and,
+in shift mode, on functional D pins between registers, which follow where the
+tree puts each register against the mean arrival. In run h7 the classes are:
+func input ports to D 4,320, shift-mode functional D 1,778 (274 of them behind
+ports), SRAM pins 1,090, scan hops 1,196, crossings 582, other 193.
+
+The runs also show a hazard of the shift-mode repair after the ECO
+(``flow/shift_hold.tcl``): it times only the shift constraints, so the buffers
+it puts on a register's output, or on a scan input's wire, can take the
+functional setup slack, and nothing repairs setup after it. In that one step
+functional setup fell in every run but h1: by 30 to 40 ps in h7 and h8, by
+272 ps in h4 (clk_w from +112.8 to -159.6 ps, on the wire from ``scan_in[3]``
+to its first flop) and by 244 ps in h6 (clk_m from +133.9 to -110.6 ps, behind
+a feed port register). The delay cells make it worse where they drive a long
+wire, because their weak output slows far more at the slow corner than a
+buffer's. Runs h5 and h6 also ended with shift-mode hold failing (worst -17.4 and
+-16.6 ps, and ``clk_i_out_east`` at -4.1 ps after the port loop's four
+buffers). These figures vary with the tree from run to run, so one
+clean run (h7, h8) is no proof that the hazard is gone.
+
+The scan flop's Liberty view conditions its SI checks on SE high and its D
+checks on SE low, and also gives each pin an unconditioned default check, which
+OpenSTA times unless ``sta_cond_default_arcs_enabled`` is 0. On the final
+layout of run h7, with that variable at 0, none of 2,000 sampled SI pins keeps
+a hold check in the functional mode (all 2,000 with it at 1), and 2 of 2,000
+sampled D pins keep one in shift mode (743 with it at 1). The buffers on those
+two classes are 1,978 in run h7 (21.6%) and 6,924 in run s3 (42.7%), so that is
+what the variable would save at most. It was not in the constraints while
+these runs were made, and no run was repaired with it.
