@@ -23,7 +23,6 @@ set flagged [lsort -unique $flagged]
 puts "eco: [llength $flagged] nets flagged by the checker"
 
 # repair
-# Hold is held to 10 ps here, because sign-off's own extraction has read a few picoseconds worse.
 # Fillers come out so that repair buffers find room, and go back after the reroute.
 # Slew and capacitance are judged on extracted wires too. Case analysis hides the nets behind
 # scan_mode and scan_en from the count and from repair, while sign-off judges their slew (0.97 ns
@@ -35,7 +34,7 @@ proc rule_violations {} {
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
     return $count
 }
-set hold_margin 10
+set hold_margin $hold_margin_func_routed
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $hold_margin}]
 set rule_count [rule_violations]
@@ -49,7 +48,11 @@ if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
         set_case_analysis 0 [get_ports {scan_mode scan_en}]
     }
     if {$setup_miss} { repair_timing -setup -setup_margin 5 }
-    if {$hold_miss} { repair_timing -hold -hold_margin $hold_margin }
+    if {$hold_miss} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin
+        set_dont_use $hold_cells
+    }
     detailed_placement
     foreach name $flagged {
         set net [$block findNet $name]

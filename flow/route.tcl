@@ -19,7 +19,9 @@ report_clock_skew
 
 # timing repair on global routes
 repair_timing -setup -setup_margin 5
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -17,10 +17,10 @@ report_corner_slack
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
 # repair
-# Hold is held to 15 ps, 5 more than in the functional mode: the shift paths read up to 3 ps worse
-# in the open timer than here, and a block's hold reads a few picoseconds worse again at its top. On
-# a routed block the fillers make room for the hold buffers and the touched nets are routed again.
-set hold_margin 15
+# On a routed block the fillers make room for the hold buffers and the touched nets are routed
+# again. The delay cells stay barred here, because on the long scan wires they slow the functional
+# paths at the slow corner, which this session does not time.
+set hold_margin [expr {$routed ? $hold_margin_shift_routed : $hold_margin_shift_placed}]
 if {[worst_slack -min] < $hold_margin} {
     if {$routed} {
         remove_fillers

@@ -56,11 +56,14 @@ Results
 =======
 
 The flow is optimistic by at most 5.6 ps in the functional mode and 3.0 ps in
-shift where a margin decides. We therefore propose 6 ps for the functional
-repair after routing (the ECO stage) and 4 ps for the shift repair after
-routing. With the old margins of 10 and 15 ps the sign-off worst hold of run
-s3 is 11.1 ps (functional) and 12.2 ps (shift) at FF. These are figures from
-one layout, so the margins should be checked again on the next one.
+shift where a margin decides. A block's hold also reads up to 6 ps worse in
+flat timing at its top than alone, so the margins after routing are the sum,
+rounded up: 12 ps for the functional repair of the ECO stage and 9 ps for the
+shift repair after it (``hold_margin_func_routed`` and
+``hold_margin_shift_routed`` in the flow settings). With the old margins of 10
+and 15 ps the sign-off worst hold of run s3 is 11.1 ps (functional) and
+12.2 ps (shift) at FF. These are figures from one layout, so the margins
+should be checked again on the next one.
 
 The repairs at the clock tree stage time placement parasitics, whose
 difference from sign-off we did not measure here. Their margins (10 ps, and
