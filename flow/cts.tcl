@@ -1,4 +1,4 @@
-# Clock trees: clock root at the die centre, trunks from the corner pins, trees from the root muxes
+# Clock trunks from the corner pins, the clock root and the trees below it
 
 source flow/corners.tcl
 source flow/channels.tcl
@@ -13,13 +13,217 @@ set core [$block getCoreArea]
 # trees are routed on.
 set_wire_rc -clock -layer M5
 
-# clock root
-# The hclk mux goes to the north strip beside its pin, the rest of the root to the die centre with
-# the few gates around it.
 proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set root_location [centre_of $die]
+
+proc microns {point} {
+    lmap value $point { format %.2f [expr {double($value) / $::dbu}] }
+}
+
+# obstacles
+# Macros with their halo and the channel fences, widened by the clearance a large clock cell needs
+# so that legalization does not push it out.
+set clearance [expr {int(($macro_halo + $clock_cell_clearance) * $dbu)}]
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set clearance [expr {int($clock_cell_clearance * $dbu)}]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend obstacles [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+}
+set free_area [list [expr {[$core xMin] + $clearance}] [expr {[$core yMin] + $clearance}] \
+    [expr {[$core xMax] - $clearance}] [expr {[$core yMax] - $clearance}]]
+
+proc is_free {x y} {
+    lassign $::free_area left bottom right top
+    if {$x < $left || $x > $right || $y < $bottom || $y > $top} { return 0 }
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+    }
+    return 1
+}
+
+# Nearest free point to a target, on a half-micron grid, searched in growing squares.
+proc free_point {point} {
+    lassign $point x y
+    if {[is_free $x $y]} { return $point }
+    set step [expr {$::dbu / 2}]
+    for {set ring 1} {$ring < 200} {incr ring} {
+        set best ""
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                set px [expr {$x + $dx * $step}]
+                set py [expr {$y + $dy * $step}]
+                if {![is_free $px $py]} continue
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+            }
+        }
+        if {$best ne ""} { return [lrange $best 1 2] }
+    }
+    error "no free place near [microns $point]"
+}
+
+# clock root location
+# The root goes to the centroid of the registers that the three related trees reach, moved out
+# of any macro or fence. A register belongs to the divided clock that reaches it.
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count)}] \
+        [expr {int([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count)}]
+}
+
+set domain {}
+set sinks {}
+foreach clock {clk_i clk_m clk_w} {
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match u_clock_root.* $name] || [dict exists $domain $name]} continue
+        dict set domain $name $clock
+        dict lappend sinks $clock [centre_of [[$block findInst $name] getBBox]]
+    }
+}
+foreach clock {clk_w clk_m clk_i} {
+    puts "sink centroid of $clock: [microns [centroid [dict get $sinks $clock]]] um, [llength [dict get $sinks $clock]] registers"
+}
+set sink_centroid [centroid [concat {*}[dict values $sinks]]]
+set root_location [free_point $sink_centroid]
+puts "clock root at [microns $root_location] um, sink centroid [microns $sink_centroid] um, die centre [microns [centre_of $die]] um"
+
+# clock trunks
+proc fold_port_buffers {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] eq $buffer} continue
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    return $net
+}
+
+# A path from the pin to the target that only moves north and east, so that it is no longer than
+# the straight line in Manhattan length, and that keeps to free space. Points reachable from the
+# start are found on a grid of 2 um, then the path is traced back from the target, taking at each
+# step the neighbour nearest the straight line.
+proc free_trunk_path {start target} {
+    set step [expr {2 * $::dbu}]
+    lassign $start x0 y0
+    lassign $target x1 y1
+    if {$x1 < $x0 || $y1 < $y0} { error "trunk target [microns $target] is not north-east of [microns $start]" }
+    set columns [expr {($x1 - $x0 + $step - 1) / $step}]
+    set rows [expr {($y1 - $y0 + $step - 1) / $step}]
+    for {set i 0} {$i <= $columns} {incr i} {
+        for {set j 0} {$j <= $rows} {incr j} {
+            set x [expr {min($x0 + $i * $step, $x1)}]
+            set y [expr {min($y0 + $j * $step, $y1)}]
+            set reached($i,$j) [expr {[is_free $x $y] && (($i == 0 && $j == 0) ||
+                ($i > 0 && $reached([expr {$i - 1}],$j)) || ($j > 0 && $reached($i,[expr {$j - 1}])))}]
+        }
+    }
+    if {!$reached($columns,$rows)} { error "no free trunk path from [microns $start] to [microns $target]" }
+    set i $columns
+    set j $rows
+    set path [list [list $i $j]]
+    while {$i > 0 || $j > 0} {
+        set west [expr {$i > 0 && $reached([expr {$i - 1}],$j)}]
+        set south [expr {$j > 0 && $reached($i,[expr {$j - 1}])}]
+        set west_offset [expr {abs(($i - 1) * $rows - $j * $columns)}]
+        set south_offset [expr {abs($i * $rows - ($j - 1) * $columns)}]
+        if {$west && (!$south || $west_offset <= $south_offset)} { incr i -1 } else { incr j -1 }
+        lappend path [list $i $j]
+    }
+    lmap cell [lreverse $path] {
+        lassign $cell i j
+        list [expr {min($x0 + $i * $step, $x1)}] [expr {min($y0 + $j * $step, $y1)}]
+    }
+}
+
+# Inverters at even distances along the free path, the last one at the target; returns the
+# trunk's nets from the pin on. A pair of inverters costs about half a pair of buffers, so the
+# count of stages must be even.
+proc build_trunk {port target stages cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set net [fold_port_buffers $port]
+    set loads [$net getITerms]
+    set nets [list $net]
+    lassign [centre_of [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] x y
+    set start [free_point [list [expr {max($x, [lindex $::free_area 0])}] [expr {max($y, [lindex $::free_area 1])}]]]
+    set path [free_trunk_path $start $target]
+    set length [expr {(abs([lindex $target 0] - [lindex $start 0]) + abs([lindex $target 1] - [lindex $start 1]))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set location [lindex $path [expr {int(round(double($stage) / ($stages - 1) * ([llength $path] - 1)))}]]
+        set inverter [odb::dbInst_create $block $master ${port}_trunk_$stage]
+        $inverter setLocation {*}$location
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $net
+        set net [odb::dbNet_create $block ${port}_trunk_net_$stage]
+        [$inverter findITerm Y] connect $net
+        lappend nets $net
+        dict set ::trunk_targets ${port}_trunk_$stage $location
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    puts [format "%s trunk: %d stages over %.1f um from %s um" $port $stages [expr {double($length) / $::dbu}] [microns $start]]
+    return $nets
+}
+
+# Legalizes the trunk cells, reports each one's move, and fixes them in place; a move over the
+# bound means the free-space query missed an obstacle.
+proc settle_trunk {port} {
+    detailed_placement
+    foreach name [dict keys $::trunk_targets ${port}_trunk_*] {
+        set inst [[ord::get_db_block] findInst $name]
+        set target [dict get $::trunk_targets $name]
+        set location [$inst getLocation]
+        set move [expr {double(abs([lindex $location 0] - [lindex $target 0]) + abs([lindex $location 1] - [lindex $target 1])) / $::dbu}]
+        puts [format "%-18s intended %s legal %s um, moved %.2f um" $name [microns $target] [microns $location] $move]
+        if {$move > $::trunk_move_limit} { error "$name moved [format %.2f $move] um in legalization, over $::trunk_move_limit um" }
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Two stages, one beside the pin and one at the root: on M6 and M7 at twice the width, the wire
+# between them is faster than the six evenly spaced stages that the first trunk had.
+set trunk_cell INVx11_ASAP7_75t_SL
+set trunk_stages 2
+set trunk_targets {}
+set clk_w_trunk [build_trunk clk_w $root_location $trunk_stages $trunk_cell]
+settle_trunk clk_w
+
+# The scan trunk ends 6 um north of the root and keeps clear of the clk_w trunk's cells, so it
+# runs north of them through the centre band.
+foreach name [dict keys $trunk_targets] {
+    set box [[$block findInst $name] getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set scan_location [free_point [list [lindex $root_location 0] [expr {[lindex $root_location 1] + 6 * $dbu}]]]
+set scan_clk_trunk [build_trunk scan_clk $scan_location $trunk_stages $trunk_cell]
+settle_trunk scan_clk
+
+# clock root cells
+# The root's cells and the few gates around them go to the end of the trunk, and the hclk mux to
+# the north strip beside its pin.
 set hclk_location [list [lindex [centre_of [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]] 0] \
     [expr {[$core yMax] - int($north_strip * $dbu / 2)}]]
 
@@ -48,22 +252,26 @@ foreach inst $moved {
 }
 set hclk_mux [$block findInst u_clock_root.u_mux_h.u_cell]
 $hclk_mux setLocation {*}$hclk_location
-puts "clock root: [llength $moved] cells to the centre"
+puts "clock root: [llength $moved] cells to the root"
 
-# clock gates and dividers in SLVT
-# The core's clock gates come as ICGx1 in RVT; as ICGx2 in SLVT their branches end about 20 ps
-# sooner, and the trees, which are balanced to their slowest branch, with them.
+# clock cells in SLVT
+# The core's clock gates come as ICGx1 in RVT. As ICGx5 in SLVT, of the same input load, each
+# drives its group of registers below without a buffer of its own. The root's dividers, gates
+# and muxes are kept in SLVT against later repair, which took the clk_w mux back to RVT for
+# 20 ps of insertion.
 foreach inst $root_cells {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFF\w+_ASAP7_75t_(R|L)$} $master]} {
+    if {[regexp {^(DFF|AO)\w+_ASAP7_75t_(R|L)$} $master]} {
         $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $master _SL]]
     }
 }
 foreach inst [$block getInsts] {
     if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+        $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
     }
 }
+set mux_master [[$hclk_mux getMaster] getName]
+$hclk_mux swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $mux_master _SL]]
 detailed_placement
 
 # buffers below the root muxes
@@ -97,79 +305,85 @@ foreach mux {u_mux_w u_mux_m u_mux_i u_mux_h} {
     unbuffer_tree [[[$block findInst u_clock_root.$mux.u_cell] findITerm Y] getNet]
 }
 
-# clock trunks
-proc fold_port_buffers {port} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
-    while {[llength [$net getITerms]] == 1} {
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        set output [[$buffer findITerm Y] getNet]
-        foreach load [$output getITerms] {
-            if {[$load getInst] eq $buffer} continue
-            $load disconnect
-            $load connect $net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-    }
-    return $net
-}
-
-# Inverters evenly spaced from the pin to the target, the last one at the target; returns the
-# trunk's nets from the pin on. A pair of inverters costs about half a pair of buffers, so the
-# count of stages must be even.
-proc build_trunk {port target stages cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $cell]
-    set net [fold_port_buffers $port]
-    set loads [$net getITerms]
-    set nets [list $net]
-    set start [centre_of [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]]
-    set core [$block getCoreArea]
-    lassign $start x0 y0
-    set x0 [expr {max($x0, [$core xMin] + 2 * $dbu)}]
-    set y0 [expr {max($y0, [$core yMin] + 2 * $dbu)}]
-    lassign $target x1 y1
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set share [expr {double($stage) / ($stages - 1)}]
-        set inverter [odb::dbInst_create $block $master ${port}_trunk_$stage]
-        $inverter setLocation [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]
-        $inverter setPlacementStatus PLACED
-        [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block ${port}_trunk_net_$stage]
-        [$inverter findITerm Y] connect $net
-        lappend nets $net
-    }
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    return $nets
-}
-
-set trunk_cell INVx11_ASAP7_75t_SL
-set trunk_stages 6
-set clk_w_trunk [build_trunk clk_w $root_location $trunk_stages $trunk_cell]
-set scan_location [list [expr {[lindex $root_location 0] + 3 * $dbu}] [lindex $root_location 1]]
-set scan_clk_trunk [build_trunk scan_clk $scan_location $trunk_stages $trunk_cell]
-
 # scan_clk branch to the hclk mux
-set branch_location [list [expr {[lindex $scan_location 0] / $dbu}] \
-    [expr {([lindex $scan_location 1] + [lindex $hclk_location 1]) / 2 / $dbu}]]
+set branch_location [microns [free_point [list [lindex $scan_location 0] \
+    [expr {([lindex $scan_location 1] + [lindex $hclk_location 1]) / 2}]]]]
 insert_buffer -load_pins [list u_clock_root.u_mux_h.u_cell/B1] -buffer_cell BUFx12f_ASAP7_75t_SL -location $branch_location \
     -buffer_name scan_clk_north -net_name scan_clk_north_net
 
 global_connect
 
 # trunk wires
-# The tree builder would buffer the trunk again and move its inverters, so they are kept as built.
+# The tree builder would buffer the trunk again, from the pin on, and move its inverters, so
+# they and all their nets are kept as built, and so are the root's muxes and gates. The trunk
+# nets go on M6 and M7 at twice the width and spacing.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach net [concat $clk_w_trunk $scan_clk_trunk] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+set clock_trunk_nets [lmap net [concat $clk_w_trunk $scan_clk_trunk] { $net getName }]
+foreach net $clock_trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
 }
-set_dont_touch [concat [get_cells {clk_w_trunk_* scan_clk_trunk_*}] [get_nets {clk_w_trunk_net_* scan_clk_trunk_net_*}]]
+set_dont_touch [concat [get_cells {clk_w_trunk_* scan_clk_trunk_*}] [get_nets $clock_trunk_nets]]
+set_dont_touch [get_cells {u_clock_root.u_mux_*.u_cell u_clock_root.u_gate_*.u_icg}]
+detailed_placement
+
+# clock gates at the leaves
+# A gate takes its enable at its own clock pin, so a gate high in the tree takes an enable from
+# another domain's leaf registers up to 130 ps early, and the tree below it costs two levels of
+# insertion. Each gate is therefore split into copies, each driving one compact group of its
+# registers directly from the group's centroid, so that its clock pin sits at the level of a
+# leaf buffer. The copies share the gate's clock, enable and test enable. A copy keeps out of
+# macros and fences: in a channel fence, which the tree's buffers cannot enter, one buffer drove
+# 20 copies and the window registers ended 25 ps later.
+proc split_sinks {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $::clock_gate_group_size && max($width, $height) <= $::clock_gate_group_span * $::dbu} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+}
+
+set gate_count 0
+set copy_count 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_root.* [$gate getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach pin [$output getITerms] {
+        if {[$pin getInst] eq $gate} continue
+        lappend sinks [list $pin {*}[centre_of [[$pin getInst] getBBox]]]
+    }
+    if {![llength $sinks]} continue
+    set copy 0
+    foreach group [split_sinks $sinks] {
+        if {$copy == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_leaf_$copy]
+            foreach pin {CLK ENA SE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$output getName]_leaf_$copy]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr copy_count
+        }
+        $cell setLocation {*}[free_point [centroid [lmap sink $group { lrange $sink 1 2 }]]]
+        $cell setPlacementStatus PLACED
+        incr copy
+    }
+    incr gate_count
+}
+puts "clock gates: $gate_count gates at their registers, $copy_count copies added"
+global_connect
 detailed_placement
 
 # forwarded clock ports
@@ -211,7 +425,7 @@ foreach inst [$block getInsts] {
 # trees
 # Built from the clock sources, so that the core's clock gates are balanced with the rest and the
 # three related trees, all reached by clk_w through the root, end together.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_tree_options [list -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL]
 hook clock_tree_options
 clock_tree_synthesis {*}$clock_tree_options
@@ -330,7 +544,31 @@ read_sdc constraints/itasca_seq.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# mean latency of the related trees
+# insertion of the related trees
+# With both corners loaded, a pin's late arrival is that of the slow corner and its early arrival
+# that of the fast corner. A register belongs to the divided clock that reaches it, as in the
+# clock report, and the root's own registers are left out.
+proc report_insertion {} {
+    set domain {}
+    foreach clock {clk_i clk_m clk_w} {
+        foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[string match u_clock_root.* $cell] || [dict exists $domain $cell]} continue
+            dict set domain $cell $clock
+            dict lappend arrivals $clock [get_property $pin arrival_max_rise]
+        }
+    }
+    foreach clock {clk_w clk_m clk_i} {
+        set late [lsort -real [dict get $arrivals $clock]]
+        puts [format "insertion of %s at the slow corner, late: latest %.1f ps, mean %.1f ps, earliest %.1f ps" $clock \
+            [lindex $late end] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [lindex $late 0]]
+    }
+    set root_pin [get_pins u_clock_root.u_mux_w.u_cell/A1]
+    puts [format "trunk delay from the clk_w pin to the clock root: %.1f ps late at the slow corner, %.1f ps early at the fast corner" \
+        [get_property $root_pin arrival_max_rise] [get_property $root_pin arrival_min_rise]]
+}
+
+report_insertion
 foreach clock {clk_w clk_m clk_i} {
     puts [format "mean latency of $clock at the slow corner: %.1f ps" [mean_clock_arrival $clock slow]]
 }
@@ -339,14 +577,21 @@ report_clock_skew
 report_corner_slack
 
 # timing repair
+# The clock gate copies add their test enables to the scan_en tree, which the case analysis hides
+# from repair, so it is lifted for the design rule repair as in placement.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_func_placed
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_corner_slack
+report_insertion
 report_clock_latency
 report_clock_skew
 report_design_area

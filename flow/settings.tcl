@@ -18,6 +18,18 @@ set pin_layers_vertical {M5 M7}
 # placement
 set place_density 0.60
 
+# clock tree
+# Skew and slew bounds are the specification's. A clock cell keeps 2 um from a macro's halo or a
+# fence, and a trunk cell may move at most 1 um in legalization.
+set clock_skew_bound 40
+set clock_slew_bound 60
+set clock_cell_clearance 2.0
+set trunk_move_limit 1.0
+# Each copy of a clock gate drives at most 24 registers within 40 um, which an ICGx5 does without
+# a buffer below it.
+set clock_gate_group_size 24
+set clock_gate_group_span 40.0
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
