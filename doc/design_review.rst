@@ -322,8 +322,13 @@ through the design as built.
        reset the register file skips that wait, and it starts a handshake
        only with the acknowledge low
      - ``+test=both_resets`` (``hresetn`` released first with ``rst_n``
-       low). No testbench run starts with the acknowledge at 1, so the
-       power-up case itself has no test
+       low). The power-up case with the acknowledge at 1 is
+       ``+test=both_resets`` built with ``POWER_UP_ACKNOWLEDGE``, which sets
+       the acknowledge and the reset sequencer full at time 0, checks that the
+       first access finds them so and requires the one outcome of the
+       interface. It fails on the RTL with the wait for a quiet acknowledge
+       put back in reset. It is run by hand in both simulators and not at
+       sign-off, whose testbench must not reach inside the design
    * - R23
      - After ``rst_n`` alone, a stale gap-fill record that answers a request
        sent before the reset is taken first and synchronizes the unit far
@@ -381,8 +386,8 @@ from the specification and the statement of work, which gave R26 to R29.
        a release, a skip or a sync, the run is withdrawn and ``R`` is set to
        ``E`` at the next edge (rule 5 of the specification's section "Gap
        requests"). One late copy remains possible, for a run that the queue
-       takes at the edge that releases its first sequence, which no
-       testbench run sets up (R26)
+       takes at the edge that releases its first sequence, which the
+       specification accepts and ``+test=gaps`` sets up (R26)
      - ``+test=gaps`` (both cases, exact requests), ``make model``
        (messages), ``make model-faults`` (messages_keep_passed_run)
    * - Change
@@ -412,11 +417,15 @@ from the specification and the statement of work, which gave R26 to R29.
        transfer. Withdrawing at that edge would put the pick tree in front of
        the request arbiter and the queue's clock-gate enables, whose path
        already arrives about 1.06 ns into the 1.6 ns cycle at the slow corner
-     - Not in the testbench. Shown once by a review run of the simulator on
-       the frozen RTL with a scratch case outside the repository, which swept
-       the release of ``gapreq_ready`` over ten ``clk_i`` cycles with and
-       without the older unit 0 record and found this one coincidence. A
-       directed case in ``+test=gaps`` is needed
+     - ``+test=gaps``, which builds the case from the ports and sweeps the
+       rise of ``gapreq_ready`` over ten ``clk_i`` cycles after ``H`` with and
+       without the older unit 0 record. A request for unit 1 goes out up to
+       a rise after ``H + 3`` with that record and up to ``H + 2`` without it,
+       so the queue takes the run at the pick edge in exactly one round, and
+       the run fails if that round is missing. With ``F`` in the place of
+       51001, each request is (1, ``F``, 1) and goes out once, its answer is
+       counted ``CNT_LATE``, and egress carries unit 0's record, ``F`` and
+       ``F + 1``
    * - R27
      - Without the merge output register the pick tree drives the egress
        input register, its clock-gate enable and the store count that sets

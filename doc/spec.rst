@@ -1275,6 +1275,9 @@ four after it rises, that ready and valid change only at their own clock's
 rising edge, that an offered gap request or egress record keeps its valid and
 data until taken, that no control output is unknown once the resets have
 acted, and that every AHB error has the two-cycle form and every wait ends.
+Every run begins with the power-up case of the *Itasca-SEQ interface* document,
+section "End of each reset", the first accesses after ``hresetn`` with
+``rst_n`` still low.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1297,35 +1300,54 @@ acted, and that every AHB error has the two-cycle form and every wait ends.
        gap-fill arrival swept over 26 ``clk_m`` cycles around an expiry with
        both outcomes required and ``seq + 256`` after it (R2), a full gap
        queue that loses no request (R13), a gap-fill record beyond ``H`` in
-       the beat of the unit's next multicast record, and the two waiting runs
-       that ``E`` passes in `Gap requests`_ (R25)
+       the beat of the unit's next multicast record, the two waiting runs
+       that ``E`` passes in `Gap requests`_ (R25), and the one late copy that
+       rule 5 accepts (R26). For that case the rise of ``gapreq_ready`` is
+       swept over ten ``clk_i`` cycles behind a full queue, with and without
+       unit 0's older record. The queue must take the run at the very edge
+       that releases its first sequence in exactly one round, and each request
+       must be exact, go out once and have its answer counted ``CNT_LATE``,
+       with egress order exact
    * - ``+test=timeouts``
      - Marker timing, a timeout that restarts for each wait, ``GAP_TIMEOUT``
        shortened and lengthened during a wait, a skip of 127, skip targets on
-       every position of a bitmap group in every unit, the marker's
-       timestamp, the waiting bit, and the hold during a wait
+       every position of a bitmap group in every unit, a skip put against
+       every step of the request walk (40 rounds on both ``clk_m`` phases)
+       with exact requests, the marker's timestamp, the waiting bit, and the
+       hold during a wait
    * - ``+test=merge``
      - Exact order for R4, ties, the record held at the port behind a wait
        (R15), the model's counterexamples swept over the delay of a unit's
-       next record, and a wait opened by a store at 16 offsets in a stream of
+       next record, a wait opened by a store at 16 offsets in a stream of
        other units (R21), with the pick edges of rules 1 and 2 of
-       `Merge and hold rule`_ checked
+       `Merge and hold rule`_ checked, and 42 records that must leave in 42
+       cycles while an idle unit's next record arrives at its pick edge, so
+       that the look-ahead flag is exact
    * - ``+test=backpressure``
      - Egress stopped and released, ready at 55% with workload traffic, and
-       201 records draining behind one gap (R6, prints
+       201 records draining behind one gap at one record per cycle (R6, prints
        ``FIGURE drain_per_kcycle N``)
    * - ``+test=core_reset``
      - ``rst_n`` alone mid-traffic with a non-default configuration, core
-       accesses during the reset, a core read in the first ``hclk`` cycle
-       after the core runs again, and a ``rst_n`` pulse of 0.32 ns between two
-       ``clk_w`` edges mid-traffic (R20)
+       accesses during the reset, a ``rst_n`` pulse of 0.32 ns between two
+       ``clk_w`` edges mid-traffic (R20), and the end of ``rst_n`` at the
+       ports. Three releases at one phase of ``clk_w`` and ``hclk`` find the
+       ``hclk`` edge at which ``CORE_RUNNING`` is set and put a core read at
+       that edge (ERROR) and at the next (OKAY), and a record offered on every
+       port from the first ``clk_i`` cycle must be taken at the one edge at
+       which all ready outputs rise
    * - ``+test=bus_reset``
      - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
        cycle by cycle with an undisturbed run, the first access at the third
        ``hclk`` edge, and ``hresetn`` during a configuration write (R16)
    * - ``+test=both_resets``
      - Both resets low with ``hresetn`` released first, ``rst_n`` pulses
-       during the read-back, and ``rst_n`` during a configuration write (R14)
+       during the read-back, ``rst_n`` during a configuration write (R14),
+       and scan mode. Shift mode holds the divider count at each of its four
+       values for ``4k + 1`` ``clk_w`` edges, and the first ``clk_i`` and
+       ``clk_m`` edges after it must come at the picosecond the count gives.
+       Both resets then precede functional use, and every unit passes
+       records again
    * - ``+test=config``
      - Register map, reset values and error responses, marker-type and
        foreign records on every port (R8), ``E`` and ``E + 256`` in one window
@@ -1337,19 +1359,30 @@ acted, and that every AHB error has the two-cycle form and every wait ends.
        random delays, ``gapreq_ready`` and ``egress_ready`` stalls, and
        sequence wrap
 
-These are the twelve runs, about 4 s together. Besides the checks above, every
+These are the twelve runs, about 5 s together. Besides the checks above, every
 run holds each gap request to the rules of `Gap requests`_, and, while
 ``egress_ready`` has stayed high, holds each pick to rules 1 and 2 of
-`Merge and hold rule`_ at its exact edge. The testbench does not check the
-exact cycle of a pick in other traffic, the choice among late, duplicate and
-ahead for a record that arrives within reach of a skip (only the sums and
-ranges), the exact requests in random traffic, the gap queue's depth and
-arbitration order, throughput other than the workload and drain figures, scan
-mode (a separate shift simulation of the routed netlist covers the chains),
-other unit counts, AHB accesses at the first two ``hclk`` edges after
-``hresetn``, and enable changes while the affected unit's records are at the
-ports. The one late copy that rule 5 of `Gap requests`_ accepts, a run taken
-at the edge that releases its first sequence, is not set up by any case.
+`Merge and hold rule`_ at its exact edge and requires a pick at every
+``clk_m`` edge once no unit has had a record offered or taken, a marker
+picked or an enable change for 14 cycles and each unit is idle or holds a
+gap-free run from ``E``. The testbench does not check the exact cycle of a
+pick in other traffic, the choice among late, duplicate and ahead for a
+record that arrives within reach of a skip (only the sums and ranges), the
+exact requests in random traffic, the gap queue's depth and arbitration order,
+throughput other than the workload and drain figures, the scan chains (a
+separate shift simulation of the routed netlist covers them), other unit
+counts, AHB accesses at the first two ``hclk`` edges after ``hresetn``, and
+enable changes while the affected unit's records are at the ports.
+
+The RTL simulation starts from zeros, so the runs above meet the power-up case
+only with the core's acknowledge at 0. With the acknowledge at 1 the case
+needs a start state that no port sequence reaches after a reset, and setting
+it means reaching inside the design, which the sign-off testbench must not
+do. A build that defines ``POWER_UP_ACKNOWLEDGE`` therefore sets the
+acknowledge to 1 and the reset sequencer full at time 0 in
+``+test=both_resets`` alone, fails if the first access does not find the
+acknowledge at 1 in ``hclk`` with the core in reset, and then requires the
+same single outcome. It is run by hand in both simulators, not at sign-off.
 
 Two small Murphi models check sequence recovery and the merge hold, because
 they are the ordering and replay rules of a link protocol. The message model

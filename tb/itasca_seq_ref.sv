@@ -107,6 +107,8 @@ package itasca_seq_ref_pkg;
     realtime current_since;
     realtime last_egress;
     realtime last_pick;
+    realtime last_activity;
+    realtime last_marker;
     entry_t stored[seq_t];
     realtime presented[seq_t];
     bit has_highest;
@@ -121,6 +123,8 @@ package itasca_seq_ref_pkg;
       this.unit = unit;
       enabled = 1;
       stable_from = 0;
+      last_activity = 0;
+      last_marker = 0;
       forget();
     endfunction
 
@@ -179,6 +183,26 @@ package itasca_seq_ref_pkg;
       return earliest;
     endfunction
 
+    // The head surely presents the record at E: nothing seen beyond the stored run,
+    // which starts at E, holds no gap and was stored for sure
+    function bit settled_ready();
+      entry_t head;
+      if (!stored.exists(next_release))
+        return 0;
+      head = stored[next_release];
+      if (!head.sure)
+        return 0;
+      foreach (stored[key])
+        if (key - next_release >= stored.size())
+          return 0;
+      return !has_highest || !seq_before(next_release + stored.size() - 1, highest);
+    endfunction
+
+    // nothing stored and nothing seen beyond E
+    function bit settled_idle();
+      return stored.size() == 0 && (!has_highest || !seq_before(next_release - 1, highest));
+    endfunction
+
     function void prune();
       seq_t keys[$];
       foreach (presented[key])
@@ -209,6 +233,7 @@ package itasca_seq_ref_pkg;
     // egress_ready has been high throughout, so a record leaves two cycles after its pick
     bit exact_picks;
     int exact_hold_checks;
+    int required_pick_checks;
     bit port_holding [5];
     itasca_seq_ref_unit units[];
     timeout_step_t timeouts[$];
@@ -337,6 +362,7 @@ package itasca_seq_ref_pkg;
       if (in_reset || port > 3 || unit >= num_units || is_marker(record) || unit % 4 != port)
         return;
       state = units[unit];
+      state.last_activity = now;
       if (!state.enabled || !state.synced)
         return;
       if (!state.pending(seq))
@@ -396,6 +422,7 @@ package itasca_seq_ref_pkg;
       end
 
       state = units[unit];
+      state.last_activity = now;
       if (now < state.stable_from) begin
         error($sformatf("unit %0d: record %0d accepted while its enable changes", unit, seq));
         return;
@@ -547,12 +574,54 @@ package itasca_seq_ref_pkg;
       resolve_suspects(unit, is_marker(record));
       if (exact_picks && check_merge_order)
         check_hold_exact(unit, record, now - 2 * cycle_ns);
-      if (is_marker(record))
+      if (is_marker(record)) begin
+        state.last_marker = now - 2 * cycle_ns;
         egress_marker(state, seq, record, now);
-      else
+      end else
         egress_record(state, seq, record, now);
       state.last_egress = now;
       state.last_pick = now - 2 * cycle_ns;
+    endfunction
+
+    // A pick is required at every clk_m edge at which the egress has room, a head
+    // is eligible and no hold rule applies. At transaction level that is sure once
+    // no unit has had a record offered or taken, a marker picked or an enable
+    // change for the settle time, and each unit is either idle or has a gap-free
+    // stored run from E. No unit then waits or holds, and a unit with a backlog
+    // reads one record a cycle ahead of its head, so its look-ahead flag stays
+    // low and an edge without a pick is a fault. Called at every clk_m
+    // edge while egress_ready has stayed high; a transfer at now was picked at
+    // now minus two cycles. The count is of edges at which a pick was required.
+    function void merge_edge(realtime now, bit transfer);
+      realtime picked;
+      realtime settled;
+      int ready_unit;
+      if (!exact_picks || !check_merge_order || in_reset || !core_running)
+        return;
+      picked = now - 2 * cycle_ns;
+      settled = picked - settle_cycles * cycle_ns;
+      ready_unit = -1;
+      foreach (units[u]) begin
+        itasca_seq_ref_unit state;
+        state = units[u];
+        if (state.stable_from > settled || state.draining)
+          return;
+        if (!state.enabled || !state.synced)
+          continue;
+        if (state.last_activity > settled || state.last_marker > settled)
+          return;
+        if (state.settled_ready()) begin
+          if (ready_unit < 0)
+            ready_unit = u;
+        end else if (!state.settled_idle())
+          return;
+      end
+      if (ready_unit < 0)
+        return;
+      required_pick_checks++;
+      if (!transfer)
+        error($sformatf("no pick at the clk_m edge at %0.3f ns, with unit %0d's record %0d ready and no unit holding",
+                      picked, ready_unit, units[ready_unit].next_release));
     endfunction
 
     // The hold rule at the pick edge itself. A wait opened by a record taken at

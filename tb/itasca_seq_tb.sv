@@ -446,6 +446,8 @@ module itasca_seq_tb;
     egress_hold = 1'b0;
     if (measuring)
       measured_cycles++;
+    if (checks_on && rst_n)
+      model.merge_edge($realtime, egress_seen_valid && egress_seen_ready);
     if (egress_seen_valid && egress_seen_ready) begin
       egress_shown = 1'b0;
       egress_taken(egress_seen_unit, egress_seen_seq, egress_seen_record);
@@ -788,6 +790,23 @@ module itasca_seq_tb;
     end
   endtask
 
+`ifdef POWER_UP_ACKNOWLEDGE
+  // R22 from its own power-up state, in the both_resets run alone. The core's
+  // acknowledge powers up at 1 and the reset thermometer full, so the dividers
+  // stay stopped while rst_n is low and no core clock edge can clear the
+  // acknowledge. These deposits reach inside the design, so only a build that
+  // defines POWER_UP_ACKNOWLEDGE has them; the sign-off bench does not.
+  bit power_up_acknowledge;
+
+  initial begin
+    power_up_acknowledge = $test$plusargs("test=both_resets");
+    if (power_up_acknowledge) begin
+      dut.u_reset_ctrl.stage = '1;
+      dut.u_regs.u_config.acknowledge = 1'b1;
+    end
+  end
+`endif
+
   task automatic power_on();
     bit [31:0] id;
     rst_n = 1'b0;
@@ -800,6 +819,15 @@ module itasca_seq_tb;
     // read answers ERROR within two wait states.
     bus_reset_release();
     first_bus_cycle();
+`ifdef POWER_UP_ACKNOWLEDGE
+    if (power_up_acknowledge) begin
+      if (dut.u_regs.acknowledge_hclk !== 1'b1 || dut.u_regs.core_reset_hclk !== 1'b1 || dut.u_regs.u_config.acknowledge !== 1'b1)
+        error($sformatf("power-up case not reached: acknowledge %b, at hclk %b, core reset at hclk %b",
+                        dut.u_regs.u_config.acknowledge, dut.u_regs.acknowledge_hclk, dut.u_regs.core_reset_hclk));
+      else
+        $display("power-up: first access after hresetn with the acknowledge at 1 and rst_n low");
+    end
+`endif
     bus_access(1'b0, ADDR_ID, '0, 3'd2, 1'b1, id);
     if (bus_error || bus_waits > 2)
       error($sformatf("ID read at the first edge after hresetn at power-up: error %b after %0d wait states", bus_error,
@@ -812,6 +840,7 @@ module itasca_seq_tb;
       bus_access(1'b0, ADDR_COUNTERS + 12'h020, '0, 3'd2, 1'b1, value);
       if (!bus_error || bus_waits > 2)
         error($sformatf("core read at power-up with rst_n low: error %b after %0d wait states", bus_error, bus_waits));
+      $display("power-up with rst_n low: core read answered ERROR after %0d wait states", bus_waits);
     end
     num_units = id[7:0];
     if (id[31:8] != ID_PREFIX || num_units < 6 || num_units > 10) begin
@@ -1480,6 +1509,7 @@ module itasca_seq_tb;
     test_full_queue();
     test_fill_ahead();
     test_overtaken();
+    test_late_copy();
   endtask
 
   // A run that waits for a full gap queue is withdrawn once E passes it, either by
@@ -1564,6 +1594,159 @@ module itasca_seq_tb;
     fill(1, first + 5);
     fill(1, first + 6);
     wait_egress(1, first + 7, 300, at);
+  endtask
+
+  // R26, the one late copy that rule 5 of the gap requests accepts. With 18 requests
+  // of other units inside the block, unit 1 waits at F with F + 1 stored, so the run
+  // (1, F, 1) waits. At clk_i edge H feed1 takes F and feed0 takes unit 0's next
+  // record, one timestamp older, and gapreq_ready rises after edge H + ready_edge. A
+  // request for unit 1 goes out while the queue frees its entry at or before the
+  // edge that releases F, and never after it. Without unit 0's record F leaves one
+  // clk_m edge earlier, on a mid-beat edge. The sweep over ready_edge therefore
+  // finds the last one that still gives a request exactly one clk_i cycle later
+  // with unit 0's record than without it, and only a take at the very pick edge of F
+  // explains that round. Each request is answered, and the answer is counted late.
+  task automatic late_copy_round(bit with_older, int ready_edge, stamp_t stamp, output bit requested);
+    seq_t base [MAX_UNITS];
+    seq_t first;
+    seq_t older;
+    realtime at;
+    int requests_before;
+    int egress_before;
+    int queued;
+    int unit1_requests;
+    bit [31:0] late_before;
+    bit [31:0] late_after;
+
+    for (int u = 0; u < num_units; u++) begin
+      base[u] = next_of(u, 60000 + 1000 * u);
+      send(u, base[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++)
+      wait_egress(u, base[u], 300, at);
+    requests_before = request_log.size();
+
+    // exactly 18 one-record gaps of units 0 and 2 to 5, which are then filled
+    gapreq_stall = 1'b1;
+    wait_cycles(4);
+    queued = 0;
+    for (int gap = 1; queued < 18; gap += 2) begin
+      for (int u = 0; u < num_units && queued < 18; u++)
+        if (u != 1) begin
+          publish(u, base[u] + gap, stamp + 10 * gap);
+          send(u, base[u] + gap + 1, stamp + 10 * gap + 5);
+          queued++;
+        end
+      wait_cycles(40);
+    end
+    queued = 0;
+    for (int gap = 1; queued < 18; gap += 2)
+      for (int u = 0; u < num_units && queued < 18; u++)
+        if (u != 1) begin
+          fill(u, base[u] + gap);
+          queued++;
+        end
+    wait_ports_idle();
+    wait_cycles(40);
+    if (request_log.size() != requests_before)
+      error("R26: gap requests taken while gapreq_ready was low");
+
+    // unit 1 waits at F with F + 1 stored
+    first = base[1] + 1;
+    send(1, first + 1, stamp + 502);
+    wait_cycles(40);
+    egress_before = egress_log.size();
+    reg_read(ADDR_COUNTERS + 12'h004, late_before);
+
+    // F and unit 0's older record at one clk_i edge H
+    wait_ports_idle();
+    older = next_of(0, 0);
+    send(1, first, stamp + 500, port_cycle + 1);
+    if (with_older)
+      send(0, older, stamp + 499, port_cycle + 1);
+    while (!accept_time.exists(key_of(1, first))) begin
+      @(posedge clk_i_out_east);
+      #(drive_ns / 4.0);
+    end
+    if (with_older) begin
+      if (!accept_time.exists(key_of(0, older)))
+        error("R26: feed0 did not take unit 0's record at edge H");
+      else if (accept_time[key_of(0, older)] != accept_time[key_of(1, first)])
+        error("R26: feed0 did not take unit 0's record at edge H");
+    end
+    repeat (ready_edge) begin
+      @(posedge clk_i_out_east);
+      #(drive_ns / 4.0);
+    end
+    gapreq_stall = 1'b0;
+
+    wait_egress(1, first + 1, 300, at);
+    wait_requests(requests_before + 18, 400);
+    wait_cycles(100);
+    unit1_requests = 0;
+    for (int i = requests_before; i < request_log.size(); i++)
+      if (request_log[i].unit == 1) begin
+        unit1_requests++;
+        if (request_log[i].first != first || request_log[i].count != 1)
+          error($sformatf("R26: gap request (1, %0d, %0d), expected (1, %0d, 1)", request_log[i].first,
+                          request_log[i].count, first));
+      end
+    if (request_log.size() - requests_before != 18 + unit1_requests)
+      error($sformatf("R26: %0d gap requests once gapreq_ready rose, expected 18 and unit 1's", request_log.size() - requests_before));
+    if (unit1_requests > 1)
+      error($sformatf("R26: unit 1 requested F %0d times", unit1_requests));
+    requested = unit1_requests != 0;
+
+    // egress order: unit 0's record, F, F + 1 and nothing else
+    if (egress_log.size() != egress_before + (with_older ? 3 : 2))
+      error($sformatf("R26: %0d egress transfers, expected %0d", egress_log.size() - egress_before, with_older ? 3 : 2));
+    if (with_older)
+      expect_order(egress_before, '{0, 1, 1}, '{older, first, first + 1});
+    else
+      expect_order(egress_before, '{1, 1}, '{first, first + 1});
+
+    // the engine answers, and the answer is late
+    if (requested) begin
+      fill(1, first);
+      wait_ports_idle();
+      wait_cycles(20);
+    end
+    reg_read(ADDR_COUNTERS + 12'h004, late_after);
+    if (late_after != late_before + (requested ? 1 : 0))
+      error($sformatf("R26: CNT_LATE went from %0d to %0d with %0d answers to unit 1", late_before, late_after,
+                      unit1_requests));
+    if (egress_log.size() != egress_before + (with_older ? 3 : 2))
+      error("R26: the answer to the late copy reached egress");
+  endtask
+
+  task automatic test_late_copy();
+    bit requested [2][10];
+    int total [2];
+    int coincidence;
+    stamp_t stamp;
+
+    set_timeout(3000);
+    stamp = 48'h0000_5E00_0000;
+    total = '{0, 0};
+    for (int older = 1; older >= 0; older--)
+      for (int ready_edge = 0; ready_edge < 10; ready_edge++) begin
+        late_copy_round(older, ready_edge, stamp, requested[older][ready_edge]);
+        total[older] += requested[older][ready_edge];
+        stamp += 48'h1_0000;
+      end
+    coincidence = -1;
+    for (int ready_edge = 0; ready_edge < 10; ready_edge++) begin
+      for (int older = 0; older < 2; older++)
+        if (ready_edge > 0 && requested[older][ready_edge] && !requested[older][ready_edge - 1])
+          error($sformatf("R26: a request with gapreq_ready rising after H + %0d but none after H + %0d", ready_edge, ready_edge - 1));
+      if (requested[1][ready_edge] && !requested[0][ready_edge])
+        coincidence = ready_edge;
+    end
+    $display("R26: unit 1 requested with unit 0's record for gapreq_ready rising after H + 0 to H + %0d, without it to H + %0d",
+             total[1] - 1, total[0] - 1);
+    if (total[0] == 0 || total[1] == 10 || total[1] != total[0] + 1 || coincidence < 0)
+      error($sformatf("R26: the take at the pick edge of F was not reached (%0d and %0d requesting releases)",
+                      total[1], total[0]));
   endtask
 
   // A gap-fill record beyond the highest sequence, taken in the same beat as the
@@ -3169,8 +3352,9 @@ module itasca_seq_tb;
 
   task automatic finish_run();
     errors += model.errors;
-    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge", test_name,
-             egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks);
+    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge, %0d edges with a required pick",
+             test_name, egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks,
+             model.required_pick_checks);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("bench failed");
