@@ -62,8 +62,8 @@ def main():
                 for master, name, pin in loads[current]:
                     if master.startswith("SDF") and pin == "SI":
                         reached.append((name, parity))
-                    elif master.startswith(("BUF", "INV", "HB")) and pin == "A":
-                        step = 1 if master.startswith("INV") else 0
+                    elif master.startswith(("BUF", "INV", "HB", "CKINV")) and pin == "A":
+                        step = 1 if master.startswith(("INV", "CKINV")) else 0
                         frontier.append((outputs[name]["Y"], parity ^ step))
             if len(reached) == 1 and not ends:
                 flop, parity = reached[0]
