@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-own test-own-checks check-slvt-final layout-picture
+.PHONY: help ci ci-function ci-early signoff release signoff-own test-own-checks check-slvt-final layout-picture
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
@@ -75,12 +75,16 @@ test-own-checks:
 # Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/itasca_seq
-OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-views
+OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-utilization check-views
 signoff: finish handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# The release run compares its figures with the record that make signoff wrote.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
 
 signoff-own:
 	@passed=0; failed=0; failures=""; \
