@@ -3,10 +3,13 @@ Runs
 ====
 
 These are the runs of the flow that decided something, in the order they were
-made. Runs p1 to p9 go from synthesis through placement, runs b1 to b8 from a
+made. Runs p1 to p9 go from synthesis through placement, runs b1 to b9 from a
 placed database through clock trees, routing and the ECO to the final views,
-and s1 is the first whole run of the sign-off command. Each run that changed
-the design or the flow has a record of its own, named in the last column.
+and s1 to s3 are whole runs of the sign-off command. Runs h7 and h8 rebuild the
+layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
+and i1 and i2 bring the changes together from the present RTL. Each run that
+changed the design or the flow has a record of its own, named in the last
+column.
 
 Setup slack (WNS) is in ps at the slow corner (SS) for ``clk_w``, ``clk_m`` and
 ``clk_i``, and TNS in ns. The placement runs use ideal clocks, and their hold
@@ -298,6 +301,66 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 24,300
      - 69,507 / 94,360
      - final-signoff
+   * - h7
+     - scan-by-gate
+     - Chains stitched by clock root and gate, pin bands by query, M6 straps at 10.8 um, s3 synthesis
+     - sign-off
+     - sign-off +111.0 (func SS)
+     - 0
+     - +12.7 (sign-off, func FF)
+     - 31 edges
+     - 0
+     - 23,551
+     - 69,507 / 87,147
+     - hold-breakdown, power-grid
+   * - h8
+     - hold-cells
+     - h7 with the hold delay cells freed in the functional hold repairs
+     - sign-off
+     - sign-off +112.5 (func SS)
+     - 0
+     - +13.7 (sign-off, func FF)
+     - 48 edges
+     - 0
+     - 23,249
+     - 69,507 / 84,694
+     - hold-breakdown
+   * - b9
+     - clock-trunk
+     - Trunk and root by query, two-stage trunk, clock gates split at their registers, s2 placement
+     - finish
+     - +137.2, +163.1, +131.9
+     - 0
+     - +11.4
+     - 50 edges
+     - 0
+     - 24,397
+     - 69,507 / 93,020
+     - clock-trunk
+   * - i1
+     - integration-1
+     - RTL without the dead logic, h8's floorplan, chains and grid, derived hold margins, s3's tree
+     - finish
+     - +139.6, +168.3, +173.2
+     - 0
+     - +12.3
+     - 42 edges
+     - 0
+     - 23,448
+     - 68,502 / 84,146
+     - none
+   * - i2
+     - integration-2
+     - i1 with the clock tree of b9
+     - finish
+     - +137.6, +152.6, +172.4
+     - 0
+     - +12.4
+     - 93 edges
+     - 0
+     - 23,484
+     - 68,502 / 83,488
+     - none
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -325,4 +388,12 @@ Each record below has a file of its own in this folder under its name.
 * clock-trees: runs b1, b2, b5, b6 and b8, insertion and the SRAM clock lead.
 * first-signoff: run s1, the first whole sign-off run.
 * second-signoff: run s2, buffered scan ports, stopped at the slew check.
-* final-signoff: run s3, the whole sign-off run that the README quotes.
+* final-signoff: run s3, the last whole sign-off run before the changes that
+  follow.
+* hold-breakdown: runs s3 (h0), h7 and h8, the hold buffers by cause and what
+  the scan stitching and the delay cells saved.
+* power-grid: runs h3 and h7, the grid sized from the drop budget and the
+  router's tracks.
+* hold-margins: run s3, the margins of the hold repairs against sign-off.
+* clock-trunk: run b9, the trunk, the root and the clock gate copies.
+* liberty-vs-layout: run s3, the block's timing view against flat timing.
