@@ -32,11 +32,13 @@ foreach library [[ord::get_db] getLibs] {
     if {[$library findSite asap7sc7p5t] ne "NULL"} { set site [$library findSite asap7sc7p5t] }
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(ceil(sqrt(($cell_area + $macro_area) / $core_utilization) / $row_height))}]
-set core_size [expr {$rows * $row_height}]
+# The outline was sized at the starting utilization up to RTL freeze and is fixed since; the size
+# the present netlist would give is printed beside it.
+set sized_rows [expr {int(ceil(sqrt(($cell_area + $macro_area) / $core_utilization) / $row_height))}]
+set core_size [expr {$core_rows * $row_height}]
 set die_size [expr {$core_size + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f um square" \
-    $cell_area $macro_area $core_size]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f um square (%.2f um at %.0f%%)" \
+    $cell_area $macro_area $core_size [expr {$sized_rows * $row_height}] [expr {100 * $core_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_size $die_size] \

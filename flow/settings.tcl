@@ -2,6 +2,8 @@
 
 # floorplan
 set core_utilization 0.53
+# outline fixed at RTL freeze: 757 rows, a 204.39 um core in a 208.71 um die
+set core_rows 757
 set core_margin 2.16
 set window_channel 15.0
 set window_pair_gap 12.0
