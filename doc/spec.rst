@@ -1074,19 +1074,46 @@ Clock structure
 ===============
 
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
-are far from it. A ``clk_w`` trunk of six large SLVT inverters on M6 and M7,
-with a non-default rule of twice the width and spacing, runs from the pin to
-the clock root near the die centre in about 125 ps, and ``scan_clk`` runs
-beside it in the same way. The clock root (``u_clock_root``) holds the two-bit
-count, the clock gates for ``clk_m`` and ``clk_i``, and the four scan clock
-muxes ``u_mux_w``, ``u_mux_m``, ``u_mux_i`` and ``u_mux_h``. ``clk_m`` and
-``clk_i`` are defined at the outputs of their muxes. The trees are built from
-the clock sources, so that the clock gates inside the core (125 of them) are
-part of the trees, with a skew bound of 40 ps and a slew limit of 60 ps.
-Each forwarded clock has a buffer of its own at its port, which the tree
-reaches as a sink. Trunk, root, muxes, gates and tree buffers use LVT or SLVT
-cells, and they count in the SLVT share (at most 35% of cells). The ``hclk``
-tree is local to the north strip.
+are far from it. The clock root (``u_clock_root``) therefore stands at the
+centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run i2
+put at (106.72, 91.87) um, 2.8 um east and 12.1 um south of the die centre. A
+``clk_w`` trunk of two SLVT inverters (INVx11) joins the pin to the root, one
+beside the pin and one at the root, with 190 um of wire on M6 and M7 between
+them. The wire runs only east and north through free space, so it is as short
+as any route along the two axes. ``scan_clk`` runs beside it in the same way.
+The trunk nets carry a non-default rule of twice the width and spacing on M6
+and M7, but the router writes every trunk wire with the DEF keyword TAPER, so
+in run i2 the trunk runs at the default width. On the routed layout of run i2,
+with extracted parasitics, the trunk takes 92.1 ps late and 73.3 ps early at SS
+from the pin to the root mux, and 75.7 and 61.5 ps at FF, against the 125 ps of
+the budget below. The tree stage's own estimate on the placed layout was 73.4
+ps late at SS.
+
+The clock step finds the macros (with their halo) and the channel fences in the
+database and places the trunk and root cells by query, 2 um clear of them. The
+trunk cells are legalized before any other clock cell and then fixed, and the
+step stops if one moves more than 1 um (0.11 and 0.29 um in run i2). The root
+holds the two-bit count, the clock gates for ``clk_m`` and ``clk_i`` and the
+scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all
+within 2 um of the root inverter. The fourth mux, ``u_mux_h``, stands with the
+``hclk`` tree, which is local to the north strip. ``clk_m`` and ``clk_i`` are
+defined at the outputs of their muxes.
+
+The trees are built from the clock sources with a skew bound of 40 ps and a
+slew limit of 60 ps, and without regard to the data paths. The tree builder
+uses BUFx12f and BUFx16f only (255 buffers in run i2). Every clock gate of the
+core is split into copies that share its clock, enable and test enable. Each
+copy drives at most 24 of the gate's registers within 40 um of their centroid
+and stands at the nearest place outside macros and fences. A copy is an ICGx5
+in SLVT, which has the input load of an ICGx2 and drives its registers without
+a buffer, so its clock pin sits at the level of a leaf buffer and it captures
+its enable at about the time its registers capture their data. In run i2 the
+100 clock gates of the core became 837, and with the two at the root the layout
+holds 839.
+
+Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
+it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
+tree buffers are SLVT cells and count in the SLVT share (at most 35% of cells).
 
 .. list-table:: Insertion delay at the slow corner (ps)
    :header-rows: 1
@@ -1126,39 +1153,102 @@ crossing pair.
 
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
-so nothing was forced. On the latest routed layout (back-end run b8 in the run
-records) our clock report gives the following at the slow corner, with
-parasitics extracted.
+so nothing was forced. Our clock report gives the following on the routed
+layout of run i2 with extracted parasitics. Insertion is the late arrival at
+each sink from the ``clk_w`` pin with the OCV derate, since the limits are
+stated with OCV. Skew and crossings use arrivals midway between the early and
+late derates.
 
-.. list-table:: Measured insertion and skew at the slow corner (ps, run b8)
+.. list-table:: Measured insertion and skew at the slow corner (ps, run i2)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 14 16 16 16 16
 
    * - Clock
+     - Sinks
      - Mean
      - Latest
      - Limit
      - Skew
    * - ``clk_w``
-     - 317.9
-     - 334.1
+     - 2,796
+     - 309.3
+     - 321.6
      - 350
-     - 49.3
+     - 33.6
    * - ``clk_m``
-     - 319.3
-     - 340.1
+     - 12,327
+     - 314.2
+     - 324.1
      - 420
-     - 40.8
+     - 28.1
    * - ``clk_i``
-     - 318.6
-     - 333.2
+     - 1,540
+     - 316.0
+     - 328.6
      - 420
-     - 33.0
+     - 46.6
 
-The three trees end within about 2 ps of one another on average, so the
-crossings are close. Of 192,638 register pairs that cross among the three
-clocks, the largest skew is 36.4 ps (``clk_m`` to ``clk_i``), against the
-limit of 80 ps. ``clk_w`` has the least margin, 16 ps on its 350 ps.
+The three trees end within 7 ps of one another on average, and ``clk_w`` has
+the least margin, 28.4 ps on its 350 ps. At FF the latest arrivals are 226.0,
+230.6 and 233.2 ps and the skews 23.0, 25.4 and 37.9 ps.
+
+A pair that ends at a clock gate's enable counts as a register pair, because
+the gate's latch captures the enable at the gate's clock pin. Of the 191,059
+register pairs that cross among the three clocks in run i2, 1,061 end at a gate
+enable, and none is over the limit of 80 ps at either corner. The skew of a
+pair is the capture arrival less the launch arrival.
+
+.. list-table:: Crossing skew in run i2 (ps)
+   :header-rows: 1
+   :widths: 22 14 16 24 24
+
+   * - Launch to capture
+     - Pairs
+     - At gate enables
+     - Range at SS
+     - Range at FF
+   * - ``clk_w`` to ``clk_m``
+     - 5,268
+     - 0
+     - -16.1 to +23.9
+     - -11.9 to +13.9
+   * - ``clk_w`` to ``clk_i``
+     - 10
+     - 2
+     - -43.7 to +15.0
+     - -29.0 to +9.7
+   * - ``clk_m`` to ``clk_w``
+     - 1,636
+     - 96
+     - -52.8 to +8.2
+     - -37.6 to +9.1
+   * - ``clk_m`` to ``clk_i``
+     - 178
+     - 106
+     - -57.3 to +3.3
+     - -37.9 to +2.7
+   * - ``clk_i`` to ``clk_w``
+     - 837
+     - 0
+     - -23.2 to +27.3
+     - -21.0 to +22.3
+   * - ``clk_i`` to ``clk_m``
+     - 183,130
+     - 857
+     - -56.2 to +42.2
+     - -38.0 to +35.5
+
+The pairs into gate enables make the negative end of every range they are in.
+Between registers alone the worst pair is +42.2 ps at SS (``clk_i`` to
+``clk_m``). The worst pair into an enable, -57.3 ps at SS, runs from
+``feed_consume[3]`` on ``clk_m`` to the enable of the main gate of feed
+port 3 on ``clk_i``.
+
+The forwarded clocks reach their pins within -1.2 to +23.8 ps at SS, and -2.1
+to +15.0 ps at FF, of the mean arrival at the registers of the ports they
+time, and their high pulse is 399.8 to 400.5 ps midway between the derates.
+The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
+pin.
 
 A crossing from ``clk_m`` or ``clk_i`` to ``clk_w`` has 800 ps. Less 24 ps of
 setup uncertainty and up to 80 ps of skew, about 700 ps remain for
@@ -1173,14 +1263,16 @@ or two on those paths.
 
 The window macros' clock pins are taken off the tree before it is built and
 then driven by a buffer of their own at each macro, tuned to arrive about
-20 ps ahead of their slot registers. In run b8 the window macros' clocks lead
-their slot registers by 20.6 to 33.1 ps at the slow corner, with one or two
-delay buffers each, and the egress macros' by 10.7 to 12.0 ps. The macro's hold time of 50 ps against a
+20 ps ahead of their slot registers. The macro's hold time of 50 ps against a
 slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
 by about 13 ps on each of the 1,050 macro input pins (138 on each window
 macro, 74 on each egress macro), and padding them at five buffers a pin would
-cost about 5,250 cells. The early clock costs the write path 20 ps and gives
-the read path the same 20 ps.
+cost about 5,250 cells. In run i2, with arrivals midway between the derates,
+the window macros' clocks lead the mean arrival at the registers that drive
+their inputs by 8.9 to 24.4 ps at SS and 7.2 to 17.5 ps at FF, and the egress
+macros' by 10.5 to 15.1 ps and 7.4 to 13.4 ps. The hold repair pads whatever
+the lead leaves short, and the flow's worst hold slack at FF is +12.4 ps. The
+early clock costs the write path its lead and gives the read path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1188,9 +1280,10 @@ the wire across the channel and the capture register's setup leave roughly
 only, which the constraints derate by 10% rather than the cells' 5%, so the
 read and hold margins stated here are estimates.
 
-Our own clock report gives insertion at the slow corner per clock, skew per
-domain and skew for every register pair that crosses among ``clk_w``,
-``clk_m`` and ``clk_i``.
+Our own clock report gives, at SS and FF, the insertion and skew of each
+clock, each forwarded clock against its port registers, and the skew of every
+register pair that crosses among ``clk_w``, ``clk_m`` and ``clk_i``, gate
+enables included.
 
 
 Power
