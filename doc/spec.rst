@@ -922,8 +922,9 @@ length, and chain 15 holds the ``hclk`` flops, so no chain mixes ``hclk`` with
 the other domains. No chain ends on a synchronizer's first stage. The clock
 root's count and the reset synchronizers are not scanned. SRAM chip enables are
 held low while ``scan_mode`` is high. The clock-gate wrapper holds an
-ICGx1_ASAP7_75t_R cell, and the layout swaps every one for the ICGx2_ASAP7_75t_SL
-cell of the same function before the tree is built. Every clock gate has its
+ICGx1_ASAP7_75t_R cell, and the layout swaps every one for the ICGx5_ASAP7_75t_SL
+cell of the same function before the tree is built, and splits each gate of the
+core into copies at its registers (section "Clock structure"). Every clock gate has its
 test enable on ``scan_en``, except the two in the clock root, which only make
 the divided clocks and which the muxes bypass in shift mode. The
 state after
@@ -969,11 +970,13 @@ The plan's estimate put the core near 215 um for eight units. With every flop
 counted at the size of its scan twin, the cells of that synthesis take
 11,512 um2. The Liberty area of the macros must not be used, because the LEF
 outline is what blocks placement. The floorplan script computes the core in
-this way from the synthesized netlist, rounds it up to whole rows of 0.27 um,
-756 rows or 204.12 um, and adds a margin of 2.16 um (eight rows) on each side,
-so the die is 208.44 um square. The outline follows each synthesis until RTL
-freeze and then stays fixed, so the RTL as built, at about 69,500 cells, will
-move it slightly. At ``NUM_UNITS = 10`` the macros alone take 16,151 um2.
+this way from the synthesized netlist, rounds it up to whole rows of 0.27 um
+and adds a margin of 2.16 um (eight rows) on each side. The outline followed
+each synthesis until RTL freeze, where the RTL as built gave 757 rows, a core
+of 204.39 um and a die of 208.71 um square, and it has been fixed there since.
+The removal of the gap-fill port's skid entry after freeze would have given
+203.58 um, so the fixed outline now holds the cells at a little under 53%. At
+``NUM_UNITS = 10`` the macros alone take 16,151 um2.
 
 The placement follows the data flow from west to east. With ``C`` the core's
 side, the regions below are in um from the core's south-west corner, with the
@@ -1047,15 +1050,19 @@ finds them by master name, with halos of 1 um.
      - Pins
    * - West
      - ``feed0``, ``feed1``, ``gapfill``, ``feed2``, ``feed3`` from north to
-       south, each in its fifth of the edge (166 each), ``clk_i_out_west``
-       between ``feed1`` and ``gapfill``
+       south (166 each). ``gapfill`` is centred on the band between the window
+       rows, ``feed0`` and ``feed1`` share the edge beside the north row and
+       ``feed2`` and ``feed3`` the edge beside the south row, and
+       ``clk_i_out_west`` stands at the north end of ``gapfill``
      - 831
    * - East
-     - ``egress`` (166) in the middle 60 um with ``clk_m_out`` beside it,
-       ``gapreq`` (47) in the south part with ``clk_i_out_east``
+     - ``egress`` (166) beside the middle egress macro with ``clk_m_out`` at
+       the north end of its band, ``gapreq`` (47) in the upper two thirds of
+       the edge below the egress column with ``clk_i_out_east`` at its north
+       end
      - 215
    * - North
-     - AHB-Lite (86), ``hclk``, ``hresetn``, in the middle 100 um
+     - AHB-Lite (86), ``hclk``, ``hresetn``, between the two north channels
      - 88
    * - South
      - ``clk_w``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en`` at the
@@ -1064,10 +1071,12 @@ finds them by master name, with halos of 1 um.
        covers
      - 37
 
-The west edge is the crowded one. Its pins use the horizontal layers M4
-(48 nm track pitch) and M6 (64 nm). A feed port's fifth of the edge, about
-40 um, holds about 830 M4 and 620 M6 tracks for its 166 pins, so there is
-ample room.
+The floorplan script finds each band from the placed macros and the channel
+regions in the database rather than from fixed offsets. The west edge is the
+crowded one. Its pins use the horizontal layers M4 (48 nm track pitch) and M6
+(64 nm), one pin per track, so a feed port takes about 16 um of M4 or 21 um of
+M6. The integration notes give each group's span and layer on the routed
+layout.
 
 
 Clock structure
@@ -1548,3 +1557,8 @@ It fixes the outline as a square die of 208.71 um with a core of 204.39 um,
 sized at 53% starting utilization from the scan-replaced cell area and the
 macros' LEF area. From here on an RTL change needs a reason from a report, a
 review or a failing test, named with the change.
+
+One change has been made since, for the reason that every cell must serve the
+function: the gap-fill port lost its skid entry, which could never fill, and
+the window's read capture its redundant slot bit (design review R28). Port
+behaviour is unchanged, and the outline stays as fixed.
