@@ -397,3 +397,4 @@ Each record below has a file of its own in this folder under its name.
 * hold-margins: run s3, the margins of the hold repairs against sign-off.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
+* own-check-tests: the failure cases of the project's own checks, last run.
