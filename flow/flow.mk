@@ -29,10 +29,11 @@ FORCE:
 
 # A stage reruns only when the content of its inputs changes. The stamp holds the digest of the
 # files in $(1) and the words in $(2), and is touched only when that changes.
+# Steps that run side by side check the same stamps, so each writes its own temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@new=$@.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 # synthesis
