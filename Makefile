@@ -21,12 +21,15 @@ help:
 
 # Function: lock, design, bench, mutants and coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+# The mutant runs set the length of CI, so the function checks take most of the cores; the checks
+# of the placed database beside them are light.
+CI_FUNCTION_JOBS := 12
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
 
 # Constraints and taps on the placed layout
 ci-early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/ci_early
 
 # CI steps. The function checks run beside synthesis and placement, and the checks of the placed
 # database run side by side once it exists. Every step runs, each log is printed as its step ends,
