@@ -335,3 +335,59 @@ sampled D pins keep one in shift mode (743 with it at 1). The buffers on those
 two classes are 1,978 in run h7 (21.6%) and 6,924 in run s3 (42.7%), so that is
 what the variable would save at most. It was not in the constraints while
 these runs were made, and no run was repaired with it.
+
+Release layout
+==============
+
+The release run r1 (``make signoff`` at commit 6186c8c) carries every change
+above and the clock gate copies of run b9: chains by clock root and gate, the
+delay cells freed in the functional hold repairs, the hold margins of the
+record hold-margins (12 ps functional and 9 ps shift after routing), and the
+RTL without the gap-fill skid entry. The shift-mode repair still uses plain
+buffers. Of its 5,580 hold buffers, 4,406 are delay cells.
+
+.. list-table:: Hold buffers before and after
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - s3
+     - h7
+     - h8
+     - r1
+   * - Hold buffers
+     - 16,219
+     - 9,159
+     - 6,710
+     - 5,580
+   * - Their area (um2)
+     - 1,318.5
+     - 779.3
+     - 482.4
+     - 389.4
+   * - Placed cells
+     - 94,360
+     - 87,147
+     - 84,694
+     - 82,821
+   * - Cell area (um2)
+     - 13,536
+     - 13,017
+     - 12,715
+     - 12,688
+   * - Utilization, cells and macros over the core
+     - 58.2%
+     - 56.9%
+     - 56.2%
+     - 55.6%
+   * - Hold WNS at FF, func / shift (sign-off, ps)
+     - +11.1 / +12.2
+     - +12.7 / +10.8
+     - +13.7 / +13.7
+     - +11.1 / +8.8
+
+Run r1 is not the same netlist as the others (68,493 cells after synthesis
+against 69,507), so about 180 flops of its drop come from the RTL change. Its
+shift-mode worst hold, +8.8 ps at a register-file input in the ``hclk``
+domain, is just under the 9 ps margin of the repair, within the 3 ps by which
+the record hold-margins found the flow's shift timing optimistic.

@@ -72,3 +72,41 @@ model's tables. ``rst_n`` has no hold arc in the view, because its constraints c
 
 Writing the views from constraints without ``set_driving_cell`` changed nothing in this tool:
 all three views are byte for byte the same as those written with the driving cells.
+
+Release layout
+==============
+
+The same comparison on the release layout (run r1, ``make interface-timing``
+after ``make signoff``) gives the figures below. Every input requirement in the
+view is the same or larger than flat timing and every earliest clock-to-output
+the same or smaller, so the view stays conservative for the chip, and the
+latest clock-to-output is at most 1.1 ps optimistic.
+
+.. list-table:: View minus flat on run r1, ps
+   :header-rows: 1
+
+   * - Figure
+     - Worst port at SS
+     - SS diff
+     - Worst port at FF
+     - FF diff
+   * - input setup requirement
+     - haddr[5]
+     - +17.1
+     - haddr[5]
+     - +8.3
+   * - input hold requirement
+     - haddr[11]
+     - +15.1
+     - haddr[11]
+     - +8.0
+   * - latest clock-to-output
+     - hrdata[19]
+     - -1.1
+     - gapreq_first[4]
+     - +0.5
+   * - earliest clock-to-output
+     - hrdata[5]
+     - -20.0
+     - hrdata[5]
+     - -10.1
