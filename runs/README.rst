@@ -5,7 +5,8 @@ Runs
 These are the runs of the flow that decided something, in the order they were
 made. Runs p1 to p9 go from synthesis through placement, runs b1 to b9 from a
 placed database through clock trees, routing and the ECO to the final views,
-and s1 to s3 are whole runs of the sign-off command. Runs h7 and h8 rebuild the
+and s1 to s3 and r1 are whole runs of the sign-off command, r1 from a clean
+checkout. Runs h7 and h8 rebuild the
 layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
 and i1 and i2 bring the changes together from the present RTL. Each run that
 changed the design or the flow has a record of its own, named in the last
@@ -361,6 +362,18 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,484
      - 68,502 / 83,488
      - none
+   * - r1
+     - release-signoff
+     - Clean ``make signoff`` at commit 6186c8c, outline fixed at RTL freeze
+     - sign-off
+     - +173.3, +193.9, +177.4 (flow); sign-off +171.6 (func SS)
+     - 0
+     - +11.1 (sign-off, func FF)
+     - 71 edges
+     - 0
+     - 23,222
+     - 68,493 / 82,821
+     - release-signoff
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -398,3 +411,5 @@ Each record below has a file of its own in this folder under its name.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
+* release-signoff: run r1, the clean ``make signoff`` that the README quotes, and
+  its release run.

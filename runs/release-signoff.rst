@@ -1,0 +1,97 @@
+==============================
+Release run r1 and its sign-off
+==============================
+
+Run r1 is the release candidate: ``make signoff`` as one command on a clean
+checkout of commit 6186c8c, with an empty build folder, 8 threads for the
+layout and 8 jobs for the sign-off command. It rebuilt everything from the
+RTL: synthesis, floorplan on the outline fixed at RTL freeze, placement with
+stitched chains, clock trees, routing, the ECO, the final files, the hand-off
+views, then the sign-off command with ``--record`` and the project's own
+checks. It took 77 minutes: 7 for the layout and the views, 65 for the
+sign-off command and 5 for the own checks.
+
+Result
+======
+
+The sign-off command gave SIGNOFF PASS with 28 checks passed and six not
+applicable (frozen, antenna, rebuilt, levels, faults, record), and every own
+check passed::
+
+    SIGNOFF PASS itasca_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CLOCK REPORT PASS
+    SCAN SHIFT PASS: 16 chains
+    VIEWS PASS: 11 views read back
+    own checks: 6 passed, 0 failed
+
+The command's check lines are kept in ``runs/reports/signoff_r1.txt`` and the
+clock report in ``runs/reports/clock_report_r1.txt``. ``runs/signoff.csv`` is
+the record that this run wrote.
+
+.. list-table:: Main figures of run r1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - r1
+     - s3
+   * - Setup WNS, func SS
+     - +171.6 ps
+     - +103.2 ps
+   * - Hold WNS, func FF / shift FF
+     - +11.1 / +8.8 ps
+     - +11.1 / +12.2 ps
+   * - Late insertion at SS, clk_w / clk_m / clk_i
+     - 317.9 / 321.5 / 314.9 ps
+     - 367.0 / 366.3 / 358.7 ps
+   * - Worst crossing, gate enables included, SS / FF
+     - -65.1 / -45.4 ps
+     - -128.4 / -80.1 ps
+   * - Static IR drop, VDD / VSS
+     - 0.91% / 1.54%
+     - 0.64% worst rail
+   * - Power on the workload (TT)
+     - 74.4 mW
+     - 72.7 mW
+   * - Mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 25 of 30 / 18 of 20
+   * - Coverage, lines / branches
+     - 98.66% / 97.74%
+     - 98.4% / 97.5%
+   * - Cells after synthesis / placed
+     - 68,493 / 82,821
+     - 69,507 / 94,360
+   * - Hold buffers
+     - 5,580
+     - 16,219
+   * - Die
+     - 208.71 um square
+     - 208.71 um square
+
+What changed since s3
+=====================
+
+The RTL lost the gap-fill port's skid entry and the window's redundant read
+slot bit. The clock trunk and root are placed by query, the root at the
+registers' centroid, and every core clock gate is split into copies at its
+registers (record clock-trunk). The chains are stitched by clock root and
+gate, the pins are placed from the macros and channels, and the M6 straps
+are at 10.8 um (records hold-breakdown and power-grid). The hold repairs use
+the delay cells in the functional mode and margins derived against sign-off
+(record hold-margins). The forwarded clocks are clocks in the shift
+constraints. The testbench gained the cases that catch the former mutant
+survivors, and the bar is met.
+
+The first attempt at this run was stopped after synthesis, because its
+floorplan still sized the outline from the netlist (203.58 um core after the
+skid entry went) rather than taking the outline fixed at RTL freeze; the
+floorplan now takes the fixed outline.
+
+Not run or not judged here
+==========================
+
+``make model`` (the protocol models) is not part of ``make signoff``. The
+release bars (``signoff run --release``) need a run of their own, which
+compares its figures with this record; that run is ``make release`` on the
+same build folder and is recorded below once it ends.
