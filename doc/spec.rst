@@ -980,7 +980,8 @@ The removal of the gap-fill port's skid entry after freeze would have given
 
 The placement follows the data flow from west to east. With ``C`` the core's
 side, the regions below are in um from the core's south-west corner, with the
-figures for the core of 204.12 um.
+figures for a core of 204.12 um. The fixed core of 204.39 um moves the
+regions measured from its north edge up by 0.27 um.
 
 .. list-table:: Regions of the core
    :header-rows: 1
@@ -1084,24 +1085,25 @@ Clock structure
 
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
-centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run i2
-put at (106.72, 91.87) um, 2.8 um east and 12.1 um south of the die centre. A
-``clk_w`` trunk of two SLVT inverters (INVx11) joins the pin to the root, one
-beside the pin and one at the root, with 190 um of wire on M6 and M7 between
-them. The wire runs only east and north through free space, so it is as short
-as any route along the two axes. ``scan_clk`` runs beside it in the same way.
+centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which release
+run r1 (commit 6186c8c) put at (107.21, 92.56) um, 2.9 um east and 11.8 um
+south of the die centre. A ``clk_w`` trunk of two SLVT inverters (INVx11)
+joins the pin to the root, one beside the pin and one at the root, with
+191 um of wire on M6 and M7 between them. The wire runs only east and north
+through free space, so it is as short as any route along the two axes.
+``scan_clk`` runs beside it in the same way.
 The trunk nets carry a non-default rule of twice the width and spacing on M6
 and M7, but the router writes every trunk wire with the DEF keyword TAPER, so
-in run i2 the trunk runs at the default width. On the routed layout of run i2,
-with extracted parasitics, the trunk takes 92.1 ps late and 73.3 ps early at SS
-from the pin to the root mux, and 75.7 and 61.5 ps at FF, against the 125 ps of
-the budget below. The tree stage's own estimate on the placed layout was 73.4
+in run r1 the trunk runs at the default width. On the routed layout of run r1,
+with extracted parasitics, the trunk takes 85.7 ps late and 67.6 ps early at SS
+from the pin to the root mux, and 69.8 and 56.2 ps at FF, against the 125 ps of
+the budget below. The tree stage's own estimate on the placed layout was 73.8
 ps late at SS.
 
 The clock step finds the macros (with their halo) and the channel fences in the
 database and places the trunk and root cells by query, 2 um clear of them. The
 trunk cells are legalized before any other clock cell and then fixed, and the
-step stops if one moves more than 1 um (0.11 and 0.29 um in run i2). The root
+step stops if one moves more than 1 um (0.11 and 0.17 um in run r1). The root
 holds the two-bit count, the clock gates for ``clk_m`` and ``clk_i`` and the
 scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all
 within 2 um of the root inverter. The fourth mux, ``u_mux_h``, stands with the
@@ -1110,15 +1112,15 @@ defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (255 buffers in run i2). Every clock gate of the
+uses BUFx12f and BUFx16f only (262 buffers in run r1). Every clock gate of the
 core is split into copies that share its clock, enable and test enable. Each
 copy drives at most 24 of the gate's registers within 40 um of their centroid
 and stands at the nearest place outside macros and fences. A copy is an ICGx5
 in SLVT, which has the input load of an ICGx2 and drives its registers without
 a buffer, so its clock pin sits at the level of a leaf buffer and it captures
-its enable at about the time its registers capture their data. In run i2 the
-100 clock gates of the core became 837, and with the two at the root the layout
-holds 839.
+its enable at about the time its registers capture their data. In run r1 the
+100 clock gates of the core became 850, and with the two at the root the layout
+holds 852.
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1163,51 +1165,59 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run i2 with extracted parasitics. Insertion is the late arrival at
+layout of run r1 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
 stated with OCV. Skew and crossings use arrivals midway between the early and
 late derates.
 
-.. list-table:: Measured insertion and skew at the slow corner (ps, run i2)
+.. list-table:: Measured insertion and skew (ps, run r1)
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Clock
      - Sinks
-     - Mean
-     - Latest
+     - Mean at SS
+     - Latest at SS
+     - Skew at SS
+     - Latest at FF
+     - Skew at FF
      - Limit
-     - Skew
    * - ``clk_w``
      - 2,796
-     - 309.3
-     - 321.6
+     - 305.1
+     - 317.9
+     - 39.2
+     - 226.4
+     - 28.5
      - 350
-     - 33.6
    * - ``clk_m``
      - 12,327
-     - 314.2
-     - 324.1
+     - 309.9
+     - 321.5
+     - 24.7
+     - 230.4
+     - 24.9
      - 420
-     - 28.1
    * - ``clk_i``
      - 1,540
-     - 316.0
-     - 328.6
+     - 305.2
+     - 314.9
+     - 31.1
+     - 223.5
+     - 21.1
      - 420
-     - 46.6
 
-The three trees end within 7 ps of one another on average, and ``clk_w`` has
-the least margin, 28.4 ps on its 350 ps. At FF the latest arrivals are 226.0,
-230.6 and 233.2 ps and the skews 23.0, 25.4 and 37.9 ps.
+The three trees end within 5 ps of one another on average at SS, and
+``clk_w`` has the least margin, 32.1 ps on its 350 ps. The skew limit is
+80 ps for each tree.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
-the gate's latch captures the enable at the gate's clock pin. Of the 191,059
-register pairs that cross among the three clocks in run i2, 1,061 end at a gate
+the gate's latch captures the enable at the gate's clock pin. Of the 190,879
+register pairs that cross among the three clocks in run r1, 881 end at a gate
 enable, and none is over the limit of 80 ps at either corner. The skew of a
 pair is the capture arrival less the launch arrival.
 
-.. list-table:: Crossing skew in run i2 (ps)
+.. list-table:: Crossing skew in run r1 (ps)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
@@ -1219,43 +1229,44 @@ pair is the capture arrival less the launch arrival.
    * - ``clk_w`` to ``clk_m``
      - 5,268
      - 0
-     - -16.1 to +23.9
-     - -11.9 to +13.9
+     - -19.8 to +27.7
+     - -20.4 to +22.7
    * - ``clk_w`` to ``clk_i``
      - 10
      - 2
-     - -43.7 to +15.0
-     - -29.0 to +9.7
+     - -33.1 to 0.0
+     - -17.8 to +4.4
    * - ``clk_m`` to ``clk_w``
      - 1,636
      - 96
-     - -52.8 to +8.2
-     - -37.6 to +9.1
+     - -61.4 to +9.1
+     - -45.4 to +7.6
    * - ``clk_m`` to ``clk_i``
      - 178
      - 106
-     - -57.3 to +3.3
-     - -37.9 to +2.7
+     - -65.1 to +12.0
+     - -36.1 to +12.2
    * - ``clk_i`` to ``clk_w``
      - 837
      - 0
-     - -23.2 to +27.3
-     - -21.0 to +22.3
+     - -15.3 to +26.5
+     - -20.0 to +15.7
    * - ``clk_i`` to ``clk_m``
-     - 183,130
-     - 857
-     - -56.2 to +42.2
-     - -38.0 to +35.5
+     - 182,950
+     - 677
+     - -44.7 to +33.1
+     - -36.4 to +20.1
 
 The pairs into gate enables make the negative end of every range they are in.
-Between registers alone the worst pair is +42.2 ps at SS (``clk_i`` to
-``clk_m``). The worst pair into an enable, -57.3 ps at SS, runs from
+Between registers alone the worst pair is +33.1 ps at SS (``clk_i`` to
+``clk_m``). The worst pair into an enable, -65.1 ps at SS, runs from
 ``feed_consume[3]`` on ``clk_m`` to the enable of the main gate of feed
 port 3 on ``clk_i``.
 
-The forwarded clocks reach their pins within -1.2 to +23.8 ps at SS, and -2.1
-to +15.0 ps at FF, of the mean arrival at the registers of the ports they
-time, and their high pulse is 399.8 to 400.5 ps midway between the derates.
+In run r1 the forwarded clocks reach their pins within -5.1 to +22.9 ps at
+SS, and -4.5 to +14.3 ps at FF, of the mean arrival at the registers of the
+ports they time. Midway between the derates their high pulse is 401.1 to
+403.5 ps at SS and 397.3 to 400.5 ps at FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
 
@@ -1276,12 +1287,13 @@ then driven by a buffer of their own at each macro, tuned to arrive about
 slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
 by about 13 ps on each of the 1,050 macro input pins (138 on each window
 macro, 74 on each egress macro), and padding them at five buffers a pin would
-cost about 5,250 cells. In run i2, with arrivals midway between the derates,
+cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
-their inputs by 8.9 to 24.4 ps at SS and 7.2 to 17.5 ps at FF, and the egress
-macros' by 10.5 to 15.1 ps and 7.4 to 13.4 ps. The hold repair pads whatever
-the lead leaves short, and the flow's worst hold slack at FF is +12.4 ps. The
-early clock costs the write path its lead and gives the read path the same.
+their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
+macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. The hold repair pads whatever
+the lead leaves short. The flow's worst hold slack at FF is +12.2 ps, and the
+sign-off gives +11.1 ps in the functional mode at FF. The early clock costs
+the write path its lead and gives the read path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1323,14 +1335,18 @@ drop by 0.03 to 0.13 points. M7 keeps 0.544 um straps every 10.8 um (12% of its
 tracks), because they are the block's pins. On the layout of back-end run h7 in
 the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
-whose rail reaches a strap only 4.5 um to the east.
+whose rail reaches a strap only 4.5 um to the east. On the release layout
+(run r1) it gives 0.91% (6.4 mV) on VDD and 1.54% (10.8 mV) on VSS, again at a
+leaf buffer of the clock tree.
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
-comes from the workload's activity and is to be measured. The block sits
+comes from the workload's activity. On run r1 the sign-off power check gives
+74.4 mW at TT on the workload, of which the macros take 60.2 mW and the cells
+14.3 mW. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
 

@@ -372,7 +372,7 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 71 edges
      - 0
      - 23,222
-     - 68,493 / 82,821
+     - 68,493 / 82,803
      - release-signoff
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global

@@ -369,7 +369,7 @@ buffers. Of its 5,580 hold buffers, 4,406 are delay cells.
      - 94,360
      - 87,147
      - 84,694
-     - 82,821
+     - 82,803
    * - Cell area (um2)
      - 13,536
      - 13,017

@@ -60,7 +60,7 @@ the record that this run wrote.
      - 98.66% / 97.74%
      - 98.4% / 97.5%
    * - Cells after synthesis / placed
-     - 68,493 / 82,821
+     - 68,493 / 82,803
      - 69,507 / 94,360
    * - Hold buffers
      - 5,580

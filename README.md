@@ -5,7 +5,7 @@ records from four multicast feed ports and one TCP gap-fill port, puts each unit
 sequence order in a 256-entry reorder window, asks the TCP offload engine for what is missing, gives
 up on a gap with a marker after a programmed timeout, and merges the units into one stream ordered
 by exchange timestamp. It is one flat block, `itasca_seq`, in ASAP7 at 1.25 GHz, with six units
-(`NUM_UNITS = 6`) and nine SRAM macros, 68,493 cells after synthesis and 82,821 as routed.
+(`NUM_UNITS = 6`) and nine SRAM macros, 68,493 cells after synthesis and 82,803 as routed.
 
 ![Routed layout of itasca_seq](doc/img/itasca_seq.png)
 
@@ -45,7 +45,7 @@ clock report (`runs/reports/clock_report_r1.txt`) for insertion, skew and crossi
 | Mutants (sign-off) | 85% of the draw, 70% of the control draw | 29 of 30 (96.7%), control 18 of 20 | met |
 | Coverage (sign-off) | 90% lines and branches | 98.66% lines, 97.74% branches | met |
 | Power on the workload (TT, macros typical-only, an estimate) | none given | 74.4 mW | recorded |
-| Cell count | about 52,000 planned at eight units (an estimate) | 68,493 after synthesis at six units, 82,821 placed | over the estimate (see below) |
+| Cell count | about 52,000 planned at eight units (an estimate) | 68,493 after synthesis at six units, 82,803 placed | over the estimate (see below) |
 
 ## Release 1.0
 
