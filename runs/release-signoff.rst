@@ -88,10 +88,22 @@ floorplan still sized the outline from the netlist (203.58 um core after the
 skid entry went) rather than taking the outline fixed at RTL freeze; the
 floorplan now takes the fixed outline.
 
-Not run or not judged here
-==========================
+Release bars
+============
+
+``make release`` then ran the sign-off command with ``--release`` on the same
+build folder, as a run of its own (a release compares its figures with the
+record and cannot write it). It took 65 minutes and passed every check at the
+release bars, with nothing open and the figures within the record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS itasca_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its check lines are kept in ``runs/reports/signoff_release_r1.txt``.
+
+Not run here
+============
 
 ``make model`` (the protocol models) is not part of ``make signoff``. The
-release bars (``signoff run --release``) need a run of their own, which
-compares its figures with this record; that run is ``make release`` on the
-same build folder and is recorded below once it ends.
+failure cases of the own checks were last run on the layout of run i2
+(record own-check-tests), not on r1.

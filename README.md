@@ -18,8 +18,10 @@ with an empty build folder. It rebuilt the block from the RTL to GDS and the han
 7 minutes, and the sign-off command (`signoff run signoff/itasca_seq.toml`, all checks, modes func and
 shift, SS, TT and FF) then gave **SIGNOFF PASS** (28 checks passed, 6 not applicable), and every one
 of the project's own checks passed. Its record is `runs/release-signoff.rst`, the check lines are in
-`runs/reports/signoff_r1.txt`, and `runs/signoff.csv` is the record it wrote. The release bars
-(`make release`, below) are run separately.
+`runs/reports/signoff_r1.txt`, and `runs/signoff.csv` is the record it wrote. `make release` then
+ran the release bars (`signoff run signoff/itasca_seq.toml --release`) on the same build: **SIGNOFF
+PASS**, 29 checks passed with nothing open and every figure within the record
+(`runs/reports/signoff_release_r1.txt`).
 
 ## Targets and results
 
@@ -66,7 +68,7 @@ view is conservative, its latest clock-to-output at most 1.1 ps optimistic). The
 are in `doc/integration.rst`.
 
 `make release` runs the sign-off command's release bars on the same build, against the record that
-`make signoff` wrote; `runs/release-signoff.rst` gives its outcome.
+`make signoff` wrote. On r1 it passed (29 checks, nothing open).
 
 ## Using the repository
 
