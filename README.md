@@ -74,7 +74,7 @@ are in `doc/integration.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: the sign-off command's lock, design, bench, mutants and coverage checks, beside synthesis and placement with the audit (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies); then, side by side, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan, utilization and SLVT checks. On a clean clone with an empty HOME it took 11 min 7 s (7 passed, 0 failed), with a sign-off run beside it |
+| `make ci` | the test command, run by `.ci/run` on every landing: the sign-off command's lock, design, bench, mutants and coverage checks, beside synthesis and placement with the audit (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies); then, side by side, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan, utilization and SLVT checks. On a clean clone of commit dc45a8f with an empty HOME it took 10 min 33 s (7 passed, 0 failed) |
 | `make place` | synthesis, floorplan with power grid and scan flops, placement with stitched chains, in `build/flow` |
 | `make signoff` | the whole layout to GDS and the hand-off views, then the sign-off command with `--record` and the project's own checks (clock report, scan shift through every chain, four-state simulation, SLVT share, utilization, view check) |
 | `make release` | the sign-off command's release bars on that build |
