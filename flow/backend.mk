@@ -4,6 +4,8 @@
 FINAL_DIR := $(FLOW_DIR)/final
 REPORT_DIR := $(FLOW_DIR)/reports
 BACKEND_LIBRARY := flow/corners.tcl flow/settings.tcl flow/channels.tcl
+# The hold repairs in scan shift read the shift constraints too.
+SHIFT_CONSTRAINTS := constraints/itasca_seq.shift.sdc
 PYTHON_EXE ?= python3
 
 .PHONY: cts route eco finish handoff clock-report test-clock-report
@@ -18,7 +20,7 @@ $(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts_tree.stamp
 	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/cts_tree.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) flow/shift_hold.tcl,)
+	$(call stamp,$< $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) $(BACKEND_LIBRARY) flow/shift_hold.tcl,)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	HOLD_FROM=cts_tree HOLD_TO=cts $(PNR_RUN) flow/shift_hold.tcl > $(FLOW_DIR)/cts_shift.log 2>&1 \
@@ -43,7 +45,7 @@ $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.stamp
 	$(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/eco_func.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) flow/shift_hold.tcl,)
+	$(call stamp,$< $(CONSTRAINTS) $(SHIFT_CONSTRAINTS) $(BACKEND_LIBRARY) flow/shift_hold.tcl,)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	HOLD_FROM=eco_func HOLD_TO=eco $(PNR_RUN) flow/shift_hold.tcl > $(FLOW_DIR)/eco_shift.log 2>&1 \

@@ -16,14 +16,22 @@ read_lef $platform/lef/fakeram_256x64.lef
 
 # timing views
 # The SRAMs have a typical view only, which serves both corners; the constraints derate it.
-define_corners slow fast
-foreach library $::env(SLOW_LIBS) {
-    read_liberty -corner slow $library
-    read_liberty -corner fast [string map {_SS_ _FF_} $library]
-}
-foreach library $::env(MACRO_LIBS) {
-    read_liberty -corner slow $library
-    read_liberty -corner fast $library
+set slow_libraries [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set fast_libraries [concat [lmap library $::env(SLOW_LIBS) { string map {_SS_ _FF_} $library }] $::env(MACRO_LIBS)]
+if {[info exists timing_scenes]} {
+    foreach library [concat $::env(SLOW_LIBS) $fast_libraries] {
+        read_liberty $library
+    }
+} else {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty -corner slow $library
+        read_liberty -corner fast [string map {_SS_ _FF_} $library]
+    }
+    foreach library $::env(MACRO_LIBS) {
+        read_liberty -corner slow $library
+        read_liberty -corner fast $library
+    }
 }
 
 # fill cells
@@ -72,4 +80,43 @@ proc report_corner_slack {} {
     }
     puts "tns [format %.1f [total_negative_slack -max]]"
     puts "hold [format %.1f [worst_slack -min]]"
+}
+
+# A session that times several modes at once, each scene a mode at one corner, so that a repair
+# keeps every scene's slack. Each mode's port budgets count from the arrivals of its first scene.
+proc load_stage_scenes {name scenes} {
+    read_db $::flow_dir/$name.odb
+    set ::clock_tree_built 1
+    foreach scene $scenes {
+        lassign [split $scene _] mode corner
+        set_mode $mode
+        define_scene $scene -mode $mode -liberty [set ::${corner}_libraries]
+    }
+    foreach mode [lsort -unique [lmap scene $scenes { lindex [split $scene _] 0 }]] {
+        read_sdc -mode $mode constraints/itasca_seq.$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    source $::platform/setRC.tcl
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+        -clock $::min_clock_routing_layer-$::max_routing_layer
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Worst setup and hold slack of each scene, leaving out the recovery and removal checks of the
+# asynchronous resets.
+proc report_scene_slack {} {
+    foreach scene [lsort [lmap scene [get_scenes *] { get_name $scene }]] {
+        foreach delay {max min} {
+            set worst($delay) none
+            foreach path [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                if {[string match */RESETN $endpoint] || [string match */SETN $endpoint]} { continue }
+                set slack [get_property $path slack]
+                if {$worst($delay) eq "none" || $slack < $worst($delay)} { set worst($delay) $slack }
+            }
+            if {$worst($delay) ne "none"} { set worst($delay) [format %.1f $worst($delay)] }
+        }
+        puts "slack $scene setup $worst(max) hold $worst(min)"
+    }
 }

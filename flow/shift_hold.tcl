@@ -1,8 +1,9 @@
-# Hold repair in scan shift, where scan_clk drives every tree and the scan inputs are timed; a
-# session of its own, because the functional constraints leave the shift paths untimed
+# Hold repair in scan shift, where scan_clk drives every tree and the scan inputs are timed. The
+# functional mode is timed beside it at the slow corner, so that the repair keeps its setup slack.
 
+set timing_scenes {func_slow shift_fast}
 source flow/corners.tcl
-load_stage $::env(HOLD_FROM) 1 shift
+load_stage_scenes $::env(HOLD_FROM) $timing_scenes
 
 set block [ord::get_db_block]
 set routed [expr {[llength [lsearch -all -not [lmap net [$block getNets] { $net getWire }] NULL]] > 0}]
@@ -13,15 +14,15 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
-report_corner_slack
-report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_scene_slack
+report_checks -path_delay min -group_path_count 5 -format end -scenes shift_fast
 
 # repair
 # On a routed block the fillers make room for the hold buffers and the touched nets are routed
-# again. The delay cells stay barred here, because on the long scan wires they slow the functional
-# paths at the slow corner, which this session does not time.
+# again. The delay cells stay barred here: freed in run h9, they saved 146 buffers in this repair
+# after the tree, but the functional repairs after routing then added 517 more than in run h10.
 set hold_margin [expr {$routed ? $hold_margin_shift_routed : $hold_margin_shift_placed}]
-if {[worst_slack -min] < $hold_margin} {
+if {[worst_slack -min -scene shift_fast] < $hold_margin} {
     if {$routed} {
         remove_fillers
         global_route -start_incremental
@@ -39,8 +40,8 @@ if {[worst_slack -min] < $hold_margin} {
         estimate_parasitics -placement
     }
     check_placement
-    report_corner_slack
-    report_checks -path_delay min -group_path_count 5 -format end -corner fast
+    report_scene_slack
+    report_checks -path_delay min -group_path_count 5 -format end -scenes shift_fast
 }
 
 save_stage $::env(HOLD_TO)

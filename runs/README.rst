@@ -8,7 +8,9 @@ placed database through clock trees, routing and the ECO to the final views,
 and s1 to s3 and r1 are whole runs of the sign-off command, r1 from a clean
 checkout. Runs h7 and h8 rebuild the
 layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
-and i1 and i2 bring the changes together from the present RTL. Each run that
+and i1 and i2 bring the changes together from the present RTL. Runs h9 to h11
+rebuild the layout of r1 from its RTL with changes to the shift hold repair and
+the hold margins, each in about 5 minutes on 8 threads. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -374,6 +376,42 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,222
      - 68,493 / 82,803
      - release-signoff
+   * - h9
+     - shift-scenes
+     - r1's flow with the shift hold repairs timing the functional mode at SS beside shift at FF, delay cells freed there
+     - finish
+     - +170.6, +178.2, +172.0
+     - 0
+     - +12.1
+     - 67 edges
+     - 0
+     - 23,441
+     - 68,493 / 83,159
+     - hold-margins
+   * - h10
+     - shift-scenes-2
+     - h9 with the delay cells barred in the shift repairs again
+     - finish
+     - +168.5, +197.6, +178.1
+     - 0
+     - +12.5
+     - 76 edges
+     - 0
+     - 23,445
+     - 68,493 / 82,783
+     - hold-margins
+   * - h11
+     - hold-margins-r1
+     - h10 with the routed hold margins from r1, 10 ps in both modes
+     - finish
+     - +168.6, +197.7, +178.1
+     - 0
+     - +11.3
+     - 76 edges
+     - 0
+     - 23,431
+     - 68,493 / 82,494
+     - hold-margins
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the

@@ -110,3 +110,70 @@ in the same way: in a trial timing run on the layout of run s3 with the
 variable set, its functional timing at FF had 930 hold endpoints (35,272 in
 run s3) and a clock arrival at 5,983 of the 16,958 clock sinks. The constraints
 therefore do not set it, and the checks stay as the cells give them.
+
+The router's own timer on run r1
+================================
+
+The comparison above used the open timer with the flow's corner setup, not
+the router that runs the flow. We repeated it on the final layout of release
+run r1 (``eco.odb`` and its SPEF from the flow, against the sign-off
+command's timing of r1 at FF), in the router's own timer: first with both
+corners in one session as the flow's stages load them, then with the
+functional and shift modes as scenes at the slow and fast corners in one
+session. Both setups gave the same slack at every endpoint.
+
+.. list-table:: Flow hold slack less sign-off hold slack at FF, run r1 (ps)
+   :header-rows: 1
+   :widths: 16 16 14 12 12 12 18
+
+   * - Mode
+     - Hold endpoints (flow, sign-off)
+     - Flow 0 to 30 ps
+     - Median
+     - 99th percentile
+     - Largest
+     - Below zero, largest
+   * - Functional
+     - 35,665, 35,665
+     - 11,280
+     - +0.5
+     - +1.7
+     - +3.5
+     - -23.8
+   * - Scan shift
+     - 35,660, 35,660
+     - 11,625
+     - +0.5
+     - +1.7
+     - +3.5
+     - -14.8
+
+Three findings of the open timer do not hold for the router.
+
+* In shift it times every hold endpoint that sign-off times. The open
+  timer, on the same netlist with the shift constraints and the FF SPEF,
+  times 13,227, since it passes no clock edge through a clock gate whose test
+  enable is held at 1. The flow's shift repairs therefore see every register.
+* Its two-corner sessions do not carry the slow corner's delays into the
+  divided clocks at FF: the largest difference from sign-off at any endpoint
+  that the flow reads under 50 ps is 23.8 ps, on D pins of the feed port
+  registers, where the flow is the more pessimistic.
+* Its largest optimism where a margin decides is 3.5 ps in both modes, at an
+  SRAM data input, where sign-off reads 11.1 ps.
+
+The margins after routing are therefore 3.5 ps plus the 6 ps of flat timing
+at the top, rounded up: 10 ps in both modes (``hold_margin_func_routed`` and
+``hold_margin_shift_routed``). The figures come from scripts run by hand on
+the databases of r1; they are not part of the flow and are not kept.
+
+Functional setup in the shift repair
+------------------------------------
+
+The shift repair used to run in a session that timed only the shift mode,
+so nothing kept the functional setup slack that its buffers and resizing
+took. On r1's database before the last shift repair, a trial shift repair to
+a 25 ps margin in such a session inserted 8,548 buffers and took the
+functional setup WNS at SS from 173.3 ps to 148.6 ps. The same repair in a
+session with the functional mode at SS and the shift mode at FF as scenes
+inserted 8,401 buffers and kept 173.3 ps. The shift repairs now run in that
+session (``flow/shift_hold.tcl``), in runs h9 and h10 and after.
