@@ -1,6 +1,6 @@
-# Murphi models of sequence recovery and the merge hold, run outside CI
+# Murphi models of sequence recovery and the merge hold, run in CI; their failure cases run outside it
 
-MODEL_RUN := sh model/run_model.sh
+MODEL_RUN := MODEL_BUILD=$(BUILD)/model sh model/run_model.sh
 
 # The walker without the withdrawal: a run that E has passed stays pending
 KEEP_PASSED_RUN := \

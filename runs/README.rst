@@ -445,7 +445,8 @@ Each record below has a file of its own in this folder under its name.
   the scan stitching and the delay cells saved.
 * power-grid: runs h3 and h7, the grid sized from the drop budget and the
   router's tracks.
-* hold-margins: run s3, the margins of the hold repairs against sign-off.
+* hold-margins: runs s3 and r1, the margins of the hold repairs against sign-off,
+  and runs h9 to h11, the shift hold repair beside the functional mode.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
