@@ -66,3 +66,17 @@ ci-equiv: $(FLOW_DIR)/place.odb
 .PHONY: four-state
 four-state:
 	bash tools/four_state_check.sh
+
+# Power-up case of the reset handshake (design review R22): the bench built with the deposits that
+# power the core's acknowledge up at 1 while rst_n is low. Poppy alone runs it, because the
+# deposits reach inside the design and the sign-off bench runs without them.
+.PHONY: power-up test-power-up
+power-up:
+	bash tools/power_up_check.sh
+
+# Without the deposits the case is not reached, and the check must say so and fail.
+test-power-up:
+	@mkdir -p build
+	@bash tools/power_up_check.sh --without > build/power_up_without.log 2>&1; test $$? -ne 0
+	@grep -q "^power-up check FAILED: the case with the acknowledge at 1 was not reached" build/power_up_without.log
+	@echo "power-up check rejects the run without the power-up deposits"
