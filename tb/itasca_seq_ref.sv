@@ -71,6 +71,31 @@ package itasca_seq_ref_pkg;
     return entry;
   endfunction
 
+  localparam longint NO_EDGE = -(64'd1 << 40);
+  localparam longint NEVER = 64'd1 << 40;
+
+  // one record on its way through a followed head, in clk_m edges
+  typedef struct {
+    seq_t seq;
+    stamp_t stamp;
+    longint taken;
+    longint head;
+    longint picked;
+    bit checked;
+  } stage_t;
+
+  // edges at which a unit's hold may be in the merge's limit
+  typedef struct {
+    longint first;
+    longint last;
+    stamp_t stamp;
+  } hold_window_t;
+
+  typedef struct {
+    longint at;
+    stamp_t stamp;
+  } stamp_change_t;
+
   typedef struct {
     int unit;
     int waiting_unit;
@@ -119,6 +144,15 @@ package itasca_seq_ref_pkg;
     int released;
     int markers;
 
+    // head pipeline, followed edge by edge while its timing is known
+    bit followed;
+    stage_t stages[$];
+    hold_window_t holds[$];
+    stamp_change_t stamp_changes[$];
+    longint bank_busy_until;
+    longint linger_until;
+    longint last_pick_edge;
+
     function new(int unit);
       this.unit = unit;
       enabled = 1;
@@ -138,6 +172,148 @@ package itasca_seq_ref_pkg;
       stored.delete();
       presented.delete();
       requests.delete();
+      stop_following();
+      holds.delete();
+      stamp_changes.delete();
+      last_pick_edge = NO_EDGE;
+    endfunction
+
+    function void stop_following();
+      followed = 0;
+      stages.delete();
+    endfunction
+
+    // An empty pipeline, from a sync or once everything has left. Reads may go
+    // out only once every bank entry is surely seen free, and an earlier hold
+    // may stay in the limit until linger_until.
+    function void start_following(longint busy_until, longint hold_until);
+      stop_following();
+      followed = 1;
+      bank_busy_until = busy_until;
+      linger_until = hold_until;
+    endfunction
+
+    // Once nothing is stored or held, the last pick had a low flag and every
+    // head load came at or before it, so the head is followed again
+    function void follow_again();
+      if (!followed && synced && enabled && stored.size() == 0 && last_pick_edge != NO_EDGE)
+        start_following(last_pick_edge + 3, last_pick_edge + 2);
+    endfunction
+
+    // Timing from the specification's latency table: taken at beat edge t, stored
+    // at t + 1, read issued at t + 2 into the first bank, loadable from t + 6
+    function longint ready_edge(int index);
+      return stages[index].taken + 6;
+    endfunction
+
+    // A freed entry is seen at the first beat edge a beat or more after its head load
+    function longint free_edge(int index);
+      stage_t stage;
+      stage = stages[index];
+      if (stage.head == NO_EDGE)
+        return NEVER;
+      return stage.head + ((stage.head - stage.taken) % 2 == 0 ? 2 : 3);
+    endfunction
+
+    // a record stored in sequence behind everything the unit holds
+    function void append(longint k, seq_t seq, record_t record);
+      stage_t stage;
+      int last;
+      last = stages.size() - 1;
+      if (last >= 0 && stages[last].taken >= k) begin
+        stop_following();
+        return;
+      end
+      stage.seq = seq;
+      stage.stamp = stamp_of(record);
+      stage.taken = k;
+      stage.picked = NO_EDGE;
+      stage.checked = 0;
+      stage.head = k + 6;
+      if (last >= 0) begin
+        if (stages[last].picked == NO_EDGE)
+          stage.head = NO_EDGE;
+        else if (stages[last].picked > stage.head)
+          stage.head = stages[last].picked;
+      end
+      stages.push_back(stage);
+    endfunction
+
+    // Every read up to this stage went out at its own t + 2, the first bank having
+    // a free entry then, counting reads in flight. Otherwise the timing is not
+    // known and following stops.
+    function bit reads_on_time(int index);
+      for (int i = 0; i <= index; i++) begin
+        stage_t stage;
+        longint issue;
+        int busy;
+        if (stages[i].checked)
+          continue;
+        issue = stages[i].taken + 2;
+        busy = 0;
+        for (int j = 0; j < i; j++)
+          if (free_edge(j) > issue)
+            busy++;
+        if (issue < bank_busy_until || busy >= 3) begin
+          stop_following();
+          return 0;
+        end
+        stage = stages[i];
+        stage.checked = 1;
+        stages[i] = stage;
+      end
+      return 1;
+    endfunction
+
+    function int first_waiting();
+      foreach (stages[i])
+        if (stages[i].picked == NO_EDGE)
+          return i;
+      return -1;
+    endfunction
+
+    // the head register surely holds the record at E for a pick at this edge
+    function bit head_holds(longint k, output stamp_t stamp);
+      int index;
+      index = first_waiting();
+      if (index < 0 || stages[index].seq != next_release || stages[index].head == NO_EDGE || stages[index].head > k - 1)
+        return 0;
+      stamp = stages[index].stamp;
+      return reads_on_time(index);
+    endfunction
+
+    // Look-ahead flag of the stage picked at this edge, 0 low, 1 high, 2 not
+    // known. Other records are those stored before the edge, and one stored at
+    // it unless it is the next entry.
+    function int pick_flag(int index, longint k);
+      bit other;
+      other = 0;
+      for (int i = index + 1; i < stages.size(); i++)
+        if (stages[i].taken + 1 < k || (stages[i].taken + 1 == k && i != index + 1))
+          other = 1;
+      if (!other)
+        return 0;
+      if (!reads_on_time(index + 1))
+        return 2;
+      return ready_edge(index + 1) <= k ? 0 : 1;
+    endfunction
+
+    // L values that the limit may hold at this edge, from picks up to four edges back
+    function bit limit_floor(longint k, output stamp_t floor);
+      int earlier;
+      bit found;
+      found = 0;
+      floor = '1;
+      earlier = -1;
+      foreach (stamp_changes[i])
+        if (stamp_changes[i].at < k - 4)
+          earlier = i;
+      foreach (stamp_changes[i])
+        if (i >= earlier && stamp_changes[i].stamp <= floor) begin
+          floor = stamp_changes[i].stamp;
+          found = 1;
+        end
+      return found;
     endfunction
 
     // serial "seq is ahead of what the unit has released"
@@ -234,6 +410,15 @@ package itasca_seq_ref_pkg;
     bit exact_picks;
     int exact_hold_checks;
     int required_pick_checks;
+    int settled_pick_checks;
+
+    // clk_m edges counted from the first one seen after a core reset
+    bit origin_known;
+    realtime origin;
+    longint openings[$];
+    longint last_pick_edge;
+    int last_pick_unit;
+    int last_pick_flag;
     bit port_holding [5];
     itasca_seq_ref_unit units[];
     timeout_step_t timeouts[$];
@@ -291,6 +476,9 @@ package itasca_seq_ref_pkg;
       stream_floor = now;
       foreach (port_holding[p])
         port_holding[p] = 0;
+      origin_known = 0;
+      openings.delete();
+      last_pick_edge = NO_EDGE;
       timeouts.delete();
       timeouts.push_back(timeout_step(now, now, timeout));
     endfunction
@@ -332,6 +520,7 @@ package itasca_seq_ref_pkg;
         if (units[u].enabled != enable[u]) begin
           units[u].enabled = enable[u];
           units[u].stable_from = 1.0e18;
+          units[u].stop_following();
           if (!enable[u] && units[u].synced) begin
             units[u].synced = 0;
             units[u].draining = 1;
@@ -354,6 +543,21 @@ package itasca_seq_ref_pkg;
       foreach (unit.stored[key])
         unresolved.push_back(unit.stored[key].fallback | fallback);
       unit.stored.delete();
+    endfunction
+
+    function longint edge_of(realtime now);
+      if (!origin_known) begin
+        origin = now;
+        origin_known = 1;
+      end
+      return longint'($floor((now - origin) / cycle_ns + 0.5));
+    endfunction
+
+    // A record that may open a wait masks the picks two and three edges on, and
+    // its unit's head is no longer followed
+    function void may_open_wait(itasca_seq_ref_unit state, longint k);
+      openings.push_back(k);
+      state.stop_following();
     endfunction
 
     // the record was offered at its port for the first time
@@ -402,10 +606,13 @@ package itasca_seq_ref_pkg;
       seq_t offset;
       bit skip;
       bit behind;
+      bit in_order;
+      longint k;
 
       gapfill = port == 4;
       if (in_reset)
         return;
+      k = edge_of(now);
 
       // a feed record right behind one held ahead of its window waits in the skid entry
       behind = port_holding[port];
@@ -448,6 +655,10 @@ package itasca_seq_ref_pkg;
         state.last_egress = now;
         state.stored[seq] = make_entry(record, now, 1'b1, MAY_LATE);
         state.note_seen(seq);
+        if (!behind) begin
+          state.start_following(NO_EDGE, NO_EDGE);
+          state.append(k, seq, record);
+        end
         return;
       end
 
@@ -477,14 +688,34 @@ package itasca_seq_ref_pkg;
       if (gapfill && offset >= 256) begin
         if (!skip)
           count(COUNT_AHEAD);
-        else
+        else begin
           state.stored[seq] = make_entry(record, now, 1'b0, MAY_AHEAD | MAY_LATE);
+          may_open_wait(state, k);
+        end
         return;
       end
       if (gapfill && seq - state.next_release >= 256) begin
         state.stored[seq] = make_entry(record, now, 1'b0, MAY_AHEAD | MAY_LATE);
+        may_open_wait(state, k);
         return;
       end
+
+      // Stored right behind a gap-free run from E, so the record at E is stored
+      // or is this one, and no wait opens
+      in_order = !skip && seq == state.next_release + state.stored.size() && seq - state.next_release < 256;
+      foreach (state.stored[key])
+        if (key - state.next_release >= state.stored.size() || !state.stored[key].sure)
+          in_order = 0;
+      if (!in_order)
+        may_open_wait(state, k);
+      else if (behind)
+        state.stop_following();
+      else begin
+        state.follow_again();
+        if (state.followed)
+          state.append(k, seq, record);
+      end
+
       state.stored[seq] = make_entry(record, now, !skip, MAY_LATE);
       if (!gapfill) begin
         entry_t entry;
@@ -571,6 +802,8 @@ package itasca_seq_ref_pkg;
         return;
       end
       state = units[unit];
+      if (exact_picks)
+        follow_pick(state, seq, record, edge_of(now) - 2);
       resolve_suspects(unit, is_marker(record));
       if (exact_picks && check_merge_order)
         check_hold_exact(unit, record, now - 2 * cycle_ns);
@@ -583,45 +816,207 @@ package itasca_seq_ref_pkg;
       state.last_pick = now - 2 * cycle_ns;
     endfunction
 
+    // The pick of a followed record sets its flag, the next head load and any
+    // hold it leaves
+    function void follow_pick(itasca_seq_ref_unit state, seq_t seq, record_t record, longint k);
+      int index;
+      int flag;
+      stage_t next;
+      last_pick_edge = k;
+      last_pick_unit = state.unit;
+      last_pick_flag = 2;
+      state.last_pick_edge = k;
+      if (!is_marker(record)) begin
+        stamp_change_t change;
+        change.at = k;
+        change.stamp = stamp_of(record);
+        state.stamp_changes.push_back(change);
+        while (state.stamp_changes.size() > 1 && state.stamp_changes[1].at < k - 8)
+          void'(state.stamp_changes.pop_front());
+      end
+      while (state.holds.size() != 0 && state.holds[0].last < k - 8)
+        void'(state.holds.pop_front());
+      if (!state.followed)
+        return;
+
+      index = state.first_waiting();
+      if (is_marker(record) || index < 0 || state.stages[index].seq != seq) begin
+        state.stop_following();
+        return;
+      end
+      if (!state.reads_on_time(index))
+        return;
+      if (state.stages[index].head == NO_EDGE || state.stages[index].head > k - 1) begin
+        error($sformatf("unit %0d record %0d picked at %0.3f ns, before the specified pipeline could load it into the head",
+                        state.unit, seq, origin + k * cycle_ns));
+        state.stop_following();
+        return;
+      end
+      flag = state.pick_flag(index, k);
+      if (flag == 2)
+        return;
+      last_pick_flag = flag;
+      begin
+        stage_t picked;
+        picked = state.stages[index];
+        picked.picked = k;
+        state.stages[index] = picked;
+      end
+      if (index + 1 < state.stages.size()) begin
+        next = state.stages[index + 1];
+        next.head = state.ready_edge(index + 1) > k ? state.ready_edge(index + 1) : k;
+        state.stages[index + 1] = next;
+        if (flag == 1) begin
+          hold_window_t window;
+          window.first = k + 2;
+          window.last = next.head + 2;
+          window.stamp = stamp_of(record);
+          state.holds.push_back(window);
+        end
+      end
+
+      // an entry no later read can count any more
+      while (state.stages.size() != 0 && state.stages[0].picked != NO_EDGE &&
+             state.free_edge(0) <= (state.stages.size() > 1 ? state.stages[1].taken + 2 : k + 4))
+        void'(state.stages.pop_front());
+    endfunction
+
     // A pick is required at every clk_m edge at which the egress has room, a head
-    // is eligible and no hold rule applies. At transaction level that is sure once
-    // no unit has had a record offered or taken, a marker picked or an enable
-    // change for the settle time, and each unit is either idle or has a gap-free
-    // stored run from E. No unit then waits or holds, and a unit with a backlog
-    // reads one record a cycle ahead of its head, so its look-ahead flag stays
-    // low and an edge without a pick is a fault. Called at every clk_m
-    // edge while egress_ready has stayed high; a transfer at now was picked at
-    // now minus two cycles. The count is of edges at which a pick was required.
+    // is eligible and no rule stops it. Called at every clk_m edge while
+    // egress_ready has stayed high; a transfer at now was picked two edges before.
+    // Edges are judged in two ways, and the counts are of edges at which a pick
+    // was required.
     function void merge_edge(realtime now, bit transfer);
       realtime picked;
-      realtime settled;
-      int ready_unit;
+      longint k;
+      int unit;
+      stamp_t stamp;
+      string judged;
       if (!exact_picks || !check_merge_order || in_reset || !core_running)
         return;
       picked = now - 2 * cycle_ns;
+      k = edge_of(now) - 2;
+      foreach (units[u])
+        if (units[u].stable_from > picked - settle_cycles * cycle_ns || units[u].draining)
+          return;
+      while (openings.size() != 0 && openings[0] < k - 8)
+        void'(openings.pop_front());
+
+      unit = settled_pick(picked);
+      if (unit >= 0) begin
+        settled_pick_checks++;
+        stamp = stamp_of(units[unit].stored[units[unit].next_release].record);
+        judged = "every unit settled";
+      end else begin
+        unit = followed_pick(k, picked, stamp);
+        judged = "followed edge by edge";
+      end
+      if (unit < 0)
+        return;
+      required_pick_checks++;
+      if (!transfer)
+        error($sformatf("no pick at the clk_m edge at %0.3f ns, with unit %0d's record %0d (timestamp %0d) in its head, eligible and not masked (%s)",
+                        picked, unit, units[unit].next_release, stamp, judged));
+    endfunction
+
+    // At transaction level a pick is sure once no unit has had a record offered
+    // or taken, a marker picked or an enable change for the settle time, and each
+    // unit is either idle or has a gap-free stored run from E. No unit then waits
+    // or holds, and a unit with a backlog reads one record a cycle ahead of its
+    // head, so its look-ahead flag stays low.
+    function int settled_pick(realtime picked);
+      realtime settled;
+      int ready_unit;
       settled = picked - settle_cycles * cycle_ns;
       ready_unit = -1;
       foreach (units[u]) begin
         itasca_seq_ref_unit state;
         state = units[u];
-        if (state.stable_from > settled || state.draining)
-          return;
         if (!state.enabled || !state.synced)
           continue;
         if (state.last_activity > settled || state.last_marker > settled)
-          return;
+          return -1;
         if (state.settled_ready()) begin
           if (ready_unit < 0)
             ready_unit = u;
         end else if (!state.settled_idle())
-          return;
+          return -1;
       end
-      if (ready_unit < 0)
-        return;
-      required_pick_checks++;
-      if (!transfer)
-        error($sformatf("no pick at the clk_m edge at %0.3f ns, with unit %0d's record %0d ready and no unit holding",
-                      picked, ready_unit, units[ready_unit].next_release));
+      return ready_unit;
+    endfunction
+
+    // Edge by edge while units are busy. A followed unit's head and flag come
+    // from the pipeline model, a settled unit's head from its stored run, and a
+    // unit followed by neither may hold with any L it had up to four edges back.
+    // A head is surely eligible when its timestamp is below every L that the
+    // limit may hold. The masks of rules 1 and 2 take out the edges two and
+    // three after a record that may open a wait and the edge after a pick whose
+    // flag is high or not known.
+    function int followed_pick(longint k, realtime picked, output stamp_t stamp);
+      realtime settled;
+      stamp_t limit;
+      int best;
+      settled = picked - settle_cycles * cycle_ns;
+      foreach (openings[i])
+        if (openings[i] + 2 == k || openings[i] + 3 == k)
+          return -1;
+      // The flag is low for a settled unit, whose next record is read or which
+      // has none, and for a unit with no record stored or held by the pick edge
+      if (last_pick_edge == k - 1 && last_pick_flag != 0) begin
+        itasca_seq_ref_unit last;
+        bit alone;
+        last = units[last_pick_unit];
+        alone = 1;
+        foreach (last.stored[key])
+          if (edge_of(last.stored[key].accepted) < k - 1)
+            alone = 0;
+        if (last_pick_flag == 1 || !(alone || (last.last_activity <= settled && last.last_marker <= settled &&
+                                               (last.settled_ready() || last.settled_idle()))))
+          return -1;
+      end
+
+      limit = '1;
+      best = -1;
+      foreach (units[u]) begin
+        itasca_seq_ref_unit state;
+        stamp_t head_stamp;
+        bit quiet;
+        state = units[u];
+        if (!state.enabled || !state.synced)
+          continue;
+
+        state.follow_again();
+        quiet = state.last_activity <= settled && state.last_marker <= settled;
+        if (quiet && state.settled_idle())
+          continue;
+        if (quiet && state.settled_ready()) begin
+          head_stamp = stamp_of(state.stored[state.next_release].record);
+          if (best < 0 || head_stamp < stamp) begin
+            best = u;
+            stamp = head_stamp;
+          end
+        end else if (state.followed) begin
+          if (state.head_holds(k, head_stamp) && (best < 0 || head_stamp < stamp)) begin
+            best = u;
+            stamp = head_stamp;
+          end
+          foreach (state.holds[i])
+            if (state.holds[i].first <= k && k <= state.holds[i].last && state.holds[i].stamp < limit)
+              limit = state.holds[i].stamp;
+          if (k <= state.linger_until) begin
+            stamp_t floor;
+            if (state.limit_floor(k, floor) && floor < limit)
+              limit = floor;
+          end
+        end else begin
+          stamp_t floor;
+          if (state.limit_floor(k, floor) && floor < limit)
+            limit = floor;
+        end
+      end
+      if (best >= 0 && stamp < limit)
+        return best;
+      return -1;
     endfunction
 
     // The hold rule at the pick edge itself. A wait opened by a record taken at

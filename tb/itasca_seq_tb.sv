@@ -3352,9 +3352,9 @@ module itasca_seq_tb;
 
   task automatic finish_run();
     errors += model.errors;
-    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge, %0d edges with a required pick",
+    $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge, %0d edges with a required pick (%0d with every unit settled)",
              test_name, egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks,
-             model.required_pick_checks);
+             model.required_pick_checks, model.settled_pick_checks);
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $error("bench failed");
