@@ -450,5 +450,6 @@ Each record below has a file of its own in this folder under its name.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
+* planted-faults: run f1, the planted design faults and their misses.
 * release-signoff: run r1, the clean ``make signoff`` that the README quotes, and
   its release run.

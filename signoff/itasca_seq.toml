@@ -75,3 +75,53 @@ reason = "read data is held stable while the acknowledge is high, and the regist
 what = "unread_input"
 names = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the widest register holds 20 bits, and a slave without bursts tells NONSEQ from IDLE by htrans[1] alone"
+
+# Planted faults, each a fix of the design review undone in the RTL
+[[fault]]
+patch = "tests/faults/gap_request_dropped.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/request_after_release.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/waiting_run_kept.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/merge_open_block_short.patch"
+fails = "bench:run/test=merge"
+
+[[fault]]
+patch = "tests/faults/merge_mask_missing.patch"
+fails = "bench:run/test=merge"
+
+[[fault]]
+patch = "tests/faults/look_ahead_stored_only.patch"
+fails = "bench:run/test=merge"
+
+[[fault]]
+patch = "tests/faults/shadow_kept_in_core_reset.patch"
+fails = "bench:run/test=both_resets"
+
+[[fault]]
+patch = "tests/faults/reset_pulse_missed.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/ports_close_with_domains.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/gap_port_ready_gap.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/window_read_slot_bit.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/request_unsynchronized.patch"
+build = "make synth FLOW_DIR=build/fault THREADS=1 && openroad -exit -no_splash -threads 1 tests/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/u_regs.u_ahb_slave.request"
