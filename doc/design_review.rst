@@ -468,3 +468,22 @@ from the specification and the statement of work, which gave R26 to R29.
        skid entry and that the gap-fill port has a single register, whose
        record is stored or dropped at the mid-beat edge after the handshake
      - Reading only
+   * - R30
+     - The specification did not say when the head issues the read of its
+       next stored sequence for a backlog, so the testbench could not judge
+       the required pick while a unit had a backlog. In the workload run it
+       judged 24 of 16,800 pick edges
+     - minor
+     - Sentences added to the specification's sections "Prefetch depth" (read
+       issue and the edge from which a freed entry counts) and "Merge and
+       hold rule" (the two edges a hold takes to leave the eligibility, and
+       rule 2 counting the same unit's next record), matching the RTL as
+       built, which is unchanged. An entry freed by a load at the other
+       bank's edge is seen one ``clk_m`` cycle after the load, and a probe in
+       the head counted 499 reads of the workload run that went out so
+     - The reference model follows every read of a backlog by these
+       sentences. In Verilator the twelve runs judge 20,312 edges with a
+       required pick against 3,396 before, the workload run all 16,800, and
+       every run passes in both simulators. Dropping the merge's eligibility
+       at one edge in 200 gives 84 errors in the workload run against one
+       before

@@ -279,6 +279,13 @@ prefetch, which give one read and one head load per ``clk_m`` cycle. With two
 entries in all, one backlogged unit would drain at about 0.4 records per
 cycle.
 
+With a backlog, the head issues the read of its next stored sequence at the
+first ``clk_m`` edge after the store and after its previous read at which the
+bank of that edge has a free entry, counting reads in flight. An entry freed by
+a head load is seen free from the next edge of its own bank after the load.
+That is one beat after a load at an edge of the same bank, and one ``clk_m``
+cycle after a load at an edge of the other bank.
+
 
 Gap queue
 ---------
@@ -661,6 +668,10 @@ and two mechanisms cover those edges.
   picks another unit's eligible head at the next edge. A flag raised in any
   other cycle is a fault, because it costs a pick that the rules require.
 
+A hold leaves the eligibility in the same two edges. A hold that ends with a
+head load at edge ``h`` can still hold back the picks at ``h + 1`` and
+``h + 2``, and no later pick.
+
 For the reference model this gives three rules. Edges are ``clk_m`` rising
 edges, ``t`` is the edge of a record's feed or gap-fill handshake, and a record
 picked at edge ``k`` is handed to the egress input register at ``k``. With the
@@ -679,8 +690,8 @@ egress buffer empty, ``egress_valid`` for it rises at ``k + 1``.
    has another record, including one stored or held at edge ``k`` other than
    the next one), no record is picked at ``k + 1``, and from ``k + 2`` the
    limit, ``u``'s ``L``, which is the picked timestamp, applies. If the flag is
-   low, a pick at ``k + 1`` is required whenever another head is eligible and
-   no other rule stops it.
+   low, a pick at ``k + 1`` is required whenever any head is eligible, the
+   same unit's next record included, and no other rule stops it.
 3. At any pick at edge ``k``, every other unit whose hold register was set
    during the cycle before ``k`` has an ``L`` greater than the picked
    timestamp. A unit's hold register is set at the edge at which its wait

@@ -73,6 +73,7 @@ package itasca_seq_ref_pkg;
 
   localparam longint NO_EDGE = -(64'd1 << 40);
   localparam longint NEVER = 64'd1 << 40;
+  localparam longint LONG_AGO = NO_EDGE + 1;
 
   // one record on its way through a followed head, in clk_m edges
   typedef struct {
@@ -81,6 +82,9 @@ package itasca_seq_ref_pkg;
     longint taken;
     longint head;
     longint picked;
+    longint after;
+    longint issue;
+    longint id;
     bit checked;
   } stage_t;
 
@@ -153,6 +157,16 @@ package itasca_seq_ref_pkg;
     longint linger_until;
     longint last_pick_edge;
 
+    // Stages are counted by id, so that dropping picked stages from the front
+    // moves no pointer. The last three reads of each bank are kept for the
+    // free entry test.
+    longint front_id;
+    longint next_id;
+    longint waiting_id;
+    longint resolved_id;
+    longint last_issue;
+    longint bank_reads[2][$];
+
     function new(int unit);
       this.unit = unit;
       enabled = 1;
@@ -181,6 +195,12 @@ package itasca_seq_ref_pkg;
     function void stop_following();
       followed = 0;
       stages.delete();
+      front_id = next_id;
+      waiting_id = next_id;
+      resolved_id = next_id;
+      last_issue = NO_EDGE;
+      bank_reads[0].delete();
+      bank_reads[1].delete();
     endfunction
 
     // An empty pipeline, from a sync or once everything has left. Reads may go
@@ -188,6 +208,7 @@ package itasca_seq_ref_pkg;
     // may stay in the limit until linger_until.
     function void start_following(longint busy_until, longint hold_until);
       stop_following();
+      holds.delete();
       followed = 1;
       bank_busy_until = busy_until;
       linger_until = hold_until;
@@ -200,22 +221,35 @@ package itasca_seq_ref_pkg;
         start_following(last_pick_edge + 3, last_pick_edge + 2);
     endfunction
 
-    // Timing from the specification's latency table: taken at beat edge t, stored
-    // at t + 1, read issued at t + 2 into the first bank, loadable from t + 6
+    function int index_of(longint id);
+      return int'(id - front_id);
+    endfunction
+
+    // bank 0 takes the reads issued at beat edges, bank 1 those at mid-beat edges
+    function int bank_of(int index, longint k);
+      return int'((k - stages[index].taken) & 1);
+    endfunction
+
+    // Timing from the specification's latency table and prefetch depth: a read
+    // issued in a beat is pushed at the next beat's mid-beat edge and is loadable
+    // from the beat edge after
     function longint ready_edge(int index);
-      return stages[index].taken + 6;
+      return stages[index].issue - bank_of(index, stages[index].issue) + 4;
     endfunction
 
-    // A freed entry is seen at the first beat edge a beat or more after its head load
+    // a freed entry is seen from the next edge of its own bank after the head load
     function longint free_edge(int index);
-      stage_t stage;
-      stage = stages[index];
-      if (stage.head == NO_EDGE)
+      longint free;
+      if (stages[index].head == NO_EDGE)
         return NEVER;
-      return stage.head + ((stage.head - stage.taken) % 2 == 0 ? 2 : 3);
+      free = stages[index].head + 1;
+      if (bank_of(index, free) != bank_of(index, stages[index].issue))
+        free++;
+      return free;
     endfunction
 
-    // a record stored in sequence behind everything the unit holds
+    // A record stored in sequence behind everything the unit holds. Its head
+    // load waits for the pick of the record before it, if any.
     function void append(longint k, seq_t seq, record_t record);
       stage_t stage;
       int last;
@@ -228,74 +262,130 @@ package itasca_seq_ref_pkg;
       stage.stamp = stamp_of(record);
       stage.taken = k;
       stage.picked = NO_EDGE;
+      stage.after = last >= 0 ? stages[last].picked : (last_pick_edge == NO_EDGE ? LONG_AGO : last_pick_edge);
+      stage.issue = NO_EDGE;
+      stage.head = NO_EDGE;
+      stage.id = next_id;
       stage.checked = 0;
-      stage.head = k + 6;
-      if (last >= 0) begin
-        if (stages[last].picked == NO_EDGE)
-          stage.head = NO_EDGE;
-        else if (stages[last].picked > stage.head)
-          stage.head = stages[last].picked;
-      end
       stages.push_back(stage);
+      next_id++;
     endfunction
 
-    // Every read up to this stage went out at its own t + 2, the first bank having
-    // a free entry then, counting reads in flight. Otherwise the timing is not
-    // known and following stops.
-    function bit reads_on_time(int index);
-      for (int i = 0; i <= index; i++) begin
-        stage_t stage;
+    // Edge from which a bank has a free entry, counting reads in flight. Head
+    // loads come in sequence order, so the bank is full exactly while its third
+    // last read still holds its entry.
+    function longint bank_free(int bank);
+      int index;
+      if (bank_reads[bank].size() < 3)
+        return LONG_AGO;
+      index = index_of(bank_reads[bank][0]);
+      return index < 0 ? LONG_AGO : free_edge(index);
+    endfunction
+
+    // Each read goes out at the first edge after its store and after the read
+    // before it at which the bank of that edge has a free entry. An edge is
+    // known once every head load that could free an entry by then is known,
+    // that is before the first pick not yet seen (horizon). Reads are resolved
+    // in order and once, so each call costs only the new ones.
+    function bit reads_known(int index, longint horizon);
+      while (index_of(resolved_id) <= index) begin
+        int i;
+        longint earliest;
         longint issue;
-        int busy;
-        if (stages[i].checked)
-          continue;
-        issue = stages[i].taken + 2;
-        busy = 0;
-        for (int j = 0; j < i; j++)
-          if (free_edge(j) > issue)
-            busy++;
-        if (issue < bank_busy_until || busy >= 3) begin
-          stop_following();
-          return 0;
+        stage_t stage;
+        i = index_of(resolved_id);
+        earliest = stages[i].taken + 2;
+        if (last_issue >= earliest)
+          earliest = last_issue + 1;
+        if (bank_busy_until > earliest)
+          earliest = bank_busy_until;
+        issue = NEVER;
+        for (int bank = 0; bank < 2; bank++) begin
+          longint candidate;
+          longint free;
+          candidate = earliest + (bank_of(i, earliest) != bank);
+          free = bank_free(bank);
+          if (free > candidate)
+            candidate = free;
+          if (candidate < issue)
+            issue = candidate;
         end
+        if (issue >= horizon)
+          return 0;
         stage = stages[i];
+        stage.issue = issue;
         stage.checked = 1;
         stages[i] = stage;
+        last_issue = issue;
+        bank_reads[bank_of(i, issue)].push_back(stage.id);
+        if (bank_reads[bank_of(i, issue)].size() > 3)
+          void'(bank_reads[bank_of(i, issue)].pop_front());
+        resolved_id++;
+        set_head(i);
       end
       return 1;
     endfunction
 
+    // Head load once the read and the pick before it are known. A hold left by
+    // that pick ends with this load.
+    function void set_head(int index);
+      stage_t stage;
+      stage = stages[index];
+      if (!stage.checked || stage.after == NO_EDGE || stage.head != NO_EDGE)
+        return;
+      stage.head = stage.after > ready_edge(index) ? stage.after : ready_edge(index);
+      stages[index] = stage;
+      if (holds.size() != 0 && holds[$].last == NEVER) begin
+        hold_window_t window;
+        window = holds[$];
+        window.last = stage.head + 2;
+        holds[$] = window;
+      end
+    endfunction
+
     function int first_waiting();
-      foreach (stages[i])
-        if (stages[i].picked == NO_EDGE)
-          return i;
-      return -1;
+      return index_of(waiting_id) < stages.size() ? index_of(waiting_id) : -1;
     endfunction
 
     // the head register surely holds the record at E for a pick at this edge
     function bit head_holds(longint k, output stamp_t stamp);
       int index;
       index = first_waiting();
-      if (index < 0 || stages[index].seq != next_release || stages[index].head == NO_EDGE || stages[index].head > k - 1)
+      if (index < 0 || stages[index].seq != next_release || !reads_known(index, k))
         return 0;
       stamp = stages[index].stamp;
-      return reads_on_time(index);
+      return stages[index].head != NO_EDGE && stages[index].head <= k - 1;
     endfunction
 
-    // Look-ahead flag of the stage picked at this edge, 0 low, 1 high, 2 not
-    // known. Other records are those stored before the edge, and one stored at
-    // it unless it is the next entry.
+    // Look-ahead flag of the stage picked at this edge, 0 low or 1 high. Other
+    // records are those stored before the edge, and one stored at it unless it
+    // is the next entry. A read not yet issued by the edge is not in a bank.
+    // Stages are in the order taken, so the two behind the picked one decide.
     function int pick_flag(int index, longint k);
       bit other;
       other = 0;
-      for (int i = index + 1; i < stages.size(); i++)
-        if (stages[i].taken + 1 < k || (stages[i].taken + 1 == k && i != index + 1))
-          other = 1;
+      if (index + 1 < stages.size() && stages[index + 1].taken + 1 < k)
+        other = 1;
+      if (index + 2 < stages.size() && stages[index + 2].taken + 1 <= k)
+        other = 1;
       if (!other)
         return 0;
-      if (!reads_on_time(index + 1))
-        return 2;
+      if (!reads_known(index + 1, k + 1))
+        return 1;
       return ready_edge(index + 1) <= k ? 0 : 1;
+    endfunction
+
+    // A picked stage is dropped once three newer reads of its bank are known,
+    // because no later read can then find its entry taken
+    function void drop_picked();
+      while (stages.size() != 0 && stages[0].picked != NO_EDGE && stages[0].checked) begin
+        int bank;
+        bank = bank_of(0, stages[0].issue);
+        if (bank_reads[bank].size() != 0 && bank_reads[bank][0] <= stages[0].id)
+          break;
+        void'(stages.pop_front());
+        front_id++;
+      end
     endfunction
 
     // L values that the limit may hold at this edge, from picks up to four edges back
@@ -844,41 +934,36 @@ package itasca_seq_ref_pkg;
         state.stop_following();
         return;
       end
-      if (!state.reads_on_time(index))
-        return;
-      if (state.stages[index].head == NO_EDGE || state.stages[index].head > k - 1) begin
+      if (!state.reads_known(index, k + 1) || state.stages[index].head == NO_EDGE || state.stages[index].head > k - 1) begin
         error($sformatf("unit %0d record %0d picked at %0.3f ns, before the specified pipeline could load it into the head",
                         state.unit, seq, origin + k * cycle_ns));
         state.stop_following();
         return;
       end
       flag = state.pick_flag(index, k);
-      if (flag == 2)
-        return;
       last_pick_flag = flag;
       begin
         stage_t picked;
         picked = state.stages[index];
         picked.picked = k;
         state.stages[index] = picked;
+        state.waiting_id = picked.id + 1;
       end
       if (index + 1 < state.stages.size()) begin
         next = state.stages[index + 1];
-        next.head = state.ready_edge(index + 1) > k ? state.ready_edge(index + 1) : k;
+        next.after = k;
         state.stages[index + 1] = next;
+        state.set_head(index + 1);
         if (flag == 1) begin
           hold_window_t window;
           window.first = k + 2;
-          window.last = next.head + 2;
+          window.last = state.stages[index + 1].head == NO_EDGE ? NEVER : state.stages[index + 1].head + 2;
           window.stamp = stamp_of(record);
           state.holds.push_back(window);
         end
       end
 
-      // an entry no later read can count any more
-      while (state.stages.size() != 0 && state.stages[0].picked != NO_EDGE &&
-             state.free_edge(0) <= (state.stages.size() > 1 ? state.stages[1].taken + 2 : k + 4))
-        void'(state.stages.pop_front());
+      state.drop_picked();
     endfunction
 
     // A pick is required at every clk_m edge at which the egress has room, a head
