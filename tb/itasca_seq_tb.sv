@@ -1069,6 +1069,134 @@ module itasca_seq_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // ports close at the edges that the interface gives after rst_n falls
+
+  // The interface's section "Resets" counts clk_w edges F from the first one that
+  // sees the synchronized fall, two to three cycles after the pin falls, which is
+  // the third clk_w edge after the fall. Feed and gap-fill ready and gapreq_valid
+  // fall at the first clk_i edge after F1, and egress_valid at the first clk_m edge
+  // after F1. Before those edges the gap-fill ready stays high, a feed ready falls
+  // only at an edge at which it takes a record into its skid entry, and a valid
+  // falls only after a transfer. A fall on a clk_w edge would leave the count open
+  // by one edge, so the bench never lets rst_n fall there.
+  int closings_busy;
+  bit closing_active;
+  realtime w_edge;
+
+  always @(posedge clk_w)
+    w_edge = $realtime;
+
+  initial forever begin
+    @(negedge rst_n);
+    if (checks_on && !closing_active) begin
+      closing_active = 1'b1;
+      fork
+        check_closing();
+      join_none
+    end
+  end
+
+  function automatic bit taken_at(int port, realtime at);
+    for (int i = handshake_log.size() - 1; i >= 0 && handshake_log[i].at >= at; i--)
+      if (handshake_log[i].port == port && handshake_log[i].at == at)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit request_at(realtime at);
+    for (int i = request_log.size() - 1; i >= 0 && request_log[i].at >= at; i--)
+      if (request_log[i].at == at)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit egress_at_edge(realtime at);
+    for (int i = egress_log.size() - 1; i >= 0 && egress_log[i].at >= at; i--)
+      if (egress_log[i].at == at)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_closing();
+    realtime fall;
+    realtime edge_time;
+    bit [PORTS-1:0] ready_before;
+    bit gapreq_before;
+    bit egress_before;
+    bit ports_closed_seen;
+    bit egress_closed_seen;
+    int ports_edge;
+    int egress_edge;
+    int transfers;
+
+    fall = $realtime;
+    ready_before = port_ready;
+    gapreq_before = gapreq_valid;
+    egress_before = egress_valid;
+    ports_closed_seen = 0;
+    egress_closed_seen = 0;
+    transfers = 0;
+    for (int n = 1; n <= 8 && !(ports_closed_seen && egress_closed_seen); n++) begin
+      @(posedge clk_w);
+      edge_time = $realtime;
+      if (n == 1 && (edge_time == fall || w_edge == fall)) begin
+        error($sformatf("rst_n fell on a clk_w edge at %0.3f ns, which leaves the closing edges open by one", fall));
+        closing_active = 1'b0;
+        return;
+      end
+      #(period_ns / 4);
+      if (clk_i_out_west === 1'b1 && !ports_closed_seen) begin
+        for (int p = 0; p < PORTS; p++)
+          if (taken_at(p, edge_time))
+            transfers++;
+        if (request_at(edge_time))
+          transfers++;
+        if (n > 3) begin
+          ports_closed_seen = 1;
+          ports_edge = n;
+          if (port_ready !== '0)
+            error($sformatf("ready %b after the first clk_i edge after F1 (%0d clk_w edges after rst_n fell)", port_ready, n));
+          if (gapreq_valid !== 1'b0)
+            error($sformatf("gapreq_valid high after the first clk_i edge after F1 (%0d clk_w edges after rst_n fell)", n));
+        end else begin
+          if (ready_before[GAPFILL] && port_ready[GAPFILL] !== 1'b1)
+            error($sformatf("gapfill_ready fell at clk_w edge %0d after rst_n fell, before the first clk_i edge after F1", n));
+          for (int p = 0; p < GAPFILL; p++)
+            if (ready_before[p] && port_ready[p] !== 1'b1 && !taken_at(p, edge_time))
+              error($sformatf("feed%0d_ready fell at clk_w edge %0d after rst_n fell without a record taken", p, n));
+          if (gapreq_before && gapreq_valid !== 1'b1 && !request_at(edge_time))
+            error($sformatf("gapreq_valid withdrawn at clk_w edge %0d after rst_n fell, before the first clk_i edge after F1", n));
+          ready_before = port_ready;
+          gapreq_before = gapreq_valid;
+        end
+      end
+      if (clk_m_out === 1'b1 && !egress_closed_seen) begin
+        if (egress_at_edge(edge_time))
+          transfers++;
+        if (n > 3) begin
+          egress_closed_seen = 1;
+          egress_edge = n;
+          if (egress_valid !== 1'b0)
+            error($sformatf("egress_valid high after the first clk_m edge after F1 (%0d clk_w edges after rst_n fell)", n));
+        end else begin
+          if (egress_before && egress_valid !== 1'b1 && !egress_at_edge(edge_time))
+            error($sformatf("egress_valid withdrawn at clk_w edge %0d after rst_n fell, before the first clk_m edge after F1", n));
+          egress_before = egress_valid;
+        end
+      end
+    end
+    if (!ports_closed_seen || !egress_closed_seen)
+      error($sformatf("no clk_i or clk_m edge within eight clk_w edges after rst_n fell at %0.3f ns", fall));
+    else begin
+      if (transfers != 0)
+        closings_busy++;
+      $display("rst_n fell at %0.3f ns: ports closed at clk_w edge %0d, egress at %0d, %0d transfers from the fall on",
+               fall, ports_edge, egress_edge, transfers);
+    end
+    closing_active = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset ends and shift mode
 
   realtime open_time [PORTS];
@@ -1318,6 +1446,7 @@ module itasca_seq_tb;
       scan_hold(held, 4 * (25 + 10 * held) + 1);
 
     // both resets before functional use, then traffic again
+    wait_ns(0.3 * period_ns);
     core_reset_assert();
     bus_reset_assert();
     wait_ns(100.0);
@@ -1510,6 +1639,60 @@ module itasca_seq_tb;
     test_fill_ahead();
     test_overtaken();
     test_late_copy();
+    test_skip_on_walk();
+  endtask
+
+  // A skip while the walker still crosses the bitmap over the run that the skip
+  // passes. With GAP_TIMEOUT at 5, which gives the shortest wait, unit 1 at F
+  // receives F + 506, which is held, and F + 508 behind it in the skid entry. The
+  // walk over (F, 256) takes nine edges and the skip to F + 506 comes seven edges
+  // after the hold, so the run is withdrawn unfound and R must be set to E. The
+  // walker then steps over F + 506 and finds (F + 507, 1) once F + 508 is stored,
+  // a few edges after the skip. F + 507 comes on the gap-fill port nine beats after
+  // F + 506, when the run has long been found, so the request goes out and the
+  // copy is a duplicate. Had R stayed at F, the walker would cross the old window
+  // again first and find F + 507 stored. F sits eight records into a bitmap group,
+  // so that crossing reaches F + 506 only at its ninth step.
+  task automatic test_skip_on_walk();
+    seq_t first;
+    seq_t target;
+    realtime at;
+    stamp_t stamp;
+    int requests_before;
+    int from;
+    longint start;
+
+    fill_auto = 1'b0;
+    gapreq_stall = 1'b0;
+    stamp = 48'h0000_5E00_0000;
+    set_enable(without(1));
+    wait_cycles(40);
+    set_enable(enable_all);
+    wait_cycles(40);
+    first = 32'h0007_0008;
+    target = first + 506;
+    send(1, first - 1, stamp);
+    wait_egress(1, first - 1, 200, at);
+    set_timeout(5);
+    wait_cycles(20);
+    requests_before = request_log.size();
+    from = egress_log.size();
+    model.check_requests_cover_markers = 0;
+    start = port_cycle + 2;
+    send(1, target, stamp + 10, start);
+    send(1, target + 2, stamp + 12, start);
+    publish(1, target + 1, stamp + 11);
+    fill(1, target + 1, start + 9);
+    wait_marker(1, first, 506, 200, at);
+    wait_egress(1, target + 2, 200, at);
+    expect_order(from, '{1, 1, 1}, '{target, target + 1, target + 2});
+    wait_cycles(60);
+    model.check_requests_cover_markers = 1;
+    if (request_log.size() - requests_before != 1)
+      error($sformatf("%0d gap requests around a skip during the walk of the skipped run, expected 1",
+                      request_log.size() - requests_before));
+    expect_request(requests_before, 1, target + 1, 1);
+    set_timeout(3000);
   endtask
 
   // A run that waits for a full gap queue is withdrawn once E passes it, either by
@@ -2297,6 +2480,7 @@ module itasca_seq_tb;
 
     test_wait_opening();
     test_flag_exact();
+    test_flag_held();
   endtask
 
   // transfers from index first to index last on consecutive clk_m edges, but for
@@ -2375,6 +2559,72 @@ module itasca_seq_tb;
       next3 = first3 + 41;
       wait_cycles(20);
     end
+  endtask
+
+  // R15 as the specification states it: unit 0 at s with s + 1 to s + 299 lost and
+  // s + 300 held at feed0 when s is picked, with unit 3's newer record in its head.
+  // The flag on s must stop the pick at the next edge, after which unit 0 holds
+  // with the timestamp of s, so unit 3's record leaves after unit 0's marker and
+  // s + 300. Unit 2 waits and holds both heads back until its gap is filled and
+  // then releases one to four records, so that s is picked on either kind of edge.
+  // At a mid-beat edge the held record is classified again, which counts as a
+  // record held at that edge; only a pick at a beat edge tests the held record alone.
+  task automatic test_flag_held();
+    seq_t s;
+    seq_t g;
+    seq_t x;
+    stamp_t stamp;
+    realtime at;
+    realtime marker_at;
+    int from;
+    int beat_picks;
+    int units[$];
+    seq_t seqs[$];
+
+    set_timeout(300);
+    beat_picks = 0;
+    for (int round = 0; round < 4; round++) begin
+      stamp = 48'h0000_F100_0000 + round * 48'h0010_0000;
+      s = next_of(0, 120000);
+      x = next_of(3, 123000);
+      g = next_of(2, 122000);
+      send(2, g, stamp);
+      wait_egress(2, g, 200, at);
+      publish(2, g + 1, stamp + 1);
+      for (int i = 0; i <= round; i++)
+        send(2, g + 2 + i, stamp + 2 + i);
+      wait_cycles(20);
+      send(0, s, stamp + 10);
+      send(0, s + 300, stamp + 15);
+      send(3, x, stamp + 20);
+      wait_cycles(40);
+      if (released(0, s) || released(3, x))
+        error($sformatf("held R15 case round %0d: a record passed while unit 2 waited", round));
+      from = egress_log.size();
+      fill(2, g + 1);
+      units.delete();
+      seqs.delete();
+      for (int i = 0; i <= round + 1; i++) begin
+        units.push_back(2);
+        seqs.push_back(g + 1 + i);
+      end
+      units = {units, 0, 0, 3};
+      seqs = {seqs, s, s + 300, x};
+      wait_marker(0, s + 1, 299, 600, marker_at);
+      wait_egress(0, s + 300, 200, at);
+      wait_egress(3, x, 200, at);
+      expect_order(from, units, seqs);
+      if (marker_at >= 0 && released(3, x) && egress_at[key_of(3, x)] < marker_index(0, s + 1))
+        error($sformatf("held R15 case round %0d: unit 3 timestamp %0d passed unit 0 waiting after %0d", round,
+                        stamp + 20, stamp + 10));
+      // with the egress ready and empty, s leaves two edges after its pick
+      if (released(0, s) && cycles_between(egress_log[egress_at[key_of(0, s)]].at - 2 * cycle_ns, port_edge) % 2 == 0)
+        beat_picks++;
+      wait_cycles(20);
+    end
+    $display("held R15 case: s picked at a beat edge in %0d of 4 rounds", beat_picks);
+    if (beat_picks == 0)
+      error("held R15 case never picked s at a beat edge");
   endtask
 
   // Waits that open in the middle of a stream on feeds 1 to 3. In even rounds unit 0
@@ -2642,7 +2892,55 @@ module itasca_seq_tb;
     wait_ports_idle();
     drain(3000);
     check_counters("after a short rst_n pulse");
+    test_closing_traffic();
     test_reset_end();
+  endtask
+
+  // rst_n falls with every port busy. Feeds 0 to 2 offer a record in every beat,
+  // more than the egress takes, so egress_valid stays high, unit 3 has a request
+  // waiting at a stalled gapreq port, and the gap-fill port takes a foreign record
+  // in every beat. The fall lands at each clk_w position within a beat and at two
+  // points within a clk_w cycle, so that the first clk_i edge after F1 comes one to
+  // four clk_w edges after it. Every fall must meet transfers, and the ports must
+  // close at the edges that the interface gives.
+  task automatic test_closing_traffic();
+    seq_t next [MAX_UNITS];
+    int busy_before;
+    realtime at;
+    stamp_t stamp;
+
+    busy_before = closings_busy;
+    fill_auto = 1'b0;
+    set_timeout(3000);
+    for (int round = 0; round < 8; round++) begin
+      stamp = 48'h0000_8800_0000 + round * 48'h1_0000;
+      for (int u = 0; u < 4; u++)
+        next[u] = next_of(u, 130000 + 1000 * u + 100 * round);
+      gapreq_stall = 1'b1;
+      send(3, next[3], stamp + 48'h8000 + 0);
+      publish(3, next[3] + 1, stamp + 48'h8000 + 1);
+      send(3, next[3] + 2, stamp + 48'h8000 + 2);
+      for (int i = 0; i < 40; i++) begin
+        for (int u = 0; u < 3; u++)
+          send(u, next[u] + i, stamp + 4 * i + u);
+        offer(GAPFILL, 15, next[0] + i, make_record(15, next[0] + i, stamp), 0);
+      end
+      wait_egress(0, next[0] + 10, 200, at);
+      @(posedge clk_i_out_west);
+      #((round % 4) * period_ns + (round < 4 ? 0.2 : 0.6) * period_ns);
+      core_reset_assert();
+      wait_ns(40.0);
+      for (int p = 0; p < PORTS; p++)
+        port_queue[p] = new();
+      gapreq_stall = 1'b0;
+      core_reset_release();
+      wait_running(3000);
+      wait_ports_idle();
+      drain(3000);
+    end
+    $display("closing with traffic: %0d of 8 rst_n falls met transfers in their closing beats", closings_busy - busy_before);
+    if (closings_busy - busy_before != 8)
+      error($sformatf("%0d of 8 rst_n falls with traffic met transfers", closings_busy - busy_before));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2991,15 +3289,15 @@ module itasca_seq_tb;
       record = make_record(unit, 100 * unit + 13, stamp + 60);
       record[127:120] = 8'hFF;
       offer(p, unit, 100 * unit + 13, record, port_cycle + 4);
-      if (p == 3)
-        offer(3, 15, 6, make_record(15, 6, stamp + 60), 0);
-      else if (p != GAPFILL)
+      if (p == 3 || p == GAPFILL)
+        offer(p, 15, 6, make_record(15, 6, stamp + 60), 0);
+      else
         send(unit, 100 * unit + 13, stamp + 61);
     end
     wait_egress(2, 213, 300, at);
     wait_cycles(40);
     for (int i = 0; i < handshake_log.size() - 1; i++)
-      if (record_type(handshake_log[i].record) == 8'hFF && handshake_log[i].port != GAPFILL) begin
+      if (record_type(handshake_log[i].record) == 8'hFF) begin
         int following;
         following = -1;
         for (int j = i + 1; j < handshake_log.size(); j++)
@@ -3008,7 +3306,8 @@ module itasca_seq_tb;
             break;
           end
         if (following < 0 || handshake_log[following].at - handshake_log[i].at > port_cycle_ns * 1.5)
-          error($sformatf("feed%0d not ready on the beat after a marker-type record", handshake_log[i].port));
+          error($sformatf("%s not ready on the beat after a marker-type record",
+                          handshake_log[i].port == GAPFILL ? "gapfill" : $sformatf("feed%0d", handshake_log[i].port)));
       end
     check_counters("after foreign and marker-type records");
 
