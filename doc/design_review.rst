@@ -104,7 +104,9 @@ the run records (flow runs p1 to p9, back-end runs b1 to b8, sign-off run s1).
      - serious
      - Such records are taken, dropped and counted
      - ``+test=config`` (on each feed port and on ``gapfill``, ready high in
-       the next beat, counter up by one), ``+test=random``
+       the next beat, counter up by one; the ready check took in ``gapfill``
+       only once a planted fault showed it missing), ``+test=random``, planted
+       fault ``gap_port_ready_gap``
    * - R9
      - One latency target for all trees puts divider, mux and trunk into
        ``clk_w``'s 350 ps as well, 371 ps in RVT before any fanout
@@ -166,8 +168,9 @@ the run records (flow runs p1 to p9, back-end runs b1 to b8, sign-off run s1).
      - serious
      - The flag is set when the next sequence is missing and a later one is
        stored or held at the port
-     - ``+test=merge`` (400 held at ``feed0`` behind the wait), ``make model``
-       (pipeline_window2)
+     - ``+test=merge`` (400 held at ``feed0`` behind the wait, and the head
+       picked while the later record is held, on both kinds of edge), ``make
+       model`` (pipeline_window2), planted fault ``look_ahead_stored_only``
    * - R16
      - ``hresetn`` in the middle of a configuration write resets the handshake
        data, and the core takes a corrupted value
@@ -184,9 +187,11 @@ the run records (flow runs p1 to p9, back-end runs b1 to b8, sign-off run s1).
      - The fall of ``rst_n`` is synchronized. Port-clock registers drop ready
        and valid at a clock edge first, then the domains are reset, then the
        dividers stop
-     - ``+test=core_reset`` (no handshake in reset), the check in every run
-       that handshake outputs change only at their own clock edges, port
-       budgets in the slack check of sign-off run s1
+     - ``+test=core_reset`` (no handshake in reset, eight falls with every
+       port busy), the check in every run that handshake outputs change only
+       at their own clock edges and fall at the exact edges of the interface's
+       reset table, port budgets in the slack check of sign-off run s1,
+       planted faults ``reset_pulse_missed`` and ``ports_close_with_domains``
    * - R18
      - Taking the slot number from the divider's count puts functional loads on
        the divider, forces it late on the tree, and breaks the 80 ps skew
@@ -327,8 +332,9 @@ through the design as built.
        the acknowledge and the reset sequencer full at time 0, checks that the
        first access finds them so and requires the one outcome of the
        interface. It fails on the RTL with the wait for a quiet acknowledge
-       put back in reset. It is run by hand in both simulators and not at
-       sign-off, whose testbench must not reach inside the design
+       put back in reset. It runs as ``make power-up`` in CI in the
+       project's simulator, and not at sign-off, whose testbench must not
+       reach inside the design
    * - R23
      - After ``rst_n`` alone, a stale gap-fill record that answers a request
        sent before the reset is taken first and synchronizes the unit far
@@ -388,8 +394,10 @@ from the specification and the statement of work, which gave R26 to R29.
        requests"). One late copy remains possible, for a run that the queue
        takes at the edge that releases its first sequence, which the
        specification accepts and ``+test=gaps`` sets up (R26)
-     - ``+test=gaps`` (both cases, exact requests), ``make model``
-       (messages), ``make model-faults`` (messages_keep_passed_run)
+     - ``+test=gaps`` (both cases, exact requests, and a skip while the walker
+       crosses the skipped run), ``make model`` (messages), ``make
+       model-faults`` (messages_keep_passed_run), planted faults
+       ``waiting_run_kept`` and ``request_after_release``
    * - Change
      - The merge output register is removed, and the egress input register
        takes the pick at the pick edge. The register was a second copy of

@@ -1380,7 +1380,9 @@ allow.
   its first record, and every record equals its first stored copy. Markers
   have a count of at least one, start at the next expected sequence, carry the
   last released timestamp, never come two in a row, and start at a sequence
-  that was requested before.
+  that was requested before. The one exception is a ``GAP_TIMEOUT`` of 5 or
+  less with a run long enough that its skip comes while the walker is still
+  crossing it, which the directed walk case of ``+test=gaps`` sets up.
 * A marker must not leave before ``GAP_TIMEOUT`` cycles, the smallest value in
   force, after the earliest time its wait could have begun, and it may not skip
   a record that was stored 14 cycles before that point.
@@ -1399,14 +1401,16 @@ allow.
   the six drop counters must add up exactly.
 
 Every run also checks that no feed or gap-fill handshake, gap request or
-egress transfer happens from three ``clk_i`` cycles after ``rst_n`` falls until
-four after it rises, that ready and valid change only at their own clock's
-rising edge, that an offered gap request or egress record keeps its valid and
-data until taken, that no control output is unknown once the resets have
-acted, and that every AHB error has the two-cycle form and every wait ends.
-Every run begins with the power-up case of the *Itasca-SEQ interface* document,
-section "End of each reset", the first accesses after ``hresetn`` with
-``rst_n`` still low.
+egress transfer happens from three ``clk_i`` cycles after ``rst_n`` falls
+until four after it rises, that each ready and ``gapreq_valid`` fall at the
+first ``clk_i`` edge, and ``egress_valid`` at the first ``clk_m`` edge, after
+F1 of the *Itasca-SEQ interface* document's reset table, that ready and valid
+change only at their own clock's rising edge, that an offered gap request or
+egress record keeps its valid and data until taken, that no control output is
+unknown once the resets have acted, and that every AHB error has the two-cycle
+form and every wait ends. Every run begins with the power-up case of the
+*Itasca-SEQ interface* document, section "End of each reset", the first
+accesses after ``hresetn`` with ``rst_n`` still low.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1436,7 +1440,9 @@ section "End of each reset", the first accesses after ``hresetn`` with
        unit 0's older record. The queue must take the run at the very edge
        that releases its first sequence in exactly one round, and each request
        must be exact, go out once and have its answer counted ``CNT_LATE``,
-       with egress order exact
+       with egress order exact. A skip with ``GAP_TIMEOUT`` at 5 comes while
+       the walker still crosses the skipped run, and the one request that
+       follows must be exact (R25)
    * - ``+test=timeouts``
      - Marker timing, a timeout that restarts for each wait, ``GAP_TIMEOUT``
        shortened and lengthened during a wait, a skip of 127, skip targets on
@@ -1446,7 +1452,10 @@ section "End of each reset", the first accesses after ``hresetn`` with
        hold during a wait
    * - ``+test=merge``
      - Exact order for R4, ties, the record held at the port behind a wait
-       (R15), the model's counterexamples swept over the delay of a unit's
+       (R15), a head picked while a later record of its unit is held at the
+       port behind a missing one, in four rounds behind another unit's wait
+       so that the pick lands on both kinds of edge (R15), the model's
+       counterexamples swept over the delay of a unit's
        next record, a wait opened by a store at 16 offsets in a stream of
        other units (R21), with the pick edges of rules 1 and 2 of
        `Merge and hold rule`_ checked, and 42 records that must leave in 42
@@ -1464,7 +1473,9 @@ section "End of each reset", the first accesses after ``hresetn`` with
        ``hclk`` edge at which ``CORE_RUNNING`` is set and put a core read at
        that edge (ERROR) and at the next (OKAY), and a record offered on every
        port from the first ``clk_i`` cycle must be taken at the one edge at
-       which all ready outputs rise
+       which all ready outputs rise. Eight ``rst_n`` falls with every port
+       busy, at each ``clk_w`` position of the beat, must each meet transfers
+       and close the ports at the exact edges (R17)
    * - ``+test=bus_reset``
      - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
        cycle by cycle with an undisturbed run, the first access at the third
@@ -1479,7 +1490,8 @@ section "End of each reset", the first accesses after ``hresetn`` with
        records again
    * - ``+test=config``
      - Register map, reset values and error responses, marker-type and
-       foreign records on every port (R8), ``E`` and ``E + 256`` in one window
+       foreign records on every port with ready on the beat after each, the
+       gap-fill port included (R8), ``E`` and ``E + 256`` in one window
        address (R7), every drop counter, a same-beat multicast and gap-fill
        pair, disable and enable of a waiting unit, and a timeout change
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -1491,11 +1503,17 @@ section "End of each reset", the first accesses after ``hresetn`` with
 These are the twelve runs, about 5 s together. Besides the checks above, every
 run holds each gap request to the rules of `Gap requests`_, and, while
 ``egress_ready`` has stayed high, holds each pick to rules 1 and 2 of
-`Merge and hold rule`_ at its exact edge and requires a pick at every
-``clk_m`` edge once no unit has had a record offered or taken, a marker
-picked or an enable change for 14 cycles and each unit is idle or holds a
-gap-free run from ``E``. The testbench does not check the exact cycle of a
-pick in other traffic, the choice among late, duplicate and ahead for a
+`Merge and hold rule`_ at its exact edge. It requires a pick at every
+``clk_m`` edge at which a head is surely eligible and nothing masks the edge.
+For that the model follows each unit's head, prefetch reads and look-ahead
+flag as `Prefetch depth`_ and `Merge and hold rule`_ time them, while the
+unit's records arrive in order, and it also counts a unit that is idle or
+holds a gap-free run from ``E`` once nothing has happened for 14 cycles. In
+the twelve runs it judges 20,312 such edges, all 16,800 of the workload run.
+The testbench does not check the exact cycle of a pick where a unit is not
+followed (from a record that may open a wait, across skips, markers, sync and
+enable changes, behind a held or out-of-order record, and after
+``egress_ready`` first falls), the choice among late, duplicate and ahead for a
 record that arrives within reach of a skip (only the sums and ranges), the
 exact requests in random traffic, the gap queue's depth and arbitration order,
 throughput other than the workload and drain figures, the scan chains (a
@@ -1511,13 +1529,20 @@ do. A build that defines ``POWER_UP_ACKNOWLEDGE`` therefore sets the
 acknowledge to 1 and the reset sequencer full at time 0 in
 ``+test=both_resets`` alone, fails if the first access does not find the
 acknowledge at 1 in ``hclk`` with the core in reset, and then requires the
-same single outcome. It is run by hand in both simulators, not at sign-off.
+same single outcome. It runs as ``make power-up`` in CI, in the project's
+simulator, and not at sign-off.
+
+The sign-off's faults check plants twelve faults, each undoing one RTL fix of
+the design review or bypassing one synchronizer, and requires the named run
+of the testbench, or the crossings check for the synchronizer, to fail on
+each. All twelve are caught. The run records list them in the record
+planted-faults.
 
 Two small Murphi models check sequence recovery and the merge hold, because
 they are the ordering and replay rules of a link protocol. The message model
 takes every order in which records, requests and expiries can meet, and the
 pipeline model follows the checker, head and merge cycle by cycle. Both run
-under ``make model``, outside CI. Their sizes, what they leave out, their
+under ``make model``, in CI. Their sizes, what they leave out, their
 results and the broken variants that must fail are in the *Protocol models*
 document, and each counterexample there is replayed through the ports by a
 directed case of the testbench.
