@@ -68,8 +68,8 @@ prefetch banks and the unit state, so that no legal count comes near the
 planned 52,000 cells. The trial gave 64,895 cells at six units and 82,332 at
 eight, and six, the nearest, was chosen. With the RTL as built, synthesis at
 six units gives about 69,500 cells. The run records give each count with its
-run. Every figure below is for six units unless it says otherwise. Each unit has its own checker, window and
-head, and the other blocks are shared.
+run. Every figure below is for six units unless it says otherwise. Each unit
+has its own checker, window and head, and the other blocks are shared.
 
 .. list-table:: Blocks
    :header-rows: 1
@@ -290,12 +290,13 @@ cycle after a load at an edge of the other bank.
 Gap queue
 ---------
 
-Each unit offers at most one request per beat, and a round-robin arbiter
-takes one request per beat into the sixteen-entry queue, starting from the
-unit after the last one taken. A unit that is not taken keeps its request and
-offers it again, unless ``E`` passes it meanwhile (rule 5 of `Gap requests`_). The queue sends one request per beat at most while
-``gapreq_ready`` is high. With the queue's output register and the ``gapreq``
-port register, 18 requests can be inside the block.
+Each unit offers at most one request per beat, and a round-robin arbiter takes
+one request per beat into the sixteen-entry queue, starting from the unit
+after the last one taken. A unit that is not taken keeps its request and
+offers it again, unless ``E`` passes it meanwhile (rule 5 of `Gap requests`_).
+The queue sends one request per beat at most while ``gapreq_ready`` is high.
+With the queue's output register and the ``gapreq`` port register, 18 requests
+can be inside the block.
 
 At the largest size every one of ten units can have a request waiting at
 once, and six entries are left for the follow-on requests that units post as
@@ -712,15 +713,15 @@ let another unit's newer record pass in the cycle after 100.
 Egress
 ======
 
-The egress buffer absorbs backpressure from the book builder. The merge has
-no output register of its own, and a picked record goes into the egress input
+The egress buffer absorbs backpressure from the book builder. The merge has no
+output register of its own, and a picked record goes into the egress input
 register at the pick edge. From there it goes straight into a four-entry flop
-output stage while nothing older is buffered and the stage has room, which is the normal case with
-``egress_ready`` high and the path counted in the latency. Otherwise it goes to
-the store, 256 entries of 164 bits (unit, sequence and record) in three 256x64
-macros side by side, which leaves 28 bits unused. Once a record has gone into
-the store, later records follow it there until the store has drained, so
-egress order is exactly pick order.
+output stage while nothing older is buffered and the stage has room, which is
+the normal case with ``egress_ready`` high and the path counted in the
+latency. Otherwise it goes to the store, 256 entries of 164 bits (unit,
+sequence and record) in three 256x64 macros side by side, which leaves 28 bits
+unused. Once a record has gone into the store, later records follow it there
+until the store has drained, so egress order is exactly pick order.
 
 A single-port macro cannot take a write and a read in one ``clk_m`` cycle, so
 the egress macros run on ``clk_w`` with one write slot and one read slot in
@@ -916,31 +917,31 @@ clock muxes at the clock root put ``scan_clk`` on all four trees.
 The clock root's two-bit count is clocked from the ``clk_w`` pin net, ahead of
 its mux, so it sees ``clk_w`` in both modes. While ``scan_mode`` is high it
 keeps its value at every ``clk_w`` edge, whatever ``rst_n`` does, and the
-muxes bypass the two divider gates. When ``scan_mode`` falls, the count goes on
-from the value ``c`` it held. The first ``clk_w`` edge after the fall is a
+muxes bypass the two divider gates. When ``scan_mode`` falls, the count goes
+on from the value ``c`` it held. The first ``clk_w`` edge after the fall is a
 ``clk_m`` edge when ``c`` is even and a ``clk_i`` edge when ``c`` is 0, and
 from there the count steps as usual, so the first ``clk_i`` edge comes
 ``(4 - c) mod 4`` and the first ``clk_m`` edge ``c mod 2`` ``clk_w`` edges
 after the fall. Held for ``4k + 1`` edges, the divided clocks therefore come
 back one ``clk_w`` cycle later than a free-running count would give.
-``scan_mode`` must change only while ``clk_w`` and ``scan_clk`` are low, so that
-no tree sees a short pulse. The run ``+test=both_resets`` holds the count at
-each of its four values for ``4k + 1`` edges with ``scan_clk`` low and checks
-the first ``clk_i_out_west`` and ``clk_m_out`` edges to the ``clk_w`` edge. There are 16
-scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 hold
-the flops of the ``clk_w``, ``clk_m`` and ``clk_i`` domains and are balanced in
-length, and chain 15 holds the ``hclk`` flops, so no chain mixes ``hclk`` with
-the other domains. No chain ends on a synchronizer's first stage. The clock
-root's count and the reset synchronizers are not scanned. SRAM chip enables are
-held low while ``scan_mode`` is high. The clock-gate wrapper holds an
-ICGx1_ASAP7_75t_R cell, and the layout swaps every one for the ICGx5_ASAP7_75t_SL
-cell of the same function before the tree is built, and splits each gate of the
-core into copies at its registers (section "Clock structure"). Every clock gate has its
-test enable on ``scan_en``, except the two in the clock root, which only make
-the divided clocks and which the muxes bypass in shift mode. The
-state after
-shifting is arbitrary, so both resets must be applied before the block returns
-to functional use.
+``scan_mode`` must change only while ``clk_w`` and ``scan_clk`` are low, so
+that no tree sees a short pulse. The run ``+test=both_resets`` holds the count
+at each of its four values for ``4k + 1`` edges with ``scan_clk`` low and
+checks the first ``clk_i_out_west`` and ``clk_m_out`` edges to the ``clk_w``
+edge. There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 hold the flops of the ``clk_w``, ``clk_m`` and ``clk_i``
+domains and are balanced in length, and chain 15 holds the ``hclk`` flops, so
+no chain mixes ``hclk`` with the other domains. No chain ends on a
+synchronizer's first stage. The clock root's count and the reset synchronizers
+are not scanned. SRAM chip enables are held low while ``scan_mode`` is high.
+The clock-gate wrapper holds an ICGx1_ASAP7_75t_R cell, and the layout swaps
+every one for the ICGx5_ASAP7_75t_SL cell of the same function before the tree
+is built, and splits each gate of the core into copies at its registers
+(section "Clock structure"). Every clock gate has its test enable on
+``scan_en``, except the two in the clock root, which only make the divided
+clocks and which the muxes bypass in shift mode. The state after shifting is
+arbitrary, so both resets must be applied before the block returns to
+functional use.
 
 
 Floorplan
@@ -1097,7 +1098,7 @@ Clock structure
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
 centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which release
-run r1 (commit 6186c8c) put at (107.21, 92.56) um, 2.9 um east and 11.8 um
+runs r1 and r2 put at (107.21, 92.56) um, 2.9 um east and 11.8 um
 south of the die centre. A ``clk_w`` trunk of two SLVT inverters (INVx11)
 joins the pin to the root, one beside the pin and one at the root, with
 191 um of wire on M6 and M7 between them. The wire runs only east and north
@@ -1105,33 +1106,34 @@ through free space, so it is as short as any route along the two axes.
 ``scan_clk`` runs beside it in the same way.
 The trunk nets carry a non-default rule of twice the width and spacing on M6
 and M7, but the router writes every trunk wire with the DEF keyword TAPER, so
-in run r1 the trunk runs at the default width. On the routed layout of run r1,
-with extracted parasitics, the trunk takes 85.7 ps late and 67.6 ps early at SS
-from the pin to the root mux, and 69.8 and 56.2 ps at FF, against the 125 ps of
-the budget below. The tree stage's own estimate on the placed layout was 73.8
+in runs r1 and r2 the trunk runs at the default width. On the routed layout of
+run r1, with extracted parasitics, the trunk takes 85.7 ps late and 67.6 ps
+early at SS from the pin to the root mux, and 69.8 and 56.2 ps at FF, against
+the 125 ps of the budget below; it was not measured again on r2, whose tree
+stage is the same. The tree stage's own estimate on the placed layout was 73.8
 ps late at SS.
 
-The clock step finds the macros (with their halo) and the channel fences in the
-database and places the trunk and root cells by query, 2 um clear of them. The
-trunk cells are legalized before any other clock cell and then fixed, and the
-step stops if one moves more than 1 um (0.11 and 0.17 um in run r1). The root
-holds the two-bit count, the clock gates for ``clk_m`` and ``clk_i`` and the
-scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all
-within 2 um of the root inverter. The fourth mux, ``u_mux_h``, stands with the
-``hclk`` tree, which is local to the north strip. ``clk_m`` and ``clk_i`` are
-defined at the outputs of their muxes.
+The clock step finds the macros (with their halo) and the channel fences in
+the database and places the trunk and root cells by query, 2 um clear of them.
+The trunk cells are legalized before any other clock cell and then fixed, and
+the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 and
+r2). The root holds the two-bit count, the clock gates for ``clk_m`` and
+``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
+all in SLVT and all within 2 um of the root inverter. The fourth mux,
+``u_mux_h``, stands with the ``hclk`` tree, which is local to the north strip.
+``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (262 buffers in run r1). Every clock gate of the
-core is split into copies that share its clock, enable and test enable. Each
-copy drives at most 24 of the gate's registers within 40 um of their centroid
-and stands at the nearest place outside macros and fences. A copy is an ICGx5
-in SLVT, which has the input load of an ICGx2 and drives its registers without
-a buffer, so its clock pin sits at the level of a leaf buffer and it captures
-its enable at about the time its registers capture their data. In run r1 the
-100 clock gates of the core became 850, and with the two at the root the layout
-holds 852.
+uses BUFx12f and BUFx16f only (262 buffers in runs r1 and r2). Every clock
+gate of the core is split into copies that share its clock, enable and test
+enable. Each copy drives at most 24 of the gate's registers within 40 um of
+their centroid and stands at the nearest place outside macros and fences. A
+copy is an ICGx5 in SLVT, which has the input load of an ICGx2 and drives its
+registers without a buffer, so its clock pin sits at the level of a leaf
+buffer and it captures its enable at about the time its registers capture
+their data. In runs r1 and r2 the 100 clock gates of the core became 850, and
+with the two at the root the layout holds 852.
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1176,12 +1178,12 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run r1 with extracted parasitics. Insertion is the late arrival at
+layout of run r2 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
 stated with OCV. Skew and crossings use arrivals midway between the early and
 late derates.
 
-.. list-table:: Measured insertion and skew (ps, run r1)
+.. list-table:: Measured insertion and skew (ps, run r2)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -1195,40 +1197,40 @@ late derates.
      - Limit
    * - ``clk_w``
      - 2,796
-     - 305.1
-     - 317.9
-     - 39.2
-     - 226.4
-     - 28.5
+     - 306.1
+     - 319.3
+     - 39.5
+     - 227.7
+     - 28.4
      - 350
    * - ``clk_m``
      - 12,327
-     - 309.9
-     - 321.5
-     - 24.7
-     - 230.4
-     - 24.9
+     - 311.6
+     - 323.9
+     - 26.3
+     - 232.2
+     - 25.7
      - 420
    * - ``clk_i``
      - 1,540
-     - 305.2
-     - 314.9
-     - 31.1
-     - 223.5
-     - 21.1
+     - 306.9
+     - 317.1
+     - 31.6
+     - 225.8
+     - 21.7
      - 420
 
 The three trees end within 5 ps of one another on average at SS, and
-``clk_w`` has the least margin, 32.1 ps on its 350 ps. The skew limit is
+``clk_w`` has the least margin, 30.7 ps on its 350 ps. The skew limit is
 80 ps for each tree.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
 the gate's latch captures the enable at the gate's clock pin. Of the 190,879
-register pairs that cross among the three clocks in run r1, 881 end at a gate
+register pairs that cross among the three clocks in run r2, 881 end at a gate
 enable, and none is over the limit of 80 ps at either corner. The skew of a
 pair is the capture arrival less the launch arrival.
 
-.. list-table:: Crossing skew in run r1 (ps)
+.. list-table:: Crossing skew in run r2 (ps)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
@@ -1240,44 +1242,44 @@ pair is the capture arrival less the launch arrival.
    * - ``clk_w`` to ``clk_m``
      - 5,268
      - 0
-     - -19.8 to +27.7
-     - -20.4 to +22.7
+     - -20.0 to +29.8
+     - -20.4 to +24.6
    * - ``clk_w`` to ``clk_i``
      - 10
      - 2
-     - -33.1 to 0.0
-     - -17.8 to +4.4
+     - -32.3 to +1.0
+     - -16.9 to +5.4
    * - ``clk_m`` to ``clk_w``
      - 1,636
      - 96
-     - -61.4 to +9.1
-     - -45.4 to +7.6
+     - -62.9 to +8.1
+     - -46.7 to +7.1
    * - ``clk_m`` to ``clk_i``
      - 178
      - 106
-     - -65.1 to +12.0
-     - -36.1 to +12.2
+     - -65.5 to +11.7
+     - -36.7 to +11.8
    * - ``clk_i`` to ``clk_w``
      - 837
      - 0
-     - -15.3 to +26.5
-     - -20.0 to +15.7
+     - -17.5 to +26.2
+     - -20.6 to +15.5
    * - ``clk_i`` to ``clk_m``
      - 182,950
      - 677
-     - -44.7 to +33.1
-     - -36.4 to +20.1
+     - -44.4 to +33.8
+     - -36.3 to +20.0
 
 The pairs into gate enables make the negative end of every range they are in.
-Between registers alone the worst pair is +33.1 ps at SS (``clk_i`` to
-``clk_m``). The worst pair into an enable, -65.1 ps at SS, runs from
+Between registers alone the worst pair is +33.8 ps at SS (``clk_i`` to
+``clk_m``). The worst pair into an enable, -65.5 ps at SS, runs from
 ``feed_consume[3]`` on ``clk_m`` to the enable of the main gate of feed
 port 3 on ``clk_i``.
 
-In run r1 the forwarded clocks reach their pins within -5.1 to +22.9 ps at
-SS, and -4.5 to +14.3 ps at FF, of the mean arrival at the registers of the
-ports they time. Midway between the derates their high pulse is 401.1 to
-403.5 ps at SS and 397.3 to 400.5 ps at FF.
+In run r2 the forwarded clocks reach their pins within -4.9 to +22.9 ps at
+SS, and -4.4 to +14.3 ps at FF, of the mean arrival at the registers of the
+ports they time. Midway between the derates their high pulse is 400.9 to
+403.4 ps at SS and 397.1 to 400.4 ps at FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
 
@@ -1293,8 +1295,8 @@ arrives up to 80 ps late at hold, which the hold repair covers with a buffer
 or two on those paths.
 
 The window macros' clock pins are taken off the tree before it is built and
-then driven by a buffer of their own at each macro, tuned to arrive about
-20 ps ahead of their slot registers. The macro's hold time of 50 ps against a
+then driven by a buffer of their own at each macro, tuned to arrive about 20
+ps ahead of their slot registers. The macro's hold time of 50 ps against a
 slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
 by about 13 ps on each of the 1,050 macro input pins (138 on each window
 macro, 74 on each egress macro), and padding them at five buffers a pin would
@@ -1302,9 +1304,10 @@ cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
 macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. The hold repair pads whatever
-the lead leaves short. The flow's worst hold slack at FF is +12.2 ps, and the
-sign-off gives +11.1 ps in the functional mode at FF. The early clock costs
-the write path its lead and gives the read path the same.
+the lead leaves short. In run r2 the flow's worst hold slack at FF is +11.3
+ps, and the sign-off gives +10.2 ps at FF in both modes, at a window macro's
+data input. The early clock costs the write path its lead and gives the read
+path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1347,15 +1350,15 @@ tracks), because they are the block's pins. On the layout of back-end run h7 in
 the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
 whose rail reaches a strap only 4.5 um to the east. On the release layout
-(run r1) it gives 0.91% (6.4 mV) on VDD and 1.54% (10.8 mV) on VSS, again at a
-leaf buffer of the clock tree.
+(run r2) it gives 0.91% (6.4 mV) on VDD and 1.56% (10.9 mV) on VSS, again at a
+buffer of the clock tree.
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
-comes from the workload's activity. On run r1 the sign-off power check gives
+comes from the workload's activity. On run r2 the sign-off power check gives
 74.4 mW at TT on the workload, of which the macros take 60.2 mW and the cells
 14.3 mW. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
@@ -1587,10 +1590,10 @@ what they settled and how the design follows it.
        included
 
 The pipeline model counts a wait from the store edge, with one more checker
-stage than the design, and the message model leaves out the one late copy
-that rule 5 of `Gap requests`_ accepts, because in that model a release and
-the queue taking a request are separate steps. What else the models leave out is listed in
-the *Protocol models* document.
+stage than the design, and the message model leaves out the one late copy that
+rule 5 of `Gap requests`_ accepts, because in that model a release and the
+queue taking a request are separate steps. What else the models leave out is
+listed in the *Protocol models* document.
 
 Each finding of the design review has a test or run, listed in the
 *Itasca-SEQ design review* document. Sign-off adds gate-level runs of the same

@@ -110,3 +110,12 @@ latest clock-to-output is at most 1.1 ps optimistic.
      - -20.0
      - hrdata[5]
      - -10.1
+
+On the layout of run r2, which the present commit builds, ``make
+interface-timing`` (run on the identical layout of run h11) gives the same
+picture: the largest differences are +16.9 ps (SS) and +8.2 ps (FF) of input
+setup requirement at ``haddr[5]``, +15.3 and +8.2 ps of input hold requirement
+at ``haddr[4]``, -1.0 and +0.5 ps of latest clock-to-output at ``hrdata[19]``
+and ``gapreq_first[4]``, and -20.1 and -10.3 ps of earliest clock-to-output at
+``hrdata[5]``. The view stays conservative, and its latest clock-to-output is
+at most 1.0 ps optimistic.
