@@ -7,10 +7,12 @@ These cases used to run in CI on every landing, where they took several
 minutes of the 20-minute aim. They now run in ``make test-own-checks``, once
 after a change to a check, and this record keeps the last run.
 
-The run was made at commit 33a4ca8 on the layout of run i2 (placed and routed
-databases of that run, 2 threads), and took 5 min 33 s. Every case passed,
-which means that every check failed on its broken input with the finding
-named below.
+The last run was made at commit 89b9516 on the layout of run h11, which is
+that of run r2 to the byte (routed databases of that run), while the
+sign-off of r2 ran beside it, and took 6 min 46 s. Every case passed, which
+means that every check failed on its broken input with the finding named
+below. The run before it, at commit 33a4ca8 on the layout of run i2, passed
+the first five cases as well.
 
 .. list-table:: Failure cases, last run
    :header-rows: 1
@@ -40,7 +42,16 @@ named below.
      - The hand-off views with one net taken out of the slow parasitics and one
        pin out of the abstract
      - both findings by name and ``VIEWS FAIL``
+   * - ``model-faults``
+     - Six variants of the two protocol models, each breaking one rule (the old
+       request rule, a kept passed run, a held record ignored, no look-ahead
+       mask, no block after a wait opens, a skip that keeps valid bits)
+     - a counterexample trace from each variant
+   * - ``test-power-up``
+     - The power-up run of the testbench built without the deposits that set
+       the core's acknowledge to 1
+     - ``the case with the acknowledge at 1 was not reached``
 
 ::
 
-    own check tests: 5 passed, 0 failed
+    own check tests: 7 passed, 0 failed
