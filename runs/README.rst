@@ -5,8 +5,8 @@ Runs
 These are the runs of the flow that decided something, in the order they were
 made. Runs p1 to p9 go from synthesis through placement, runs b1 to b9 from a
 placed database through clock trees, routing and the ECO to the final views,
-and s1 to s3 and r1 are whole runs of the sign-off command, r1 from a clean
-checkout. Runs h7 and h8 rebuild the
+and s1 to s4, r1 and r2 are whole runs of the sign-off command, r1 and r2 from
+a clean checkout. Runs h7 and h8 rebuild the
 layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
 and i1 and i2 bring the changes together from the present RTL. Runs h9 to h11
 rebuild the layout of r1 from its RTL with changes to the shift hold repair and
@@ -412,6 +412,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,431
      - 68,493 / 82,494
      - hold-margins
+   * - s4
+     - shift-scenes-signoff
+     - Whole sign-off of h10's layout in a scratch worktree, before the planted faults
+     - sign-off
+     - sign-off +170.4 (func SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 76 edges
+     - 0
+     - 23,218
+     - 68,493 / 82,783
+     - hold-margins
+   * - r2
+     - signoff-r2
+     - Clean ``make signoff`` at commit 96515c1, the layout of h11
+     - sign-off
+     - +168.6, +197.7, +178.1 (flow); sign-off +170.9 (func SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 76 edges
+     - 0
+     - 23,204
+     - 68,493 / 82,494
+     - signoff-r2
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -450,6 +474,8 @@ Each record below has a file of its own in this folder under its name.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
-* planted-faults: run f1, the planted design faults and their misses.
+* planted-faults: runs f1 and r2, the planted design faults, the misses of f1
+  and the cases that now catch them.
+* signoff-r2: run r2, the sign-off of the present layout.
 * release-signoff: run r1, the clean ``make signoff`` that the README quotes, and
   its release run.

@@ -34,8 +34,8 @@ are listed as misses below.
             fail look_ahead_stored_only: no item of bench:run/test=merge went from pass to fail
             fail ports_close_with_domains: no item of bench:run/test=core_reset went from pass to fail
 
-The faults check fails on the three misses and will do so in every sign-off
-run until the testbench catches them.
+In f1 the faults check failed on the three misses. The testbench gained a
+case for each (below), and in run r2 all twelve are caught.
 
 For every fault, run f1 failed exactly the testbench runs that failed by hand.
 The patch headers were reworded after the run, and their changes are the same.
@@ -121,33 +121,50 @@ the patched one failed one::
     u_regs.u_config.held_address[0] joins u_regs.u_ahb_slave.command_address[0],
     u_regs.u_ahb_slave.request and can glitch ... and 29 more
 
-Misses
-======
+Misses of run f1 and the cases that now catch them
+==================================================
 
-``look_ahead_stored_only`` survives because the R15 case of ``+test=merge``
+Three faults survived the testbench of commit f97790b.
+
+``look_ahead_stored_only`` survived because the R15 case of ``+test=merge``
 picks unit 0's record 106 before record 400 reaches ``feed0``. The flag is
 needed when the head is picked while a later record is already held at the
-port, and no run checks the merge order in that case. A case that holds 400 at the port before
-106 is stored, then checks that no newer record passes at the edge after the
-pick, would catch it.
+port. At a mid-beat edge the held record is classified again and counts as
+held at that same edge, so the flag rises even with the fault; only a pick at
+a beat edge rests on the held record alone, and a record reaching an idle
+unit is always picked at a mid-beat edge. ``+test=merge`` now holds the
+later record at ``feed0`` before the head is picked, behind another unit's
+wait that releases one to four records, so that in four rounds the pick
+lands on both kinds of edge, and it requires the exact egress order. With
+the fault the run fails with 8 errors in both simulators.
 
 ``ports_close_with_domains`` closes the ports eight ``clk_w`` cycles late.
-Every run allows transfers for three ``clk_i`` cycles (12 ``clk_w``) after
-``rst_n`` falls, and the late closing still fits in that allowance. With a
-probe in a scratch copy of the testbench, over the 16 falls of
-``+test=core_reset`` and ``+test=both_resets``, the last port ready fell 11.3
-to 14.5 ``clk_w`` cycles after ``rst_n`` with the fault and 3.3 to 6.5 without
-it. Only three falls met traffic, and their last transfers came 10.2 to 11.7
-``clk_w`` cycles after the fall, just inside the allowance. A check that ready
-and valid fall at the first ``clk_i`` or ``clk_m`` edge after step 2 of the
-specification's ``rst_n`` sequence would catch it.
+Every run allowed transfers for three ``clk_i`` cycles (12 ``clk_w``) after
+``rst_n`` falls, and the late closing fitted in that allowance; only three of
+the 16 falls met traffic. Every run now checks that each ready and
+``gapreq_valid`` fall at the first ``clk_i`` edge, and ``egress_valid`` at
+the first ``clk_m`` edge, after F1 of the interface's reset table, and
+``+test=core_reset`` drops ``rst_n`` eight times with every port busy, at
+each ``clk_w`` position of the beat. With the fault it fails with 58 errors.
 
 ``request_after_release`` removes the cursor's own realignment and keeps the
-withdrawal of a waiting run. By our reading of the walker, ``E`` passes the
-cursor outside a waiting run only when a skip comes while a run is still being
-walked across the 32-bit groups of the bitmap. That walk takes at most nine
-edges, far less than any timeout the runs use, so no run reaches the case. The
-term may be redundant in every reachable state, which no proof has settled.
+withdrawal of a waiting run. ``E`` passes the cursor outside a waiting run
+when a skip comes while a run is still being walked across the 32-bit groups
+of the bitmap. With ``GAP_TIMEOUT`` at 5 or less the skip comes seven
+``clk_m`` edges after the record that opens the wait, while the nine steps of
+a 256-record walk are still going, so the case is reachable at the ports.
+``+test=gaps`` now sets it up with ``GAP_TIMEOUT`` 5, a record held 506 ahead
+at ``feed1`` and the missing record on the gap-fill port nine beats later,
+and requires the one exact request that must follow the marker. With the
+fault the walker crosses the old window first and finds the record stored,
+so no request goes out and the run fails with 2 errors. The fault's only
+visible effect is that delay: the case passes on the unchanged RTL with the
+gap-fill offset at 7 to 10 beats and fails with the fault, and it uses 9.
+
+Run r2, the whole sign-off at commit 96515c1, ran the faults check on the
+testbench with these cases, and all twelve faults were caught::
+
+    PASS  faults       12 of 12 items passed, 1600 s
 
 Not planted
 ===========
@@ -155,8 +172,8 @@ Not planted
 Findings R1 and R2 are built into the classification stage and the
 skip-at-beat-edge rule, and putting them back means a second write stage, which
 is too large for a patch. R3 is met by the same sequence as R17 and R20. R5,
-R8, R16 and R22 were not planted for time (R22's power-up case runs by hand
-only). R6 is a depth, R7 lives in the memory model and not in the RTL, R19 has
+R8, R16 and R22 were not planted for time (R22's power-up case runs in
+``make power-up`` outside the sign-off bench). R6 is a depth, R7 lives in the memory model and not in the RTL, R19 has
 no single term to undo, and R23 needed no fix. R9 to R12, R18 and R24 are
 layout and size findings, and R26, R27 and R29 changed nothing in the RTL.
 
