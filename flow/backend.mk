@@ -151,6 +151,26 @@ interface-timing: $(foreach corner,slow fast,$(FINAL_DIR)/$(DESIGN_TOP)_$(corner
 			|| { tail -20 $(FLOW_DIR)/interface_$$corner.log; exit 1; }; done
 	python3 scripts/interface_diff.py $(INTERFACE_DIR)/slow.csv $(INTERFACE_DIR)/fast.csv
 
+# The open timer passes no rising edge through the kit's clock gates once scan_en is held at 1, so
+# flat timing of the shift mode there reads the sequential libraries from these copies, whose
+# clock gate arcs have no conditions.
+CLOCK_GATE_LIBERTY_DIR = $(FLOW_DIR)/clock_gate_liberty
+SEQUENTIAL_LIBS := $(foreach corner,SS TT FF,$(subst _SS_,_$(corner)_,$(foreach library,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(library)),$(library)))))
+.PHONY: clock-gate-liberty test-clock-gate-liberty
+clock-gate-liberty:
+	python3 scripts/clock_gate_liberty.py --out $(CLOCK_GATE_LIBERTY_DIR) $(SEQUENTIAL_LIBS)
+
+# The copy must refuse a library in which it finds no clock gate.
+test-clock-gate-liberty:
+	@mkdir -p $(FLOW_DIR)/test_checks/clock_gate_liberty
+	sed '/clock_gating_integrated_cell/d' $(firstword $(SEQUENTIAL_LIBS)) \
+		> $(FLOW_DIR)/test_checks/clock_gate_liberty/no_gates.lib
+	python3 scripts/clock_gate_liberty.py --out $(FLOW_DIR)/test_checks/clock_gate_liberty/copy \
+		$(FLOW_DIR)/test_checks/clock_gate_liberty/no_gates.lib > $(FLOW_DIR)/test_checks/clock_gate_liberty/copy.log 2>&1; \
+		test $$? -eq 1
+	@grep -q "FAIL, 0 clock gates" $(FLOW_DIR)/test_checks/clock_gate_liberty/copy.log
+	@echo "the clock gate copy refuses a library without clock gates"
+
 # insertion, skew and crossing skew of the routed trees
 clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(REPORT_DIR)
