@@ -70,14 +70,16 @@ finding $linked netlist_link_$corner [expr {$linked ? "[llength [get_cells *]] i
 if {!$linked} exit
 
 # One mode's constraints, read from the view folder. The clock trees are taken as not built, so
-# that the port budgets need no timing of the whole block; sign-off times the modes.
+# that the port budgets need no timing of the whole block; sign-off times the modes. The finding
+# says that the mode is not timed, because with the kit's clock gates this timer reaches only part
+# of the shift endpoints.
 if {[llength $step] == 2} {
     set mode [lindex $step 1]
     set ::clock_tree_built 0
     cd $final
     set read [expr {![catch {read_sdc constraints/$top.$mode.sdc} message]}]
     finding [expr {$read && [llength [all_clocks]] > 0}] sdc_$mode \
-        [expr {$read ? "[llength [all_clocks]] clocks" : $message}]
+        [expr {$read ? "[llength [all_clocks]] clocks, read and not timed" : $message}]
     exit
 }
 
