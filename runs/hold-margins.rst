@@ -79,10 +79,10 @@ Two further differences came out of the comparison.
   functional endpoints read under 10 ps in the flow against none at sign-off.
   Such endpoints get hold buffers that sign-off does not ask for.
 * In shift, the scan enable holds the clock gates' test enable at 1, and the
-  open timer then passes no clock edge through the stock clock gate model.
-  The flow's shift timing sees 11,579 of the 35,270 hold endpoints that
-  sign-off times, so the shift repair never sees the registers behind clock
-  gates. They meet hold at sign-off (worst 12.2 ps, at a chain hop into
+  open timer then passes only the falling clock edge through the kit's clock
+  gate (see `The open timer and the clock gates in shift`_). The flow's shift
+  timing sees 11,579 of the 35,270 hold endpoints that sign-off times, so the
+  shift repair never sees the registers behind clock gates. They meet hold at sign-off (worst 12.2 ps, at a chain hop into
   ``u_core.g_unit[0].u_unit.u_window``) only through the functional repair.
 
 Conditional checks of the scan flops
@@ -152,8 +152,9 @@ Three findings of the open timer do not hold for the router.
 
 * In shift it times every hold endpoint that sign-off times. The open
   timer, on the same netlist with the shift constraints and the FF SPEF,
-  times 13,227, since it passes no clock edge through a clock gate whose test
-  enable is held at 1. The flow's shift repairs therefore see every register.
+  times 13,227, since it passes only the falling edge through a clock gate
+  whose test enable is held at 1 (next section). The flow's shift repairs
+  therefore see every register.
 * Its two-corner sessions do not carry the slow corner's delays into the
   divided clocks at FF: the largest difference from sign-off at any endpoint
   that the flow reads under 50 ps is 23.8 ps, on D pins of the feed port
@@ -177,3 +178,132 @@ functional setup WNS at SS from 173.3 ps to 148.6 ps. The same repair in a
 session with the functional mode at SS and the shift mode at FF as scenes
 inserted 8,401 buffers and kept 173.3 ps. The shift repairs now run in that
 session (``flow/shift_hold.tcl``), in runs h9 and h10 and after.
+
+The open timer and the clock gates in shift
+===========================================
+
+The kit's clock gates (``ICGx5_ASAP7_75t_SL`` in the block, and the other ICG
+cells of each sequential library alike) give three arcs from CLK to GCLK. One
+has no condition and carries the rising and the falling edge. The other two
+carry the falling edge only, under ``ENA + !ENA * SE`` and ``!ENA * !SE``. The
+open timer (OpenSTA 3.1.0, in ``sta`` and in ``openroad``) turns off an arc
+without a condition whenever a conditional arc between the same pins
+evaluates to 1 under the constant pin values, and it evaluates the condition
+as a whole function of the pins that are not constant. With scan_en held at 1
+the first condition becomes ``ENA + !ENA``, which is 1 whatever ENA holds,
+although the simulated value of ENA stays unknown. The arc with the rising
+edge is therefore turned off, GCLK gets only the falling edge of the clock,
+and a register behind the gate has no rising clock edge and no setup or hold
+check on its data pin. No warning is given.
+
+We showed this on a test netlist outside the repository: one
+``ICGx5_ASAP7_75t_SL`` on a clock port, a register driving ENA, SE from a port
+and a register on GCLK, with the SS library, in ``sta`` and in ``openroad``
+with the same result. With SE held at 1, ``report_edges -from icg/CLK -to
+icg/GCLK`` gives the following, and ``report_disabled_edges`` lists
+``icg CLK GCLK constant SE=1`` and ``icg CLK GCLK when: !ENA*!SE constant SE=1``.
+
+::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 13.89:14.02
+      v -> v 14.63:14.76
+    CLK -> GCLK combinational
+      Disabled by constant
+      Condition: !ENA*!SE
+      v -> v 14.63:14.75
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 14.63:14.76
+
+.. list-table:: Hold check at the register behind the gate, test netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Arc with the rising edge
+     - Register timed
+   * - Nothing held
+     - on
+     - yes
+   * - SE at 0
+     - on
+     - yes
+   * - SE at 1
+     - off
+     - no
+   * - SE at 1, ENA at 1
+     - off
+     - no
+   * - SE at 0, ENA at 1
+     - off
+     - no
+   * - SE at 1, ``sta_cond_default_arcs_enabled`` at 0
+     - off
+     - no
+   * - Nothing held, ``sta_cond_default_arcs_enabled`` at 0
+     - off
+     - no
+   * - SE at 1, library copy without the conditions
+     - on
+     - yes
+
+With SE at 0 and ENA at 0 the gate's output is constant 0 and no clock passes
+with either library, as it should. Turning off ``sta_cond_default_arcs_enabled``
+does not help, because it turns off every arc without a condition that has
+conditional siblings, in every mode. The router's own timer times the
+register with SE at 1 on the stock library.
+
+The remedy is a run-time copy of the kit's sequential libraries in which the
+timing groups of each clock gate's output have no ``when`` or ``sdf_cond``
+(``make clock-gate-liberty``, which runs ``scripts/clock_gate_liberty.py`` into
+the flow folder). Every arc and table stays, so the timer keeps the rising
+edge and takes the worse of the falling arcs, which differed by 0.01 ps at
+most on the test netlist. The copy is fit for timing only, not for writing
+SDF. We timed
+the final netlist of run r2 in ``sta`` with the FF libraries, its SPEF and
+each mode's constraints, once with the kit's libraries and once with the
+copies.
+
+.. list-table:: Open timer on the final netlist of run r2 at FF
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - Mode
+     - Libraries
+     - Hold endpoints timed
+     - Worst hold (ps)
+     - CLK to GCLK arcs turned off
+     - Unconstrained endpoints
+   * - Shift
+     - kit
+     - 13,227 of 35,712
+     - 14.4
+     - 1,700
+     - 16,472
+   * - Shift
+     - copy
+     - 35,660 of 35,712
+     - 11.3
+     - 0
+     - 3
+   * - Functional
+     - kit
+     - 35,665 of 35,715
+     - 11.3
+     - 0
+     - 3
+   * - Functional
+     - copy
+     - 35,665 of 35,715
+     - 11.3
+     - 0
+     - 3
+
+With the copies the open timer times in shift the 35,660 hold endpoints that
+the router's own timer and sign-off timed on run r1, and the functional mode
+does not change. The script of this comparison was run by hand and is not
+kept. The project's own steps time shift only in the router, which needs no
+copy. The view check reads the shift constraints in the open timer without
+timing them and says so in its finding.
