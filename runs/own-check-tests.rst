@@ -55,3 +55,14 @@ the first five cases as well.
 ::
 
     own check tests: 7 passed, 0 failed
+
+The case ``test-clock-gate-liberty`` was added after that run and has been
+run on its own only, at commit c8d3d19. It gives the script that copies the
+kit's sequential libraries for shift timing in the open timer a copy of the
+SS RVT sequential library with the clock gate attribute taken out, and the
+script must refuse it. It did, with the finding below, and the whole set of
+cases has not been run again since.
+
+::
+
+    clock_gate_liberty: FAIL, 0 clock gates and 0 conditions found
