@@ -233,11 +233,24 @@ set north_channels [lsort -real $north_channels]
 set_io_pin_constraint -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}] \
     -region top:[lindex $north_channels 0]-[lindex $north_channels end] -group -order
 
-place_pin -pin_name clk_w -layer M5 -location [list [expr {$core_low + 1.0}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$core_low + 2.0}] 0] -force_to_die_boundary
-place_pin -pin_name scan_clk -layer M5 -location [list [expr {$core_low + 3.0}] 0] -force_to_die_boundary
-place_pin -pin_name scan_mode -layer M5 -location [list [expr {$core_low + 4.0}] 0] -force_to_die_boundary
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_low + 5.0}] 0] -force_to_die_boundary
+# corner pins
+# The clock, reset and scan control pins stand a step apart from the core's west edge on, clk_w
+# first, nearest the chip's PLL.
+set south_layer [lindex $pin_layers_vertical 0]
+set x $core_low
+foreach pin {clk_w rst_n scan_clk scan_mode scan_en} {
+    set x [expr {$x + $south_pin_step}]
+    place_pin -pin_name $pin -layer $south_layer -location [list $x 0] -force_to_die_boundary
+}
+set corner_end $x
+
+# The hclk chain, numbered last, has its ports at the east end of the edge, a gap apart and two
+# gaps in from the core's east edge.
+set chain [expr {$scan_chains - 1}]
+set hclk_chain_start [expr {$core_high - 3 * $south_pin_gap}]
+place_pin -pin_name scan_in\[$chain\] -layer $south_layer -location [list $hclk_chain_start 0] -force_to_die_boundary
+place_pin -pin_name scan_out\[$chain\] -layer $south_layer -location [list [expr {$hclk_chain_start + $south_pin_gap}] 0] \
+    -force_to_die_boundary
 
 # scan ports
 # Each chain's ports would sit below its strip, but the edge margin under a macro or channel that
@@ -255,13 +268,13 @@ foreach entry $channels {
     if {$y0 == $core_low} { lappend blocked [list $x0 $x1] }
 }
 set open_spans {}
-set span_start [expr {$core_low + 7.0}]
+set span_start [expr {$corner_end + $south_pin_gap}]
 foreach span [lsort -real -index 0 $blocked] {
     lassign $span low high
     if {$low > $span_start} { lappend open_spans [list $span_start $low] }
     set span_start [expr {max($span_start, $high)}]
 }
-lappend open_spans [list $span_start [expr {$core_high - 8.0}]]
+lappend open_spans [list $span_start [expr {$hclk_chain_start - $south_pin_gap}]]
 set open_length 0.0
 foreach span $open_spans {
     set open_length [expr {$open_length + [lindex $span 1] - [lindex $span 0]}]
@@ -275,12 +288,9 @@ for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
             if {$offset <= $high - $low} break
             set offset [expr {$offset - ($high - $low)}]
         }
-        place_pin -pin_name $pin -layer M5 -location [list [expr {$low + $offset}] 0] -force_to_die_boundary
+        place_pin -pin_name $pin -layer $south_layer -location [list [expr {$low + $offset}] 0] -force_to_die_boundary
     }
 }
-set chain [expr {$scan_chains - 1}]
-place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$core_high - 6.0}] 0] -force_to_die_boundary
-place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$core_high - 4.0}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 source flow/pdn.tcl

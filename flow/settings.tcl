@@ -16,6 +16,10 @@ set macro_halo 1.08
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# The floorplan places the corner and scan pins of the south edge one by one, a step apart within a
+# run and a gap between runs. At 1 um and 2 um the router reached each of them cleanly in run r2.
+set south_pin_step 1.0
+set south_pin_gap 2.0
 
 # placement
 set place_density 0.60
