@@ -104,7 +104,8 @@ signoff-own:
 check-slvt-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	python3 scripts/check_slvt.py $(FINAL_DIR)/$(DESIGN_TOP).def --limit 0.35
 
-# Picture of the routed GDS for the README (doc/img/itasca_seq.png is this target's output)
+# Picture of the routed GDS for the README, with names from the DEF (doc/img/itasca_seq.png is this target's output)
 layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	klayout -zz -r scripts/layout_picture.py -rd gds=$< \
-		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=doc/img/$(DESIGN_TOP).png -rd size=640
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd def=$(FINAL_DIR)/$(DESIGN_TOP).def \
+		-rd lef="$(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef)" \
+		-rd png=doc/img/$(DESIGN_TOP).png -rd width=800
