@@ -187,3 +187,14 @@ test-clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@echo "clock report rejects the 5 ps crossing limit"
 
 -include tools/backend_tools.mk
+
+# The twenty worst functional setup paths at SS, from the layout and parasitics of a sign-off run
+SETUP_PATHS_SIGNOFF ?= $(BUILD)/signoff/itasca_seq
+.PHONY: setup-paths
+setup-paths:
+	@mkdir -p $(REPORT_DIR)
+	SETUP_PATHS_SIGNOFF=$(SETUP_PATHS_SIGNOFF) SETUP_PATHS_OUT=$(REPORT_DIR)/setup_paths.txt \
+		openroad -no_splash -exit -threads $(THREADS) scripts/setup_paths.tcl > $(REPORT_DIR)/setup_paths.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/setup_paths.log; exit 1; }
+	@grep -q "^SETUP PATHS written" $(REPORT_DIR)/setup_paths.log
+	@cat $(REPORT_DIR)/setup_paths.txt
