@@ -3,6 +3,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 SIGNOFF_CONFIG := signoff/itasca_seq.toml
+# Eight jobs leave seven of the machine's 15 cores free. The constraint audit runs on one core near the
+# end of the command and slows once the load passes the core count (1.0 s a search at a load of 10,
+# 1.3 s at 16), while fewer jobs would start the six timing sessions that it waits for later.
 SIGNOFF_JOBS := 8
 
 include tools/tools.mk
