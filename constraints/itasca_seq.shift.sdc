@@ -34,8 +34,14 @@ source /opt/signoff/sdc.tcl
 # Their paths end on the D pins of scan flops, which the cells check whatever scan_en holds.
 # The forwarded clock pins have a driver and a load only, as in the functional mode.
 set shift_clock [at_mean_arrival scan_clk]
-set shift_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {rst_n hresetn} ? [continue] : $port} }]
-set shift_outputs [lmap port [all_outputs] { expr {[string match clk_* [get_full_name $port]] ? [continue] : $port} }]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n hresetn}} { lappend shift_inputs $port }
+}
+set shift_outputs {}
+foreach port [all_outputs] {
+    if {![string match clk_* [get_full_name $port]]} { lappend shift_outputs $port }
+}
 set_input_delay {*}$shift_clock -max 3000 $shift_inputs
 set_input_delay {*}$shift_clock -min 0 $shift_inputs
 set_output_delay {*}$shift_clock -max 3000 $shift_outputs
