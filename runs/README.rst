@@ -479,3 +479,5 @@ Each record below has a file of its own in this folder under its name.
 * signoff-r2: run r2, the sign-off of the present layout.
 * release-signoff: run r1, the clean ``make signoff`` that the README quotes, and
   its release run.
+* signoff-runtime: runs a1 and a2, the run time of the sign-off command's port
+  audit, its time-out and the sign-off job count.
