@@ -3,7 +3,7 @@ include = "signoff/itasca_seq.limits.toml"
 design = "design.json"
 
 # Tool time-outs are tripled because the constraint audit sweeps every endpoint of the layout twice for
-# each of the 899 data inputs, about a second a sweep: 35 minutes in run r2 and over 60 on a loaded machine.
+# each of the 899 data inputs, about a second a sweep: 36 minutes in run r2, 51 in run a1, over 60 on a loaded machine.
 patience = 3
 
 [vars]
