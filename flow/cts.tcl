@@ -202,8 +202,8 @@ proc settle_trunk {port} {
     }
 }
 
-# Two stages, one beside the pin and one at the root: on M6 and M7 at twice the width, the wire
-# between them is faster than the six evenly spaced stages that the first trunk had.
+# Two stages, one beside the pin and one at the root: on M6 and M7, where the router takes the
+# long wire between them, this is faster than the six evenly spaced stages that the first trunk had.
 set trunk_cell INVx11_ASAP7_75t_SL
 set trunk_stages 2
 set trunk_targets {}
@@ -315,13 +315,9 @@ global_connect
 
 # trunk wires
 # The tree builder would buffer the trunk again, from the pin on, and move its inverters, so
-# they and all their nets are kept as built, and so are the root's muxes and gates. The trunk
-# nets go on M6 and M7 at twice the width and spacing.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# they and all their nets are kept as built, and so are the root's muxes and gates. The router
+# tapers any wider rule on these nets down to the default width, so they carry none.
 set clock_trunk_nets [lmap net [concat $clk_w_trunk $scan_clk_trunk] { $net getName }]
-foreach net $clock_trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
-}
 set_dont_touch [concat [get_cells {clk_w_trunk_* scan_clk_trunk_*}] [get_nets $clock_trunk_nets]]
 set_dont_touch [get_cells {u_clock_root.u_mux_*.u_cell u_clock_root.u_gate_*.u_icg}]
 detailed_placement
