@@ -578,7 +578,7 @@ report_corner_slack
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin_placed
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_func_placed
 set_dont_use $hold_cells

@@ -47,7 +47,7 @@ if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
         repair_design
         set_case_analysis 0 [get_ports {scan_mode scan_en}]
     }
-    if {$setup_miss} { repair_timing -setup -setup_margin 5 }
+    if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin_routed }
     if {$hold_miss} {
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $hold_margin

@@ -18,9 +18,9 @@ report_corner_slack
 report_clock_skew
 
 # timing repair on global routes
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin_routed
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_func_global_route
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -44,6 +44,15 @@ set min_clock_routing_layer M4
 # scan
 set scan_chains 16
 
+# setup repair
+# The margins only keep repair off zero slack, and were not taken from a measured optimism. In run
+# r2 the worst setup slack was +100.8 ps after the tree, +52.7 ps at global route and +168.6 ps
+# after the ECO, so no setup repair acted and neither margin was binding. Before routing the margin
+# is twice the routed one, because slack still moves by tens of picoseconds from the placement
+# estimate to global routing (48 ps for clk_m in r2).
+set setup_margin_placed 10
+set setup_margin_routed 5
+
 # hold repair
 # At the fast corner HB4xp67 delays about 40 ps and BUFx2 about 15 ps on a short wire, for 1.4 times
 # the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. The
@@ -56,5 +65,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # was not compared, and the margins stay at 10 ps and 15 ps.
 set hold_margin_func_placed 10
 set hold_margin_func_routed 10
+# At global route hold is repaired to half the routed margin, since the ECO repairs it again to the
+# routed margin on extracted wires.
+set hold_margin_func_global_route 5
 set hold_margin_shift_placed 15
 set hold_margin_shift_routed 10
