@@ -343,17 +343,33 @@ proc split_sinks {sinks} {
     concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
 }
 
+# A gate whose enable comes from a register of another domain is a crossing endpoint, whose copies
+# are balanced against the enable's launch registers once the tree is built.
+proc enable_launchers {gate clock} {
+    set launchers {}
+    foreach cell [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -only_cells -trace_arcs enabled] {
+        set name [get_full_name $cell]
+        if {[dict exists $::domain $name] && [dict get $::domain $name] ne $clock} { lappend launchers $name }
+    }
+    return $launchers
+}
+
 set gate_count 0
 set copy_count 0
+set crossing_gates {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_root.* [$gate getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
     set sinks {}
+    set clock ""
     foreach pin [$output getITerms] {
         if {[$pin getInst] eq $gate} continue
         lappend sinks [list $pin {*}[centre_of [[$pin getInst] getBBox]]]
+        set name [get_full_name [get_cells -of_objects [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]]
+        if {$clock eq "" && [dict exists $domain $name]} { set clock [dict get $domain $name] }
     }
     if {![llength $sinks]} continue
+    set launchers [expr {$clock eq "" ? {} : [enable_launchers $gate $clock]}]
     set copy 0
     foreach group [split_sinks $sinks] {
         if {$copy == 0} {
@@ -374,11 +390,12 @@ foreach gate [$block getInsts] {
         }
         $cell setLocation {*}[free_point [centroid [lmap sink $group { lrange $sink 1 2 }]]]
         $cell setPlacementStatus PLACED
+        if {[llength $launchers]} { dict set crossing_gates [$cell getName] [list $clock $launchers] }
         incr copy
     }
     incr gate_count
 }
-puts "clock gates: $gate_count gates at their registers, $copy_count copies added"
+puts "clock gates: $gate_count gates at their registers, $copy_count copies added, [dict size $crossing_gates] copies behind crossing enables"
 global_connect
 detailed_placement
 
@@ -539,6 +556,88 @@ set ::clock_tree_built 1
 read_sdc constraints/itasca_seq.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# clock gates behind crossing enables
+# The tree leaves some gate copies with their registers well ahead of the domain, and each copy's
+# clock pin sits a gate stage ahead of them, so an enable launched late in another domain meets
+# the copy's clock up to 70 ps early. Small buffers ahead of such a copy's clock pin bring its
+# worst enable pair up to the aim, measured late at the slow corner, as long as its registers stay
+# within half a buffer of the latest register of the three trees, so that insertion hardly grows.
+proc domain_latest {} {
+    set latest {}
+    dict for {cell clock} $::domain {
+        set pin [get_pins -of_objects [get_cells $cell] -filter "is_clock == 1"]
+        if {![llength $pin]} continue
+        set time [get_property [lindex $pin 0] arrival_max_rise]
+        if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} { dict set latest $clock $time }
+    }
+    return $latest
+}
+
+# Latest register below a gate copy, through any buffers of the tree under it.
+proc latest_below {net} {
+    set latest 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set cell [$pin getInst]
+        if {[string match BUF* [[$cell getMaster] getName]]} {
+            set time [latest_below [[$cell findITerm Y] getNet]]
+        } else {
+            set time [late_arrival [$cell getName]/[[$pin getMTerm] getName]]
+        }
+        set latest [expr {max($latest, $time)}]
+    }
+    return $latest
+}
+
+proc gate_sinks_latest {gate} {
+    latest_below [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+}
+
+proc enable_skew {gate launchers} {
+    set capture [late_arrival $gate/CLK]
+    tcl::mathfunc::min {*}[lmap launcher $launchers {
+        expr {$capture - [get_property [get_pins -of_objects [get_cells $launcher] -filter "is_clock == 1"] arrival_max_rise]}
+    }]
+}
+
+set latest [domain_latest]
+set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
+set enable_delays {}
+set delay_count 0
+set worst_before ""
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    dict for {gate entry} $crossing_gates {
+        lassign $entry clock launchers
+        set skew [enable_skew $gate $launchers]
+        if {$round == 0 && ($worst_before eq "" || $skew < $worst_before)} { set worst_before $skew }
+        if {$skew >= -$enable_skew_aim} continue
+        if {[gate_sinks_latest $gate] + $enable_delay_step / 2 > $tree_latest} continue
+        set count [expr {[dict exists $enable_delays $gate] ? [dict get $enable_delays $gate] : 0}]
+        set inst [$block findInst $gate]
+        insert_buffer -load_pins [list $gate/CLK] -buffer_cell BUFx2_ASAP7_75t_SL \
+            -location [microns [centre_of [$inst getBBox]]] \
+            -buffer_name enable_delay_$delay_count -net_name enable_delay_net_$delay_count
+        incr delay_count
+        dict set enable_delays $gate [expr {$count + 1}]
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+set remaining [lsort -real -index 1 [lmap {gate entry} $crossing_gates { list $gate [enable_skew $gate [lindex $entry 1]] }]]
+set worst_after [lindex $remaining 0 1]
+foreach entry [lrange $remaining 0 4] {
+    lassign $entry gate skew
+    set clock [lindex [dict get $crossing_gates $gate] 0]
+    puts [format "%s: enable skew %.1f ps, registers latest %.1f ps against %.1f ps in %s, %d delay buffers" $gate $skew \
+        [gate_sinks_latest $gate] [dict get $latest $clock] $clock \
+        [expr {[dict exists $enable_delays $gate] ? [dict get $enable_delays $gate] : 0}]]
+}
+puts [format "crossing enables: worst late skew at the slow corner %.1f ps before, %.1f ps after, %d delay buffers on %d gate copies" \
+    $worst_before $worst_after [tcl::mathop::+ 0 {*}[dict values $enable_delays]] [dict size $enable_delays]]
 
 # insertion of the related trees
 # With both corners loaded, a pin's late arrival is that of the slow corner and its early arrival

@@ -35,6 +35,10 @@ set trunk_move_limit 1.0
 # a buffer below it.
 set clock_gate_group_size 24
 set clock_gate_group_span 40.0
+# A copy behind an enable from another domain gets buffers of about 15 ps ahead of its clock pin
+# until its worst enable pair is within 35 ps late at SS.
+set enable_skew_aim 35
+set enable_delay_step 15
 
 # routing
 set min_routing_layer M2
