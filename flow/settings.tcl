@@ -39,6 +39,8 @@ set clock_gate_group_span 40.0
 # until its worst enable pair is within 35 ps late at SS.
 set enable_skew_aim 35
 set enable_delay_step 15
+# Each forwarded clock pin is tuned to within 5 ps of the mean of its port registers at SS.
+set forward_offset_bound 5
 
 # routing
 set min_routing_layer M2
