@@ -10,7 +10,8 @@ a clean checkout. Runs h7 and h8 rebuild the
 layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
 and i1 and i2 bring the changes together from the present RTL. Runs h9 to h11
 rebuild the layout of r1 from its RTL with changes to the shift hold repair and
-the hold margins, each in about 5 minutes on 8 threads. Each run that
+the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
+clock trees of r2 from its placement. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -436,6 +437,18 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,204
      - 68,493 / 82,494
      - signoff-r2
+   * - c1
+     - gate-enable-skew
+     - Clock gate copies balanced against crossing enables, forwarded clocks tuned, trunk rule dropped, r2 placement
+     - finish
+     - +148.6, +149.6, +147.8
+     - 0
+     - +10.4
+     - 65 edges
+     - 0
+     - -
+     - 68,493 / 83,659
+     - gate-enable-skew
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -481,3 +494,5 @@ Each record below has a file of its own in this folder under its name.
   its release run.
 * signoff-runtime: runs a1 and a2, the run time of the sign-off command's port
   audit, its time-out and the sign-off job count.
+* gate-enable-skew: run c1, crossing skew at clock gate enables with OCV, the
+  forwarded clocks and the trunk rule.
