@@ -160,6 +160,13 @@ gates, and a register pair on the hold side::
     clk_m clk_w mid  -41.1 setup  -73.4 hold   -8.8  u_core.g_unit[3].u_unit.u_checker.feed_write$_DFFE_PP_ -> u_core.g_unit[3].u_unit.u_window.u_data_gate.u_icg (gate)
     clk_i clk_m mid  +33.8 setup   -3.4 hold  +70.9  u_core.g_feed[1].u_port.main_seq[30]$_DFF_P_ -> u_core.g_unit[1].u_unit.u_state.held_seq[30]$_DFF_P_
 
+The clock report that judges every timed pair with OCV, both sides and
+within each domain too, gives CLOCK REPORT PASS on c1 at both corners, with
+the same crossing figures. Its closest pair lies inside ``clk_m``, an enable
+into a copy of a head gate at -76.3 ps on the setup side at SS::
+
+    clk_m clk_m   -76.3   -39.9  30.1  318.3  264.4  212.0  254.6 u_core.u_beat_phase.check_cycle$_DFF_P_ u_core.g_unit[4].u_unit.u_head.u_head_gate.u_icg_leaf_13 (clock gate)
+
 The design-rule repair of the ECO found 1,020 slew and capacitance violations
 on the routed wires (967 in r2) and left none. Global routing had 65 gcell
 edges over the adjusted capacity, and detailed routing left no DRC.
@@ -172,7 +179,7 @@ registers of each forwarded clock within 30 ps of their mean, and the balanced
 copies widened that spread from 21.4 to 26.5 ps for ``clk_i_out_west`` and
 from 0.8 to 17.6 ps for ``clk_i_out_east`` at SS. The skew within ``clk_w``
 and ``clk_m`` rose, and the OCV bound now stays 5 to 6 ps inside 80 ps. The
-``clk_w`` insertion keeps 19 ps on its limit. Pairs inside one domain that end
-at a clock gate enable were not judged, as in the clock report of r2. The
+``clk_w`` insertion keeps 19 ps on its limit. Enables inside one domain are
+not balanced by the tree step, and the closest of them keeps 3.7 ps. The
 equivalence check has not seen the delay buffers, and the scan shift and
 four-state runs were not repeated.
