@@ -24,6 +24,25 @@ set south_pin_gap 2.0
 # placement
 set place_density 0.60
 
+# spare cells
+# Each cluster holds these cells with every input on one tie cell. 80 clusters give 800 spares,
+# about 1% of the placed cells. The kit has no mux, so AO22 with a spare inverter on its select
+# serves as one. Drives are x1 outside the don't-use list, and x2 for the inverter, which an ECO
+# often takes as a buffer. RVT keeps the spares' leakage low and out of the SLVT share.
+set spare_clusters 80
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_cluster_cells {
+    inv INVx2_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    ao22 AO22x1_ASAP7_75t_R 1
+    flop DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_tiles 8
+set spare_clearance 1.0
+
 # clock tree
 # Skew and slew bounds are the specification's. A clock cell keeps 2 um from a macro's halo or a
 # fence, and a trunk cell may move at most 1 um in legalization.
