@@ -21,6 +21,13 @@ read_spef $final/$design_top.spef
 report_corner_slack
 report_clock_skew
 report_design_area
+
+# spare cells by kind
+set spare_counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} { dict incr spare_counts $kind }
+}
+puts "spares: [join [lmap {kind count} $spare_counts { list $kind $count }] {, }]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # constraints
