@@ -70,7 +70,7 @@ $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): $(CI_DIR)/ci-pla
 # Each check of the project's own is seen to fail on a broken input. These cases run here, outside
 # CI, and their last run is recorded in the runs.
 OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views model-faults \
-	test-power-up test-clock-gate-liberty
+	test-power-up test-clock-gate-liberty test-spares
 test-own-checks:
 	@passed=0; failed=0; failures=""; \
 	for test in $(OWN_CHECK_TESTS); do \
@@ -84,7 +84,7 @@ test-own-checks:
 # Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/itasca_seq
-OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-utilization check-views
+OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-utilization check-views check-spares
 signoff: finish handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \

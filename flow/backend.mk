@@ -142,6 +142,24 @@ test-check-views: $(HANDOFF_VIEWS)
 	@grep -q "^VIEWS FAIL" $(BROKEN_VIEWS)/check_views.log
 	@echo "the view check rejects the broken parasitics and abstract"
 
+# spare cells
+.PHONY: check-spares test-spares
+CHECK_SPARES = $(PYTHON_EXE) scripts/check_spares.py $(CHECK_LEFS) --settings flow/settings.tcl
+
+check-spares: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(CHECK_SPARES) $(FINAL_DIR)/$(DESIGN_TOP).def
+
+# The check must name the spare flop taken out of a copy of the final layout.
+BROKEN_SPARES := $(FLOW_DIR)/test_checks/spares
+test-spares: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(BROKEN_SPARES)
+	awk '/^ *- spare_flop_17 /{skip=1} !skip{print} skip && /;$$/{skip=0}' \
+		$(FINAL_DIR)/$(DESIGN_TOP).def > $(BROKEN_SPARES)/spare_removed.def
+	$(CHECK_SPARES) $(BROKEN_SPARES)/spare_removed.def > $(BROKEN_SPARES)/check.log 2>&1; test $$? -eq 1
+	@grep -q "^FAIL: spare_flop_17 is missing" $(BROKEN_SPARES)/check.log \
+		|| { cat $(BROKEN_SPARES)/check.log; echo "missed: the spare flop taken out"; exit 1; }
+	@echo "the spare check rejects the layout without spare_flop_17"
+
 # The view as a black box against flat timing of the routed block, port by port, at SS and FF
 INTERFACE_DIR = $(FLOW_DIR)/interface_timing
 .PHONY: interface-timing
