@@ -19,7 +19,7 @@ try:
     layout = Layout(arguments.def_file)
     sizes = lef_sizes(arguments.lef)
     flow = settings(arguments.settings)
-    cells, macros = cell_area(layout, sizes)
+    cells, macros = cell_area(layout, sizes, with_spares=False)
     target = float(flow["core_utilization"])
     channel = float(flow["window_channel"])
     edge_gap = float(flow["egress_edge_gap"])

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the placed standard cells, against the specification's ceiling."""
+"""Share of SLVT cells among the placed standard cells, spare cells left out, against the specification's ceiling."""
 
 import argparse
 import sys
 
-from layout_views import PHYSICAL_CELLS, CheckError, Layout, fail_unreadable
+from layout_views import PHYSICAL_CELLS, SPARE_CELLS, CheckError, Layout, fail_unreadable
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("def_file")
@@ -17,9 +17,13 @@ except CheckError as error:
     fail_unreadable(error)
 
 counts = {"R": 0, "L": 0, "SL": 0}
-for component in layout.components.values():
+spares = 0
+for name, component in layout.components.items():
     master = component["master"]
     if PHYSICAL_CELLS.match(master) or master.startswith("fakeram"):
+        continue
+    if SPARE_CELLS.match(name):
+        spares += 1
         continue
     flavour = master.rsplit("_", 1)[-1]
     if flavour not in counts:
@@ -30,6 +34,7 @@ total = sum(counts.values())
 if not total:
     fail_unreadable("no standard cells in the layout")
 share = counts["SL"] / total
+print(f"left out: {spares} spare cells")
 print(f"cells {total}: RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} ({100 * share:.1f}%)")
 if share > arguments.limit:
     print(f"FAIL: SLVT share above {100 * arguments.limit:.0f}%")

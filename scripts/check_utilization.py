@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Placed utilization (cells, taps and macros over the core) against the starting target."""
+"""Placed utilization (cells, taps and macros over the core, spare cells left out) against the starting target."""
 
 import argparse
 import sys
 
-from layout_views import CheckError, Layout, cell_area, fail_unreadable, lef_sizes
+from layout_views import CheckError, Layout, cell_area, fail_unreadable, lef_sizes, spare_cells
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("def_file")
@@ -15,7 +15,9 @@ arguments = parser.parse_args()
 
 try:
     layout = Layout(arguments.def_file)
-    cells, macros = cell_area(layout, lef_sizes(arguments.lef))
+    sizes = lef_sizes(arguments.lef)
+    cells, macros = cell_area(layout, sizes, with_spares=False)
+    spare_count, spare_area = spare_cells(layout, sizes)
 except CheckError as error:
     fail_unreadable(error)
 
@@ -23,6 +25,7 @@ x0, y0, x1, y1 = layout.core
 core = (x1 - x0) * (y1 - y0)
 utilization = (cells + macros) / core
 print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cells:.0f} um2, macros {macros:.0f} um2")
+print(f"left out: {spare_count} spare cells, {spare_area:.0f} um2")
 print(f"utilization {100 * utilization:.1f}% against {100 * arguments.target:.0f}% +- {100 * arguments.tolerance:.0f} points")
 if abs(utilization - arguments.target) > arguments.tolerance:
     print("FAIL: utilization outside the tolerance")

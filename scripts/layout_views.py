@@ -113,31 +113,47 @@ def lef_sizes(paths):
 
 
 def settings(path):
-    """The 'set NAME VALUE' lines of a Tcl settings file."""
+    """The 'set NAME VALUE' lines of a Tcl settings file; a braced value may span lines."""
     if not os.path.isfile(path):
         raise CheckError(f"{path} does not exist")
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip("{}")
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+        values[match.group(1)] = match.group(2).strip("{}").strip()
     return values
 
 
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare cells and their ties wait for later metal-only changes and count in no size figure.
+SPARE_CELLS = re.compile(r"^spare_")
 
-def cell_area(layout, sizes, with_physical=True):
+
+def cell_area(layout, sizes, with_physical=True, with_spares=True):
     """Standard-cell and macro area of a layout in um2."""
     cells = 0.0
     macros = 0.0
-    for component in layout.components.values():
+    for name, component in layout.components.items():
         master = component["master"]
         if master not in sizes:
             raise CheckError(f"no LEF size for {master}")
         width, height, block = sizes[master]
         if block:
             macros += width * height
-        elif with_physical or not PHYSICAL_CELLS.match(master):
+        elif (with_physical or not PHYSICAL_CELLS.match(master)) and (with_spares or not SPARE_CELLS.match(name)):
             cells += width * height
     return cells, macros
+
+
+def spare_cells(layout, sizes):
+    """Count and area in um2 of the spare cells and their ties."""
+    count = 0
+    area = 0.0
+    for name, component in layout.components.items():
+        if not SPARE_CELLS.match(name):
+            continue
+        if component["master"] not in sizes:
+            raise CheckError(f"no LEF size for {component['master']}")
+        width, height, _ = sizes[component["master"]]
+        count += 1
+        area += width * height
+    return count, area
