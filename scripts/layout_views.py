@@ -87,7 +87,8 @@ class Layout:
 
         self.nets = {}
         for tokens in statements(text, "NETS"):
-            joined = " ".join(tokens)
+            # Connections stand before the first option, ahead of any routed points.
+            joined = " ".join(tokens).split(" + ")[0]
             self.nets[tokens[1]] = re.findall(r"\( (\S+) (\S+) \)", joined)
 
         self.special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHIELD)? ?(M\d+) \d+", text))
