@@ -443,6 +443,28 @@ set clock_tree_options [list -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75
 hook clock_tree_options
 clock_tree_synthesis {*}$clock_tree_options
 
+# spare flops
+# Each goes just west of its cluster's tie cell, with clock and data on the tie net. They stay
+# free of dont_touch, which on a register stops the tree builder in any later rebuild of the
+# trees, and no repair takes a flop whose pins are all tied or open.
+set flop_master [[ord::get_db] findMaster $spare_flop_cell]
+set spare_flops 0
+foreach tie [$block getInsts] {
+    if {![regexp {^spare_tie_([0-9]+)$} [$tie getName] -> cluster]} continue
+    set net [$block findNet spare_tie_net_$cluster]
+    set flop [odb::dbInst_create $block $flop_master spare_flop_$cluster]
+    [$flop findITerm D] connect $net
+    [$flop findITerm CLK] connect $net
+    lassign [$tie getLocation] x y
+    $flop setLocation [expr {$x - [$flop_master getWidth]}] $y
+    $flop setPlacementStatus PLACED
+    incr spare_flops
+}
+
+# tie nets kept from here on
+set_dont_touch [get_nets spare_tie_net_*]
+puts "spares: flop $spare_flops"
+
 # SRAM clock pins back on the tree
 # Each SRAM gets its own buffer right at its clock pin (25 fF, at the far end of the macro's edge),
 # fed from the first net above its slot registers' leaf that is still on the SRAM's own ungated

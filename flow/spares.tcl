@@ -118,7 +118,7 @@ foreach tile [lsort -dictionary $tiles] {
 }
 
 # clusters
-# Each cluster is laid out as one row of cells from its tie cell eastward, so that legalization
+# Each cluster is laid out as one row of gates from its tie cell eastward, so that legalization
 # moves it little. Every input is on the tie cell and every output is left open.
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
 set kind_count {}
@@ -149,10 +149,9 @@ foreach location $locations {
 }
 global_connect
 
-# The gates, ties and tie nets are kept from repair. The flops are not, because a dont_touch
-# register stops the tree builder, and nothing repairs a flop whose pins are all tied or open.
-set_dont_touch [get_cells -quiet {spare_tie_* spare_inv_* spare_nand2_* spare_nor2_* spare_aoi21_* spare_aoi22_* spare_ao22_*}]
-set_dont_touch [get_nets spare_tie_net_*]
+# Gates and ties are kept from repair, and the tie nets once the spare flops join them after the
+# clock trees.
+set_dont_touch [get_cells spare_*]
 
 set spare_area 0.0
 foreach inst [$block getInsts] {

@@ -36,6 +36,7 @@ try:
     if not entries or len(entries) % 3:
         raise CheckError("spare_cluster_cells is not a list of kind, cell and count")
     kinds = [(kind, cell, int(count) * clusters) for kind, cell, count in zip(entries[0::3], entries[1::3], entries[2::3])]
+    kinds.append(("flop", flow["spare_flop_cell"], clusters))
 except (CheckError, KeyError, ValueError, OSError) as error:
     fail_unreadable(f"cannot read the layout or the settings: {error}")
 
