@@ -1091,6 +1091,115 @@ crowded one. Its pins use the horizontal layers M4 (48 nm track pitch) and M6
 M6. The integration notes give each group's span and layer on the routed
 layout.
 
+Spare cells
+-----------
+
+The layout carries spare gates and flops so that a later change of function
+can be made in the metal layers alone. They come in 80 clusters of ten cells,
+each cluster on one tie cell, so there are 800 spares, about 1% of the placed
+cells. The kit has no mux, so an AO22 with a spare inverter on its select
+serves as one. Drives are x1, the smallest outside the don't-use list, and x2
+for the inverter, which a change often needs as a buffer. Every spare is RVT,
+which keeps its leakage low. The counts and cells are set in the flow's
+settings.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 14 34 16 16 20
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Count
+     - Area (um2)
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 160
+     - 9.33
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 160
+     - 14.00
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 160
+     - 14.00
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 80
+     - 9.33
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 80
+     - 11.66
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 80
+     - 10.50
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - 80
+     - 23.33
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 80
+     - 3.50
+   * - All
+     -
+     - 11
+     - 880
+     - 95.64
+
+The spare gates and tie cells are placed right after global placement, so that
+the legalization of the placement stage takes them with every other cell. The
+core is cut into
+an 8 by 8 grid of tiles about 25.3 um wide. The keep-outs are the macros with
+their halos and the channel fences, each widened by 1 um, and a tile counts as
+open when at least a quarter of its points on a 2 um grid lie outside them.
+Every open tile gets one cluster, and the clusters left over are shared out
+among the open tiles in proportion to the registers that global placement put
+in each. Inside a tile the registers are sorted along their longer spread and
+cut into equal slices, one per cluster, and each cluster goes to the open
+point nearest the centroid of its slice. The gates of a cluster are set in one
+row east of the tie cell, so legalization moves them little. The spare flops
+join their clusters just west of the tie cells once the clock trees are built,
+so that the tree builder never sees a register outside the trees. No spare
+stands in a channel or a macro's halo.
+
+Every input of a cluster's cells is held low by its tie cell (``TIELO``), and
+every output is left open. The gates and tie cells are dont_touch from
+placement on, and the tie nets from the moment the flops join them, so that no
+repair removes, sizes or buffers them. The flops are not, because the tree
+builder stops at a dont_touch register. With clock and data tied low a spare
+flop starts and ends no timing path, so repair leaves it alone, and its clock
+pin is on the tie net rather than on any clock net.
+
+A spare is named ``spare_<kind>_<n>``, numbered from 0 for each kind in
+cluster order, and the tie cell and net of cluster ``n`` are ``spare_tie_<n>``
+and ``spare_tie_net_<n>``. A frozen comparison can therefore list them all as
+``spare_*``. The utilization, SLVT and floorplan checks leave the spares out
+and say how many they left out, and ``make check-spares`` finds every spare of
+the settings in the final DEF, placed, tied and with its output open.
+
+A change takes the spare nearest the logic that it alters. Its inputs come off
+the tie net and join their new nets, the inputs that it does not use stay
+tied, and its output is wired to its loads. For a spare flop, ``CLK`` comes off
+the tie net and joins the nearest leaf net of the tree of the wanted clock,
+that is, the net of a leaf buffer or clock gate copy that already clocks
+registers of that clock beside the spare. The leaf then has one more load, so
+the change is checked again with extracted parasitics for that leaf's
+insertion and skew and for setup and hold of the new paths at both corners.
+A spare flop has no scan input and stays out of the chains, so the change
+notes the register that scan does not reach.
+
 
 Clock structure
 ===============
