@@ -216,3 +216,30 @@ setup-paths:
 		|| { tail -20 $(REPORT_DIR)/setup_paths.log; exit 1; }
 	@grep -q "^SETUP PATHS written" $(REPORT_DIR)/setup_paths.log
 	@cat $(REPORT_DIR)/setup_paths.txt
+
+# Hold checks and hold buffers of a final layout, in $(HOLD_REPORT_DIR); both read the layout as
+# it stands and rebuild nothing, so an older layout can be judged with the constraints it was built with.
+HOLD_REPORT_DIR ?= $(REPORT_DIR)
+HOLD_SDC ?= constraints/itasca_seq.func.sdc
+HOLD_STAGES := cts_tree cts route eco_func eco
+HOLD_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP)
+.PHONY: hold-checks hold-breakdown
+
+# SI and D pins of the scan flops with a hold check, in both modes at FF
+hold-checks:
+	@mkdir -p $(HOLD_REPORT_DIR)
+	@for mode in func shift; do \
+		sdc=$$([ $$mode = func ] && echo $(HOLD_SDC) || echo constraints/itasca_seq.shift.sdc); \
+		$(HOLD_LAYOUT) MODE=$$mode SDC=$$sdc sta -no_splash -exit scripts/hold_checks.tcl \
+			> $(HOLD_REPORT_DIR)/hold_checks_$$mode.log 2>&1 || { tail -20 $(HOLD_REPORT_DIR)/hold_checks_$$mode.log; exit 1; }; \
+		grep "^hold checks" $(HOLD_REPORT_DIR)/hold_checks_$$mode.log || exit 1; done
+
+# Each buffer belongs to the repair session of the first stage database that holds it.
+hold-breakdown:
+	@mkdir -p $(HOLD_REPORT_DIR)
+	@for stage in $(HOLD_STAGES); do test -s $(FLOW_DIR)/$$stage.def || { echo "missing $(FLOW_DIR)/$$stage.def"; exit 1; }; \
+		awk -v stage=$$stage '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ {print $$2, stage}' \
+			$(FLOW_DIR)/$$stage.def; done | awk '!seen[$$1]++' > $(HOLD_REPORT_DIR)/hold_sessions.txt
+	@$(HOLD_LAYOUT) SDC=$(HOLD_SDC) HOLD_SESSIONS=$(HOLD_REPORT_DIR)/hold_sessions.txt sta -no_splash -exit scripts/hold_breakdown.tcl \
+		> $(HOLD_REPORT_DIR)/hold_breakdown.log 2>&1 || { tail -20 $(HOLD_REPORT_DIR)/hold_breakdown.log; exit 1; }
+	@grep "^hold " $(HOLD_REPORT_DIR)/hold_breakdown.log

@@ -1,0 +1,51 @@
+# Hold checks of the scan flops' SI and D pins in one mode at the fast corner
+
+set layout $::env(LAYOUT)
+set mode $::env(MODE)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/itasca_seq.$mode.sdc"}]
+sta::set_thread_count $::env(THREADS)
+
+# fast corner
+foreach library [concat [lmap library $::env(SLOW_LIBS) { string map {_SS_ _FF_} $library }] $::env(MACRO_LIBS)] {
+    read_liberty $library
+}
+read_verilog $layout.v
+link_design $::env(DESIGN_TOP)
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef ${layout}_fast.spef
+puts "loaded [clock format [clock seconds]]"
+
+# chain heads
+# A head is an SI pin at which a path from a scan_in port ends.
+set heads [lsort -unique [lmap path [find_timing_paths -from [get_ports scan_in*] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+}]]
+
+# pins with a hold check
+# A pin keeps a hold check when some hold path ends on it.
+proc checked {pins} {
+    set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    lsort -unique [lmap path $paths { get_full_name [get_property $path endpoint] }]
+}
+
+set flops [get_cells -filter "ref_name =~ SDF*" *]
+set scan_inputs [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
+set data_inputs [get_pins -of_objects $flops -filter "lib_pin_name == D"]
+set scan_checked [checked $scan_inputs]
+set data_checked [checked $data_inputs]
+set hops_checked [lsort [lmap pin $scan_checked { expr {$pin in $heads ? [continue] : $pin} }]]
+set heads_checked [lsort [lmap pin $scan_checked { expr {$pin in $heads ? $pin : [continue]} }]]
+
+puts [format "hold checks %s: %d scan flops, SI %d of %d (chain heads %d of %d, hops %d of %d), D %d of %d" $mode \
+    [llength $flops] [llength $scan_checked] [llength $scan_inputs] [llength $heads_checked] [llength $heads] \
+    [llength $hops_checked] [expr {[llength $scan_inputs] - [llength $heads]}] [llength $data_checked] [llength $data_inputs]]
+
+# SI pins that the functional constraints name against the chain hops found by timing
+if {[info exists scan_hops]} {
+    set named [lsort [lmap pin $scan_hops { get_full_name $pin }]]
+    set hops [lsort [lmap pin $scan_inputs { expr {[get_full_name $pin] in $heads ? [continue] : [get_full_name $pin]} }]]
+    puts [format "hold checks %s: %d SI pins named by the constraints, %d chain hops, %s" $mode [llength $named] \
+        [llength $hops] [expr {$named eq $hops ? "the same pins" : "NOT the same pins"}]]
+}
