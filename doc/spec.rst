@@ -943,6 +943,12 @@ clocks and which the muxes bypass in shift mode. The state after shifting is
 arbitrary, so both resets must be applied before the block returns to
 functional use.
 
+Only these two modes are timed. No capture mode is defined, so the hold checks
+that the shift mode keeps on the flops' functional D pins stand for the
+stuck-at capture pulse on ``scan_clk``. In ``func``, ``scan_en`` is low and an
+SI pin selects nothing, so the chain hops carry no hold check there, while the
+first flop of each chain keeps its check against its ``scan_in`` port.
+
 
 Floorplan
 =========
