@@ -19,15 +19,17 @@ report_checks -path_delay min -group_path_count 5 -format end -scenes shift_fast
 
 # repair
 # On a routed block the fillers make room for the hold buffers and the touched nets are routed
-# again. The delay cells stay barred here: freed in run h9, they saved 146 buffers in this repair
-# after the tree, but the functional repairs after routing then added 517 more than in run h10.
+# again. The delay cells are freed here as in the functional repairs, since the chain hops now get
+# their hold buffers only in this repair.
 set hold_margin [expr {$routed ? $hold_margin_shift_routed : $hold_margin_shift_placed}]
 if {[worst_slack -min -scene shift_fast] < $hold_margin} {
     if {$routed} {
         remove_fillers
         global_route -start_incremental
     }
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
     detailed_placement
     if {$routed} {
         global_route -end_incremental
