@@ -230,7 +230,7 @@ hold-checks:
 	@mkdir -p $(HOLD_REPORT_DIR)
 	@for mode in func shift; do \
 		sdc=$$([ $$mode = func ] && echo $(HOLD_SDC) || echo constraints/itasca_seq.shift.sdc); \
-		$(HOLD_LAYOUT) MODE=$$mode SDC=$$sdc sta -no_splash -exit scripts/hold_checks.tcl \
+		$(HOLD_LAYOUT) MODE=$$mode SDC=$$sdc $(PNR_RUN) scripts/hold_checks.tcl \
 			> $(HOLD_REPORT_DIR)/hold_checks_$$mode.log 2>&1 || { tail -20 $(HOLD_REPORT_DIR)/hold_checks_$$mode.log; exit 1; }; \
 		grep "^hold checks" $(HOLD_REPORT_DIR)/hold_checks_$$mode.log || exit 1; done
 

@@ -3,19 +3,25 @@
 set layout $::env(LAYOUT)
 set mode $::env(MODE)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/itasca_seq.$mode.sdc"}]
-sta::set_thread_count $::env(THREADS)
 
-# fast corner
+# final layout at the fast corner
+# The layout is read as DEF into the router's timer, which passes the shift clock through clock
+# gates whose test enable is held at 1, where the open timer stops it.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
 foreach library [concat [lmap library $::env(SLOW_LIBS) { string map {_SS_ _FF_} $library }] $::env(MACRO_LIBS)] {
     read_liberty $library
 }
-read_verilog $layout.v
-link_design $::env(DESIGN_TOP)
+read_def $layout.def
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef ${layout}_fast.spef
-puts "loaded [clock format [clock seconds]]"
 
 # chain heads
 # A head is an SI pin at which a path from a scan_in port ends.
