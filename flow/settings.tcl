@@ -82,9 +82,8 @@ set setup_margin_routed 5
 
 # hold repair
 # At the fast corner HB4xp67 delays about 40 ps and BUFx2 about 15 ps on a short wire, for 1.4 times
-# the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. The
-# functional hold repairs free them around their own calls, so that synthesis and setup repair
-# never take them.
+# the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. Every hold
+# repair frees them around its own call, so that synthesis and setup repair never take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Hold margins on routed wires are the flow's largest optimism against sign-off where a margin acts
 # (3.5 ps in both modes, in the router's own timer on the layout of run r1) plus 6 ps, by which a
