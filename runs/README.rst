@@ -11,7 +11,8 @@ layout of s3 from its synthesis with a new floorplan, scan stitching and grid,
 and i1 and i2 bring the changes together from the present RTL. Runs h9 to h11
 rebuild the layout of r1 from its RTL with changes to the shift hold repair and
 the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
-clock trees of r2 from its placement. Each run that
+clock trees of r2 from its placement, and runs h12 and h13 rebuild the layout
+of r2 with the chain hops' functional hold checks cut. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -449,6 +450,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - -
      - 68,493 / 83,659
      - gate-enable-skew
+   * - h12
+     - scan-hop-exception
+     - r2's flow with the chain hops' hold checks cut in the functional mode
+     - finish
+     - +161.1, +138.7, +175.9
+     - 0
+     - +11.7
+     - 68 edges
+     - 0
+     - 23,245
+     - 68,493 / 82,853
+     - hold-breakdown
+   * - h13
+     - scan-hop-delay-cells
+     - h12 with the delay cells freed in the shift hold repairs
+     - finish
+     - +160.7, +137.6, +173.1 (flow); sign-off +157.9 (func SS)
+     - 0
+     - +10.9; sign-off +9.4 func, +7.2 shift (FF)
+     - 82 edges
+     - 0
+     - 23,166
+     - 68,493 / 82,429
+     - hold-breakdown
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the

@@ -1,6 +1,10 @@
-=====================================
-Hold buffers of run s3 by their cause
-=====================================
+===========================
+Hold buffers by their cause
+===========================
+
+The tables by endpoint below, for run s3, are replaced by those of section
+"Scan hops in the functional mode", which count the layout of r2 and run h13
+with ``make hold-breakdown``.
 
 The routed layout of run s3 (``build/run3``, the layout the README quotes)
 carries 16,219 hold buffers, 17.2% of its 94,360 placed cells and 1,318.5 um2
@@ -391,3 +395,226 @@ against 69,507), so about 180 flops of its drop come from the RTL change. Its
 shift-mode worst hold, +8.8 ps at a register-file input in the ``hclk``
 domain, is just under the 9 ps margin of the repair, within the 3 ps by which
 the record hold-margins found the flow's shift timing optimistic.
+
+Scan hops in the functional mode
+================================
+
+In the functional mode ``scan_en`` is held at 0, so an SI pin selects nothing,
+yet the scan flop's unconditioned SI check kept a hold check on every chain
+hop there, and the functional repairs buffered it. The functional constraints
+now cut the hold check of every SI pin that the flop before it in the chain
+feeds (16,758 pins), with a written reason, and leave the 16 chain heads timed
+against their ``scan_in`` ports. The constraints find the heads by following
+each ``scan_in`` port through buffers and inverters. The setup checks stay. The
+placed-design audit proves, in each mode, that the flop of every SI pin that
+an exception names has its SE held at 0 by the timer's constant propagation,
+and ``make test-audit`` shows it failing on constraints that leave ``scan_en``
+free. The shift mode keeps its hold checks on the functional D pins, since no
+capture mode is timed and they stand for stuck-at capture on ``scan_clk``
+(specification, section "Modes").
+
+How a buffer is counted
+-----------------------
+
+``make hold-breakdown`` (``scripts/hold_breakdown.tcl`` in the open timer) reads
+the final netlist and fast-corner parasitics with the functional constraints
+that the layout was built with (``HOLD_SDC``). A hold buffer is an instance
+named ``hold`` and a number. Its mode is that of the repair session of the
+first stage database that holds it: functional for ``cts_tree``, ``route`` and
+``eco_func``, shift for ``cts`` and ``eco``. Each buffer is followed through
+any further buffers and inverters to the pins it drives, and each pin gets a
+class:
+
+* SRAM macro input: SRAM pins.
+* SI of a scan flop: a scan hop in shift for a shift buffer. For a functional
+  buffer, the worst functional path into the pin at FF (hold, or setup where
+  the pin has no hold check) gives the launch and capture clocks, within one
+  clock or across clocks.
+* D of a scan flop: functional D in shift for a shift buffer. For a functional
+  buffer, the same worst path gives behind input ports when it starts at a
+  port, a crossing when the launch and capture clocks differ, and other
+  otherwise.
+* Anything else (scan outputs, non-scan cells): other.
+
+A buffer serving pins of several classes counts in the class of most of them,
+a tie going to the class listed first. We did not time each buffer's hold
+slack with and without it, so a buffer that a functional session put on a
+path that shift needed as well counts as functional.
+
+Runs
+----
+
+Synthesis with the new constraints gives the netlist of r2 again. Run h12
+(``build/flow``) rebuilds every stage from it with the new constraints only, on
+4 threads. Run h13 (``build/flow_b``) starts from h12's database after the
+functional repair of the tree and rebuilds the rest on 2 threads. Its functional repair after the tree added 1,968 buffers
+against 2,235 in r2, but the shift repair after it added 1,995 against 1,735,
+and the shift repair after the ECO, which had nothing to do in r2, added 816.
+The hops need about as much hold in shift as they did in the functional mode.
+Until now the functional repairs, which run first and use the delay cells,
+padded them for both modes. With their checks cut, the hops fall to the
+shift repairs, which used plain buffers and repaired the routed hops only
+after the ECO. h12 ended with 5,633 hold buffers, 356 more than r2.
+
+The shift repair now frees the delay cells as the functional repairs do
+(``flow/shift_hold.tcl``). In run h13 it added 1,838 delay cells after the
+tree (1,689 of them HB1xp67) in place of h12's 1,995 buffers, none after the
+ECO, and the layout carries 5,210 hold buffers. The functional repair on global
+routes then added 1,186 (917 in r2), mostly on the port registers.
+
+.. list-table:: Hold buffers by endpoint (``make hold-breakdown``)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Class
+     - r2
+     - r2 um2
+     - h12
+     - h13
+     - h13 um2
+   * - Scan hops, shift
+     - 473
+     - 34.3
+     - 1,038
+     - 721
+     - 42.5
+   * - Scan hops, func, one clock
+     - 681
+     - 40.1
+     - 0
+     - 0
+     - 0
+   * - Scan hops, func, across clocks
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Functional D pins, shift
+     - 1,219
+     - 92.4
+     - 1,711
+     - 1,085
+     - 64.8
+   * - Functional D pins behind input ports, func
+     - 1,173
+     - 96.8
+     - 1,118
+     - 1,520
+     - 117.1
+   * - Crossings among ``clk_w``, ``clk_m``, ``clk_i``, func
+     - 530
+     - 31.5
+     - 549
+     - 666
+     - 39.5
+   * - SRAM pins, both modes
+     - 973
+     - 62.3
+     - 981
+     - 978
+     - 62.4
+   * - Other
+     - 228
+     - 14.7
+     - 236
+     - 240
+     - 14.8
+   * - Total
+     - 5,277
+     - 372.0
+     - 5,633
+     - 5,210
+     - 341.1
+
+The scan hops carry 721 buffers in h13 against 1,154 in r2. The port registers
+and crossings took 483 more, and shift-mode D pins 134 fewer. These follow
+where the tree puts each register against the mean arrival, which moves from
+run to run, so the net gain of 67 buffers and 30.9 um2 is within that spread.
+
+.. list-table:: Scan flops' pins with a hold check at FF (``make hold-checks``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins (of 16,774 each)
+     - r2, old constraints
+     - h13, func
+     - h13, shift
+   * - SI, chain heads
+     - 16 of 16 (both modes)
+     - 16 of 16
+     - 16 of 16
+   * - SI, chain hops
+     - 16,758 (both modes)
+     - 0
+     - 16,758
+   * - D
+     - 16,747 func, 16,751 shift
+     - 16,747
+     - 16,751
+
+The 16,758 SI pins that the constraints name are exactly the chain hops that
+the timer finds (every SI pin less the 16 that a path from ``scan_in`` reaches).
+The D pins without a hold check are as many as before in both modes.
+
+Before and after
+----------------
+
+Sign-off figures come from ``signoff run ... --only slack,sdc,constrained,exceptions``
+on h13 (``build/so_hold``) and, for r2, from its record (signoff-r2), whose
+layout the baseline copy is. Utilization counts cells and macros over the core
+of 41,775 um2, as in the table of the release layout above. Run h12 was not
+signed off.
+
+.. list-table:: Layout of r2 against runs h12 and h13
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r2
+     - h12
+     - h13
+   * - Hold buffers
+     - 5,277
+     - 5,633
+     - 5,210
+   * - Their area (um2)
+     - 372.0
+     - 418.9
+     - 341.1
+   * - Placed cells
+     - 82,494
+     - 82,853
+     - 82,429
+   * - Cell area (um2)
+     - 12,670
+     - 12,711
+     - 12,632
+   * - Utilization, cells and macros over the core
+     - 55.54%
+     - 55.64%
+     - 55.45%
+   * - Hold WNS at FF, func / shift (sign-off, ps)
+     - +10.2 / +10.2
+     - not run
+     - +9.4 / +7.2
+   * - Setup WNS, func SS (sign-off, ps)
+     - +170.9
+     - not run
+     - +157.9
+   * - Power on the workload (TT)
+     - 74.4 mW
+     - not run
+     - POWER
+
+The sign-off ``slack`` check passed all 42 items on h13. Its worst functional
+hold is at an SRAM data input (``u_core.g_unit[3].u_unit.u_window.u_sram.u_macro/wd_in[32]``,
++9.4 ps), and its worst shift hold on a chain hop in unit 3's head
+(``u_head.u_second_bank.g_entry[0].stored[73]``, SI, +7.2 ps), which the
+flow repaired to its 10 ps margin with delay cells. That is 2.8 ps of
+optimism, within the 3.5 ps of the record hold-margins, but it leaves less
+room than r2. The worst setup path, +157.9 ps at SS, runs from
+``u_state.expected[9]`` to ``u_state.request_limit[14]`` in unit 4 on
+``clk_m``, through about 25 logic cells and no hold buffer. In the flow ``clk_m``
+setup fell from +197.7 ps in r2 to +137.6 ps already in h12, so it follows the
+new placement and tree rather than the delay cells of h13.
