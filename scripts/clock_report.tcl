@@ -1,4 +1,4 @@
-# Clock insertion, skew within each domain, forwarded clocks and skew at every crossing register pair, at one corner
+# Clock insertion, trunk, skew within each domain, forwarded clocks and skew at every crossing register pair, at one corner
 
 set corner $::env(CLOCK_REPORT_CORNER)
 set platform $::env(PLATFORM_DIR)
@@ -126,6 +126,28 @@ foreach clock $domains {
 
 puts "sinks measured after [expr {[clock seconds] - $::started}] s"
 
+# trunk
+# The trunk ends at the functional input of the clk_w root mux, the one input that carries clk_w.
+set root_inputs {}
+foreach pin [get_pins -quiet u_clock_root.u_mux_w.u_cell/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach clock [get_property $pin clocks] {
+        if {[get_full_name $clock] eq "clk_w"} { lappend root_inputs $pin }
+    }
+}
+if {[llength $root_inputs] != 1} {
+    miss "trunk: [llength $root_inputs] inputs of u_clock_root.u_mux_w.u_cell carry clk_w, one expected"
+} else {
+    set root_input [lindex $root_inputs 0]
+    set late [late_latency $root_input]
+    set early [get_property $root_input arrival_min_rise]
+    if {$late eq "" || ![string is double -strict $early] || abs($early) > 1e6} {
+        miss "trunk: no clock arrival at [get_full_name $root_input]"
+    } else {
+        note [format "trunk     clk_w  pin to %s  late %6.1f  early %6.1f" [get_full_name $root_input] $late $early]
+    }
+}
+
 # forwarded clocks
 # Each forwarded clock is held against the mean arrival at the registers of the ports it times,
 # which is what the port budgets count from. Its high pulse is the clk_w high phase by design.
@@ -137,7 +159,11 @@ proc port_registers {patterns} {
     foreach cell [get_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -only_cells] {
         lappend cells [get_full_name $cell]
     }
-    lsort -unique [lmap cell $cells { expr {[dict exists $::sink_latency $cell] ? $cell : [continue]} }]
+    set registers {}
+    foreach cell [lsort -unique $cells] {
+        if {[dict exists $::sink_latency $cell]} { lappend registers $cell }
+    }
+    return $registers
 }
 
 note "forwarded clocks: pin arrival against the mean arrival at its port registers, and the high pulse at the pin, midway and narrowest (early fall less late rise)"
@@ -251,8 +277,14 @@ if {![llength $pairs]} {
     miss "no crossing register pair found"
 } else {
     set pairs [lsort -real -decreasing -index 0 $pairs]
-    set over [llength [lmap pair $pairs { expr {[lindex $pair 0] > [dict get $limits crossing] ? 1 : [continue]} }]]
-    set gates_over [llength [lmap pair $gate_pairs { expr {[lindex $pair 0] > [dict get $limits crossing] ? 1 : [continue]} }]]
+    set over 0
+    foreach pair $pairs {
+        if {[lindex $pair 0] > [dict get $limits crossing]} { incr over }
+    }
+    set gates_over 0
+    foreach pair $gate_pairs {
+        if {[lindex $pair 0] > [dict get $limits crossing]} { incr gates_over }
+    }
     note [format "crossing pairs %d, of which %d to clock gate enables; %d over the limit, %d of them to clock gate enables" \
         [llength $pairs] [llength $gate_pairs] $over $gates_over]
     note "worst twenty pairs: launch clock, capture clock, skew, launch arrival, capture arrival, launch register, capture register or clock gate"
