@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs the clock report at the slow and fast corners, each in a session of its own, and joins them.
 # Usage: scripts/clock_report.sh --def DEF [--spef SPEF] --out REPORT [--sdc SDC] [--limit NAME=PS]...
-# Limits: clk_w, clk_m, clk_i (insertion), skew (within a domain), crossing (per register or clock gate pair).
+# Limits: clk_w, clk_m, clk_i (insertion), skew (pairs within a domain), crossing (pairs between domains).
 set -u
 
 def="" spef="" out="" sdc="constraints/itasca_seq.func.sdc" limits=""
@@ -27,21 +27,22 @@ tool="${CLOCK_REPORT_TOOL:-openroad}"
 work="$(dirname "$out")/clock_report"
 mkdir -p "$work"
 
-# corners side by side
+# corners side by side, two threads each
 for corner in slow fast; do
     rm -f "$work/$corner.txt" "$work/${corner}_pairs.txt"
     CLOCK_REPORT_CORNER=$corner CLOCK_REPORT_DEF="$def" CLOCK_REPORT_SPEF="$spef" CLOCK_REPORT_SDC="$sdc" \
     CLOCK_REPORT_LIMITS="$limits" CLOCK_REPORT_OUT="$work/$corner.txt" CLOCK_REPORT_PAIRS="$work/${corner}_pairs.txt" \
-        "$tool" -exit -no_splash scripts/clock_report.tcl > "$work/$corner.log" 2>&1 &
+        "$tool" -exit -no_splash -threads 2 scripts/clock_report.tcl > "$work/$corner.log" 2>&1 &
 done
 wait
 
 # A corner passes only with its own verdict line; a crash or a cut report is a miss.
 verdict=PASS
 {
-    echo "Clock insertion, skew, forwarded clocks and crossing skew of the routed block"
+    echo "Clock insertion, trunk, forwarded clocks and the skew of every timed register pair of the routed block, with OCV"
     echo "layout $def"
     echo "limits in ps: clk_w 350, clk_m 420, clk_i 420, skew 80, crossing 80${limits:+; given on the command line:$limits}"
+    echo "a skew or crossing limit holds the setup side of each pair at or above minus the limit and its hold side at or below it"
     for corner in slow fast; do
         echo
         if [ -f "$work/$corner.txt" ]; then cat "$work/$corner.txt"; fi
@@ -54,5 +55,5 @@ verdict=PASS
     echo "pairs: $work/slow_pairs.txt, $work/fast_pairs.txt"
     echo "CLOCK REPORT $verdict"
 } > "$out"
-cat "$out" | grep -E "^(insertion|skew|forwarded|crossing|FAIL|VERDICT|CLOCK)"
+cat "$out" | grep -E "^(insertion|trunk|skew|forwarded|crossing|FAIL|VERDICT|CLOCK)"
 [ "$verdict" = PASS ]
