@@ -189,20 +189,26 @@ test-clock-gate-liberty:
 	@grep -q "FAIL, 0 clock gates" $(FLOW_DIR)/test_checks/clock_gate_liberty/copy.log
 	@echo "the clock gate copy refuses a library without clock gates"
 
-# insertion, skew and crossing skew of the routed trees
+# insertion, trunk, skew and crossing skew of the routed trees, with OCV
 clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(REPORT_DIR)
 	scripts/clock_report.sh --def $(FINAL_DIR)/$(DESIGN_TOP).def --spef $(FINAL_DIR)/$(DESIGN_TOP).spef \
 		--out $(REPORT_DIR)/clock_report.txt
 
-# The report must reject the same layout under a crossing limit of 5 ps.
+# The report must reject the same layout under skew and crossing limits of 5 ps, on the setup
+# and hold sides of the pairs within a clock and between clocks, at both corners.
+TIGHT_CLOCK_REPORT = $(REPORT_DIR)/tight/clock_report.txt
 test-clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(REPORT_DIR)/tight
 	scripts/clock_report.sh --def $(FINAL_DIR)/$(DESIGN_TOP).def --spef $(FINAL_DIR)/$(DESIGN_TOP).spef \
-		--out $(REPORT_DIR)/tight/clock_report.txt --limit crossing=5 > /dev/null; test $$? -ne 0
-	@grep -q "^FAIL .* crossing skew .* over 5$$" $(REPORT_DIR)/tight/clock_report.txt
-	@grep -q "^CLOCK REPORT FAIL" $(REPORT_DIR)/tight/clock_report.txt
-	@echo "clock report rejects the 5 ps crossing limit"
+		--out $(TIGHT_CLOCK_REPORT) --limit crossing=5 --limit skew=5 > /dev/null; test $$? -ne 0
+	@for pattern in "crossing setup side .* below -5" "crossing hold side .* over +5" \
+		"clk_m skew setup side .* below -5" "clk_m skew hold side .* over +5"; do \
+		grep -q "^FAIL .*$$pattern$$" $(TIGHT_CLOCK_REPORT) || { echo "missed: $$pattern"; exit 1; }; done
+	@for corner in slow fast; do \
+		grep -q "^VERDICT FAIL $$corner" $(TIGHT_CLOCK_REPORT) || { echo "missed: verdict at $$corner"; exit 1; }; done
+	@grep -q "^CLOCK REPORT FAIL" $(TIGHT_CLOCK_REPORT)
+	@echo "clock report rejects the 5 ps skew and crossing limits on both sides at both corners"
 
 -include tools/backend_tools.mk
 
