@@ -446,11 +446,13 @@ foreach clock $domains {
 
 # The divider and the gates at the root are clocked from the trunk ahead of the muxes by design,
 # so their pairs are shown and not judged.
-foreach clock $domains {
-    set figures [joined $clock clk_w root]
-    if {[dict get $figures count]} {
-        note [format "  not judged, $clock into the clock root's divider and gates: %d pairs, %s" \
-            [dict get $figures count] [ranges $figures]]
+foreach launch $domains {
+    foreach capture $domains {
+        set figures [joined $launch $capture root]
+        if {[dict get $figures count]} {
+            note [format "  not judged, $launch into the $capture divider and gates at the clock root: %d pairs, %s" \
+                [dict get $figures count] [ranges $figures]]
+        }
     }
 }
 
