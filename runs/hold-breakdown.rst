@@ -561,8 +561,9 @@ Before and after
 ----------------
 
 Sign-off figures come from ``signoff run ... --only slack,sdc,constrained,exceptions``
-on h13 (``build/so_hold``) and, for r2, from its record (signoff-r2), whose
-layout the baseline copy is. Utilization counts cells and macros over the core
+and ``--only power`` on h13 (``build/so_hold`` and ``build/so_power_b``) and,
+for r2, from its record (signoff-r2 and ``runs/signoff.csv``), whose layout the
+baseline copy is. The power check was not run again on r2. Utilization counts cells and macros over the core
 of 41,775 um2, as in the table of the release layout above. Run h12 was not
 signed off.
 
@@ -603,11 +604,13 @@ signed off.
      - not run
      - +157.9
    * - Power on the workload (TT)
-     - 74.4 mW
+     - 74.439 mW
      - not run
-     - POWER
+     - 74.439 mW
 
-The sign-off ``slack`` check passed all 42 items on h13. Its worst functional
+The sign-off ``slack`` check passed all 42 items on h13, and ``power`` its 4
+items (74.4394 mW against 74.4391 mW in r2, of which the SRAM macros take
+60.2 mW). Its worst functional
 hold is at an SRAM data input (``u_core.g_unit[3].u_unit.u_window.u_sram.u_macro/wd_in[32]``,
 +9.4 ps), and its worst shift hold on a chain hop in unit 3's head
 (``u_head.u_second_bank.g_entry[0].stored[73]``, SI, +7.2 ps), which the
