@@ -1164,26 +1164,26 @@ settings.
      - 880
      - 95.64
 
-The spare gates and tie cells are placed right after global placement, so that
-the legalization of the placement stage takes them with every other cell. The
-core is cut into
+The spares are placed in the clock step, right after the trees are built, and
+are legalized among the placed cells there. Placed before the tree, they moved
+the placement just enough that the tree builder made 951 buffers for the clock
+where it makes 253 without them. The core is cut into
 an 8 by 8 grid of tiles about 25.3 um wide. The keep-outs are the macros with
 their halos and the channel fences, each widened by 1 um, and a tile counts as
 open when at least a quarter of its points on a 2 um grid lie outside them.
 Every open tile gets one cluster, and the clusters left over are shared out
-among the open tiles in proportion to the registers that global placement put
-in each. Inside a tile the registers are sorted along their longer spread and
+among the open tiles in proportion to the registers placed in each. Inside a
+tile the registers are sorted along their longer spread and
 cut into equal slices, one per cluster, and each cluster goes to the open
 point nearest the centroid of its slice. The gates of a cluster are set in one
-row east of the tie cell, so legalization moves them little. The spare flops
-join their clusters just west of the tie cells once the clock trees are built,
-so that the tree builder never sees a register outside the trees. No spare
+row east of the tie cell and the flop just west of it, so legalization moves
+them little. The tree builder therefore never sees a spare register. No spare
 stands in a channel or a macro's halo.
 
 Every input of a cluster's cells is held low by its tie cell (``TIELO``), and
-every output is left open. The gates and tie cells are dont_touch from
-placement on, and the tie nets from the moment the flops join them, so that no
-repair removes, sizes or buffers them. The flops are not, because the tree
+every output is left open. The gates, tie cells and tie nets are dont_touch
+from the moment they are placed, so that no repair removes, sizes or buffers
+them. The flops are not, because the tree
 builder stops at a dont_touch register. With clock and data tied low a spare
 flop starts and ends no timing path, so repair leaves it alone, and its clock
 pin is on the tie net rather than on any clock net.

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts_tree.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),)
+	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) flow/cts.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),)
 
 $(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts_tree.stamp
 	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }

@@ -443,10 +443,14 @@ set clock_tree_options [list -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75
 hook clock_tree_options
 clock_tree_synthesis {*}$clock_tree_options
 
-# spare flops
-# Each goes just west of its cluster's tie cell, with clock and data on the tie net. They stay
-# free of dont_touch, which on a register stops the tree builder in any later rebuild of the
-# trees, and no repair takes a flop whose pins are all tied or open.
+# spare cells
+# The spares join once the trees are built. Placed before the tree, the 880 small cells moved
+# the placement just enough that the tree builder made 951 buffers where it makes 253 without them.
+source flow/spares.tcl
+
+# A spare flop goes just west of its cluster's tie cell, with clock and data on the tie net. It
+# stays free of dont_touch, which on a register stops the tree builder in any later rebuild of
+# the trees, and no repair takes a flop whose pins are all tied or open.
 set flop_master [[ord::get_db] findMaster $spare_flop_cell]
 set spare_flops 0
 foreach tie [$block getInsts] {
@@ -464,6 +468,7 @@ foreach tie [$block getInsts] {
 # tie nets kept from here on
 set_dont_touch [get_nets spare_tie_net_*]
 puts "spares: flop $spare_flops"
+detailed_placement
 
 # SRAM clock pins back on the tree
 # Each SRAM gets its own buffer right at its clock pin (25 fF, at the far end of the macro's edge),
@@ -676,7 +681,11 @@ proc port_registers {patterns} {
     foreach cell [get_fanin -to [get_ports -filter "direction == output" $patterns] -startpoints_only -only_cells] {
         lappend cells [get_full_name $cell]
     }
-    lsort -unique [lmap cell $cells { expr {[dict exists $::domain $cell] ? $cell : [continue]} }]
+    set registers {}
+    foreach cell [lsort -unique $cells] {
+        if {[dict exists $::domain $cell]} { lappend registers $cell }
+    }
+    return $registers
 }
 
 proc forward_offset {port registers} {

@@ -62,7 +62,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 place: $(FLOW_DIR)/place.odb
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(FLOW_LIBRARY) flow/scan.tcl flow/spares.tcl flow/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),)
+	$(call stamp,$< $(CONSTRAINTS) $(FLOW_LIBRARY) flow/scan.tcl flow/place.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }

@@ -8,8 +8,6 @@ global_placement -timing_driven -density $place_density
 
 stitch_scan_chains $scan_chains
 
-source flow/spares.tcl
-
 # port buffers and design rules
 # Case analysis hides scan_mode and scan_en from port buffering and repair, which left their
 # nets to every SRAM enable and scan flop unbuffered (1.1 ns of slew at sign-off). It is lifted

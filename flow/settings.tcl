@@ -24,24 +24,6 @@ set south_pin_gap 2.0
 # placement
 set place_density 0.60
 
-# spare cells
-# Each cluster holds these gates and a flop, with every input on one tie cell. 80 clusters give
-# 800 spares, about 1% of the placed cells. The kit has no mux, so AO22 with a spare inverter on
-# its select serves as one. Drives are x1 outside the don't-use list, and x2 for the inverter,
-# which an ECO often takes as a buffer. RVT keeps the spares' leakage low and out of the SLVT share.
-set spare_clusters 80
-set spare_tie_cell TIELOx1_ASAP7_75t_R
-set spare_cluster_cells {
-    inv INVx2_ASAP7_75t_R 2
-    nand2 NAND2x1_ASAP7_75t_R 2
-    nor2 NOR2x1_ASAP7_75t_R 2
-    aoi21 AOI21x1_ASAP7_75t_R 1
-    aoi22 AOI22x1_ASAP7_75t_R 1
-    ao22 AO22x1_ASAP7_75t_R 1
-}
-set spare_tiles 8
-set spare_clearance 1.0
-
 # clock tree
 # Skew and slew bounds are the specification's. A clock cell keeps 2 um from a macro's halo or a
 # fence, and a trunk cell may move at most 1 um in legalization.
@@ -59,8 +41,24 @@ set enable_skew_aim 35
 set enable_delay_step 15
 # Each forwarded clock pin is tuned to within 5 ps of the mean of its port registers at SS.
 set forward_offset_bound 5
-# One spare flop joins each spare cluster once the trees are built, so that the tree builder
-# never sees a register outside the trees.
+
+# spare cells
+# The spares are placed once the clock trees are built. Each cluster holds these gates and a
+# flop, with every input on one tie cell. 80 clusters give 800 spares, about 1% of the placed cells. The kit has no mux, so AO22 with a spare inverter on
+# its select serves as one. Drives are x1 outside the don't-use list, and x2 for the inverter,
+# which an ECO often takes as a buffer. RVT keeps the spares' leakage low and out of the SLVT share.
+set spare_clusters 80
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_cluster_cells {
+    inv INVx2_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    ao22 AO22x1_ASAP7_75t_R 1
+}
+set spare_tiles 8
+set spare_clearance 1.0
 set spare_flop_cell DFFHQNx1_ASAP7_75t_R
 
 # routing

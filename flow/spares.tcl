@@ -149,8 +149,7 @@ foreach location $locations {
 }
 global_connect
 
-# Gates and ties are kept from repair, and the tie nets once the spare flops join them after the
-# clock trees.
+# Gates and ties are kept from repair, and so are the tie nets once the spare flops join them.
 set_dont_touch [get_cells spare_*]
 
 set spare_area 0.0
