@@ -60,7 +60,10 @@ while {[llength $loads]} {
     }
     set loads $next
 }
-set scan_hops [lmap pin [get_pins -quiet */SI] { expr {[get_full_name $pin] in $scan_heads ? [continue] : $pin} }]
+set scan_hops {}
+foreach pin [get_pins -quiet */SI] {
+    if {[get_full_name $pin] ni $scan_heads} { lappend scan_hops $pin }
+}
 if {[llength $scan_hops]} {
     # The hops' hold checks are cut because SE at 0 lets SI select nothing in this mode, while
     # the heads keep theirs against the scan_in ports and every hop keeps its setup check.
