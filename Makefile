@@ -14,7 +14,8 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-.PHONY: help ci ci-function ci-early signoff release signoff-own test-own-checks check-slvt-final layout-picture
+.PHONY: help ci ci-function ci-early signoff release signoff-own test-own-checks check-slvt-final check-utilization-final \
+	layout-picture
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
@@ -84,7 +85,8 @@ test-own-checks:
 # Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command, then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/itasca_seq
-OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-utilization check-views check-spares
+OWN_CHECKS := clock-report scan-shift four-state check-slvt-final check-utilization check-utilization-final check-views \
+	check-spares
 signoff: finish handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
@@ -107,6 +109,10 @@ signoff-own:
 
 check-slvt-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	python3 scripts/check_slvt.py $(FINAL_DIR)/$(DESIGN_TOP).def --limit 0.35
+
+# The same area and utilization on the routed layout, fill cells apart
+check-utilization-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	python3 scripts/check_utilization.py $(FINAL_DIR)/$(DESIGN_TOP).def $(CHECK_LEFS) --target $(START_UTILIZATION) --tolerance 0.05
 
 # Picture of the routed GDS for the README, with names from the DEF (doc/img/itasca_seq.png is this target's output)
 layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).gds
