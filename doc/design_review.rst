@@ -495,3 +495,141 @@ from the specification and the statement of work, which gave R26 to R29.
        every run passes in both simulators. Dropping the merge's eligibility
        at one edge in 200 gives 84 errors in the workload run against one
        before
+
+Review of the release 1.0 hand-off
+==================================
+
+Before release 1.1 the hand-off of release 1.0 and of run r2 was read as a
+chip team reads a block before accepting it, and one clean ``make signoff`` of
+r2's commit was made on another machine of the same kind. The cases below came
+from that reading. Each was checked against the design, and the second column
+says whether it held. The RTL and the testbench did not change.
+
+.. list-table:: Findings on the hand-off
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R31
+     - ``make signoff`` of r2's commit on another machine failed the clocks,
+       sdc, constrained and exceptions checks: the functional audit at SS
+       ran past the command's 60-minute time-out beside the coverage,
+       gate-simulation, mutant and DRC checks. Held
+     - serious
+     - The audit sweeps all 71,337 endpoints for each search from one of
+       the 899 data inputs, twice, about a second a search whatever the
+       constraints say, so no constraint form makes it cheaper (five forms
+       timed). The configuration triples every time-out (``patience = 3``),
+       and ``make signoff`` keeps 8 jobs, with the reasons written beside them
+     - Runs a1 and a2 (record signoff-runtime), run r3
+   * - R32
+     - The skew targets are stated with OCV, but the clock report judged
+       every pair on arrivals midway between the derates. Held: judged with
+       OCV on r2's layout, 26 crossing pairs into clock-gate enables fall
+       below -80 ps on the setup side at SS (worst -94.9 ps)
+     - serious
+     - The report judges every pair on its setup and hold side with the
+       common path pessimism removed, at SS and FF, within each clock too.
+       The clock step balances the gate copies behind enables from another
+       clock (95 buffers on 92 copies). Worst in r3: -72.3 and +70.8 ps
+       across clocks, -75.0 ps within ``clk_m``
+     - ``make clock-report`` and ``make test-clock-report``, runs c1 and r3
+       (record gate-enable-skew)
+   * - R33
+     - ``clk_m_out`` left 22.9 ps (SS) and 14.3 ps (FF) after the mean
+       arrival at the egress registers, taken from the book builder's hold
+       margin. Held
+     - minor
+     - Each forwarded clock's branch is tuned after the tree. r3: +9.1 and
+       +3.5 ps; the two ``clk_i`` outputs +6.2/-3.0 ps at SS
+     - Clock report of run r3; integration notes, section "Clocks"
+   * - R34
+     - The trunk's double-width rule has no effect, since the router tapers
+       it, and the trunk delay was measured on r1 only. Held
+     - minor
+     - The rule is removed. The clock report measures the trunk: 86.6 ps
+       late and 68.4 ps early at SS, 70.6 and 57.0 ps at FF in r3
+     - Clock report of run r3
+   * - R35
+     - The documents said that the open timer passes no clock through a
+       clock gate whose test enable is held, without the cause, and warned
+       no chip team. Held
+     - serious
+     - With ``scan_en`` at 1 the kit's condition ``ENA + !ENA * SE`` on a
+       falling-edge CLK to GCLK arc evaluates to 1, so the timer turns off
+       the unconditioned arc, the only one with a rising edge. The
+       integration notes give the remedy (library copies without the
+       conditions, ``make clock-gate-liberty``), and the view check says
+       that it times no mode
+     - One-gate netlist and r2's netlist in OpenSTA (record hold-margins),
+       ``make test-clock-gate-liberty``
+   * - R36
+     - The hold-buffer breakdown by cause was that of run s3. Held
+     - minor
+     - ``make hold-breakdown`` classes every hold buffer of a routed layout
+       by the endpoint it serves, for r2, h12, h13 and r3
+     - Record hold-breakdown
+   * - R37
+     - In the functional mode an SI pin selects nothing, yet its hold check
+       was repaired there. Held, but the buffers saved are few, because the
+       shift mode needs the same hold on the chain hops
+     - minor
+     - The functional constraints cut the hold checks of the 16,758 chain
+       hops, not of the 16 chain heads, and the placed-design audit proves
+       that SE is held at 0 on each. The shift mode keeps every check, and
+       its D-pin checks stand for stuck-at capture. Hops' buffers 1,154 in
+       r2 and 1,089 in r3, but all hold buffers 5,277 and 6,067, since the
+       balanced gate copies added some
+     - ``make hold-checks``, ``make test-audit``, sign-off run of h13 and r3
+   * - R38
+     - The layout had no spare cells for a later metal-only change. Held
+     - minor
+     - 800 spares in 80 clusters and 80 tie cells, placed after the trees
+       (specification, section "Spare cells"); no sign-off entry was needed
+     - ``make check-spares``, ``make test-spares``, sign-off run of r3
+   * - R39
+     - The README called r2 signed off while the release bars ran on r1
+       only, and the release record still called ``runs/signoff.csv`` r1's
+       record. Held
+     - minor
+     - Each release names the commit that built its layout and the commit
+       whose ``runs/signoff.csv`` is its record, in the README and in the
+       record release-signoff
+     - Reading
+   * - R40
+     - The README's shift setup slack and port-register skew had no kept
+       report behind them. Held
+     - minor
+     - The release run's slack and port lines and its twenty worst
+       functional setup paths are kept under ``runs/reports``
+       (``scripts/signoff_items.py``, ``make setup-paths``)
+     - Run r3
+   * - R41
+     - Two area figures of one layout (23,204 and 23,431 um2, 55.5% and
+       56%). Held: the first is the sign-off's cell area and the macros, the
+       second the router's, taps included
+     - minor
+     - One definition everywhere: standard cells without fill, tap and
+       spare cells, and the macros, over the core (``make
+       check-utilization``, ``check-utilization-final``)
+     - Run r3
+   * - R42
+     - The layout picture did not show the macros, density, trunk or pin
+       groups. Held
+     - minor
+     - Redrawn from the GDS and DEF with a legend
+     - ``make layout-picture``
+   * - R43
+     - Margins hard-coded in the routing and tree steps, corner and scan pins
+       at fixed offsets, and ``lmap`` filters with ``continue`` in the shift
+       constraints and the clock report. Held
+     - minor
+     - Margins in the flow settings with their derivation, the pins placed
+       from the core edges and their neighbours (same positions), plain
+       loops
+     - Floorplan and placement of run r3, byte for byte as before at the
+       pins
