@@ -5,5 +5,5 @@
 lappend clock_tree_options -max_skew $clock_skew_bound -max_slew $clock_slew_bound -no_timing
 
 # trunk layers
-# Keeps the trunk nets on M6 and M7, which their double-width rule is made for.
+# Keeps the long trunk wires on M6 and M7, the widest-pitch layers that the block routes on.
 set_net_routing -layers M6-M7 [get_nets $clock_trunk_nets]
