@@ -183,3 +183,16 @@ and ``clk_m`` rose, and the OCV bound now stays 5 to 6 ps inside 80 ps. The
 not balanced by the tree step, and the closest of them keeps 3.7 ps. The
 equivalence check has not seen the delay buffers, and the scan shift and
 four-state runs were not repeated.
+
+Release run r3
+==============
+
+The same clock step, with the chain hops' hold checks cut and the spare
+cells placed after the trees, built the layout of run i4 and of release run
+r3 (the same DEF). Its 95 delay buffers sit on 92 gate copies, and the clock
+report gives CLOCK REPORT PASS at both corners: crossings down to -72.3 ps on
+the setup side and up to +70.8 ps on the hold side at SS, -75.0 ps inside
+``clk_m`` (the same head gate enable as in c1), ``clk_m_out`` at +9.1 ps and
+``clk_w`` insertion at 333.2 ps. The hold cost of the balanced copies is
+counted in record hold-breakdown. The sign-off's port skew, equivalence, scan
+shift and four-state checks ran on r3 (record signoff-r3).

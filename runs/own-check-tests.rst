@@ -7,12 +7,14 @@ These cases used to run in CI on every landing, where they took several
 minutes of the 20-minute aim. They now run in ``make test-own-checks``, once
 after a change to a check, and this record keeps the last run.
 
-The last run was made at commit 89b9516 on the layout of run h11, which is
-that of run r2 to the byte (routed databases of that run), while the
-sign-off of r2 ran beside it, and took 6 min 46 s. Every case passed, which
-means that every check failed on its broken input with the finding named
-below. The run before it, at commit 33a4ca8 on the layout of run i2, passed
-the first five cases as well.
+The last run was made at commit 539d746 on the layout of run i4, which is
+that of release run r3 to the byte (final DEF compared), while the sign-off
+of r3 ran beside it, and took 13 min 22 s, of which the rebuild of the
+layout from placement on took most (a comment in a hook, an input of those
+stages, had changed since i4; the rebuilt DEF is that of r3 again). Every
+case passed, which means that every check failed on its broken input with
+the finding named below. The run before it, at commit 89b9516 on the layout
+of run h11, passed the seven cases that it had.
 
 .. list-table:: Failure cases, last run
    :header-rows: 1
@@ -30,11 +32,16 @@ the first five cases as well.
    * - ``test-audit``
      - The placed database with a macro unfixed and moved onto another, an
        unconnected supply pin, and constraints naming a missing register, an
-       unmatched path and an unconstrained output
-     - each of the six audit findings by name
+       unmatched path and an unconstrained output, and leaving ``scan_en``
+       free while the chain hops' hold checks are cut
+     - each of the seven audit findings by name, the last ``excepted SI pins
+       whose SE is not held at 0``
    * - ``test-clock-report``
-     - The routed layout judged against a crossing limit of 5 ps
-     - ``FAIL`` lines for crossing skew and ``CLOCK REPORT FAIL``
+     - The routed layout judged against limits of 5 ps for skew within a
+       clock and for crossings
+     - ``FAIL`` lines on the setup and the hold side within ``clk_m`` and
+       across clocks, a failed verdict at both corners and ``CLOCK REPORT
+       FAIL``
    * - ``test-scan-shift``
      - The routed netlist with the scan enable of its first scan flop tied low
      - ``SCAN SHIFT FAIL: 1 of 16 chains``
@@ -51,18 +58,14 @@ the first five cases as well.
      - The power-up run of the testbench built without the deposits that set
        the core's acknowledge to 1
      - ``the case with the acknowledge at 1 was not reached``
+   * - ``test-clock-gate-liberty``
+     - A copy of the SS RVT sequential library with the clock gate attribute
+       taken out
+     - ``FAIL, 0 clock gates``
+   * - ``test-spares``
+     - The final DEF with ``spare_flop_17`` taken out
+     - ``spare_flop_17 is missing``
 
 ::
 
-    own check tests: 7 passed, 0 failed
-
-The case ``test-clock-gate-liberty`` was added after that run and has been
-run on its own only, at commit c8d3d19. It gives the script that copies the
-kit's sequential libraries for shift timing in the open timer a copy of the
-SS RVT sequential library with the clock gate attribute taken out, and the
-script must refuse it. It did, with the finding below, and the whole set of
-cases has not been run again since.
-
-::
-
-    clock_gate_liberty: FAIL, 0 clock gates and 0 conditions found
+    own check tests: 9 passed, 0 failed
