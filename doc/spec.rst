@@ -1212,27 +1212,25 @@ Clock structure
 
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
-centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which release
-runs r1 and r2 put at (107.21, 92.56) um, 2.9 um east and 11.8 um
+centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which runs
+r1 to r3 put at (107.21, 92.56) um, 2.9 um east and 11.8 um
 south of the die centre. A ``clk_w`` trunk of two SLVT inverters (INVx11)
 joins the pin to the root, one beside the pin and one at the root, with
 191 um of wire on M6 and M7 between them. The wire runs only east and north
 through free space, so it is as short as any route along the two axes.
 ``scan_clk`` runs beside it in the same way.
-The trunk nets carry a non-default rule of twice the width and spacing on M6
-and M7, but the router writes every trunk wire with the DEF keyword TAPER, so
-in runs r1 and r2 the trunk runs at the default width. On the routed layout of
-run r1, with extracted parasitics, the trunk takes 85.7 ps late and 67.6 ps
-early at SS from the pin to the root mux, and 69.8 and 56.2 ps at FF, against
-the 125 ps of the budget below; it was not measured again on r2, whose tree
-stage is the same. The tree stage's own estimate on the placed layout was 73.8
-ps late at SS.
+The trunk runs at the default width. A rule of twice the width and spacing
+was tried in runs r1 and r2, but the router tapered every trunk wire to the
+default width (DEF keyword TAPER), so the rule was removed. On the routed
+layout of run r3, with extracted parasitics, the trunk takes 86.6 ps late and
+68.4 ps early at SS from the pin to the root mux, and 70.6 and 57.0 ps at FF,
+against the 125 ps of the budget below (85.7 and 67.6 ps at SS in run r1).
 
 The clock step finds the macros (with their halo) and the channel fences in
 the database and places the trunk and root cells by query, 2 um clear of them.
 The trunk cells are legalized before any other clock cell and then fixed, and
-the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 and
-r2). The root holds the two-bit count, the clock gates for ``clk_m`` and
+the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 to
+r3). The root holds the two-bit count, the clock gates for ``clk_m`` and
 ``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
 all in SLVT and all within 2 um of the root inverter. The fourth mux,
 ``u_mux_h``, stands with the ``hclk`` tree, which is local to the north strip.
@@ -1240,15 +1238,28 @@ all in SLVT and all within 2 um of the root inverter. The fourth mux,
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (262 buffers in runs r1 and r2). Every clock
+uses BUFx12f and BUFx16f only (262 buffers in runs r1 to r3). Every clock
 gate of the core is split into copies that share its clock, enable and test
 enable. Each copy drives at most 24 of the gate's registers within 40 um of
 their centroid and stands at the nearest place outside macros and fences. A
 copy is an ICGx5 in SLVT, which has the input load of an ICGx2 and drives its
 registers without a buffer, so its clock pin sits at the level of a leaf
 buffer and it captures its enable at about the time its registers capture
-their data. In runs r1 and r2 the 100 clock gates of the core became 850, and
+their data. In runs r1 to r3 the 100 clock gates of the core became 850, and
 with the two at the root the layout holds 852.
+
+The tree builder leaves some copies with their registers well ahead of the
+rest of their clock, and a copy's clock pin is a gate stage ahead of its
+registers, so an enable launched by a late register of another clock met such
+a copy up to 95 ps early with OCV at SS in run r2. After the tree, the clock
+step therefore finds the copies whose enable comes from a register of another
+clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
+the worst enable pair, taken late at SS, is within 35 ps, as long as the
+copy's registers stay within half a buffer of the latest register of the three
+trees. In run r3 that took 95 buffers on 92 of the 169 such copies. The
+forwarded clocks are then tuned to within about 5 ps of their port registers'
+mean at SS, each by moving its port buffer up the tree or by a small buffer
+ahead of it.
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1293,108 +1304,114 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run r2 with extracted parasitics. Insertion is the late arrival at
+layout of run r3 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
-stated with OCV. Skew and crossings use arrivals midway between the early and
-late derates.
+stated with OCV. Skew is judged pair by pair, for every timed pair of
+registers within a clock and across clocks, as the timer's setup and hold
+checks see it. The setup side of a pair is the early arrival at the capture
+register less the late arrival at the launch register, plus the common path
+pessimism (the late less the early arrival at the last pin the two clock paths
+share), and the hold side is the late capture arrival less the early launch
+arrival, less that pessimism. The setup side must not fall below -80 ps and
+the hold side must not rise above +80 ps.
 
-.. list-table:: Measured insertion and skew (ps, run r2)
+.. list-table:: Measured insertion and skew within each clock (ps, run r3)
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 14 10 12 12 22 22 8
 
    * - Clock
      - Sinks
      - Mean at SS
      - Latest at SS
-     - Skew at SS
-     - Latest at FF
-     - Skew at FF
+     - Setup and hold side at SS
+     - Setup and hold side at FF
      - Limit
    * - ``clk_w``
      - 2,796
-     - 306.1
-     - 319.3
-     - 39.5
-     - 227.7
-     - 28.4
+     - 308.9
+     - 333.2
+     - -63.2, +63.3
+     - -44.0, +41.9
      - 350
    * - ``clk_m``
      - 12,327
-     - 311.6
-     - 323.9
-     - 26.3
-     - 232.2
-     - 25.7
+     - 311.7
+     - 342.3
+     - -75.0, +50.7
+     - -49.5, +32.7
      - 420
    * - ``clk_i``
      - 1,540
-     - 306.9
-     - 317.1
-     - 31.6
-     - 225.8
-     - 21.7
+     - 313.5
+     - 327.0
+     - -46.2, +58.5
+     - -32.3, +34.0
      - 420
 
-The three trees end within 5 ps of one another on average at SS, and
-``clk_w`` has the least margin, 30.7 ps on its 350 ps. The skew limit is
-80 ps for each tree.
+``clk_w`` has the least insertion margin, 16.8 ps on its 350 ps. The closest
+pair within a clock, -75.0 ps on the setup side in ``clk_m``, runs from
+``u_beat_phase.check_cycle`` to the enable of a head clock gate copy of unit
+4, which the clock step does not balance, since it balances only enables
+from another clock. The four pairs from the reset synchronizer into the
+root's count and gates are listed but not judged, because the root is clocked
+from the trunk ahead of the trees by design.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
 the gate's latch captures the enable at the gate's clock pin. Of the 190,879
-register pairs that cross among the three clocks in run r2, 881 end at a gate
-enable, and none is over the limit of 80 ps at either corner. The skew of a
-pair is the capture arrival less the launch arrival.
+register pairs that cross among the three clocks in run r3, 881 end at a gate
+enable, and none passes the limit of 80 ps on either side at either corner.
 
-.. list-table:: Crossing skew in run r2 (ps)
+.. list-table:: Crossing skew in run r3 (ps, worst setup side and worst hold side)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
    * - Launch to capture
      - Pairs
      - At gate enables
-     - Range at SS
-     - Range at FF
+     - At SS
+     - At FF
    * - ``clk_w`` to ``clk_m``
      - 5,268
      - 0
-     - -20.0 to +29.8
-     - -20.4 to +24.6
+     - -57.2, +63.4
+     - -45.6, +44.9
    * - ``clk_w`` to ``clk_i``
      - 10
      - 2
-     - -32.3 to +1.0
-     - -16.9 to +5.4
+     - -39.8, +28.5
+     - -23.3, +22.6
    * - ``clk_m`` to ``clk_w``
      - 1,636
      - 96
-     - -62.9 to +8.1
-     - -46.7 to +7.1
+     - -72.3, +55.0
+     - -46.8, +38.4
    * - ``clk_m`` to ``clk_i``
      - 178
      - 106
-     - -65.5 to +11.7
-     - -36.7 to +11.8
+     - -69.5, +47.5
+     - -40.5, +34.3
    * - ``clk_i`` to ``clk_w``
      - 837
      - 0
-     - -17.5 to +26.2
-     - -20.6 to +15.5
+     - -67.1, +63.7
+     - -49.1, +40.2
    * - ``clk_i`` to ``clk_m``
      - 182,950
      - 677
-     - -44.4 to +33.8
-     - -36.3 to +20.0
+     - -69.6, +70.8
+     - -51.1, +41.5
 
-The pairs into gate enables make the negative end of every range they are in.
-Between registers alone the worst pair is +33.8 ps at SS (``clk_i`` to
-``clk_m``). The worst pair into an enable, -65.5 ps at SS, runs from
-``feed_consume[3]`` on ``clk_m`` to the enable of the main gate of feed
-port 3 on ``clk_i``.
+On the layout of run r2, before the gate copies were balanced, the same
+report found 26 pairs below -80 ps on the setup side at SS, all into gate
+enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
+enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
+the derates, as the report judged then).
 
-In run r2 the forwarded clocks reach their pins within -4.9 to +22.9 ps at
-SS, and -4.4 to +14.3 ps at FF, of the mean arrival at the registers of the
-ports they time. Midway between the derates their high pulse is 400.9 to
-403.4 ps at SS and 397.1 to 400.4 ps at FF.
+In run r3 the forwarded clocks reach their pins within -3.0 to +9.1 ps at
+SS, and -1.5 to +3.5 ps at FF, of the mean arrival at the registers of the
+ports they time (+22.9 ps at SS for ``clk_m_out`` in run r2). Midway between
+the derates their high pulse is 402.0 to 404.6 ps at SS and 396.8 to 400.5 ps
+at FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
 
@@ -1419,9 +1436,9 @@ cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
 macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. The hold repair pads whatever
-the lead leaves short. In run r2 the flow's worst hold slack at FF is +11.3
-ps, and the sign-off gives +10.2 ps at FF in both modes, at a window macro's
-data input. The early clock costs the write path its lead and gives the read
+the lead leaves short. In run r3 the flow's worst hold slack at FF is +11.6
+ps, and the sign-off gives +10.7 ps in the functional mode and +10.1 ps in
+shift at FF. The early clock costs the write path its lead and gives the read
 path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
@@ -1465,17 +1482,16 @@ tracks), because they are the block's pins. On the layout of back-end run h7 in
 the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
 whose rail reaches a strap only 4.5 um to the east. On the release layout
-(run r2) it gives 0.91% (6.4 mV) on VDD and 1.56% (10.9 mV) on VSS, again at a
-buffer of the clock tree.
+(run r3) it gives 0.81% (5.6 mV) on VDD and 1.48% (10.3 mV) on VSS, the
+latter at a buffer of the clock tree.
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
-comes from the workload's activity. On run r2 the sign-off power check gives
-74.4 mW at TT on the workload, of which the macros take 60.2 mW and the cells
-14.3 mW. The block sits
+comes from the workload's activity. On run r3 the sign-off power check gives
+74.5 mW at TT on the workload, against 74.4 mW in run r2. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
 

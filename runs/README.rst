@@ -12,7 +12,9 @@ and i1 and i2 bring the changes together from the present RTL. Runs h9 to h11
 rebuild the layout of r1 from its RTL with changes to the shift hold repair and
 the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
 clock trees of r2 from its placement, and runs h12 and h13 rebuild the layout
-of r2 with the chain hops' functional hold checks cut. Each run that
+of r2 with the chain hops' functional hold checks cut. Runs i3 and i4 bring
+those changes and the spare cells together, and r3 is the release run of
+i4's commit. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -474,6 +476,42 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,166
      - 68,493 / 82,429
      - hold-breakdown
+   * - i3
+     - spares-before-tree
+     - c1, h13 and the spare cells placed after global placement
+     - finish
+     - -
+     - 0
+     - +10.9
+     - -
+     - 0
+     - -
+     - 68,493 / 85,079
+     - gate-enable-skew
+   * - i4
+     - release-candidate
+     - i3 with the spare cells placed after the clock trees
+     - finish
+     - +153.7, +151.1, +175.6
+     - 0
+     - +11.6
+     - 124 edges
+     - 0
+     - 23,215
+     - 68,493 / 83,280
+     - signoff-r3
+   * - r3
+     - signoff-r3
+     - Clean ``make signoff`` at commit b29cca0, the layout of i4; release 1.1
+     - sign-off
+     - +153.7, +151.1, +175.6 (flow); sign-off +160.6 (func SS)
+     - 0
+     - sign-off +10.7 func, +10.1 shift (FF)
+     - 124 edges
+     - 0
+     - 23,215
+     - 68,493 / 83,280
+     - signoff-r3
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -514,9 +552,11 @@ Each record below has a file of its own in this folder under its name.
 * own-check-tests: the failure cases of the project's own checks, last run.
 * planted-faults: runs f1 and r2, the planted design faults, the misses of f1
   and the cases that now catch them.
-* signoff-r2: run r2, the sign-off of the present layout.
-* release-signoff: run r1, the clean ``make signoff`` that the README quotes, and
-  its release run.
+* signoff-r2: run r2, a signed-off layout after release 1.0 that was not
+  released.
+* signoff-r3: runs i3, i4 and r3, the release candidate and release 1.1.
+* release-signoff: the releases, the commits that built them and wrote their
+  records, and run r1 with its release run (release 1.0).
 * signoff-runtime: runs a1 and a2, the run time of the sign-off command's port
   audit, its time-out and the sign-off job count.
 * gate-enable-skew: run c1, crossing skew at clock gate enables with OCV, the

@@ -621,3 +621,100 @@ room than r2. The worst setup path, +157.9 ps at SS, runs from
 ``clk_m``, through about 25 logic cells and no hold buffer. In the flow ``clk_m``
 setup fell from +197.7 ps in r2 to +137.6 ps already in h12, so it follows the
 new placement and tree rather than the delay cells of h13.
+
+Release run r3
+--------------
+
+Run r3 builds h13's constraints and hold repairs together with the balanced
+clock gate copies (record gate-enable-skew) and the spare cells. Its layout
+is that of run i4, built from the same files in a build folder of its own, whose
+breakdown is below (``make hold-breakdown``; the DEF of r3 was compared with
+it, the same DEF, netlist and parasitics to the byte).
+
+.. list-table:: Hold buffers of r3 by endpoint
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - Class
+     - r2
+     - r3
+     - r3 share
+     - r3 um2
+   * - Scan hops, shift
+     - 473
+     - 1,089
+     - 17.9%
+     - 63.9
+   * - Scan hops, func, one clock or across clocks
+     - 681
+     - 0
+     - 0%
+     - 0
+   * - Functional D pins, shift
+     - 1,219
+     - 1,716
+     - 28.3%
+     - 102.5
+   * - Functional D pins behind input ports, func
+     - 1,173
+     - 1,296
+     - 21.4%
+     - 104.8
+   * - Crossings among ``clk_w``, ``clk_m``, ``clk_i``, func
+     - 530
+     - 667
+     - 11.0%
+     - 40.6
+   * - SRAM pins, both modes
+     - 973
+     - 936
+     - 15.4%
+     - 56.5
+   * - Other
+     - 228
+     - 363
+     - 6.0%
+     - 22.8
+   * - Total
+     - 5,277
+     - 6,067
+     - 100%
+     - 391.1
+
+By session r3 has 2,008 buffers from the functional repair after the tree,
+1,936 from the shift repair after it, 1,189 on global routes, none from the
+ECO's functional repair and 934 from the shift repair after the ECO. The
+hops carry 65 fewer buffers than in r2, but the 95 buffers that the clock step
+puts ahead of the balanced gate copies make those copies' registers later, and
+every path into them needs more hold in both modes. Shift-mode D pins took 497
+more, port registers 123 and crossings 137. The hold-buffer area was therefore
+not recovered in this release.
+
+.. list-table:: Before and after, r2 and r3
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - r2
+     - r3
+   * - Hold buffers
+     - 5,277
+     - 6,067
+   * - Standard cells without fill, tap and spare cells
+     - 82,494
+     - 83,280
+   * - Cell area, spare cells apart (um2)
+     - 12,670
+     - 12,681
+   * - Utilization, cells and macros over the core
+     - 55.5%
+     - 55.6%
+   * - Hold WNS at FF, func / shift (sign-off, ps)
+     - +10.2 / +10.2
+     - +10.7 / +10.1
+   * - Setup WNS, func SS (sign-off, ps)
+     - +170.9
+     - +160.6
+   * - Power on the workload (TT)
+     - 74.4 mW
+     - 74.5 mW

@@ -194,14 +194,57 @@ about an hour later, so its four checks have no verdict.
      - stopped after 20 min
      - no verdict
 
+Release run r3
+==============
+
+Release run r3 ran the whole ``make signoff`` with ``patience = 3`` and 8 jobs
+on a clean checkout of commit b29cca0. CI and the own checks' failure cases
+shared the machine in its first half hour, and the release run (5 jobs) in its
+last 35 minutes. Its functional constraints also carry the
+cut hold checks of the 16,758 chain hops, whose ``covers`` search the audit
+makes once more. The sign-off command took 120.5 minutes and passed every
+check, the four that the audit feeds among them. The functional audit at SS
+started 39 minutes into the command and ended about 49 minutes later, inside
+the 180-minute time-out with room to spare.
+
+.. list-table:: Long checks of run r3, seconds from the start of the command
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Check
+     - Ended at
+   * - equiv
+     - 991
+   * - lvs
+     - 1,335
+   * - bench
+     - 2,099
+   * - rtl
+     - 2,170
+   * - slack (the six timing sessions)
+     - 2,352
+   * - power
+     - 2,538
+   * - coverage
+     - 2,831
+   * - routing
+     - 3,599
+   * - gatesim
+     - 4,114
+   * - drc
+     - 4,299
+   * - mutants
+     - 4,501
+   * - exceptions, clocks, constrained, sdc (the audits)
+     - 5,271 to 5,276
+   * - faults, run last
+     - 1,955 of its own
+
 What was not run
 ================
 
-No whole ``make signoff`` was run with the new settings, so the run time of
-the full command at 8 jobs with ``patience = 3`` is not measured. The checks
-sdc, constrained and clocks were not run on the changed constraints, and
-exceptions only on the present ones (run a1), because run a2 was stopped. The
-functional constraints are unchanged and the shift constraints read back the
-same, so the four checks are expected to pass as in run r2, but that rests on
-the comparison and not on a verdict. The audit's time on a quiet machine was
-not measured apart from run r2, since the machine was shared throughout.
+Runs a1 and a2 did not give the checks sdc, constrained and clocks a verdict
+on the changed shift constraints, because run a2 was stopped. Release run r3
+later ran all four on them and they passed. The audit's time on a quiet
+machine was not measured apart from run r2, since the machine was shared
+throughout.
