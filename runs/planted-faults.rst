@@ -189,3 +189,7 @@ the DEF of r1. The whole check took 2,033 s at ``-j 4`` (106 CPU minutes), so
 it adds about half an hour to a sign-off run at four jobs. At the eight jobs of
 ``make signoff`` it should add about a quarter of an hour, an estimate that
 assumes the check gets every job.
+
+In the sign-off runs of the whole command the check ran last, after every
+other check had ended, and took 1,600 s in run r2 and 1,955 s in release run
+r3 at eight jobs, where it caught all twelve faults again (record signoff-r3).
