@@ -1,6 +1,44 @@
-==============================
-Release run r1 and its sign-off
-==============================
+========================================
+Releases and their sign-off runs
+========================================
+
+A release is the layout of one clean ``make signoff`` that gave SIGNOFF PASS
+with every own check passing, on which ``make release`` then passed. Each run
+wrote its figures to ``runs/signoff.csv``, and the next run's record replaced
+that file, so each record is kept by the commit that wrote it.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 10 10 18 22 40
+
+   * - Release
+     - Run
+     - Layout built from
+     - ``runs/signoff.csv`` as written at
+     - Release bars
+   * - 1.0
+     - r1
+     - commit 6186c8c
+     - commit 117c9c8
+     - passed, commit dc45a8f (``runs/reports/signoff_release_r1.txt``)
+   * - none
+     - r2
+     - commit 96515c1
+     - commit 0407cbc
+     - not run, so r2 was signed off but not released
+   * - 1.1
+     - r3
+     - commit b29cca0
+     - commit 415deb4
+     - passed on r3's build (``runs/reports/signoff_release_r3.txt``)
+
+``git show 117c9c8:runs/signoff.csv`` gives release 1.0's record, and
+``make signoff`` on commit 6186c8c rebuilds its layout. Release 1.1 is
+described in record signoff-r3.
+
+Release 1.0: run r1
+===================
+
 
 Run r1 is the release candidate: ``make signoff`` as one command on a clean
 checkout of commit 6186c8c, with an empty build folder, 8 threads for the
@@ -12,7 +50,7 @@ checks. It took 77 minutes: 7 for the layout and the views, 65 for the
 sign-off command and 5 for the own checks.
 
 Result
-======
+------
 
 The sign-off command gave SIGNOFF PASS with 28 checks passed and six not
 applicable (frozen, antenna, rebuilt, levels, faults, record), and every own
@@ -25,8 +63,8 @@ check passed::
     own checks: 6 passed, 0 failed
 
 The command's check lines are kept in ``runs/reports/signoff_r1.txt`` and the
-clock report in ``runs/reports/clock_report_r1.txt``. ``runs/signoff.csv`` is
-the record that this run wrote.
+clock report in ``runs/reports/clock_report_r1.txt``. The record that this run
+wrote is ``runs/signoff.csv`` as committed at 117c9c8.
 
 .. list-table:: Main figures of run r1
    :header-rows: 1
@@ -70,7 +108,7 @@ the record that this run wrote.
      - 208.71 um square
 
 What changed since s3
-=====================
+---------------------
 
 The RTL lost the gap-fill port's skid entry and the window's redundant read
 slot bit. The clock trunk and root are placed by query, the root at the
@@ -89,7 +127,7 @@ skid entry went) rather than taking the outline fixed at RTL freeze; the
 floorplan now takes the fixed outline.
 
 Release bars
-============
+------------
 
 ``make release`` then ran the sign-off command with ``--release`` on the same
 build folder, as a run of its own (a release compares its figures with the
@@ -102,7 +140,7 @@ release bars, with nothing open and the figures within the record::
 Its check lines are kept in ``runs/reports/signoff_release_r1.txt``.
 
 Not run here
-============
+------------
 
 ``make model`` (the protocol models) is not part of ``make signoff``. The
 failure cases of the own checks were last run on the layout of run i2
