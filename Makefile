@@ -3,10 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 SIGNOFF_CONFIG := signoff/itasca_seq.toml
-# Eight jobs leave seven of the 15 cores to other work, so that the command's own load stays below the
-# core count, above which the constraint audit's searches slow (1.0 s each at a load under 13, 1.3 s
-# at 16 to 19). Fewer jobs start the timing sessions that the audit waits for later, and at 2 jobs
-# the two modes' audits ran one after the other.
+# Eight jobs keep the command's own load below the core count, above which the constraint audit's
+# port searches slow down. Fewer jobs start the timing sessions that the audit waits for later.
 SIGNOFF_JOBS := 8
 
 include tools/tools.mk

@@ -158,6 +158,12 @@ Changes
   delays with the same ports, values, clocks and reference pins. The rst_n
   and hresetn exceptions moved down six lines with their comment above them.
 
+The comments beside ``patience`` and ``SIGNOFF_JOBS`` give only the reason
+for each setting. The figures behind them are kept here: 899 data inputs,
+each searched twice, about 1.0 s a search at a load under 13 and 1.3 s in run
+a1 at a load of 13 to 19, and an audit of 36 minutes in run r2, 51.5 minutes
+in run a1 and over 60 minutes on the loaded machine.
+
 Before and after
 ================
 

@@ -2,8 +2,8 @@
 include = "signoff/itasca_seq.limits.toml"
 design = "design.json"
 
-# Tool time-outs are tripled because the constraint audit sweeps every endpoint of the layout twice for
-# each of the 899 data inputs, about a second a sweep: 36 minutes in run r2, 51 in run a1, over 60 on a loaded machine.
+# Tool time-outs are tripled, because the constraint audit sweeps every endpoint of the layout twice
+# for each data input and can outlast the usual time-out of a timing session on a loaded machine.
 patience = 3
 
 [vars]
