@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Runs the clock report at the slow and fast corners, each in a session of its own, and joins them.
-# Usage: scripts/clock_report.sh --def DEF [--spef SPEF] --out REPORT [--sdc SDC] [--limit NAME=PS]...
-# Limits: clk_w, clk_m, clk_i (insertion), skew (pairs within a domain), crossing (pairs between domains).
 set -u
 
 def="" spef="" out="" sdc="constraints/itasca_seq.func.sdc" limits=""
