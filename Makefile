@@ -13,7 +13,7 @@ include flow/backend.mk
 include model/model.mk
 
 .PHONY: help ci ci-function ci-early signoff release signoff-own test-own-checks check-slvt-final check-utilization-final \
-	layout-picture
+	layout-picture run-reports test-signoff-items
 
 help:
 	@echo "make ci        checks of every landing (function sign-off, flow through placement, equivalence, early sign-off, layout checks)"
@@ -21,6 +21,7 @@ help:
 	@echo "make signoff   everything from a clean checkout to GDS, then the sign-off command and the project's own checks"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make test-own-checks   each of the project's own checks against its broken input"
+	@echo "make run-reports RUN=r4 COMMIT=1234abc   excerpts of that sign-off run's reports into runs/reports"
 
 # Function: lock, design, bench, mutants and coverage
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -69,7 +70,7 @@ $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): $(CI_DIR)/ci-pla
 # Each check of the project's own is seen to fail on a broken input. These cases run here, outside
 # CI, and their last run is recorded in the runs.
 OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views model-faults \
-	test-power-up test-clock-gate-liberty test-spares
+	test-power-up test-clock-gate-liberty test-spares test-signoff-items
 test-own-checks:
 	@passed=0; failed=0; failures=""; \
 	for test in $(OWN_CHECK_TESTS); do \
@@ -95,15 +96,57 @@ signoff: finish handoff
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
 
+# Each own check's output is kept as its log, from which make run-reports takes excerpts.
+OWN_OUT := $(BUILD)/signoff/own
 signoff-own:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(OWN_OUT); mkdir -p $(OWN_OUT); \
+	passed=0; failed=0; failures=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_OUT)/$$check.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; exit 1; fi
+
+# Excerpts of one sign-off run's reports for its record, as runs/reports/KIND_RUN.txt, for example
+# make run-reports RUN=r4 COMMIT=1234abc after make signoff at that commit. A missing report or an
+# unread line fails the target and leaves runs/reports as it was.
+RUN_REPORT_KINDS := slack ir mutants coverage utilization
+RUN_REPORT_slack = --signoff $(SIGNOFF_OUT) --check slack --check clocks
+RUN_REPORT_ir = --signoff $(SIGNOFF_OUT) --check ir
+RUN_REPORT_mutants = --signoff $(SIGNOFF_OUT) --check mutants
+RUN_REPORT_coverage = --signoff $(SIGNOFF_OUT) --check coverage
+RUN_REPORT_utilization = --utilization $(OWN_OUT)/check-utilization.log --utilization $(OWN_OUT)/check-utilization-final.log
+RUN_REPORT_DIR := $(BUILD)/run_reports
+SIGNOFF_ITEMS = python3 scripts/signoff_items.py --source "run $(RUN) (make signoff at commit $(COMMIT))"
+
+run-reports:
+	@test -n "$(RUN)" && test -n "$(COMMIT)" || { echo "FAIL: make run-reports needs RUN and COMMIT"; exit 1; }
+	@rm -rf $(RUN_REPORT_DIR); mkdir -p $(RUN_REPORT_DIR)
+	@$(foreach kind,$(RUN_REPORT_KINDS),$(SIGNOFF_ITEMS) $(RUN_REPORT_$(kind)) > $(RUN_REPORT_DIR)/$(kind)_$(RUN).txt \
+		|| { tail -1 $(RUN_REPORT_DIR)/$(kind)_$(RUN).txt; exit 1; };)
+	mv $(addprefix $(RUN_REPORT_DIR)/,$(addsuffix _$(RUN).txt,$(RUN_REPORT_KINDS))) runs/reports/
+
+# The excerpts must fail on a hand-made sign-off folder with a cut IR log, a cut mutant row and no
+# coverage list, on a cut utilization log, and on a check that the report lacks.
+BROKEN_SIGNOFF := tests/cases/signoff_items
+BROKEN_ITEMS := $(FLOW_DIR)/test_checks/signoff_items
+test-signoff-items:
+	@mkdir -p $(BROKEN_ITEMS)
+	@for case in "ir:--check ir:ir/VSS.log has no Percentage drop" \
+		"mutants:--check mutants:mutants.csv line 3 is not a mutant row" \
+		"coverage:--check coverage:coverage/uncovered.txt is missing" \
+		"slack:--check slack:has no check slack" \
+		"utilization:--utilization $(BROKEN_SIGNOFF)/utilization_cut.log:has no utilization, verdict line"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; finding=$${rest#*:}; \
+	  python3 scripts/signoff_items.py --source "a broken input" --signoff $(BROKEN_SIGNOFF) $$options \
+		> $(BROKEN_ITEMS)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL: .*$$finding" $(BROKEN_ITEMS)/$$name.log; then \
+	    cat $(BROKEN_ITEMS)/$$name.log; echo "missed: $$finding"; exit 1; fi; \
+	done
+	@echo "run-report excerpts reject the broken sign-off folder and utilization log"
 
 check-slvt-final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	python3 scripts/check_slvt.py $(FINAL_DIR)/$(DESIGN_TOP).def --limit 0.35

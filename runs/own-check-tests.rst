@@ -65,7 +65,21 @@ of run h11, passed the seven cases that it had.
    * - ``test-spares``
      - The final DEF with ``spare_flop_17`` taken out
      - ``spare_flop_17 is missing``
+   * - ``test-signoff-items``
+     - A hand-written sign-off folder (``tests/cases/signoff_items``) whose
+       VSS solver log stops before its drop line, whose mutant list has a
+       cut row, which has no list of uncovered points and whose report has
+       no slack check, and a utilization log that stops after its areas
+     - each of the five findings by name, from the excerpts that ``make
+       run-reports`` writes
 
 ::
 
     own check tests: 9 passed, 0 failed
+
+The case ``test-signoff-items`` came after that run and has been run on its
+own (``make test-signoff-items``), where it passed. It needs no layout. To
+see that the case itself can miss, it was also run with the complete sign-off
+folder of run r3 in place of the broken one, and it stopped at its first
+case with ``missed: ir/VSS.log has no Percentage drop``. The whole set of ten
+cases has not been run together since.
