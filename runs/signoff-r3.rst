@@ -64,6 +64,16 @@ paths at SS in ``runs/reports/setup_paths_r3.txt``, and the clock report in
 this run wrote, and the release bars' lines are in
 ``runs/reports/signoff_release_r3.txt``.
 
+The report items behind the IR drop, mutant and coverage figures, with the
+solver's summary of each rail, every mutant not caught and every uncovered
+point, are in ``runs/reports/ir_r3.txt``, ``mutants_r3.txt`` and
+``coverage_r3.txt``, and the utilization check's lines on the placed and the
+routed layout in ``utilization_r3.txt``. ``make run-reports`` wrote them, and
+the slack excerpt again, from r3's sign-off output folder, which was kept. The
+utilization lines were cut from the log of r3's ``make signoff`` into one log
+for each own check, as ``make signoff-own`` now keeps them, and a rerun of the
+check on r3's placed and routed DEF gave the same lines.
+
 .. list-table:: Main figures of run r3
    :header-rows: 1
    :widths: 46 27 27
