@@ -174,10 +174,15 @@ edges over the adjusted capacity, and detailed routing left no DRC.
 Not checked
 ===========
 
-The sign-off command was not run on c1. Its port skew check holds the port
-registers of each forwarded clock within 30 ps of their mean, and the balanced
-copies widened that spread from 21.4 to 26.5 ps for ``clk_i_out_west`` and
-from 0.8 to 17.6 ps for ``clk_i_out_east`` at SS. The skew within ``clk_w``
+The sign-off command was not run on c1. Its clocks check holds the registers
+on the port paths of each clock, at every corner, within the larger of 5% of
+that clock's period and 30 ps of their mean arrival. For our clocks that
+is 40 ps for ``clk_w``, 80 ps for ``clk_m`` and 160 ps for ``clk_i``, as the
+check's lines give it (``runs/reports/slack_r3.txt``). The limits file sets no
+port skew of its own, so this bound is the command's rule for the kit. The
+balanced copies widened the spread of the forwarded clocks' port registers
+from 21.4 to 26.5 ps for ``clk_i_out_west`` and from 0.8 to 17.6 ps for
+``clk_i_out_east`` at SS, well inside 160 ps. The skew within ``clk_w``
 and ``clk_m`` rose, and the OCV bound now stays 5 to 6 ps inside 80 ps. The
 ``clk_w`` insertion keeps 19 ps on its limit. Enables inside one domain are
 not balanced by the tree step, and the closest of them keeps 3.7 ps. The
