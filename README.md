@@ -39,7 +39,7 @@ arrival less the early launch arrival less that pessimism, both with the 5% dera
 | Target | Limit | Measured in r3 | |
 |---|---|---|---|
 | Clock periods (SS, 5% OCV, 3% setup uncertainty, 8 ps hold) | clk_w 0.8 ns, clk_m 1.6 ns, clk_i 3.2 ns, hclk 5 ns, scan_clk 10 ns | setup WNS +160.6 ps (func SS), +6,057.8 ps (shift SS); hold WNS +10.7 ps (func FF), +10.1 ps (shift FF); 42 of 42 mode and corner items pass (`runs/reports/slack_r3.txt`) | met |
-| Port budgets (feed, gap-fill, gap request, egress, AHB) | specification's table, against the forwarded clocks and hclk | inside the figures above; the sdc, constrained and clocks checks pass, port registers within 25.4 ps of their mean (clk_i at SS, limit 160 ps) ps of their mean (`runs/reports/slack_r3.txt`) | met |
+| Port budgets (feed, gap-fill, gap request, egress, AHB) | specification's table, against the forwarded clocks and hclk | inside the figures above; the sdc, constrained and clocks checks pass, port registers within 25.4 ps of their mean (clk_i at SS, limit 160 ps, `runs/reports/slack_r3.txt`) | met |
 | Insertion delay, late arrival with OCV at SS (own report) | clk_w 350 ps from the pin, clk_m and clk_i 420 ps | clk_w 333.2, clk_m 342.3, clk_i 327.0 ps | met |
 | Skew within each domain, with OCV (own report) | 80 ps | setup side down to -63.2, -75.0, -46.2 ps and hold side up to +63.3, +50.7, +58.5 ps at SS (clk_w, clk_m, clk_i); -49.5 and +41.9 ps at worst at FF | met |
 | Crossing skew, every register pair among clk_w, clk_m, clk_i, clock-gate enables included, with OCV (own report) | 80 ps | 190,879 pairs; setup side down to -72.3 ps and hold side up to +70.8 ps at SS, -51.1 and +44.9 ps at FF | met |
