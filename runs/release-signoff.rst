@@ -33,8 +33,14 @@ that file, so each record is kept by the commit that wrote it.
      - passed on r3's build (``runs/reports/signoff_release_r3.txt``)
 
 ``git show 117c9c8:runs/signoff.csv`` gives release 1.0's record, and
-``make signoff`` on commit 6186c8c rebuilds its layout. Release 1.1 is
-described in record signoff-r3.
+``make signoff`` on commit 6186c8c rebuilds its layout. The released layout is
+that of run r3. Release 1.1 is described below and in record signoff-r3.
+
+The RTL was frozen at commit 04dfda0, which fixed the outline as a square die
+of 208.71 um with a core of 204.39 um. One change has been made since, at
+commit 54f532b (design review R28): the gap-fill port's skid entry, which could
+never fill, and the window's redundant read-slot bit were removed, because
+every cell must serve the function. The floorplan keeps the fixed outline.
 
 Release 1.0: run r1
 ===================
@@ -145,3 +151,49 @@ Not run here
 ``make model`` (the protocol models) is not part of ``make signoff``. The
 failure cases of the own checks were last run on the layout of run i2
 (record own-check-tests), not on r1.
+
+
+Release 1.1: run r3
+===================
+
+Run r3 is one ``make signoff`` on a clean checkout of commit b29cca0 with an
+empty build folder (record signoff-r3). The RTL is that of release 1.0. Release
+1.1 changes the following against 1.0.
+
+* From run r2, which was signed off but not released: the shift-mode hold
+  repairs time the functional mode beside shift, the hold margins were
+  derived again in the router's own timer, the testbench judges the required
+  pick edge by edge and catches twelve planted faults, and CI runs the
+  protocol models and the power-up case (record signoff-r2). The testbench
+  has not changed since r2.
+* The clock report judges skew and crossings with OCV, pair by pair, at SS
+  and FF. On r2's layout it found 26 crossing pairs below -80 ps, all into
+  clock-gate enables (worst -94.9 ps). The clock step now puts small buffers
+  ahead of the 92 gate copies behind an enable from another clock, so that
+  their registers meet the rest of the tree (record gate-enable-skew). The
+  forwarded clocks are tuned to their port registers, and ``clk_m_out`` moved
+  from +22.9 to +9.1 ps at SS.
+* The functional constraints cut the hold checks of the 16,758 chain hops'
+  SI pins, where ``scan_en`` at 0 lets SI select nothing, and the
+  placed-design audit proves that SE is held at 0 on each of them (record
+  hold-breakdown). The shift mode keeps every hold check.
+* 800 spare cells in 80 clusters (inverters, NAND2, NOR2, AOI21, AOI22, AO22
+  and a flop on one tie cell) are placed after the clock trees, spread over
+  the open area and weighted toward the registers (specification, section
+  "Spare cells"). ``make check-spares`` finds them in the final DEF.
+* The trunk's double-width rule, which the router did not keep, is removed.
+  The trunk measures 86.6 ps late and 68.4 ps early at SS, and 70.6 and
+  57.0 ps at FF.
+* The sign-off configuration triples every tool's time-out (``patience =
+  3``), because the command's audit of the functional constraints sweeps
+  every endpoint once for each input search. It took 36 minutes in run r2,
+  51.5 minutes in run a1 on a loaded machine, and ran over an hour where the
+  release run of r2's commit failed on another machine (record
+  signoff-runtime).
+* The margins of the flow, the corner and scan pins, the layout picture and
+  the area definition are each taken from one place.
+
+The hold-buffer area was not recovered. The cut hop checks saved 65 buffers,
+since the shift mode needs the same hold on those hops, and r3 carries 6,067
+hold buffers against r2's 5,277 (record hold-breakdown). What stays open is
+listed in the document *Itasca-SEQ open items and known weaknesses*.
