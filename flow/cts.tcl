@@ -639,7 +639,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $entry clock launchers
         set skew [enable_skew $gate $launchers]
         if {$round == 0 && ($worst_before eq "" || $skew < $worst_before)} { set worst_before $skew }
-        if {$skew >= -$enable_skew_aim} continue
+        if {!$balance_enable_gates || $skew >= -$enable_skew_aim} continue
         if {[gate_sinks_latest $gate] + $enable_delay_step / 2 > $tree_latest} continue
         set count [expr {[dict exists $enable_delays $gate] ? [dict get $enable_delays $gate] : 0}]
         set inst [$block findInst $gate]

@@ -36,7 +36,9 @@ set trunk_move_limit 1.0
 set clock_gate_group_size 24
 set clock_gate_group_span 40.0
 # A copy behind an enable from another domain gets buffers of about 15 ps ahead of its clock pin
-# until its worst enable pair is within 35 ps late at SS.
+# until its worst enable pair is within 35 ps late at SS. With balance_enable_gates at 0 the copies
+# get no such buffers, and the step only reports their enable skew.
+set balance_enable_gates 1
 set enable_skew_aim 35
 set enable_delay_step 15
 # Each forwarded clock pin is tuned to within 5 ps of the mean of its port registers at SS.
