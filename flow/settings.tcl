@@ -31,6 +31,9 @@ set clock_skew_bound 40
 set clock_slew_bound 60
 set clock_cell_clearance 2.0
 set trunk_move_limit 1.0
+# The trunks' nets run on M6 and M7, the widest and least resistive layers that the block routes
+# on, for the long wire between each trunk's two inverters.
+set trunk_layers {M6 M7}
 # Each copy of a clock gate drives at most 24 registers within 40 um, which an ICGx5 does without
 # a buffer below it.
 set clock_gate_group_size 24
