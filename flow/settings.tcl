@@ -17,7 +17,7 @@ set macro_halo 1.08
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 # The floorplan places the corner and scan pins of the south edge one by one, a step apart within a
-# run and a gap between runs. At 1 um and 2 um the router reached each of them cleanly in run r2.
+# run and a gap between runs. At 1 um and 2 um the router reaches each of them cleanly.
 set south_pin_step 1.0
 set south_pin_gap 2.0
 
@@ -75,11 +75,9 @@ set min_clock_routing_layer M4
 set scan_chains 16
 
 # setup repair
-# The margins only keep repair off zero slack, and were not taken from a measured optimism. In run
-# r2 the worst setup slack was +100.8 ps after the tree, +52.7 ps at global route and +168.6 ps
-# after the ECO, so no setup repair acted and neither margin was binding. Before routing the margin
-# is twice the routed one, because slack still moves by tens of picoseconds from the placement
-# estimate to global routing (48 ps for clk_m in r2).
+# The margins only keep repair off zero slack, and were not taken from a measured optimism. Before
+# routing the margin is twice the routed one, because slack still moves by tens of picoseconds from
+# the placement estimate to global routing.
 set setup_margin_placed 10
 set setup_margin_routed 5
 
@@ -88,10 +86,10 @@ set setup_margin_routed 5
 # the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. Every hold
 # repair frees them around its own call, so that synthesis and setup repair never take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Hold margins on routed wires are the flow's largest optimism against sign-off where a margin acts
-# (3.5 ps in both modes, in the router's own timer on the layout of run r1) plus 6 ps, by which a
-# block's hold reads worse in flat timing at its top, rounded up. Before routing the flow's estimate
-# was not compared, and the margins stay at 10 ps and 15 ps.
+# Hold margins on routed wires are the router's largest optimism against sign-off where a margin
+# acts, plus 6 ps by which a block's hold reads worse in flat timing at its top, rounded up. The
+# margins before routing were not derived, since the placement estimate was never compared with
+# sign-off.
 set hold_margin_func_placed 10
 set hold_margin_func_routed 10
 # At global route hold is repaired to half the routed margin, since the ECO repairs it again to the

@@ -547,6 +547,8 @@ Each record below has a file of its own in this folder under its name.
   router's tracks.
 * hold-margins: runs s3 and r1, the margins of the hold repairs against sign-off,
   and runs h9 to h11, the shift hold repair beside the functional mode.
+* setup-margins: runs r2 and r3, the margins of the setup repairs and why
+  none of them acted.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
