@@ -11,10 +11,12 @@ PYTHON_EXE ?= python3
 .PHONY: cts route eco finish handoff clock-report test-clock-report
 
 # clock trees and timing repair, then hold repair in scan shift
+CTS_SCRIPTS := flow/cts.tcl flow/cts_queries.tcl flow/cts_trunk.tcl flow/cts_gates.tcl flow/spares.tcl \
+	flow/cts_srams.tcl flow/cts_enables.tcl flow/cts_forward.tcl
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts_tree.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) flow/cts.tcl flow/spares.tcl $(wildcard $(FLOW_HOOKS)/*.tcl),)
+	$(call stamp,$< $(CONSTRAINTS) $(BACKEND_LIBRARY) $(CTS_SCRIPTS) $(wildcard $(FLOW_HOOKS)/*.tcl),)
 
 $(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts_tree.stamp
 	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
