@@ -25,8 +25,9 @@ set south_pin_gap 2.0
 set place_density 0.60
 
 # clock tree
-# Skew and slew bounds are the specification's. A clock cell keeps 2 um from a macro's halo or a
-# fence, and a trunk cell may move at most 1 um in legalization.
+# Skew and slew bounds are the specification's, and a slew of 60 ps at the slow corner is about
+# 45 ps at typical. A clock cell keeps 2 um from a macro's halo or a fence, and a trunk cell may
+# move at most 1 um in legalization.
 set clock_skew_bound 40
 set clock_slew_bound 60
 set clock_cell_clearance 2.0
