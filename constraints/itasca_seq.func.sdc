@@ -41,35 +41,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # scan_en is held low so that every scan flop takes its functional data input.
 set_case_analysis 0 [get_ports scan_en]
 
-# scan hops
-# A chain head is reached from its scan_in port through buffers and inverters, every other SI pin
-# from the flop before it. The layout audit proves that scan_en holds SE at 0 on each flop whose
-# SI is named here.
-set scan_heads {}
-set loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
-while {[llength $loads]} {
-    set next {}
-    foreach pin $loads {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $pin lib_pin_name] eq "SI"} {
-            lappend scan_heads [get_full_name $pin]
-        } elseif {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
-            set output [get_pins -of_objects $cell -filter "direction == output"]
-            lappend next {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-        }
-    }
-    set loads $next
-}
-set scan_hops {}
-foreach pin [get_pins -quiet */SI] {
-    if {[get_full_name $pin] ni $scan_heads} { lappend scan_hops $pin }
-}
-if {[llength $scan_hops]} {
-    # The hops' hold checks are cut because SE at 0 lets SI select nothing in this mode, while
-    # the heads keep theirs against the scan_in ports and every hop keeps its setup check.
-    set_false_path -hold -to $scan_hops
-}
-
 source constraints/itasca_seq.common.sdc
 source /opt/signoff/sdc.tcl
 
