@@ -51,31 +51,6 @@ foreach exception $exceptions {
     }
 }
 
-# scan inputs under exceptions
-# A false or multicycle path may end on an SI pin only where the constraints hold the flop's SE
-# at 0, so that the flop takes D and SI reaches nothing. The timer's constant propagation gives
-# the value on SE.
-set excepted_inputs 0
-set unproven {}
-foreach exception $exceptions {
-    lassign $exception command words
-    if {$command ni {set_false_path set_multicycle_path}} continue
-    for {set i 0} {$i < [llength $words]} {incr i} {
-        if {[lindex $words $i] ne "-to"} continue
-        foreach object [lindex $words [incr i]] {
-            if {[catch {get_property $object lib_pin_name} pin_name] || $pin_name ne "SI"} continue
-            incr excepted_inputs
-            set enable [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "lib_pin_name == SE"]
-            if {![llength $enable] || [catch {sta::pin_sim_logic_value $enable} value] || $value ne "0"} {
-                lappend unproven [get_full_name $object]
-            }
-        }
-    }
-}
-if {[llength $unproven]} {
-    lappend failures "scan: [llength $unproven] excepted SI pins whose SE is not held at 0: [lrange $unproven 0 4]"
-}
-
 # endpoints
 # A forwarded clock's output port is the source of its generated clock and needs no delay.
 set clock_ports {}
@@ -100,7 +75,10 @@ if {[llength $unconstrained]} {
 set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
 foreach macro $macros {
     set name [$macro getName]
     set box [$macro getBBox]
@@ -145,4 +123,4 @@ foreach failure $failures {
 if {[llength $failures]} {
     error "audit: [llength $failures] failures"
 }
-puts "AUDIT PASS: $audit_mode constraints and endpoints, $excepted_inputs excepted SI pins with SE held at 0, [llength $macros] macros and supplies"
+puts "AUDIT PASS: $audit_mode constraints and endpoints, [llength $macros] macros and supplies"

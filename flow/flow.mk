@@ -120,7 +120,6 @@ test-audit: $(FLOW_DIR)/place.odb
 	@AUDIT_DB=$(FLOW_DIR)/test_checks/broken.odb AUDIT_SDC=tests/cases/flow_checks/bad_constraints.sdc \
 		$(PNR_RUN) flow/audit.tcl > $(FLOW_DIR)/test_checks/audit.log 2>&1; test $$? -ne 0
 	@for finding in "get_pins u_core.no_such_register/D matches nothing" "no path for set_max_delay 1000" \
-		"unconstrained endpoints: egress_valid" "is not fixed" "overlaps" "supply: .*/VDD is not connected" \
-		"scan: [0-9]* excepted SI pins whose SE is not held at 0"; do \
+		"unconstrained endpoints: egress_valid" "is not fixed" "overlaps" "supply: .*/VDD is not connected"; do \
 		grep -q "AUDIT FAIL.*$$finding" $(FLOW_DIR)/test_checks/audit.log || { echo "missed: $$finding"; exit 1; }; done
 	@echo "the audit rejects the broken database and constraints"

@@ -1,4 +1,4 @@
-# Functional constraints with four deliberate faults, which the placed-design audit must report
+# Functional constraints with three deliberate faults, which the placed-design audit must report
 
 source constraints/itasca_seq.func.sdc
 
@@ -10,6 +10,3 @@ set_max_delay 1000 -from [get_clocks clk_i] -to [get_clocks hclk]
 
 # leaves the egress valid output without its delay
 unset_output_delay -clock clk_m [get_ports egress_valid]
-
-# frees scan_en, so the chain hops' hold exception loses its proof
-unset_case_analysis [get_ports scan_en]

@@ -5,7 +5,10 @@ source flow/setup.tcl
 read_db $flow_dir/place.odb
 set block [ord::get_db_block]
 
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
 lassign [[lindex $macros 0] getLocation] x y
 [lindex $macros 1] setPlacementStatus PLACED
 [lindex $macros 1] setLocation [expr {$x + 2000}] $y
