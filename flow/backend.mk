@@ -231,7 +231,7 @@ HOLD_STAGES := cts_tree cts route eco_func eco
 HOLD_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP)
 .PHONY: hold-checks hold-breakdown
 
-# SI and D pins of the scan flops with a hold check, in both modes at FF
+# Scan flop and clock gate inputs with a hold check, in both modes at FF
 hold-checks:
 	@mkdir -p $(HOLD_REPORT_DIR)
 	@for mode in func shift; do \

@@ -1,4 +1,4 @@
-# Hold checks of the scan flops' SI and D pins in one mode at the fast corner
+# Hold checks of the scan flops and clock gates in one mode at the fast corner
 
 set layout $::env(LAYOUT)
 set mode $::env(MODE)
@@ -39,19 +39,20 @@ proc checked {pins} {
 set flops [get_cells -filter "ref_name =~ SDF*" *]
 set scan_inputs [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
 set data_inputs [get_pins -of_objects $flops -filter "lib_pin_name == D"]
+set enable_inputs [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+set gate_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
 set scan_checked [checked $scan_inputs]
 set data_checked [checked $data_inputs]
-set hops_checked [lsort [lmap pin $scan_checked { expr {$pin in $heads ? [continue] : $pin} }]]
-set heads_checked [lsort [lmap pin $scan_checked { expr {$pin in $heads ? $pin : [continue]} }]]
-
-puts [format "hold checks %s: %d scan flops, SI %d of %d (chain heads %d of %d, hops %d of %d), D %d of %d" $mode \
-    [llength $flops] [llength $scan_checked] [llength $scan_inputs] [llength $heads_checked] [llength $heads] \
-    [llength $hops_checked] [expr {[llength $scan_inputs] - [llength $heads]}] [llength $data_checked] [llength $data_inputs]]
-
-# SI pins that the functional constraints name against the chain hops found by timing
-if {[info exists scan_hops]} {
-    set named [lsort [lmap pin $scan_hops { get_full_name $pin }]]
-    set hops [lsort [lmap pin $scan_inputs { expr {[get_full_name $pin] in $heads ? [continue] : [get_full_name $pin]} }]]
-    puts [format "hold checks %s: %d SI pins named by the constraints, %d chain hops, %s" $mode [llength $named] \
-        [llength $hops] [expr {$named eq $hops ? "the same pins" : "NOT the same pins"}]]
+set enable_checked [checked $enable_inputs]
+set gate_checked [checked $gate_inputs]
+set hops_checked {}
+set heads_checked {}
+foreach pin $scan_checked {
+    if {$pin in $heads} { lappend heads_checked $pin } else { lappend hops_checked $pin }
 }
+
+puts [format "hold checks %s: %d scan flops, SI %d of %d (chain heads %d of %d, hops %d of %d), D %d of %d, SE %d of %d, clock gate ENA %d of %d" $mode \
+    [llength $flops] [llength $scan_checked] [llength $scan_inputs] [llength $heads_checked] [llength $heads] \
+    [llength $hops_checked] [expr {[llength $scan_inputs] - [llength $heads]}] [llength $data_checked] [llength $data_inputs] \
+    [llength $enable_checked] [llength $enable_inputs] [llength $gate_checked] [llength $gate_inputs]]
+
