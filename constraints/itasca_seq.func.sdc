@@ -38,7 +38,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # functional mode
 # scan_mode is held low so that the clock root muxes pass the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
-# scan_en is held low so that every scan flop takes its functional data input.
+# scan_en is held low so that every scan flop takes its functional data input. The SI pins keep
+# a hold check all the same, the cells' unconditioned one. It stays because the chain hops need that
+# hold in shift anyway, and no path among clk_w, clk_m and clk_i is declared false.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/itasca_seq.common.sdc

@@ -25,13 +25,18 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_i_out_west clk_i_out_east clk_m_o
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en is held high so that every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The cells check D and the clock gates' ENA only with SE low, so with scan_en high these pins
+# keep just their unconditioned checks, which the timer drops when this variable is 0. Those checks
+# stand in for a stuck-at capture on scan_clk, which no mode times, so the variable is set to 1,
+# its default.
+set ::sta_cond_default_arcs_enabled 1
 
 source constraints/itasca_seq.common.sdc
 source /opt/signoff/sdc.tcl
 
 # every other port
 # The specification gives every port a budget in shift too, so the functional ports keep theirs.
-# Their paths end on the D pins of scan flops, which the cells check whatever scan_en holds.
+# Their paths end on D pins and clock gate enables, which keep only the unconditioned checks above.
 # The forwarded clock pins have a driver and a load only, as in the functional mode.
 set shift_clock [at_mean_arrival scan_clk]
 set shift_inputs {}
