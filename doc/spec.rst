@@ -943,12 +943,55 @@ clocks and which the muxes bypass in shift mode. The state after shifting is
 arbitrary, so both resets must be applied before the block returns to
 functional use.
 
-Only these two modes are timed. No capture mode is defined, so the hold checks
-that the shift mode keeps on the flops' functional D pins stand for the
-stuck-at capture pulse on ``scan_clk``. In ``func``, ``scan_en`` is low and an
-SI pin selects nothing, so the chain hops carry no hold check there, while the
-first flop of each chain keeps its check against its ``scan_in`` port.
+Only these two modes are timed, and which checks each keeps follows from the
+cells' Liberty. The scan flops (SDFHx1 to SDFHx4) check D under the
+conditions ``!SE * SI`` and ``!SE * !SI`` and SI under ``D * SE`` and
+``!D * SE``, and the clock gate (ICGx5) checks ENA under ``!SE``. Each of these
+pins has one more setup and hold check without a condition, whose table is the
+larger of its conditional tables at every point, in every flavour and corner of
+the kit. The timer turns off a conditional check whose condition the case
+analysis makes false, and it keeps an unconditioned check beside conditional
+ones while its variable ``sta_cond_default_arcs_enabled`` is 1. That is its
+default, and the shift constraints set it so.
 
+In ``func``, ``scan_en`` is low, so D keeps all its checks and SI its
+unconditioned one. An SI pin selects nothing there, but its hold check stays,
+because no path among ``clk_w``, ``clk_m`` and ``clk_i`` is declared false and
+the chain hops need the same hold in shift anyway.
+
+In ``shift``, ``scan_en`` is high, so SI keeps all its checks, and the chain
+hops from each flop to the next on ``scan_clk`` are what the mode is for. D and
+ENA keep only their unconditioned checks, on the functional logic between the
+flops, clocked by ``scan_clk`` through the clock root's muxes and through every
+clock gate, which its test enable holds open. No SE pin has a check in either
+mode, since ``scan_en`` is a constant in both. On the layout of run r3 the
+sign-off timed hold at FF in shift on 16,755 D pins, all 16,774 SI pins and
+all 852 gate enables, and on no SE pin.
+
+The D and ENA checks of the shift mode stand in for the capture pulse of a
+stuck-at test. In a capture, ``scan_mode`` stays high and ``scan_en`` is low,
+and one ``scan_clk`` edge makes every flop take its D input, which the last
+shift edge launched through the functional logic, except behind a clock gate
+whose enable is low. The
+shift mode times those paths on the same clock and trees, with setup over the
+scan period and hold on one edge. For D it uses the larger of the two tables
+that SE low would select, and for ENA the same table.
+
+No timed mode has ``scan_mode`` high with ``scan_en`` low, so a capture is
+never timed as it runs. That is a known weakness of the block's test timing,
+in three parts.
+
+* The change of ``scan_en`` around the capture edge is not timed. It is a
+  constant in both modes, so none of the SE pins of the 16,774 flops and 852
+  gates has a check, and the tester must let ``scan_en`` settle with
+  ``scan_clk`` stopped (*Itasca-SEQ integration notes*, section "Scan").
+* The stand-in rests on the timer's rule for unconditioned checks. A timer
+  that drops them beside conditional ones, as this one does with the variable
+  at 0, leaves D and ENA untimed in shift without any message.
+* The gates are timed open. In shift each gate passes every edge, while in a
+  capture it passes the edge only where its functional enable is high. A
+  closed gate holds its registers, which removes paths and adds none, so no
+  check should be missing, but this rests on reasoning, not on a timed mode.
 
 Floorplan
 =========
