@@ -14,7 +14,8 @@ the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
 clock trees of r2 from its placement, and runs h12 and h13 rebuild the layout
 of r2 with the chain hops' functional hold checks cut. Runs i3 and i4 bring
 those changes and the spare cells together, and r3 is the release run of
-i4's commit. Each run that
+i4's commit. Run h14 rebuilds the layout of r3 from synthesis with the chain
+hops' functional hold checks restored. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -512,6 +513,18 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,215
      - 68,493 / 83,280
      - signoff-r3
+   * - h14
+     - si-hold-exception
+     - r3's flow with the chain hops' functional hold checks kept
+     - finish
+     - +146.1, +150.8, +146.4 (flow); sign-off +146.7 (func SS)
+     - 0
+     - +11.4; sign-off +9.8 func, +9.8 shift (FF)
+     - 97 edges
+     - 0
+     - 23,240
+     - 68,493 / 83,714
+     - si-hold-exception
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -561,3 +574,5 @@ Each record below has a file of its own in this folder under its name.
   audit, its time-out and the sign-off job count.
 * gate-enable-skew: run c1, crossing skew at clock gate enables with OCV, the
   forwarded clocks and the trunk rule.
+* si-hold-exception: run h14, the chain hops' functional hold checks
+  restored, and what the shift mode times at the scan flops.

@@ -413,6 +413,10 @@ free. The shift mode keeps its hold checks on the functional D pins, since no
 capture mode is timed and they stand for stuck-at capture on ``scan_clk``
 (specification, section "Modes").
 
+The exception was removed again for release 1.2, because the specification
+declares no path among the three related clocks false (record
+si-hold-exception, run h14).
+
 How a buffer is counted
 -----------------------
 

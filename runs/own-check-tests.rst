@@ -16,6 +16,11 @@ case passed, which means that every check failed on its broken input with
 the finding named below. The run before it, at commit 89b9516 on the layout
 of run h11, passed the seven cases that it had.
 
+``test-audit`` lost its seventh finding, the freed ``scan_en`` under the chain
+hops' hold exception, when the exception and its proof left the constraints
+and the audit. It was run again alone at commit e258237 on the layout of run
+h14 and reported the six findings in the table.
+
 .. list-table:: Failure cases, last run
    :header-rows: 1
    :widths: 24 46 30
@@ -32,10 +37,8 @@ of run h11, passed the seven cases that it had.
    * - ``test-audit``
      - The placed database with a macro unfixed and moved onto another, an
        unconnected supply pin, and constraints naming a missing register, an
-       unmatched path and an unconstrained output, and leaving ``scan_en``
-       free while the chain hops' hold checks are cut
-     - each of the seven audit findings by name, the last ``excepted SI pins
-       whose SE is not held at 0``
+       unmatched path and an unconstrained output
+     - each of the six audit findings by name
    * - ``test-clock-report``
      - The routed layout judged against limits of 5 ps for skew within a
        clock and for crossings
