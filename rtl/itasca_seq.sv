@@ -144,10 +144,12 @@ module itasca_seq #(
   );
 
   itasca_seq_reset_ctrl u_reset_ctrl (
+    .clk_root      (clk_w),
     .clk_w         (clk_w_tree),
     .clk_m         (clk_m_tree),
     .clk_i         (clk_i_tree),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .ports_enable  (ports_enable),
     .core_reset    (core_reset),
     .divider_run   (divider_run),

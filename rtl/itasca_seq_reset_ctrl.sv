@@ -1,16 +1,18 @@
-// Reset sequencer for the clk_w, clk_m and clk_i family.
-// A thermometer register on clk_w fills with ones from the bottom while the
-// synchronized rst_n is low and, once full, drains from the top after rst_n rises,
-// so the taps assert in one order and release in the reverse order. Taps from the
-// bottom close the ports, reset the domains and stop the dividers. Because a drain
-// always starts from full, the divider restart and the domain release are a fixed
-// number of clk_w cycles apart and meet on one clk_i edge.
+// Reset sequencers for the clk_w, clk_m and clk_i family.
+// Each of two sequencers catches rst_n, synchronizes it and fills a 36-stage thermometer while
+// it is low, and drains the thermometer from the top only after 36 fill cycles since the last
+// low cycle. The root sequencer runs on the clk_w pin net and stops the divider, and the domain
+// sequencer on the clk_w tree closes the ports and resets the domains. The domain release passes
+// a clk_i register and a clk_w delay line, so the three domain resets release on one clk_i edge
+// and the ports open seven cycles later.
 
 module itasca_seq_reset_ctrl (
+  input  logic clk_root,
   input  logic clk_w,
   input  logic clk_m,
   input  logic clk_i,
   input  logic rst_n,
+  input  logic scan_mode,
   output logic ports_enable,
   output logic core_reset,
   output logic divider_run,
@@ -19,25 +21,82 @@ module itasca_seq_reset_ctrl (
   output logic rst_i
 );
 
-  // Tap positions in clk_w cycles. DOMAIN_TAP to STOP_TAP is six clk_i periods and a
-  // multiple of four, so the domains release on the clk_w edge before a clk_i edge.
+  // Tap positions in clk_w cycles. The domain tap clears 20 cycles after the stop tap, so with
+  // the clk_i register and three delay stages the domains release 24 or 28 cycles after the
+  // dividers restart, depending on which sequencer saw the release first.
   localparam int STAGES = 36;
-  localparam int DOMAIN_TAP = 8;
+  localparam int DOMAIN_TAP = 12;
   localparam int STOP_TAP = 32;
+  localparam int RELEASE_STAGE = 3;
+  localparam int PORTS_STAGE = 11;
 
-  logic rst_n_caught;
-  logic reset_request_n;
-  logic release_armed;
-  logic draining;
+  // ---------------------------------------------------------------------------
+  // root sequencer, on the clk_w pin net
+
+  logic root_clear_n;
+  logic root_caught;
+  logic [1:0] root_sync;
+  logic [5:0] fill_count;
+  logic root_draining;
   logic [STAGES-1:0] stage;
 
-  // A reset synchronizer catches a low pulse of any width, or one that comes while
-  // clk_w is stopped, and stretches it to at least one clk_w cycle. Its asynchronous
-  // fall is then synchronized again before the thermometer sees it.
+  // rst_n is kept from the root catch in shift mode, so the root holds its whole state there.
+  assign root_clear_n = rst_n | scan_mode;
+
+  itasca_seq_reset_sync u_root_catch (
+    .clk         (clk_root),
+    .rst_n_async (root_clear_n),
+    .rst_n_sync  (root_caught)
+  );
+
+  always_ff @(posedge clk_root) begin
+    if (!scan_mode) begin
+      root_sync <= {root_sync[0], root_caught};
+    end
+  end
+
+  // fill cycles since the last low cycle
+  always_ff @(posedge clk_root) begin
+    if (scan_mode) begin
+      fill_count <= fill_count;
+    end else if (!root_sync[1]) begin
+      fill_count <= '0;
+    end else if (fill_count != 6'(STAGES)) begin
+      fill_count <= fill_count + 1'b1;
+    end
+  end
+
+  assign root_draining = root_sync[1] && fill_count == 6'(STAGES);
+
+  // An unknown level takes the fill branch.
+  always_ff @(posedge clk_root) begin
+    if (scan_mode) begin
+      stage <= stage;
+    end else if (root_draining) begin
+      stage <= {1'b0, stage[STAGES-1:1]};
+    end else begin
+      stage <= {stage[STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign divider_run = ~stage[STOP_TAP];
+
+  // ---------------------------------------------------------------------------
+  // domain sequencer, on the clk_w tree
+
+  logic domain_caught;
+  logic domain_level;
+  logic [5:0] domain_fill_count;
+  logic domain_draining;
+  logic [STAGES-1:0] domain_stage;
+  logic tap_i;
+  logic [PORTS_STAGE-1:0] release_delay;
+  logic domain_reset;
+
   itasca_seq_reset_sync u_rst_catch (
     .clk         (clk_w),
     .rst_n_async (rst_n),
-    .rst_n_sync  (rst_n_caught)
+    .rst_n_sync  (domain_caught)
   );
 
   itasca_seq_sync #(
@@ -45,46 +104,53 @@ module itasca_seq_reset_ctrl (
     .STAGES (2)
   ) u_rst_sync (
     .clk (clk_w),
-    .d   (rst_n_caught),
-    .q   (reset_request_n)
+    .d   (domain_caught),
+    .q   (domain_level)
   );
 
-  // drain only after a complete fill
-  assign draining = reset_request_n & (release_armed | stage[STAGES-1]);
-
   always_ff @(posedge clk_w) begin
-    if (!reset_request_n) begin
-      release_armed <= 1'b0;
-    end else if (stage[STAGES-1]) begin
-      release_armed <= 1'b1;
+    if (!domain_level) begin
+      domain_fill_count <= '0;
+    end else if (domain_fill_count != 6'(STAGES)) begin
+      domain_fill_count <= domain_fill_count + 1'b1;
     end
   end
 
-  // thermometer
+  assign domain_draining = domain_level && domain_fill_count == 6'(STAGES);
+
   always_ff @(posedge clk_w) begin
-    if (draining) begin
-      stage <= {1'b0, stage[STAGES-1:1]};
+    if (domain_draining) begin
+      domain_stage <= {1'b0, domain_stage[STAGES-1:1]};
     end else begin
-      stage <= {stage[STAGES-2:0], 1'b1};
+      domain_stage <= {domain_stage[STAGES-2:0], 1'b1};
     end
   end
 
-  // clk_w level taps
-  assign ports_enable = ~stage[0];
-  assign core_reset = stage[DOMAIN_TAP];
-  assign divider_run = ~stage[STOP_TAP];
+  // release alignment
+  always_ff @(posedge clk_i) begin
+    tap_i <= domain_stage[DOMAIN_TAP];
+  end
 
-  // domain resets
   always_ff @(posedge clk_w) begin
-    rst_w <= stage[DOMAIN_TAP];
+    release_delay <= {release_delay[PORTS_STAGE-2:0], tap_i};
+  end
+
+  // The tap asserts the domain resets at once, and the delay line holds them to a clk_i edge.
+  assign domain_reset = domain_stage[DOMAIN_TAP] | release_delay[RELEASE_STAGE-1];
+
+  always_ff @(posedge clk_w) begin
+    rst_w <= domain_reset;
   end
 
   always_ff @(posedge clk_m) begin
-    rst_m <= stage[DOMAIN_TAP];
+    rst_m <= domain_reset;
   end
 
   always_ff @(posedge clk_i) begin
-    rst_i <= stage[DOMAIN_TAP];
+    rst_i <= domain_reset;
   end
+
+  assign ports_enable = ~domain_stage[0] & ~release_delay[PORTS_STAGE-1];
+  assign core_reset = rst_w;
 
 endmodule
