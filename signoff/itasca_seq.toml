@@ -47,14 +47,14 @@ workload = "test=workload"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb_slave.request", "u_regs.u_config.acknowledge", "u_regs.u_config.cfg_done", "u_reset_ctrl.stage[8]"]
+from = ["u_regs.u_ahb_slave.request", "u_regs.u_config.acknowledge", "u_regs.u_config.cfg_done", "u_reset_ctrl.rst_w"]
 reason = "request and acknowledge of the four-phase register handshake, the configured flag and the core-reset status each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_ctrl.u_rst_catch.first", "u_reset_ctrl.u_rst_catch.second"]
-reason = "rst_n clears the catch flops asynchronously and releases through them; its fall is then synchronized again before the reset sequencer acts"
+to = ["u_reset_ctrl.u_rst_catch.first", "u_reset_ctrl.u_rst_catch.second", "u_reset_ctrl.u_root_catch.first", "u_reset_ctrl.u_root_catch.second"]
+reason = "rst_n clears the catch flops of both reset sequencers asynchronously and releases through them; each fall is then synchronized again before its sequencer acts"
 
 [[crossing]]
 scheme = "reset"
