@@ -625,8 +625,10 @@ pin falls.
      - Low until a record is picked
      - Unchanged
    * - ``clk_i_out_west``, ``clk_i_out_east``, ``clk_m_out``
-     - Run until F33, then low
-     - Run again from the fifth ``clk_w`` edge of the release
+     - Run until F33, or F32 or F34 when the root sequencer synchronizes
+       ``rst_n`` a cycle apart, then low
+     - Run again from the fifth ``clk_w`` edge of the root sequencer's
+       drain, which starts 36 cycles after its synchronized level rises
      - Unchanged
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - As in the column "Core in reset" of the access table

@@ -155,8 +155,10 @@ The ``clk_m`` logic learns which edge comes next without looking at the clock
 gates. A toggle register on ``clk_i`` changes at every beat edge, ``clk_w``
 registers sample it and rebuild the position within the beat, and one more
 register tells the ``clk_m`` logic. The egress slots are found the same way
-from a ``clk_m`` toggle. This keeps functional loads off the clock root, so
-that it can sit early on the clock tree (see `Clock structure`_).
+from a ``clk_m`` toggle. This keeps the core's logic off the clock root, so
+that the root can sit early on the clock tree (see `Clock structure`_). The
+root's only registers are the divider's count and the root reset sequencer,
+which drive nothing but the count and the root's two clock gates.
 
 
 Window slots
@@ -805,16 +807,40 @@ domain resets ``rst_w``, ``rst_m`` and ``rst_i`` are registered active-high
 signals, one per clock.
 
 The reset controller runs on ``clk_w``, which must keep running during
-``rst_n``. ``rst_n`` clears a catch register asynchronously, so that even a
-pulse shorter than a ``clk_w`` cycle, or one while ``clk_w`` is stopped, is
-kept. The catch register's release is synchronized, and its output passes a
-two-flop synchronizer into a 36-stage thermometer register, which fills with
-ones while the synchronized level is low and drains from the top once it is
-high again. Taps on the thermometer
-walk through the steps below, in one order on assertion and in the reverse
-order on release. No port completes a transfer while the logic behind it is in
-reset, and a neighbour on a forwarded clock always sees ready and valid fall
-at a clock edge before the clock stops.
+``rst_n``. It has two sequencers of the same form. The root sequencer is
+clocked from the ``clk_w`` pin net at the clock root and only stops and starts
+the divided clocks. The domain sequencer is clocked by the ``clk_w`` tree and
+closes the ports and resets the domains. So no register on a tree drives the
+root, and no root register drives a tree.
+
+Each sequencer has a catch register that ``rst_n`` clears asynchronously, so
+that even a pulse shorter than a ``clk_w`` cycle, or one while ``clk_w`` is
+stopped, is kept. The catch register's release is synchronized, and its
+output passes a two-flop synchronizer into a 36-stage thermometer register,
+which fills with ones while the synchronized level is low. A six-bit fill
+count is cleared in every cycle in which the level is low and otherwise counts
+fill cycles up to 36, and the thermometer drains from the top only once the
+level is high and the count has reached 36. Every drain therefore starts from
+a full thermometer, whatever state the registers powered up in or a shift
+left in them.
+
+The root sequencer's tap 32 stops the divider. The domain sequencer's tap 0
+closes the ports, and its tap 12 asserts the domain resets directly. On
+release, tap 12 passes a ``clk_i`` register and then a delay line of eleven
+``clk_w`` registers. Each domain reset register takes tap 12 or the third
+delay stage, so all three release on the ``clk_i`` edge four ``clk_w`` cycles
+after the ``clk_i`` register clears. ``ports_enable`` also waits for the last
+delay stage, so it rises seven cycles after the release.
+``STATUS.CORE_RESET`` is taken from the ``rst_w`` register. The steps below
+come in one order on assertion and in the reverse order on release. No port
+completes a transfer while the logic behind it is in reset, and a neighbour on
+a forwarded clock always sees ready and valid fall at a clock edge before the
+clock stops.
+
+The two sequencers synchronize ``rst_n`` separately, so in silicon their
+levels can change one ``clk_w`` cycle apart. The counts in the table are for
+levels that change together, as they do in simulation, and the table says
+where a cycle either way changes a count.
 
 .. list-table:: ``rst_n`` sequence (times in ``clk_w`` cycles)
    :header-rows: 1
@@ -824,7 +850,7 @@ at a clock edge before the clock stops.
      - Action
      - Seen at the ports
    * - 1
-     - ``rst_n`` falls, clears the catch register and is synchronized
+     - ``rst_n`` falls, clears both catch registers and is synchronized
        (2 cycles)
      - Nothing yet
    * - 2
@@ -832,24 +858,26 @@ at a clock edge before the clock stops.
      - Feed and gap-fill ready and ``gapreq_valid`` fall at the next ``clk_i``
        edge, ``egress_valid`` at the next ``clk_m`` edge
    * - 3
-     - ``rst_w``, ``rst_m`` and ``rst_i`` assert (8 cycles later) with the
+     - ``rst_w``, ``rst_m`` and ``rst_i`` assert (12 cycles later) with the
        clocks running, and ``STATUS.CORE_RESET`` starts on its way to ``hclk``
      - Ready and valid low, forwarded clocks running
    * - 4
-     - The clock gates close with ``clk_m`` and ``clk_i`` low (24 cycles, six
-       beats, later)
+     - The clock gates close with ``clk_m`` and ``clk_i`` low (20 cycles,
+       five beats, later, or 19 or 21 when the levels differ by a cycle)
      - Forwarded clocks low
    * - 5
-     - ``rst_n`` rises, the catch register releases (2 cycles) and the level is
-       synchronized (2 cycles), and the thermometer drains once it is full
+     - ``rst_n`` rises, the catch registers release (2 cycles) and the levels
+       are synchronized (2 cycles). Each thermometer fills 36 more cycles and
+       then drains
      - Nothing yet
    * - 6
-     - The clock gates open again (4 cycles into the drain), the first pulse
-       common to ``clk_m`` and ``clk_i``
+     - The clock gates open again (4 cycles into the root sequencer's drain),
+       the first pulse common to ``clk_m`` and ``clk_i``
      - Forwarded clocks running
    * - 7
      - Domain resets release on one common ``clk_i`` edge (24 cycles, six
-       beats, later)
+       beats, later, or 28 when the domain sequencer's level rises a cycle
+       after the root's)
      - Ready and valid low
    * - 8
      - ``ports_enable`` rises (7 cycles later)
@@ -860,13 +888,25 @@ at a clock edge before the clock stops.
      - Feed and gap-fill ready rise at the ``clk_i`` edge after
        ``CONFIG_DONE`` arrives
 
-A drain always starts from a full thermometer, so once ``rst_n`` has cleared
-the catch register the whole sequence runs, even if ``rst_n`` rises again at
-once, and the times between steps 6, 7 and 8 are always the same. ``clk_w``
-must run for at least 38 cycles after ``rst_n`` falls, 2 for the synchronizer
-and 36 to fill the thermometer, which at power-up also flushes whatever value
-it powered up with. The ports open again no earlier than 78 ``clk_w`` cycles
-after the fall, plus the configuration send.
+Once ``rst_n`` has cleared both catch registers, both sequencers run the whole
+sequence, even if ``rst_n`` rises again at once, and the time between steps 7
+and 8 is always the same. ``rst_n`` must be low for at least 200 ps at its
+pin. The catch flops' own minimum pulse width on their clear pin is 35 to 81
+ps at the slow corner for input transitions of 5 to 80 ps, and the two catch
+registers stand side by side on one ``rst_n`` net, so that both see the same
+pulse. A runt pulse below that width may clear one catch register and not the
+other. If it clears only the root's, the divided clocks stop for about ten
+cycles and restart at a new phase of the count, while the domains stay out
+of reset and the ports stay open. If it clears
+only the domain's, the domains run a whole reset while the clocks keep
+running. This is a known weakness of the design.
+
+``clk_w`` must run for at least 38 cycles after ``rst_n`` falls, 2 for the
+synchronizer and 36 to fill the thermometers, which at power-up also flushes
+whatever values the sequencers powered up with. ``ports_enable`` rises no
+earlier than 76 ``clk_w`` cycles after the fall, for a pulse shorter than a
+cycle in simulation, and the ports open after the configuration send that
+follows.
 
 After ``rst_n`` alone, the core's configuration registers take their reset
 values, but the core keeps the feed and gap-fill ports not ready until the
@@ -911,14 +951,20 @@ Modes
 -----
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both
-``scan_mode`` and ``scan_en`` are high, the clock root's count holds, and the
-clock muxes at the clock root put ``scan_clk`` on all four trees.
+``scan_mode`` and ``scan_en`` are high, the clock root's count and the root
+reset sequencer hold, and the clock muxes at the clock root put ``scan_clk``
+on all four trees.
 
-The clock root's two-bit count is clocked from the ``clk_w`` pin net, ahead of
-its mux, so it sees ``clk_w`` in both modes. While ``scan_mode`` is high it
-keeps its value at every ``clk_w`` edge, whatever ``rst_n`` does, and the
-muxes bypass the two divider gates. When ``scan_mode`` falls, the count goes
-on from the value ``c`` it held. The first ``clk_w`` edge after the fall is a
+The clock root's two-bit count and the root reset sequencer are clocked from
+the ``clk_w`` pin net, ahead of its mux, so they see ``clk_w`` in both modes.
+While ``scan_mode`` is high they keep their values at every ``clk_w`` edge,
+``rst_n`` is kept from the root sequencer's catch register, and the muxes
+bypass the two divider gates. When ``scan_mode`` falls, the root sequencer
+goes on from the state it held, and so does the count. If the divider ran when
+``scan_mode`` rose, the count goes on from the value ``c`` it held, whatever
+``rst_n`` did in shift. If ``rst_n`` had been low long enough before for the
+root sequencer to stop the divider, the divided clocks stay stopped until the
+root sequencer drains. With the divider running, the first ``clk_w`` edge after the fall is a
 ``clk_m`` edge when ``c`` is even and a ``clk_i`` edge when ``c`` is 0, and
 from there the count steps as usual, so the first ``clk_i`` edge comes
 ``(4 - c) mod 4`` and the first ``clk_m`` edge ``c mod 2`` ``clk_w`` edges
@@ -932,8 +978,10 @@ edge. There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 hold the flops of the ``clk_w``, ``clk_m`` and ``clk_i``
 domains and are balanced in length, and chain 15 holds the ``hclk`` flops, so
 no chain mixes ``hclk`` with the other domains. No chain ends on a
-synchronizer's first stage. The clock root's count and the reset synchronizers
-are not scanned. SRAM chip enables are held low while ``scan_mode`` is high.
+synchronizer's first stage. The clock root's count, the root reset sequencer
+(46 flops) and the catch registers of both sequencers, which reset
+asynchronously, are not scanned. Stuck-at tests therefore do not reach the
+logic that stops and starts the divided clocks, a known weakness. SRAM chip enables are held low while ``scan_mode`` is high.
 The clock-gate wrapper holds an ICGx1_ASAP7_75t_R cell, and the layout swaps
 every one for the ICGx5_ASAP7_75t_SL cell of the same function before the tree
 is built, and splits each gate of the core into copies at its registers
@@ -941,7 +989,8 @@ is built, and splits each gate of the core into copies at its registers
 ``scan_en``, except the two in the clock root, which only make the divided
 clocks and which the muxes bypass in shift mode. The state after shifting is
 arbitrary, so both resets must be applied before the block returns to
-functional use.
+functional use, ``rst_n`` after ``scan_mode`` has fallen, since the root
+sequencer ignores ``rst_n`` in shift.
 
 Only these two modes are timed. No capture mode is defined, so the hold checks
 that the shift mode keeps on the flops' functional D pins stand for the
@@ -1232,7 +1281,12 @@ The trunk cells are legalized before any other clock cell and then fixed, and
 the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 to
 r3). The root holds the two-bit count, the clock gates for ``clk_m`` and
 ``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
-all in SLVT and all within 2 um of the root inverter. The fourth mux,
+all in SLVT and all within 2 um of the root inverter. The root reset
+sequencer, 46 flops with their logic, stands in a cluster beside them and is
+clocked from the root net through one clock buffer of its own, so that its
+flops do not load the root inverter. The domain sequencer's catch register
+stands in the same cluster, so that both catch registers take ``rst_n`` from
+one net at one place. The fourth mux,
 ``u_mux_h``, stands with the ``hclk`` tree, which is local to the north strip.
 ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
@@ -1352,9 +1406,12 @@ the hold side must not rise above +80 ps.
 pair within a clock, -75.0 ps on the setup side in ``clk_m``, runs from
 ``u_beat_phase.check_cycle`` to the enable of a head clock gate copy of unit
 4, which the clock step does not balance, since it balances only enables
-from another clock. The four pairs from the reset synchronizer into the
-root's count and gates are listed but not judged, because the root is clocked
-from the trunk ahead of the trees by design.
+from another clock. In run r3 four pairs ran from the reset sequencer's tap
+on the ``clk_w`` tree into the root's count and gates, -213.8 ps on the setup
+side at SS, and the report listed them without judging them. The root reset
+sequencer removes them. Every pair into the root now starts at a root
+register, and the clock report judges it like any other pair within
+``clk_w``.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
 the gate's latch captures the enable at the gate's clock pin. Of the 190,879
@@ -1660,11 +1717,19 @@ only with the core's acknowledge at 0. With the acknowledge at 1 the case
 needs a start state that no port sequence reaches after a reset, and setting
 it means reaching inside the design, which the sign-off testbench must not
 do. A build that defines ``POWER_UP_ACKNOWLEDGE`` therefore sets the
-acknowledge to 1 and the reset sequencer full at time 0 in
+acknowledge to 1 and the root reset sequencer's thermometer full at time 0 in
 ``+test=both_resets`` alone, fails if the first access does not find the
 acknowledge at 1 in ``hclk`` with the core in reset, and then requires the
-same single outcome. It runs as ``make power-up`` in CI, in the project's
-simulator, and not at sign-off.
+same single outcome. The root thermometer full keeps the divided clocks
+stopped while ``rst_n`` is low, and the domain sequencer fills on its own
+within the 64 ``clk_w`` cycles before the first access. It runs as ``make
+power-up`` in CI, in the project's simulator, and not at sign-off.
+
+In RTL the two reset sequencers see the same ``clk_w`` edge, so no run meets
+the case in which their synchronized levels change a cycle apart, with the
+gates closing 19 or 21 cycles after the domain resets and the domains
+releasing 28 cycles after the gates open. That case is argued from the RTL
+in the design review and not simulated, a known weakness.
 
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
 the design review or bypassing one synchronizer, and requires the named run
