@@ -1,16 +1,22 @@
 # Scan flops and chains, by database edits
 
 # Every plain flop becomes the scan flop of the same edge, drive and flavour, with SE on scan_en.
-# The clock root's dividers stay plain. The reset synchronizers have no scan twin, because they
-# reset asynchronously.
+# The clock root's registers, the divider count and the root reset sequencer, stay plain. They
+# are the flops on the clk_w pin net, ahead of the root muxes. The reset synchronizers have no
+# scan twin, because they reset asynchronously.
 proc replace_scan_flops {} {
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm scan_en] getNet]
+    set root_net [[$block findBTerm clk_w] getNet]
     set replaced 0
+    set root 0
     foreach inst [$block getInsts] {
         if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge size flavour]} continue
         set name [$inst getName]
-        if {[string match u_clock_root.* $name]} continue
+        if {[[$inst findITerm CLK] getNet] eq $root_net} {
+            incr root
+            continue
+        }
 
         # The twin has two more pins, so it takes the flop's place as a new instance of the same name.
         set twin [odb::dbInst_create $block [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$flavour] ${name}_twin]
@@ -23,7 +29,7 @@ proc replace_scan_flops {} {
         $twin rename $name
         incr replaced
     }
-    puts "scan: $replaced flops replaced"
+    puts "scan: $replaced flops replaced, $root flops on the clk_w pin net left plain"
 }
 
 # The hclk flops form the last chain and the other flops share the rest in equal counts. A chain
