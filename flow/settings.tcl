@@ -17,7 +17,7 @@ set macro_halo 1.08
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 # The floorplan places the corner and scan pins of the south edge one by one, a step apart within a
-# run and a gap between runs. At 1 um and 2 um the router reached each of them cleanly in run r2.
+# run and a gap between runs. At 1 um and 2 um the router reaches each of them cleanly.
 set south_pin_step 1.0
 set south_pin_gap 2.0
 
@@ -25,18 +25,24 @@ set south_pin_gap 2.0
 set place_density 0.60
 
 # clock tree
-# Skew and slew bounds are the specification's. A clock cell keeps 2 um from a macro's halo or a
-# fence, and a trunk cell may move at most 1 um in legalization.
+# Skew and slew bounds are the specification's, and a slew of 60 ps at the slow corner is about
+# 45 ps at typical. A clock cell keeps 2 um from a macro's halo or a fence, and a trunk cell may
+# move at most 1 um in legalization.
 set clock_skew_bound 40
 set clock_slew_bound 60
 set clock_cell_clearance 2.0
 set trunk_move_limit 1.0
+# The trunks' nets run on M6 and M7, the widest and least resistive layers that the block routes
+# on, for the long wire between each trunk's two inverters.
+set trunk_layers {M6 M7}
 # Each copy of a clock gate drives at most 24 registers within 40 um, which an ICGx5 does without
 # a buffer below it.
 set clock_gate_group_size 24
 set clock_gate_group_span 40.0
 # A copy behind an enable from another domain gets buffers of about 15 ps ahead of its clock pin
-# until its worst enable pair is within 35 ps late at SS.
+# until its worst enable pair is within 35 ps late at SS. With balance_enable_gates at 0 the copies
+# get no such buffers, and the step only reports their enable skew.
+set balance_enable_gates 1
 set enable_skew_aim 35
 set enable_delay_step 15
 # Each forwarded clock pin is tuned to within 5 ps of the mean of its port registers at SS.
@@ -70,11 +76,9 @@ set min_clock_routing_layer M4
 set scan_chains 16
 
 # setup repair
-# The margins only keep repair off zero slack, and were not taken from a measured optimism. In run
-# r2 the worst setup slack was +100.8 ps after the tree, +52.7 ps at global route and +168.6 ps
-# after the ECO, so no setup repair acted and neither margin was binding. Before routing the margin
-# is twice the routed one, because slack still moves by tens of picoseconds from the placement
-# estimate to global routing (48 ps for clk_m in r2).
+# The margins only keep repair off zero slack, and were not taken from a measured optimism. Before
+# routing the margin is twice the routed one, because slack still moves by tens of picoseconds from
+# the placement estimate to global routing.
 set setup_margin_placed 10
 set setup_margin_routed 5
 
@@ -83,10 +87,10 @@ set setup_margin_routed 5
 # the area, but the kit's don't-use pattern for the weakest drives bars the delay cells. Every hold
 # repair frees them around its own call, so that synthesis and setup repair never take them.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Hold margins on routed wires are the flow's largest optimism against sign-off where a margin acts
-# (3.5 ps in both modes, in the router's own timer on the layout of run r1) plus 6 ps, by which a
-# block's hold reads worse in flat timing at its top, rounded up. Before routing the flow's estimate
-# was not compared, and the margins stay at 10 ps and 15 ps.
+# Hold margins on routed wires are the router's largest optimism against sign-off where a margin
+# acts, plus 6 ps by which a block's hold reads worse in flat timing at its top, rounded up. The
+# margins before routing were not derived, since the placement estimate was never compared with
+# sign-off.
 set hold_margin_func_placed 10
 set hold_margin_func_routed 10
 # At global route hold is repaired to half the routed margin, since the ECO repairs it again to the
