@@ -64,15 +64,14 @@ proc arrival {pin side {edge rise}} {
 }
 
 # sinks
-# The tree's sinks are the clock pins of the registers and SRAMs below the root muxes. The dividers
-# and the two clock gates at the root are clocked from the trunk ahead of the muxes, so they are
-# left out, as are the clock gates of the trees, which count only as capture points of their enables.
+# The sinks are the clock pins of every register and SRAM of the three clocks, the clock root's own
+# registers included. Clock gates count only as capture points of their enables.
 set sink_domain {}
 set sink_pins {}
 foreach clock [lreverse $domains] {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[string match u_clock_root.* $cell] || [dict exists $sink_domain $cell]} continue
+        if {[dict exists $sink_domain $cell]} continue
         dict set sink_domain $cell $clock
         dict lappend sink_pins $clock [list $cell $pin]
     }
@@ -135,6 +134,22 @@ if {[llength $root_inputs] != 1} {
         miss "trunk: no clock arrival at [get_full_name $root_input]"
     } else {
         note [format "trunk     clk_w  pin to %s  late %6.1f  early %6.1f" [get_full_name $root_input] $late $early]
+    }
+}
+
+# clock root nets
+# The trunk's last net and the nets of the buffers on it clock the root's own cells ahead of the
+# root mux: the divider's gates and the registers of the divider and the root reset sequencer.
+set root_nets {}
+if {[llength $root_inputs] == 1} {
+    set root_net [get_nets -of_objects [lindex $root_inputs 0]]
+    lappend root_nets [get_full_name $root_net]
+    foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match BUF* [get_property $cell ref_name]]} continue
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend root_nets [get_full_name [get_nets -of_objects $output]]
+        }
     }
 }
 
@@ -294,6 +309,10 @@ proc pair_line {pair} {
         $launch_late $launch_early $capture_early $capture_late $start $cell [dict get {register "" gate " (clock gate)" root " (clock root)"} $kind]
 }
 
+proc at_root {net} {
+    expr {[get_full_name $net] in $::root_nets}
+}
+
 # Judges every pair that ends at one capture clock. For each class of pairs (launch clock,
 # capture clock, kind of capture) it keeps the count and both ends of each side with their pairs.
 proc collect_pairs {capture} {
@@ -323,8 +342,9 @@ proc collect_pairs {capture} {
                 continue
             }
             set capture_net [get_nets -of_objects $clock_pin]
-            set kind [expr {[string match u_clock_root.* $cell] ? "root" : "gate"}]
+            set kind gate
         }
+        if {[at_root $capture_net]} { set kind root }
         foreach start [get_fanin -to $pins -startpoints_only -only_cells -trace_arcs enabled] {
             set start [get_full_name $start]
             if {![dict exists $sink_info $start]} continue
@@ -366,7 +386,7 @@ proc collect_pairs {capture} {
                 set side_high($class,hold) $hold
                 set high_pair($class,hold) $pair
             }
-            if {$launch ne $capture && $kind ne "root"} {
+            if {$launch ne $capture} {
                 puts $pairs_file [pair_line $pair]
                 lappend crossing_setup [list $setup $pair]
                 lappend crossing_hold [list $hold $pair]
@@ -428,7 +448,7 @@ proc judge {label figures limit} {
 # skew within each clock
 note "skew within each clock: timed pairs between its registers and SRAMs and into its clock gate enables"
 foreach clock $domains {
-    set figures [joined $clock $clock {register gate}]
+    set figures [joined $clock $clock {register gate root}]
     set limit [dict get $limits skew]
     if {![dict get $figures count]} {
         miss "$clock: no timed register pair within the clock"
@@ -439,21 +459,15 @@ foreach clock $domains {
     if {[dict get $gates count]} {
         note [format "  of which to clock gate enables: %d pairs, %s" [dict get $gates count] [ranges $gates]]
     }
+    set root [joined $clock $clock root]
+    if {[dict get $root count]} {
+        note [format "  of which into the clock root, ahead of the root mux: %d pairs, %s" [dict get $root count] [ranges $root]]
+        note "    worst setup side: [pair_line [dict get $root setup,low_pair]]"
+        note "    worst hold side:  [pair_line [dict get $root hold,high_pair]]"
+    }
     note "  worst setup side: [pair_line [dict get $figures setup,low_pair]]"
     note "  worst hold side:  [pair_line [dict get $figures hold,high_pair]]"
     judge "$clock skew" $figures $limit
-}
-
-# The divider and the gates at the root are clocked from the trunk ahead of the muxes by design,
-# so their pairs are shown and not judged.
-foreach launch $domains {
-    foreach capture $domains {
-        set figures [joined $launch $capture root]
-        if {[dict get $figures count]} {
-            note [format "  not judged, $launch into the $capture divider and gates at the clock root: %d pairs, %s" \
-                [dict get $figures count] [ranges $figures]]
-        }
-    }
 }
 
 # crossings
@@ -461,7 +475,7 @@ set limit [dict get $limits crossing]
 foreach launch $domains {
     foreach capture $domains {
         if {$launch eq $capture} continue
-        set figures [joined $launch $capture {register gate}]
+        set figures [joined $launch $capture {register gate root}]
         if {![dict get $figures count]} {
             note [format "crossing  %-6s -> %-6s pairs %7d" $launch $capture 0]
             continue
