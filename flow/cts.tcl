@@ -100,11 +100,12 @@ source flow/cts_forward.tcl
 # that of the fast corner. A register belongs to the divided clock that reaches it, as in the
 # clock report, and the root's own registers are left out.
 proc report_insertion {} {
+    set block [ord::get_db_block]
     set domain {}
     foreach clock {clk_i clk_m clk_w} {
         foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [get_full_name [get_cells -of_objects $pin]]
-            if {[string match u_clock_root.* $cell] || [dict exists $domain $cell]} continue
+            if {[dict exists $domain $cell] || [$block findInst $cell] in $::root_registers} continue
             dict set domain $cell $clock
             dict lappend arrivals $clock [get_property $pin arrival_max_rise]
         }

@@ -28,7 +28,7 @@ set gate_count 0
 set copy_count 0
 set crossing_gates {}
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_root.* [$gate getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $root_cells} continue
     set output [[$gate findITerm GCLK] getNet]
     set sinks {}
     set clock ""

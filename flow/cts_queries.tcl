@@ -49,6 +49,21 @@ proc free_point {point} {
     error "no free place near [microns $point]"
 }
 
+# Cells that a net reaches through buffers and inverters only.
+proc net_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set cell [$pin getInst]
+        if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+            lappend loads {*}[net_loads [[$cell findITerm Y] getNet]]
+        } elseif {$cell ni $loads} {
+            lappend loads $cell
+        }
+    }
+    return $loads
+}
+
 # tree nets
 proc driver_of {net} {
     foreach pin [$net getITerms] {

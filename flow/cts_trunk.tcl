@@ -24,13 +24,15 @@ set free_area [list [expr {[$core xMin] + $clearance}] [expr {[$core yMin] + $cl
 
 # clock root location
 # The root goes to the centroid of the registers that the three related trees reach, moved out
-# of any macro or fence. A register belongs to the divided clock that reaches it.
+# of any macro or fence. A register belongs to the divided clock that reaches it. The root's own
+# registers, which the clk_w pin net reaches ahead of the root mux, are left out.
+set pin_net_cells [net_loads [[$block findBTerm clk_w] getNet]]
 set domain {}
 set sinks {}
 foreach clock {clk_i clk_m clk_w} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name [get_cells -of_objects $pin]]
-        if {[string match u_clock_root.* $name] || [dict exists $domain $name]} continue
+        if {[dict exists $domain $name] || [$block findInst $name] in $pin_net_cells} continue
         dict set domain $name $clock
         dict lappend sinks $clock [centre_of [[$block findInst $name] getBBox]]
     }
@@ -158,43 +160,89 @@ set scan_location [free_point [list [lindex $root_location 0] [expr {[lindex $ro
 set scan_clk_trunk [build_trunk scan_clk $scan_location $trunk_stages $trunk_cell]
 
 # clock root cells
-# The root's cells and the few gates around them go to the end of the trunk, and the hclk mux to
-# the north strip beside its pin.
+# The root's cells are those on the trunk's last net, the clk_w mux, the two divider gates and
+# the registers of the divider and the root reset sequencer, and the muxes of the divided clocks
+# behind the gates. The muxes and gates go to the end of the trunk. The registers go to a cluster
+# beside them, with the logic around them and the domain sequencer's catch register, so that
+# both catch registers take rst_n at one place. The hclk mux goes to the north strip beside its
+# pin.
 set hclk_location [list [lindex [centre_of [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]] 0] \
     [expr {[$core yMax] - int($north_strip * $dbu / 2)}]]
 
 set root_cells {}
-foreach inst [$block getInsts] {
-    if {[string match u_clock_root.* [$inst getName]] && ![string match u_clock_root.u_mux_h.* [$inst getName]]} {
-        lappend root_cells $inst
+set root_registers {}
+foreach inst [net_loads [lindex $clk_w_trunk end]] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        lappend root_registers $inst
+        continue
+    }
+    lappend root_cells $inst
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend root_cells {*}[net_loads [[$inst findITerm GCLK] getNet]]
     }
 }
-set moved $root_cells
-foreach inst $root_cells {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
-        if {[llength [$net getBTerms]] > 0} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {[$cell isFixed] || [[$cell getMaster] isBlock] || $cell in $moved} continue
-            lappend moved $cell
+# The cluster stands 4 um south of the root, clear of the mux and gates and of the scan trunk's
+# end to the north.
+set root_register_offset 4
+set root_register_location [free_point [list [lindex $root_location 0] [expr {[lindex $root_location 1] - $root_register_offset * $dbu}]]]
+
+set moved [concat $root_cells $root_registers]
+set cluster $root_registers
+foreach inst [net_loads [[$block findBTerm rst_n] getNet]] {
+    if {$inst in $cluster} continue
+    lappend cluster $inst
+    lappend moved $inst
+}
+# The movable cells on the small signal nets of the given cells, other than those already taken
+proc neighbours {cells taken} {
+    set found {}
+    foreach inst $cells {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
+            if {[llength [$net getBTerms]] > 0} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[$cell isFixed] || [[$cell getMaster] isBlock] || $cell in $taken || $cell in $found} continue
+                lappend found $cell
+            }
         }
     }
+    return $found
 }
+set logic [neighbours $root_registers $moved]
+lappend moved {*}$logic
+lappend cluster {*}$logic
+lappend moved {*}[neighbours $root_cells $moved]
 foreach inst $moved {
-    $inst setLocation {*}$root_location
+    $inst setLocation {*}[expr {$inst in $cluster ? $root_register_location : $root_location}]
     $inst setPlacementStatus PLACED
 }
 set hclk_mux [$block findInst u_clock_root.u_mux_h.u_cell]
 $hclk_mux setLocation {*}$hclk_location
-puts "clock root: [llength $moved] cells to the root"
+puts "clock root: [expr {[llength $moved] - [llength $cluster]}] cells to the root at [microns $root_location] um,\
+ [llength $cluster] to its registers' cluster at [microns $root_register_location] um, [llength $root_registers] registers"
+
+# The root's registers take their clock through one buffer of their own, so that they do not
+# load the root inverter.
+set root_register_buffer BUFx12f_ASAP7_75t_SL
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_register_buffer] clk_w_root_registers]
+set root_register_net [odb::dbNet_create $block clk_w_root_registers_net]
+[$root_buffer findITerm A] connect [lindex $clk_w_trunk end]
+[$root_buffer findITerm Y] connect $root_register_net
+foreach inst $root_registers {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $root_register_net
+}
+$root_buffer setLocation {*}$root_register_location
+$root_buffer setPlacementStatus PLACED
 
 # clock cells in SLVT
 # The core's clock gates come as ICGx1 in RVT. As ICGx5 in SLVT, of the same input load, each
 # drives its group of registers below without a buffer of its own. The root's dividers, gates
 # and muxes are kept in SLVT against later repair, which would take the clk_w mux back to RVT.
-foreach inst $root_cells {
+foreach inst [concat $root_cells $root_registers] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|AO)\w+_ASAP7_75t_(R|L)$} $master]} {
         $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $master _SL]]
@@ -248,9 +296,13 @@ global_connect
 
 # trunk wires
 # The tree builder would buffer the trunk again, from the pin on, and move its inverters, so
-# they and all their nets are kept as built, and so are the root's muxes and gates. The router
-# tapers any wider rule on these nets down to the default width, so they carry none.
-set clock_trunk_nets [lmap net [concat $clk_w_trunk $scan_clk_trunk] { $net getName }]
-set_dont_touch [concat [get_cells {clk_w_trunk_* scan_clk_trunk_*}] [get_nets $clock_trunk_nets]]
+# they and all their nets are kept as built, and so are the root's muxes, gates and registers,
+# which repair would otherwise take back from SLVT. The router tapers any wider rule on these
+# nets down to the default width, so they carry none.
+set clock_trunk_nets [lmap net [concat $clk_w_trunk $scan_clk_trunk $root_register_net] { $net getName }]
+set_dont_touch [concat [get_cells {clk_w_trunk_* scan_clk_trunk_* clk_w_root_registers}] [get_nets $clock_trunk_nets]]
 set_dont_touch [get_cells {u_clock_root.u_mux_*.u_cell u_clock_root.u_gate_*.u_icg}]
+foreach inst $root_registers {
+    $inst setDoNotTouch 1
+}
 detailed_placement
