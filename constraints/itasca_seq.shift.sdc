@@ -1,8 +1,9 @@
 # Itasca-SEQ scan shift, in ps and fF
 
 # scan_clk
-# The clk_w pin also clocks the two divider flops, which scan_mode holds, so it is given the scan
-# clock too; the tester drives it at the scan period or leaves it still.
+# The clk_w pin also clocks the clock root's registers, the divider count and the root reset
+# sequencer, which scan_mode holds, so it is given the scan clock too. The tester drives it at the
+# scan period or leaves it still.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_w}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
