@@ -37,7 +37,9 @@ gates, which are clocked from the trunk ahead of the trees. At SS their setup
 side is -213.8 ps and their hold side +180.7 ps, and at FF the setup side is
 -140.7 ps (``runs/reports/clock_report_r3.txt``). The skew target within
 ``clk_w`` is therefore missed on these four pairs, although the report's
-verdict leaves them out.
+verdict leaves them out. For release 1.2 the divider's run control comes from
+a reset sequencer clocked at the root, so these pairs no longer exist, and the
+clock report judges every pair into the root like any other.
 
 Among the judged pairs the closest to the limit of 80 ps at SS are:
 
@@ -59,6 +61,26 @@ Among the judged pairs the closest to the limit of 80 ps at SS are:
    * - Across clocks, hold side
      - +70.8 ps
      - ``clk_i`` into ``clk_m``
+
+Reset sequencers
+================
+
+From release 1.2 the reset controller has two sequencers, one at the clock
+root and one on the ``clk_w`` tree (specification, section "Resets"). Three
+weaknesses come with them.
+
+* A runt pulse on ``rst_n`` below the stated width of 200 ps may clear one
+  catch register and not the other. With only the root's cleared, the divided
+  clocks stop for about ten cycles while the domains run on and the ports
+  stay open. The two catch flops stand side by side in the layout, so both see
+  nearly the same pulse, but no check covers the split.
+* In RTL simulation the two sequencers see the same ``clk_w`` edge, so no run
+  covers levels that change a cycle apart, which moves the domain release
+  from 24 to 28 cycles after the gates open. That case rests on the reasoning
+  of the design review alone.
+* The root sequencer's 44 flops and its two catch flops are not scanned, any
+  more than the divider's count, so stuck-at tests do not reach the logic
+  that stops and starts the divided clocks.
 
 Mutants not caught
 ==================

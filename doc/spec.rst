@@ -964,7 +964,8 @@ goes on from the state it held, and so does the count. If the divider ran when
 ``scan_mode`` rose, the count goes on from the value ``c`` it held, whatever
 ``rst_n`` did in shift. If ``rst_n`` had been low long enough before for the
 root sequencer to stop the divider, the divided clocks stay stopped until the
-root sequencer drains. With the divider running, the first ``clk_w`` edge after the fall is a
+root sequencer drains. With the divider running, the first ``clk_w`` edge
+after the fall is a
 ``clk_m`` edge when ``c`` is even and a ``clk_i`` edge when ``c`` is 0, and
 from there the count steps as usual, so the first ``clk_i`` edge comes
 ``(4 - c) mod 4`` and the first ``clk_m`` edge ``c mod 2`` ``clk_w`` edges
@@ -978,10 +979,12 @@ edge. There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 hold the flops of the ``clk_w``, ``clk_m`` and ``clk_i``
 domains and are balanced in length, and chain 15 holds the ``hclk`` flops, so
 no chain mixes ``hclk`` with the other domains. No chain ends on a
-synchronizer's first stage. The clock root's count, the root reset sequencer
-(46 flops) and the catch registers of both sequencers, which reset
-asynchronously, are not scanned. Stuck-at tests therefore do not reach the
-logic that stops and starts the divided clocks, a known weakness. SRAM chip enables are held low while ``scan_mode`` is high.
+synchronizer's first stage. The clock root's count and the root reset
+sequencer (46 flops, its catch register included) are not scanned, nor is the
+domain sequencer's catch register, which resets asynchronously. Stuck-at
+tests therefore do not reach the logic that stops and starts the divided
+clocks, a known weakness. SRAM chip enables are held low while ``scan_mode``
+is high.
 The clock-gate wrapper holds an ICGx1_ASAP7_75t_R cell, and the layout swaps
 every one for the ICGx5_ASAP7_75t_SL cell of the same function before the tree
 is built, and splits each gate of the core into copies at its registers
@@ -1279,14 +1282,16 @@ The clock step finds the macros (with their halo) and the channel fences in
 the database and places the trunk and root cells by query, 2 um clear of them.
 The trunk cells are legalized before any other clock cell and then fixed, and
 the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 to
-r3). The root holds the two-bit count, the clock gates for ``clk_m`` and
-``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
-all in SLVT and all within 2 um of the root inverter. The root reset
-sequencer, 46 flops with their logic, stands in a cluster beside them and is
-clocked from the root net through one clock buffer of its own, so that its
-flops do not load the root inverter. The domain sequencer's catch register
-stands in the same cluster, so that both catch registers take ``rst_n`` from
-one net at one place. The fourth mux,
+r3). The root holds the clock gates for ``clk_m`` and ``clk_i`` and the scan
+clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all
+within 2 um of the root inverter. The root's registers, the two-bit count and
+the root reset sequencer, 48 flops with their logic, stand in a cluster 4 um
+south of the root inverter. They take their clock from the root net through
+one BUFx12f of their own, so that they do not load the root inverter, and the
+flops are SLVT too. The clock step finds them as the flops on the root net,
+not by name. The domain sequencer's catch register stands in the same
+cluster, so that both catch registers take ``rst_n`` at one place. The
+fourth mux,
 ``u_mux_h``, stands with the ``hclk`` tree, which is local to the north strip.
 ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
