@@ -31,10 +31,12 @@ set clock_skew_bound 40
 set clock_slew_bound 60
 set clock_cell_clearance 2.0
 set trunk_move_limit 1.0
-# Each copy of a clock gate drives at most 24 registers within 40 um, which an ICGx5 does without
-# a buffer below it.
-set clock_gate_group_size 24
-set clock_gate_group_span 40.0
+# Each copy of a clock gate drives at most 12 registers within 24 um. The enable of a gate is
+# captured at its clock pin, which the tree places one gate delay ahead of the registers below, so
+# a light copy brings that pin closer to the registers that launch the enable. Wider groups got a
+# tree buffer below the copy, which put its clock pin another 20 ps early.
+set clock_gate_group_size 12
+set clock_gate_group_span 24.0
 # A copy behind an enable from another domain gets buffers of about 15 ps ahead of its clock pin
 # until its worst enable pair is within 35 ps late at SS.
 set enable_skew_aim 35
