@@ -88,7 +88,17 @@ module itasca_seq_window (
   end
 
   // slot write data
-  assign data_write = ((slot_next == 2'd0) & feed_write) | ((slot_next == 2'd1) & gap_write);
+  // The write requests come from clk_m and hold from one mid-beat edge to the next, so the
+  // data gate's enable is taken into a clk_w register one cycle ahead of each write slot. The
+  // gate then latches an enable of its own clock. A unit disabled at a beat edge can load the
+  // data register once more in slot 1, with the chip enable low.
+  always_ff @(posedge clk_w) begin
+    if (rst_w) begin
+      data_write <= 1'b0;
+    end else begin
+      data_write <= ((slot_next == 2'd3) & feed_write) | ((slot_next == 2'd0) & gap_write);
+    end
+  end
 
   itasca_seq_clock_gate u_data_gate (
     .clk     (clk_w),
