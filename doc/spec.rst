@@ -187,6 +187,12 @@ fixed uses.
      - one ``clk_w`` cycle later
      - Head read issued at the mid-beat edge
 
+The write requests come from the checker on ``clk_m`` and hold from one
+mid-beat edge to the next. The slot registers take them directly, and the clock
+gate of the write data registers takes them through a ``clk_w`` register one
+``clk_w`` cycle ahead of each write slot, so that the gate latches an enable of
+its own clock.
+
 The macro works at the ``clk_w`` edge after its slot registers are loaded, and
 its read data are captured in ``clk_w`` registers beside the macro one edge
 later. Only slots 2 and 3 read, so the capture needs just the low bit of the
@@ -1240,13 +1246,15 @@ The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
 uses BUFx12f and BUFx16f only (262 buffers in runs r1 to r3). Every clock
 gate of the core is split into copies that share its clock, enable and test
-enable. Each copy drives at most 24 of the gate's registers within 40 um of
+enable. Each copy drives at most 12 of the gate's registers within 24 um of
 their centroid and stands at the nearest place outside macros and fences. A
 copy is an ICGx5 in SLVT, which has the input load of an ICGx2 and drives its
 registers without a buffer, so its clock pin sits at the level of a leaf
 buffer and it captures its enable at about the time its registers capture
-their data. In runs r1 to r3 the 100 clock gates of the core became 850, and
-with the two at the root the layout holds 852.
+their data. Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850
+copies, and the tree put a buffer below 15 of them, which took their clock
+pins about 20 ps earlier still. In run m2 the 100 clock gates of the core
+became 1,545, and with the two at the root the layout holds 1,547.
 
 The tree builder leaves some copies with their registers well ahead of the
 rest of their clock, and a copy's clock pin is a gate stage ahead of its

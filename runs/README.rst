@@ -14,7 +14,9 @@ the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
 clock trees of r2 from its placement, and runs h12 and h13 rebuild the layout
 of r2 with the chain hops' functional hold checks cut. Runs i3 and i4 bring
 those changes and the spare cells together, and r3 is the release run of
-i4's commit. Each run that
+i4's commit. Run m1 rebuilds the clock trees of r3 from its placement with
+lighter clock gate copies, and m2 rebuilds the layout from synthesis with the
+window's data gate enable on ``clk_w`` as well. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -512,6 +514,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,215
      - 68,493 / 83,280
      - signoff-r3
+   * - m1
+     - clock-margins
+     - Clock gate copies of 12 registers within 24 um, r3 placement
+     - finish
+     - +147.0, +140.4, +160.9
+     - 0
+     - +11.0
+     - -
+     - 0
+     - -
+     - -
+     - clock-margins
+   * - m2
+     - clock-margins
+     - As m1, with the window data gate enable from a ``clk_w`` register
+     - finish
+     - +164.0, +185.4, +119.3
+     - 0
+     - +12.3
+     - -
+     - 0
+     - -
+     - -
+     - clock-margins
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
