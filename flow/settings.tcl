@@ -35,10 +35,12 @@ set trunk_move_limit 1.0
 # The trunks' nets run on M6 and M7, the widest and least resistive layers that the block routes
 # on, for the long wire between each trunk's two inverters.
 set trunk_layers {M6 M7}
-# Each copy of a clock gate drives at most 24 registers within 40 um, which an ICGx5 does without
-# a buffer below it.
-set clock_gate_group_size 24
-set clock_gate_group_span 40.0
+# Each copy of a clock gate drives at most 12 registers within 24 um. The enable of a gate is
+# captured at its clock pin, which the tree places one gate delay ahead of the registers below, so
+# a light copy brings that pin closer to the registers that launch the enable. Wider groups got a
+# tree buffer below the copy, which put its clock pin another 20 ps early.
+set clock_gate_group_size 12
+set clock_gate_group_span 24.0
 # A copy behind an enable from another domain gets buffers of about 15 ps ahead of its clock pin
 # until its worst enable pair is within 35 ps late at SS. With balance_enable_gates at 0 the copies
 # get no such buffers, and the step only reports their enable skew.
