@@ -5,7 +5,8 @@
 # than that mean by more than the bound, the port buffer moves up the tree and next to the buffer
 # that now drives it, so that the long wire to the pin hangs on the port buffer alone and no other
 # sink of the tree is slowed. Small buffers go ahead of it while the pin is earlier than the mean
-# by more than the bound.
+# by more than the bound. A step that leaves the pin further from the mean is undone, because a
+# level up can add more wire than it saves and a delay buffer can overshoot the bound.
 
 # Late arrival at the pin less the mean late arrival at the port registers.
 proc forward_offset {port registers} {
@@ -36,26 +37,51 @@ foreach {port patterns} {clk_m_out egress* clk_i_out_west {feed* gapfill*} clk_i
     set raised 0
     while {$offset > $forward_offset_bound && $raised < 2} {
         set input [$driver findITerm A]
-        set source [feeding_net [$input getNet]]
+        set previous_net [$input getNet]
+        set previous_location [$driver getLocation]
+        set source [feeding_net $previous_net]
         if {$source eq ""} break
         $input disconnect
         $input connect $source
         $driver setLocation {*}[free_point [centre_of [[driver_of $source] getBBox]]]
-        incr raised
         detailed_placement
         estimate_parasitics -placement
-        set offset [forward_offset $port $registers]
+        set new_offset [forward_offset $port $registers]
+        if {abs($new_offset) >= abs($offset)} {
+            $input disconnect
+            $input connect $previous_net
+            $driver setLocation {*}$previous_location
+            detailed_placement
+            estimate_parasitics -placement
+            break
+        }
+        set offset $new_offset
+        incr raised
     }
 
     # delay buffers
     set delays 0
     while {$offset < -$forward_offset_bound && $delays < 4} {
+        set input [$driver findITerm A]
+        set previous_net [$input getNet]
         insert_buffer -load_pins [list ${port}_driver/A] -buffer_cell BUFx2_ASAP7_75t_SL \
             -location [microns [centre_of [$driver getBBox]]] \
             -buffer_name ${port}_delay_$delays -net_name ${port}_delay_net_$delays
-        incr delays
         estimate_parasitics -placement
-        set offset [forward_offset $port $registers]
+        set new_offset [forward_offset $port $registers]
+        if {abs($new_offset) >= abs($offset)} {
+            set input [$driver findITerm A]
+            set delay_net [$input getNet]
+            set delay [driver_of $delay_net]
+            $input disconnect
+            $input connect $previous_net
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            break
+        }
+        set offset $new_offset
+        incr delays
     }
     puts [format "%s: pin %.1f ps after the mean of its %d port registers at the slow corner, %.1f ps before tuning (%d levels up, %d delay buffers)" \
         $port $offset [llength $registers] $offset_before $raised $delays]

@@ -47,7 +47,8 @@ set clock_gate_group_span 24.0
 set balance_enable_gates 1
 set enable_skew_aim 35
 set enable_delay_step 15
-# Each forwarded clock pin is tuned to within 5 ps of the mean of its port registers at SS.
+# Each forwarded clock pin is tuned toward the mean of its port registers at SS until it is within
+# 5 ps, or until the next step (a level up the tree or a delay buffer) would take it further away.
 set forward_offset_bound 5
 
 # spare cells
