@@ -240,12 +240,16 @@ hold-checks:
 			> $(HOLD_REPORT_DIR)/hold_checks_$$mode.log 2>&1 || { tail -20 $(HOLD_REPORT_DIR)/hold_checks_$$mode.log; exit 1; }; \
 		grep "^hold checks" $(HOLD_REPORT_DIR)/hold_checks_$$mode.log || exit 1; done
 
-# Each buffer belongs to the repair session of the first stage database that holds it.
+# Each buffer belongs to the repair session of the first stage database that holds it. The
+# balanced gate copies are found in the layout, or taken from BALANCED_GATES, a list that this
+# target wrote for another layout.
+BALANCED_GATES ?=
 hold-breakdown:
 	@mkdir -p $(HOLD_REPORT_DIR)
 	@for stage in $(HOLD_STAGES); do test -s $(FLOW_DIR)/$$stage.def || { echo "missing $(FLOW_DIR)/$$stage.def"; exit 1; }; \
 		awk -v stage=$$stage '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ {print $$2, stage}' \
 			$(FLOW_DIR)/$$stage.def; done | awk '!seen[$$1]++' > $(HOLD_REPORT_DIR)/hold_sessions.txt
-	@$(HOLD_LAYOUT) SDC=$(HOLD_SDC) HOLD_SESSIONS=$(HOLD_REPORT_DIR)/hold_sessions.txt sta -no_splash -exit scripts/hold_breakdown.tcl \
+	@$(HOLD_LAYOUT) SDC=$(HOLD_SDC) HOLD_SESSIONS=$(HOLD_REPORT_DIR)/hold_sessions.txt BALANCED_GATES=$(BALANCED_GATES) \
+		BALANCED_GATES_OUT=$(HOLD_REPORT_DIR)/balanced_gates.txt sta -no_splash -exit scripts/hold_breakdown.tcl \
 		> $(HOLD_REPORT_DIR)/hold_breakdown.log 2>&1 || { tail -20 $(HOLD_REPORT_DIR)/hold_breakdown.log; exit 1; }
 	@grep "^hold " $(HOLD_REPORT_DIR)/hold_breakdown.log

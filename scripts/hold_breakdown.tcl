@@ -53,6 +53,50 @@ proc served_pins {buffer} {
     return $served
 }
 
+# registers behind balanced gate copies
+# The clock step delays a gate copy behind an enable from another clock with buffers named
+# enable_delay ahead of its clock pin. A copy counts as balanced when such a buffer drives its
+# clock pin through buffers of one load each. BALANCED_GATES names the copies of another layout
+# instead, so that a layout built without the balancing is counted on the same registers.
+set balanced_gates {}
+if {[info exists ::env(BALANCED_GATES)] && $::env(BALANCED_GATES) ne ""} {
+    set file [open $::env(BALANCED_GATES)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set gate [get_cells -quiet $name]
+        if {![llength $gate]} { error "$name of $::env(BALANCED_GATES) is not in the layout" }
+        lappend balanced_gates $gate
+    }
+    close $file
+} else {
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        while 1 {
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1 || ![llength $driver]} break
+            set buffer [get_cells -of_objects $driver]
+            if {![is_buffer $buffer]} break
+            if {[string match enable_delay_* [get_full_name $buffer]]} {
+                lappend balanced_gates $gate
+                break
+            }
+            set pin [get_pins -of_objects $buffer -filter "direction == input"]
+        }
+    }
+}
+set behind_balanced [dict create]
+foreach gate $balanced_gates {
+    foreach pin [served_pins $gate] {
+        if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+            dict set behind_balanced [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+set file [open $::env(BALANCED_GATES_OUT) w]
+foreach gate $balanced_gates { puts $file [get_full_name $gate] }
+close $file
+puts "hold balanced copies [llength $balanced_gates], registers behind them [dict size $behind_balanced]"
+
 # Worst functional path into a pin: hold if it has a check, else setup.
 proc worst_path {pin} {
     foreach delay {min max} {
@@ -84,11 +128,24 @@ proc pin_class {pin mode} {
     return [expr {$crossing ? "crossing" : "other"}]
 }
 
+proc most_voted {votes classes} {
+    set best other
+    set most 0
+    foreach class $classes {
+        if {[dict exists $votes $class] && [dict get $votes $class] > $most} {
+            set best $class
+            set most [dict get $votes $class]
+        }
+    }
+    return $best
+}
+
 # buffers by class
 # A buffer that serves pins of several classes counts in the class of most of its pins, and a
-# tie goes to the class listed first.
-set classes {hop_shift hop_func_within hop_func_across data_shift data_func_port crossing sram other}
-foreach class $classes { set count($class) 0; set area($class) 0.0 }
+# tie goes to the class listed first. A pin behind a balanced copy counts as balanced, and the
+# class it would have had otherwise is kept for the buffers of that class.
+set classes {hop_shift hop_func_within hop_func_across data_shift data_func_port crossing sram balanced other}
+foreach class $classes { set count($class) 0; set area($class) 0.0; set balanced_as($class) 0 }
 foreach session [dict keys $session_mode] { set by_session($session) 0 }
 set by_session(none) 0
 set total 0
@@ -100,15 +157,19 @@ foreach buffer [get_cells -quiet hold*] {
     incr by_session($session)
     set mode [expr {$session eq "none" ? "func" : [dict get $session_mode $session]}]
     set votes [dict create]
-    foreach pin [served_pins $buffer] { dict incr votes [pin_class $pin $mode] }
-    set best other
-    set most 0
-    foreach class $classes {
-        if {[dict exists $votes $class] && [dict get $votes $class] > $most} {
-            set best $class
-            set most [dict get $votes $class]
+    set balanced_votes [dict create]
+    foreach pin [served_pins $buffer] {
+        set class [pin_class $pin $mode]
+        if {![llength [get_ports -quiet [get_full_name $pin]]] &&
+            [dict exists $behind_balanced [get_full_name [get_cells -of_objects $pin]]]} {
+            dict incr votes balanced
+            dict incr balanced_votes $class
+        } else {
+            dict incr votes $class
         }
     }
+    set best [most_voted $votes $classes]
+    if {$best eq "balanced"} { incr balanced_as([most_voted $balanced_votes $classes]) }
     set cell_area [get_property [get_lib_cells -of_objects $buffer] area]
     incr count($best)
     set area($best) [expr {$area($best) + $cell_area}]
@@ -124,3 +185,6 @@ foreach class $classes {
         [expr {$total ? 100.0 * $count($class) / $total : 0}] $area($class)]
 }
 puts [format "hold class %-16s %6d %5.1f%% %8.1f um2" total $total 100.0 $total_area]
+foreach class $classes {
+    if {$balanced_as($class)} { puts [format "hold balanced as %-16s %6d" $class $balanced_as($class)] }
+}
