@@ -14,7 +14,9 @@ the hold margins, each in about 5 minutes on 8 threads. Run c1 rebuilds the
 clock trees of r2 from its placement, and runs h12 and h13 rebuild the layout
 of r2 with the chain hops' functional hold checks cut. Runs i3 and i4 bring
 those changes and the spare cells together, and r3 is the release run of
-i4's commit. Each run that
+i4's commit. Run g1 rebuilds r3's layout from its placement without the
+gate-copy balancing, and runs t1 to t5 build only the clock trees, t1 with the
+spare cells placed as in i3. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -512,6 +514,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,215
      - 68,493 / 83,280
      - signoff-r3
+   * - g1
+     - gate-balance-control
+     - r3's placement, clock step without the gate-copy balancing
+     - finish
+     - +162.6, +140.9, +147.5 (flow); sign-off +139.5 (func SS)
+     - 0
+     - +10.9; sign-off +11.8 func, +8.8 shift (FF)
+     - 82 edges
+     - 0
+     - 23,182
+     - 68,493 / 82,669
+     - gate-balance-control
+   * - t1
+     - spares-tree-again
+     - r3's floorplan, the spare cells placed after global placement as in i3
+     - tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,493 / -
+     - gate-balance-control
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -561,3 +587,6 @@ Each record below has a file of its own in this folder under its name.
   audit, its time-out and the sign-off job count.
 * gate-enable-skew: run c1, crossing skew at clock gate enables with OCV, the
   forwarded clocks and the trunk rule.
+* gate-balance-control: run g1, the clock step without the gate-copy
+  balancing, and runs t1 to t5, the 951 clock buffers with the spare cells
+  placed before the tree.

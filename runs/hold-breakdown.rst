@@ -435,6 +435,10 @@ class:
   port, a crossing when the launch and capture clocks differ, and other
   otherwise.
 * Anything else (scan outputs, non-scan cells): other.
+* Any pin of a register that a balanced gate copy clocks (a copy with the
+  clock step's ``enable_delay`` buffer ahead of its clock pin, or one named in
+  ``BALANCED_GATES``): balanced, whatever class it would have otherwise, which
+  is printed beside it.
 
 A buffer serving pins of several classes counts in the class of most of them,
 a tie going to the class listed first. We did not time each buffer's hold
