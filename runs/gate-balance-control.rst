@@ -61,7 +61,7 @@ Figures of r3 come from its clock report (``runs/reports/clock_report_r3.txt``,
 the same as ``make clock-report`` on the present build), its sign-off record and
 ``make hold-breakdown`` on the present build. Figures of g1 come from
 ``make clock-report``, ``make hold-breakdown`` with r3's list of balanced
-copies, and ``signoff run ... --only slack,clocks`` on its layout. Skew is with
+copies, and ``signoff run ... --only slack`` on its layout. Skew is with
 OCV, the setup side's lowest and the hold side's highest figure, against 80 ps.
 
 .. list-table:: Release run r3 against the control g1 (ps)
@@ -298,8 +298,13 @@ Not run or not checked
 ======================
 
 Run g1 was judged only by the clock report, the hold breakdown and the
-sign-off ``slack`` and ``clocks`` checks. Equivalence, the scan shift, the
-four-state check, IR drop and the rest of the sign-off were not run on it.
+sign-off ``slack`` check. Its ``clocks`` check, which holds the port
+registers of each forwarded clock within 30 ps of their mean, ran with it but
+was stopped after 90 minutes in the constraint audit that it waits for, so the
+port-register spread of g1 is not judged; the clock report puts both ``clk_i``
+outputs 14.3 ps after their registers' mean at SS, against 6.2 and -3.0 ps in
+r3. Equivalence, the scan shift, the four-state check, IR drop and the rest of
+the sign-off were not run on it.
 The control was built with a local change of the clock script, not with the
 setting that replaced it, though both skip the same step. Whether fewer
 delay buffers would do, for example only on the 25 failing pairs' copies, was
