@@ -56,18 +56,33 @@ proc build_trunk {port target stages cell} {
     set master [[ord::get_db] findMaster $cell]
 
     # buffers on the pin's net
-    # Buffers that placement put on the pin's net are taken out, and their loads move to the pin.
+    # Buffers and pairs of inverters that placement put on the pin's net are taken out, and their
+    # loads move to the pin. Setup repair in placement can rebuffer the scan clock's net with two
+    # weak inverters, which left scan_clk 235 ps late at the roots in shift mode.
     set net [[$block findBTerm $port] getNet]
     while {[llength [$net getITerms]] == 1} {
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        set output [[$buffer findITerm Y] getNet]
+        set first [[lindex [$net getITerms] 0] getInst]
+        set removed [list $first]
+        set output [[$first findITerm Y] getNet]
+        if {[string match INV* [[$first getMaster] getName]]} {
+            if {[llength [$output getITerms]] != 2} break
+            set second ""
+            foreach pin [$output getITerms] {
+                if {[$pin getInst] ne $first} { set second [$pin getInst] }
+            }
+            if {![string match INV* [[$second getMaster] getName]]} break
+            odb::dbNet_destroy $output
+            set output [[$second findITerm Y] getNet]
+            lappend removed $second
+        } elseif {![string match BUF* [[$first getMaster] getName]]} {
+            break
+        }
         foreach load [$output getITerms] {
-            if {[$load getInst] eq $buffer} continue
+            if {[$load getInst] in $removed} continue
             $load disconnect
             $load connect $net
         }
-        odb::dbInst_destroy $buffer
+        foreach cell $removed { odb::dbInst_destroy $cell }
         odb::dbNet_destroy $output
     }
     set loads [$net getITerms]
