@@ -48,7 +48,8 @@ if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
         set_case_analysis 0 [get_ports {scan_mode scan_en}]
     }
     if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin_routed }
-    if {$hold_miss} {
+    # Design-rule repair can speed up a path that had its hold, so hold is judged again after it.
+    if {$hold_miss || [worst_slack -min] < $hold_margin} {
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $hold_margin
         set_dont_use $hold_cells
