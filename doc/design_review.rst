@@ -633,3 +633,471 @@ says whether it held. The RTL and the testbench did not change.
        loops
      - Floorplan and placement of run r3, byte for byte as before at the
        pins
+
+
+Review of the release 1.1 hand-off
+==================================
+
+Before release 1.2 the hand-off of release 1.1 and of run r3 was read in the
+same way, and one clean ``make signoff`` of the release commit on another
+machine of the same kind reproduced r3 with the same figures in 120 minutes.
+The cases below came from that reading and from the work that followed. Each
+was checked against the design, and the second column says whether it held.
+The change of the clock root's run control (R44) was reviewed before its RTL
+was written, and the findings of that review follow in the next section. The
+runs named are in the run records. Run k1 is the layout of the changed RTL
+from synthesis, m1 and m2 are the runs on the clock margins, h14 is the layout
+without the chain hops' hold exception, g1 is the control without the gate
+copy balancing, i5 is the integrated layout before the release, and r4 is the
+release run.
+
+.. list-table:: Findings on the hand-off of release 1.1
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R44
+     - The clock report of r3 listed four ``clk_w`` pairs into the clock
+       root without judging them, at -213.8 ps on the setup side and
+       +180.7 ps on the hold side at SS and -140.7 ps at FF, and it left out
+       every capture register named ``u_clock_root.*``. The README marked the
+       skew target met. The pairs ran from the reset sequencer's tap
+       ``stage[32]`` on the ``clk_w`` tree into the root's ``divider_count``
+       flops and its two divider gates, which are clocked from the trunk
+       ahead of the trees. Held
+     - serious
+     - A second reset sequencer on the ``clk_w`` pin net, beside the count,
+       now drives the divider's run control, and the sequencer on the tree
+       only closes the ports and resets the domains, so no timed path joins
+       a root register and a tree register (specification, section
+       "Resets"). The change was reviewed first (R58 to R77). The clock
+       report judges every timed pair and finds the root's registers by
+       their clock net, not by a name pattern
+     - ``make clock-report`` on run k1 (377 pairs into the root judged,
+       -36.5 ps at SS and -24.3 ps at FF at worst, PASS) and on r3's layout
+       (fails at -213.8 ps). On the new RTL the locked testbench
+       (``signoff run --only lock,design,bench``, design 14 of 14, bench 17
+       of 17), ``make four-state``, ``make power-up``, ``make ci-equiv`` and
+       the crossing check on the placed netlist and on k1's final netlist
+       (7 of 7). Run r4
+   * - R45
+     - At SS with OCV the worst ``clk_m`` pair kept 5.0 ps of the
+       specification's 80 ps, ``u_core.u_beat_phase.check_cycle`` into unit
+       4's head gate copy ``u_icg_leaf_13`` at -75.0 ps in r3. Held. The
+       cause is the copy, not the enable register. The tree put a buffer
+       below 15 copies of 10 to 23 registers spread wide, which clocked them
+       about 20 ps ahead of their registers, and unit 4's own head registers
+       missed the same copy by -72.1 ps, so a clone of ``check_cycle`` per
+       unit would not have helped
+     - minor
+     - Each gate copy drives at most 12 registers within 24 um, where it
+       drove 24 within 40 um (flow settings ``clock_gate_group_size`` and
+       ``clock_gate_group_span``). No copy has a tree buffer below it, and
+       the gate stage is shorter. ``clk_m`` reaches -65.5 ps in m1 and
+       -62.7 ps in m2
+     - Clock report of runs m1 and m2 (record clock-margins), run r4
+   * - R46
+     - At SS with OCV the worst crossing kept 7.7 ps, ``feed_write`` and
+       ``gap_write`` (``clk_m``) into the window data gate copies
+       (``clk_w``) at -72.3 ps in r3. Held. The gate latched a ``clk_m``
+       enable at its own clock pin, a gate stage ahead of the write data
+       registers. The balancing judged these copies on the placement
+       estimate (-34 ps, inside its aim of 35 ps), and they read 40 to 43 ps
+       late on the routed layout. More delay on them would have pushed the
+       write data registers against the hold side from ``slot_next``
+       (+63.3 ps), the setup side into the macro (-63.2 ps) and the ``clk_w``
+       insertion, which they set (333.2 ps)
+     - minor
+     - The data gate takes its enable from a ``clk_w`` register per unit
+       (``data_write``), loaded one ``clk_w`` cycle ahead of each write
+       slot, since the write requests hold from one mid-beat edge to the
+       next. The crossing now ends at a register. ``clk_m`` to ``clk_w``
+       reaches -63.6 ps in m2, against -75.2 ps in m1 with the lighter copies
+       alone
+     - Locked testbench on the new RTL (design 14 of 14, bench 17 of 17),
+       ``make ci-equiv``, clock report of run m2, run r4
+   * - R47
+     - At SS with OCV the ``clk_i`` to ``clk_m`` hold side reached +70.8 ps
+       in r3 (feed port ``main_seq`` into unit 1's ``held_seq``), 9.2 ps
+       inside the limit. Held. The balancing of the held gate copies put
+       ``held_seq`` at the latest ``clk_m`` arrival. Where one launch
+       register feeds both a gate's
+       enable and the registers behind it, the setup side into the gate and
+       the hold side into the registers lie about 140 ps apart (the gate
+       stage and the derates), so balancing only trades one for the other
+     - minor
+     - The lighter copies of R45 shorten the gate stage, +65.2 ps in m1. In
+       m2 the new placement left three feed port 2 registers on a leaf of
+       three loads that the tree took from the level of the gate copies,
+       36 ps ahead of the ``clk_i`` mean, and their pairs into the valid
+       bitmap reach +73.3 ps, within 80 ps but not within 70 ps. That leaf
+       was not fixed
+     - Clock report of runs m1 and m2, run r4
+   * - R48
+     - The ``clk_w`` insertion kept 16.8 ps of its 350 ps limit (333.2 ps in
+       r3), set by write data registers behind balanced data gate copies.
+       Held
+     - minor
+     - 330.4 ps in m1, and 325.3 ps in m2, where the data gate copies need
+       no balancing (R46)
+     - Clock report of runs m1 and m2, run r4
+   * - R49
+     - The clock step delays 92 gate copies behind enables from another
+       clock. Between r2 and r3 the ``clk_w`` insertion, the hold-side skew
+       of ``clk_w`` and ``clk_i``, the setup slack and the hold buffers
+       (5,277 to 6,067) all moved, and the README laid about 800 hold
+       buffers on the balancing, though the breakdown counts buffers by
+       endpoint class and the spare cells, the forwarded-clock tuning and the
+       trunk changed in the same step
+     - minor
+     - See the record gate-balance-control
+     - Run g1 (record gate-balance-control)
+   * - R50
+     - The functional constraints cut the hold check of the 16,758 chain
+       hops' SI pins on chains that join flops of ``clk_w``, ``clk_m`` and
+       ``clk_i``, while the specification declares no path among those
+       clocks false. The cut saved few buffers, since the shift mode needs
+       the same hold on the hops, and its proof in the placed-design audit
+       read SE from the mode's own case analysis, ran on the placed database
+       only and found the chain heads by a cell-name pattern. Held
+     - serious
+     - The exception and its section of the audit are removed. The hops keep
+       their functional hold check through the scan flop's unconditioned SI
+       check. Run h14, from synthesis, has 6,494 hold buffers against 6,067
+       in r3 (1,140 on the hops against 1,089, the rest on functional D
+       pins, not traced), cell area 12,706 against 12,681 um2, sign-off setup
+       +146.7 ps at SS against +160.6 ps, and hold +9.8 ps at FF in both
+       modes against +10.7 and +10.1 ps
+     - ``make hold-checks`` (16,774 of 16,774 SI pins checked in the
+       functional mode), ``make test-audit``, ``make ci-place``, the
+       sign-off slack check on h14 (record si-hold-exception), run r4
+   * - R51
+     - The shift constraints said that the cells check their D pins whatever
+       ``scan_en`` holds. The kit's Liberty checks D, and a clock gate's ENA,
+       only under SE low, so with ``scan_en`` at 1 only the cells'
+       unconditioned checks remain, which the timer keeps only while
+       ``sta_cond_default_arcs_enabled`` is 1. Nothing said what these
+       checks stand for, nor that no mode times a stuck-at capture (SE at 0,
+       live gate enables, ``scan_clk``). Held
+     - minor
+     - The shift constraints set the variable to 1, its default, with the
+       reason. The specification (section "Modes") says what each mode times
+       and by which rule, and that the D and ENA checks stand in for the
+       capture on ``scan_clk``, since the unconditioned table is the larger
+       of the SE-low ones in all 324 tables of the kit's SDFH and ICGx5
+       cells. It lists what no mode times as a known weakness, the
+       ``scan_en`` change around the capture, the reliance on the timer's
+       rule and the gates timed held open. The integration notes give the
+       tester ``scan_en``'s settling time, about 1.44 ns at SS on r3
+     - Liberty tables compared, one-flop and one-gate netlists in the open
+       timer, r3's sign-off timing in shift at FF (16,755 D, 16,774 SI and
+       852 ENA pins, no SE pin), ``make hold-checks`` (record
+       si-hold-exception)
+   * - R52
+     - When the spare cells were placed before the tree (run i3), the tree
+       builder made 951 ``clk_w`` buffers instead of 253, and the jump had
+       no diagnosed cause
+     - minor
+     - See the record gate-balance-control
+     - Record gate-balance-control
+   * - R53
+     - The trunk's layer range, M6 to M7, stood only in the router's hook for
+       the tree builder, without its reason. Held
+     - minor
+     - The clock tree settings hold it as ``trunk_layers`` with its reason,
+       beside the other trunk limits, and the hook only turns it into the
+       router's own command. The value and the layout are unchanged
+     - Run k1, run r4
+   * - R54
+     - ``flow/cts.tcl`` had 785 lines and 25 procs, seven of them called from
+       one place, and held a grid path search, gate cloning and three tuning
+       loops. Run history stood in comments of the flow settings, the tree
+       builder's hook, the Makefile, the sign-off configuration and the
+       clock step. ``scripts/clock_report.sh`` opened with a summary of its
+       usage, and the audit still had an ``lmap`` filter with ``continue``.
+       Held
+     - minor
+     - The clock step is now its stage's sequence of commands in
+       ``flow/cts.tcl`` (153 lines), which sources one file per larger part
+       (``cts_queries``, ``cts_trunk``, ``cts_gates``, ``cts_srams``,
+       ``cts_enables`` and ``cts_forward``). The seven procs called once are
+       written inline, and each of the 17 procs left is used more than once.
+       The run history moved to the records setup-margins, clock-trunk and
+       signoff-runtime, the usage summary is gone, and the audit's filter is
+       a plain loop
+     - On r3's inputs the rewritten step gives the same DEF at every stage,
+       to the byte. Runs k1 and r4
+   * - R55
+     - The README gave IR drop (0.81% and 1.48%), mutants (29 of 30 and 18
+       of 20), coverage (98.66% and 97.74%) and placed utilization (53.8%),
+       but ``runs/reports`` kept only the pass lines behind them. The record
+       gate-enable-skew called the sign-off port-skew limit 30 ps where the
+       sign-off prints 40, 80 and 160 ps, and the README's port-budget row
+       repeated its mean. Held
+     - minor
+     - ``make run-reports`` excerpts the reports behind the IR, mutant,
+       coverage and utilization checks of a sign-off run into
+       ``runs/reports`` (each rail's solver summary, the mutant tally with
+       every mutant not caught, the uncovered points and the utilization
+       logs), and fails on a missing file, section or row. The excerpts of
+       r3 are kept. The record gives 40, 80 and 160 ps, 5% of each clock's
+       period and at least 30 ps, and the row states its mean once
+     - ``make test-signoff-items``, the excerpts of run r3
+       (``ir_r3.txt``, ``mutants_r3.txt``, ``coverage_r3.txt``,
+       ``utilization_r3.txt``), run r4
+   * - R56
+     - The README held the release history, the hand-off views and the detail
+       of the open items beside what the statement of work asks of it. Held
+     - minor
+     - The README keeps what the design is, the layout picture, the table of
+       targets against results, the status with its run and commit, how to
+       build and pointers to the rest. The release history moved to the
+       record release-signoff, the open items to the document *Itasca-SEQ
+       open items and known weaknesses*, and the hand-off views to the
+       integration notes
+     - Reading, run r4
+   * - R57
+     - The tuning of the forwarded clocks moved a port buffer up the tree or
+       added a delay buffer without checking that the step helped, so a
+       level up could add more wire than it saved and a delay could
+       overshoot the 5 ps bound. In run k1 it raised the buffer of
+       ``clk_i_out_east`` two levels and took its estimate from +6.2 to
+       +57.7 ps (-26.1 ps in the clock report). On the integrated placement
+       of run i5 the loop took ``clk_m_out`` from 26.8 ps only to 16.1 ps
+       and ``clk_i_out_east`` from -7.0 to +13.7 ps at SS. Found while
+       integrating. Held
+     - minor
+     - A step is kept only when it brings the pin closer to the mean of its
+       port registers, and otherwise it is undone and the tuning stops. On
+       i5's placement ``clk_m_out``, ``clk_i_out_west`` and
+       ``clk_i_out_east`` end at -6.4, -4.2 and -7.0 ps
+     - The tree step of run i5, the clock report of run r4
+
+
+Reviews of the clock root change
+================================
+
+The fix of R44 moves the clock root's run control from the reset sequencer on
+the ``clk_w`` tree to a second sequencer clocked at the root, which changes
+the architecture of the clock root. Findings R58 to R68 come from a review of
+the change given only the specification, made before the RTL was written, and
+R69 to R77 from a second such review of the revised change. Each was checked
+against the design. The RTL as built passes the locked testbench (design 14 of
+14, bench 17 of 17), ``make power-up``, ``make four-state``, ``make
+ci-equiv`` on the placed netlist and the crossing check on the placed netlist
+and on the final netlist of run k1, its layout from synthesis.
+
+.. list-table:: Findings on the clock root change
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R58
+     - The change fixes no requirement, since the specification exempted
+       the four pairs from the old sequencer's tap on the ``clk_w`` tree into
+       the root's count and gates. Not held. The specification's skew target
+       covers every timed register pair within a clock, and the exemption
+       goes with the change
+     - none
+     - The exemption is removed from the specification (section "Clock
+       structure") and from the clock report, which judges every pair and
+       leaves out no register by its name
+     - ``make clock-report`` on run k1 (377 pairs into the root judged,
+       setup side -36.5 ps and hold side +2.1 ps at SS at worst, PASS), and
+       on r3's layout, where it fails on the four pairs (-213.8 ps)
+   * - R59
+     - With two catch registers on separate ``rst_n`` branches, a pulse near
+       the catch flops' own minimum width clears one and not the other. With
+       only the root's cleared, the divided clocks stop while the domains run
+       and the ports stay open. Held
+     - serious
+     - Two catch registers stay, since one catch with a synchronizer at the
+       root would need a timing exception inside ``clk_w``. The
+       specification states a minimum ``rst_n`` low width of 200 ps, against
+       the catch flops' own 35 to 81 ps at SS, both catch flops stand side by
+       side on one ``rst_n`` net, and the split below that width is listed
+       as a known weakness (R69)
+     - Specification, section "Resets". ``+test=core_reset`` (a 0.32 ns
+       pulse). Both catch flops 2 um apart in run k1
+   * - R60
+     - Power-up or shift leaves the two thermometers out of step, the
+       domain's full and the root's empty. A short ``rst_n`` then drains the
+       domain before the root has filled, so the domains release while
+       ``clk_i`` is stopped and ``ports_enable`` rises before the gates open.
+       Held
+     - serious
+     - Both sequencers drain only after 36 fill cycles since the last low
+       cycle (a six-bit fill count), so each drain starts from full whatever
+       the start state, and the two drains start at most one cycle apart
+     - ``+test=core_reset``, ``+test=both_resets``, ``make four-state``.
+       The start states that the testbench cannot set rest on reasoning
+   * - R61
+     - At power-up with the root thermometer holding stage 32, a short
+       ``rst_n`` never lets the ``clk_i`` register see tap 8 high, so the
+       domains are never reset. Held
+     - serious
+     - As R60, and the domain resets assert directly from the tap (R62)
+     - As R60
+   * - R62
+     - With the gates closed at power-up or across shift, domain resets
+       taken only through the ``clk_i`` register never assert while
+       ``rst_n`` is low, so the ``clk_w`` logic runs out of reset. Held
+     - serious
+     - ``rst_w``, ``rst_m`` and ``rst_i`` each take tap 12 or the third delay
+       stage. They assert from the tap at once and release through the
+       ``clk_i`` register on a common ``clk_i`` edge
+     - ``+test=core_reset``, ``make power-up``
+   * - R63
+     - In shift with ``rst_n`` low or pulsed, the root sequencer fills on pin
+       edges, so the first divided edge after shift no longer follows the
+       held count, or the clocks stop after the return. Held
+     - serious
+     - The root sequencer holds its whole state while ``scan_mode`` is high,
+       and ``rst_n`` is kept from its catch register there (R72). The rule
+       for the first edge is stated for a divider that ran when shift began,
+       and ``rst_n`` must be applied after ``scan_mode`` falls
+     - ``+test=both_resets`` (the count held at each value, then both
+       resets)
+   * - R64
+     - With tap 8 and a domain sequencer one cycle ahead, ``ports_enable``
+       rises on the edge of the domain release. Held
+     - serious
+     - The release takes tap 12, so it comes 24 or 28 cycles after the gates
+       open, and ``ports_enable`` waits for the eleventh delay stage, seven
+       cycles after the release for either lead (R71)
+     - ``+test=core_reset`` (ready at one edge in three rounds). The case a
+       cycle apart rests on reasoning only (R77)
+   * - R65
+     - ``STATUS.CORE_RESET`` taken from the aligned chain never asserts with
+       the clocks stopped at power-up, and taken from tap 8 it leaves the
+       domains before the domain reset releases. Held
+     - serious
+     - ``STATUS.CORE_RESET`` is the ``rst_w`` register, which asserts from
+       the tap with ``clk_w`` running and releases with the domain resets.
+       The power-up build deposits the root thermometer full
+     - ``make power-up``, ``+test=core_reset``, ``+test=both_resets``
+   * - R66
+     - In RTL both sequencers see the same edge, so a difference of one
+       cycle is never simulated, and the planted faults do not reach the new
+       synchronizer. Held in part
+     - minor
+     - The outcome depends on the difference only in the times of steps 4
+       and 7, which the specification states for either case. The planted
+       fault that bypasses the catch registers now bypasses both. The case a
+       cycle apart stays unsimulated, a known weakness (R77)
+     - ``+test=core_reset`` with the regenerated fault
+       ``reset_pulse_missed`` (110 testbench errors)
+   * - R67
+     - 39 more flops on the root net load the root inverter and do not fit
+       within 2 um of it. Held
+     - minor
+     - The root's registers, the count and the root sequencer (48 flops),
+       take their clock through one BUFx12f and stand in a cluster 4 um
+       south of the root inverter, which now drives only the ``clk_w`` mux,
+       the two gates and that buffer. The 36-stage thermometer stays,
+       because the locked testbench's power-up build deposits it by name
+     - Run k1, ``clk_w`` insertion 330.4 ps at SS (333.2 ps in r3), slew at
+       the root registers 40.7 ps against 88 ps with a BUFx4f in an earlier
+       build of the change, every pair into the root within the limit
+   * - R68
+     - The root sequencer is not scanned, new crossing pairs appear, and the
+       scan and clock report texts are out of date. Held
+     - minor
+     - The specification lists the root sequencer among the unscanned flops,
+       with the missing stuck-at coverage as a known weakness. The scan step
+       leaves plain the flops on the ``clk_w`` pin net, found by their net,
+       the chains rebalance, and the clock report judges the new pairs
+     - Floorplan of run k1 (46 flops on the ``clk_w`` pin net left plain,
+       16,791 replaced), scan shift of its final netlist (16 chains pass),
+       ``make clock-report``
+   * - R69
+     - A runt pulse clears the root's catch register and not the domain's,
+       so the divided clocks stop with the domains out of reset and the ports
+       open. Held
+     - serious
+     - As R59. The minimum low width is stated (200 ps), the catch flops
+       stand side by side on one ``rst_n`` net, and the split below that
+       width is listed as a known weakness. One catch with a synchronizer at
+       the root was not taken, since it needs a timing exception inside
+       ``clk_w``
+     - Specification, section "Resets", placement of the catch flops in
+       run k1
+   * - R70
+     - The power-up build deposits only the root thermometer, so
+       ``CORE_RESET`` may not be set yet at the first access. Not held for
+       the locked testbench, since the domain sequencer fills and sets
+       ``rst_w`` within about 16 of the 64 ``clk_w`` cycles before the first
+       access
+     - minor
+     - Both sequencers use if and else, so an unknown level takes the fill
+       branch. The specification's verification plan says what the deposit
+       does
+     - ``make power-up`` (passes, first access with the acknowledge at 1 and
+       the core in reset)
+   * - R71
+     - ``ports_enable`` rose 4, 6 or 7 cycles after the domain release,
+       depending on the sequencers' difference of one cycle. Held
+     - minor
+     - ``ports_enable`` waits for the eleventh delay stage, so it rises
+       seven cycles after the release in every case, and the time from the
+       gates to the release reads 24 or 28 cycles
+     - ``+test=core_reset``, the table of the specification's section
+       "Resets"
+   * - R72
+     - ``rst_n`` in shift clears the root's catch register asynchronously
+       despite the hold, so the clocks stop after the return with the domains
+       out of reset. With ``rst_n`` low when shift begins, the rule for the
+       first edge is untrue, and a shifted fill count can drain a thermometer
+       that is not full. Held
+     - serious
+     - The root's catch register is cleared by ``rst_n`` only while
+       ``scan_mode`` is low, so the root ignores ``rst_n`` in shift. The
+       rule for the first edge is stated for a divider that ran when shift
+       began, and ``rst_n`` must be applied after ``scan_mode`` falls, which
+       clears the domain's fill count
+     - ``+test=both_resets``, specification, section "Modes"
+   * - R73
+     - ``STATUS.CORE_RESET`` as the combinational OR of tap 12 and the third
+       delay stage can glitch into the ``hclk`` synchronizer. Held
+     - minor
+     - ``STATUS.CORE_RESET`` is the ``rst_w`` register
+     - The crossing check (synchronizer from ``u_reset_ctrl.rst_w``) on the
+       placed netlist and on the final netlist of run k1
+   * - R74
+     - About 45 root flops are not scanned, and stuck-at tests do not reach
+       the divider's control. Held
+     - minor
+     - Listed in the specification (section "Modes") as unscanned, with the
+       coverage gap as a known weakness. No observe points were added
+     - Reading
+   * - R75
+     - The root sequencer does not fit within 2 um of the root, one small
+       buffer may miss the slew limit, and its pairs into the count and the
+       gates are now judged. Held
+     - minor
+     - Placed as a cluster 4 um south of the root inverter behind one
+       BUFx12f, kept in SLVT and ``dont_touch`` like the root's gates, with
+       its pairs judged by the clock report
+     - Clock step and clock report of run k1
+   * - R76
+     - The step times of the sequence table change (12 and 20 cycles, and
+       the fill of 36 cycles after the level rises). Held
+     - minor
+     - The table and its text are rewritten, and the interface's port table
+       and the integration notes follow
+     - Specification, sections "Resets" and "Modes"
+   * - R77
+     - A difference of one cycle between the two sequencers is never
+       simulated. Held
+     - minor
+     - Listed as a known weakness in the verification plan. No check of the
+       project's own with a skewed synchronizer was written
+     - Reading
