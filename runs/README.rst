@@ -17,7 +17,9 @@ those changes and the spare cells together, and r3 is the release run of
 i4's commit. Run h14 rebuilds the layout of r3 from synthesis with the chain
 hops' functional hold checks restored. Run m1 rebuilds the clock trees of r3 from its placement with
 lighter clock gate copies, and m2 rebuilds the layout from synthesis with the
-window's data gate enable on ``clk_w`` as well. Each run that
+window's data gate enable on ``clk_w`` as well. Run k1 builds the layout from
+synthesis with the clock root's run control moved to a reset sequencer at the
+root. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -551,6 +553,18 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - -
      - -
      - clock-margins
+   * - k1
+     - clock-root-run-control
+     - Reset sequencer at the clock root stops the dividers, root registers in a cluster behind one buffer, r3's constraints
+     - finish
+     - +109.4, +123.3, +109.7
+     - 0
+     - +12.7
+     - 128 edges
+     - 0
+     - 23,558
+     - 69,160 / 86,215
+     - clock-root-run-control
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -604,3 +618,5 @@ Each record below has a file of its own in this folder under its name.
   forwarded clocks and the trunk rule.
 * si-hold-exception: run h14, the chain hops' functional hold checks
   restored, and what the shift mode times at the scan flops.
+* clock-root-run-control: run k1, the clock root's run control from a reset
+  sequencer at the root, and the four pairs into the root judged.
