@@ -618,5 +618,7 @@ Each record below has a file of its own in this folder under its name.
   forwarded clocks and the trunk rule.
 * si-hold-exception: run h14, the chain hops' functional hold checks
   restored, and what the shift mode times at the scan flops.
+* clock-margins: runs m1 and m2, the clock pairs within 10 ps of the skew
+  limits and the lighter gate copies.
 * clock-root-run-control: run k1, the clock root's run control from a reset
   sequencer at the root, and the four pairs into the root judged.
