@@ -2,10 +2,13 @@
 Itasca-SEQ open items and known weaknesses
 ==============================================
 
-Itasca-SEQ meets every target of the specification in the released layout,
-that of run r3, but some things are still open or known to be weak. They are
-listed here with the run or record that shows them, so that the next release
-can take them up. Figures are from run r3 unless another run is named.
+The released layout of Itasca-SEQ, that of run r3, meets every target of the
+specification but one. Four ``clk_w`` pairs into the clock root, which its
+clock report left unjudged, miss the skew target, and release 1.2 removes
+them (design review R44). Some other things are still open or known to be
+weak. They are listed here with the run or record that shows them, so that a
+later release can take them up. Figures are from run r3 unless another run is
+named.
 
 Size
 ====
@@ -30,37 +33,56 @@ hold-breakdown).
 Clock skew
 ==========
 
-Four ``clk_w`` pairs are listed by the clock report but not judged. They run
-from a register of the reset controller's sequence on the ``clk_w`` tree into
-the clock root's ``divider_count`` flops and its ``clk_m`` and ``clk_i``
-gates, which are clocked from the trunk ahead of the trees. At SS their setup
-side is -213.8 ps and their hold side +180.7 ps, and at FF the setup side is
--140.7 ps (``runs/reports/clock_report_r3.txt``). The skew target within
-``clk_w`` is therefore missed on these four pairs, although the report's
-verdict leaves them out. For release 1.2 the divider's run control comes from
-a reset sequencer clocked at the root, so these pairs no longer exist, and the
-clock report judges every pair into the root like any other.
+The clock report judges every timed pair and leaves out no register by its
+name. Since the divider's run control comes from a reset sequencer at the
+root, the pairs into the root run among the root's own registers, which
+share their clock path (run k1: 377 pairs, -36.5 ps at worst at SS, record
+clock-root-run-control).
 
-Among the judged pairs the closest to the limit of 80 ps at SS are:
+Run r3 met the limit of 80 ps at SS with 132 pairs less than 10 ps inside it.
+Runs m1 and m2 brought most of them further in with lighter gate copies and,
+in m2, the window's data gate enable from a ``clk_w`` register (record
+clock-margins). At FF no pair of these runs comes within 10 ps of a limit.
 
-.. list-table:: Closest judged pairs with OCV at SS, run r3
+.. list-table:: Pairs closest to the limit with OCV at SS (ps)
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 40 15 15 15
 
    * - Pair class
-     - Figure
-     - Where
+     - r3
+     - m1
+     - m2
    * - Within ``clk_m``, setup side
-     - -75.0 ps
-     - ``u_beat_phase.check_cycle`` into a head clock-gate enable of unit 4,
-       which the clock step does not balance, since it balances only enables
-       from another clock
-   * - Across clocks, setup side
-     - -72.3 ps
-     - ``clk_m`` into ``clk_w``
-   * - Across clocks, hold side
-     - +70.8 ps
-     - ``clk_i`` into ``clk_m``
+     - -75.0
+     - -65.5
+     - -62.7
+   * - ``clk_m`` to ``clk_w``, setup side
+     - -72.3
+     - -75.2
+     - -63.6
+   * - ``clk_i`` to ``clk_m``, hold side
+     - +70.8
+     - +65.2
+     - +73.3
+   * - Pairs less than 10 ps inside
+     - 132
+     - 32
+     - 1,314
+
+Two causes keep pairs within 10 ps. In m1 the 32 pairs are the window data
+gate enables from ``clk_m``, whose copies read inside the balancing's aim on
+the placement estimate at the tree step and are late on the routed layout.
+Run m2 removes them. In m2 the 1,314 pairs run from three feed port 2 registers
+(``main_valid`` among them) into the valid bitmap on ``clk_m``. The tree hung
+those registers on a leaf of three loads that it took from the level of the
+gate copies, 36 ps ahead of the ``clk_i`` mean. The leaf was found but not
+fixed, and a tree skew bound of 30 ps instead of 40 ps gave the same tree.
+
+The balancing itself bounds the ``clk_i`` to ``clk_m`` hold side. Where one
+register launches both a gate's enable and the registers behind that gate,
+the setup side into the gate and the hold side into the registers lie about
+140 ps apart, the gate stage and the derates. Balancing the gate copy can
+only trade one side for the other.
 
 Reset sequencers
 ================
