@@ -21,14 +21,26 @@ removed (record unit-count, design review R24).
 Hold buffers
 ============
 
-Run r3 carries 6,067 hold buffers (391 um2) against 5,277 in run r2. Cutting
-the chain hops' functional hold checks saved 65 buffers on the hops, because
-the shift mode needs the same hold there. The rest of the rise came in the
-same step as the balanced gate copies, the spare cells and the tuning of the
-forwarded clocks. The breakdown of ``make hold-breakdown`` counts buffers by
-endpoint class, not by whether a register sits behind a balanced gate copy,
-so how many the balancing alone added has not been measured (record
-hold-breakdown).
+Run r3 carries 6,067 hold buffers (391 um2) against 5,277 in run r2. The
+control run g1 builds the clock trees on r3's placement without the delay
+buffers ahead of the 92 balanced gate copies and ends with 5,445. Of the 622
+between them, 222 lie on the 1,432 registers behind the balanced copies
+(1,625 in r3 against 1,403 in g1). The other 400 lie on registers that the
+balancing does not delay, where the classes of ``make hold-breakdown`` move
+both ways by hundreds from one layout to the next. So the balancing's own cost
+is about 220 buffers, and the control lays at most about 620 on it. The
+balancing stays, because without it 25 crossing pairs miss 80 ps at SS
+(record gate-balance-control).
+
+The chain hops' functional hold check is back (design review R50). Run h14,
+r3's flow without the hops' hold exception, carries 6,494 hold buffers
+(415.8 um2), 1,140 of them on the hops against 1,089 in r3, and 376 more on
+functional D pins, which were not traced one by one. The cost of the check is
+therefore between 51 and 427 buffers (record si-hold-exception).
+
+The functional D pins in shift, whose checks stand in for a stuck-at capture
+(section "Capture timing"), carry 1,716 of r3's buffers counted by endpoint,
+the largest class.
 
 Clock skew
 ==========
@@ -149,17 +161,24 @@ hold-margins, and the integration notes). The router's own timer, which runs
 the flow's repairs, and sign-off need no copy, and none of the project's own
 checks times the shift mode in the open timer.
 
-The timer's switch for the scan flops' conditional checks
-(``sta_cond_default_arcs_enabled``) also drops every flop's clock-to-output
-arc, so it is not used (record hold-margins).
+Turning off the timer's switch for unconditioned checks beside conditional
+ones (``sta_cond_default_arcs_enabled``) would also drop every flop's
+clock-to-output arc, so the shift constraints keep it at its default of 1
+(record hold-margins).
 
-Chain hops without a functional hold check
-==========================================
+Capture timing
+==============
 
-The functional constraints of release 1.1 cut the hold checks of the 16,758
-chain hops' SI pins. The proof behind the cut shows that SE is held at 0 on
-every named flop, and it takes from the cell's function, without reading its
-Liberty, that SE at 0 selects D (record hold-breakdown).
+No timed mode holds ``scan_mode`` high with ``scan_en`` low, so a stuck-at
+capture is never timed as it runs. The shift mode's D and clock-gate ENA
+checks stand in for it on ``scan_clk``, through the cells' unconditioned
+checks, which the timer keeps only while ``sta_cond_default_arcs_enabled`` is
+1, as the shift constraints set it. No SE pin is timed in either mode, so the
+tester must change ``scan_en`` with ``scan_clk`` stopped and let it settle,
+about 1.44 ns at SS on the layout of r3. In shift the clock gates are timed
+held open by their test enable, while in a capture a gate passes the edge only
+where its functional enable is high (specification, section "Modes", and
+record si-hold-exception).
 
 Sign-off run time
 =================
