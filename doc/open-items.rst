@@ -106,8 +106,10 @@ weaknesses come with them.
 * A runt pulse on ``rst_n`` below the stated width of 200 ps may clear one
   catch register and not the other. With only the root's cleared, the divided
   clocks stop for about ten cycles while the domains run on and the ports
-  stay open. The two catch flops stand side by side in the layout, so both see
-  nearly the same pulse, but no check covers the split.
+  stay open. The two catch flops stand side by side in the layout, 2.4 um
+  apart in run k1, so both see nearly the same pulse, but ``rst_n`` reaches
+  the root's through the OR gate that keeps it out in shift, one gate more
+  than the domain's. No check covers the split.
 * In RTL simulation the two sequencers see the same ``clk_w`` edge, so no run
   covers levels that change a cycle apart, which moves the domain release
   from 24 to 28 cycles after the gates open. That case rests on the reasoning
@@ -179,6 +181,18 @@ about 1.44 ns at SS on the layout of r3. In shift the clock gates are timed
 held open by their test enable, while in a capture a gate passes the edge only
 where its functional enable is high (specification, section "Modes", and
 record si-hold-exception).
+
+Clock step
+==========
+
+The clock step builds the ``scan_clk`` trunk from the loads of the pin's net
+once it has taken out the buffers that placement put there, and it stops at
+the first cell that is not a buffer. In run k1 the repair at placement had
+left two inverter pairs and a buffer on that net, so ``scan_clk`` reached the
+root's muxes through five cells, 235 ps later in shift at FF than in r3. The
+shift hold repair after the tree then inserted 3,205 buffers against 1,936 in
+r3, and k1 ended with 7,608 hold buffers against 6,067. How much of that rise
+these cells caused was not traced (record clock-root-run-control).
 
 Sign-off run time
 =================
