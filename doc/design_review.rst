@@ -752,10 +752,22 @@ release run.
        (5,277 to 6,067) all moved, and the README laid about 800 hold
        buffers on the balancing, though the breakdown counts buffers by
        endpoint class and the spare cells, the forwarded-clock tuning and the
-       trunk changed in the same step
+       trunk changed in the same step. Held
      - minor
-     - See the record gate-balance-control
-     - Run g1 (record gate-balance-control)
+     - Run g1 builds r3's placement without the balancing. Its clock report
+       fails at SS, with 25 crossing pairs into gate copy enables below
+       -80 ps (-93.9 ps at worst), so the balancing stays. It costs 8.9 ps
+       of ``clk_w`` insertion (333.2 against 324.3 ps) and raises the
+       hold-side skew of ``clk_w`` and ``clk_i`` to +63.3 and +58.5 ps from
+       +46.5 and +41.8 ps. Sign-off setup is +160.6 ps in r3 against
+       +139.5 ps in g1, so removing it would not raise the block's slack.
+       ``make hold-breakdown`` has a class for the registers behind balanced
+       copies, which carry 1,625 buffers in r3 against 1,403 in g1. The
+       balancing's own cost is therefore about 220 buffers, and at most the
+       622 between the layouts. The figure of about 800 compared r3 with r2
+       across the spare cells and the trunk change
+     - Run g1 (clock report, hold breakdown, sign-off slack check), record
+       gate-balance-control, run r4
    * - R50
      - The functional constraints cut the hold check of the 16,758 chain
        hops' SI pins on chains that join flops of ``clk_w``, ``clk_m`` and
@@ -800,10 +812,22 @@ release run.
    * - R52
      - When the spare cells were placed before the tree (run i3), the tree
        builder made 951 ``clk_w`` buffers instead of 253, and the jump had
-       no diagnosed cause
+       no diagnosed cause. Held
      - minor
-     - See the record gate-balance-control
-     - Record gate-balance-control
+     - Diagnosed from the tree builder's own report. Both trees have the
+       same 16,659 sinks, ten levels and no blockage, but 875 leaf buffers
+       against 223, and 554 of the 850 gate copies get a buffer right below
+       them, against 15 in r3. The spare cells themselves do not cause it,
+       since placing them just before the tree on r3's placement gives 261
+       buffers. The builder's choice between driving a copy's registers from
+       the copy and giving the copy a tree of its own is unstable near the
+       60 ps slew aim, and the placement that repair built around the spares
+       tipped it. Declaring every copy but six a leaf of the tree gives r3's
+       tree again (254 buffers). The flow keeps the spares after the trees
+       and does not declare the copies leaves, so the choice stays near its
+       edge
+     - Tree-only runs t1 to t5 (record gate-balance-control), the builder's
+       reports in the tools' notes
    * - R53
      - The trunk's layer range, M6 to M7, stood only in the router's hook for
        the tree builder, without its reason. Held
