@@ -194,6 +194,14 @@ shift hold repair after the tree then inserted 3,205 buffers against 1,936 in
 r3, and k1 ended with 7,608 hold buffers against 6,067. How much of that rise
 these cells caused was not traced (record clock-root-run-control).
 
+The tree builder chooses for each gate copy between driving its registers
+from the copy and giving the copy a small tree of its own, and near the slew
+aim of 60 ps that choice is not stable. On r3's placement it buffers 15
+copies, and on the slightly different placement of run i3 it buffered 554 and
+made 951 ``clk_w`` buffers instead of 253, though six would have needed one.
+Declaring the copies leaves of the tree would remove that sensitivity, and it
+is not built into the flow (record gate-balance-control).
+
 Sign-off run time
 =================
 
