@@ -2,10 +2,13 @@
 Itasca-SEQ open items and known weaknesses
 ==============================================
 
-Itasca-SEQ meets every target of the specification in the released layout,
-that of run r3, but some things are still open or known to be weak. They are
-listed here with the run or record that shows them, so that the next release
-can take them up. Figures are from run r3 unless another run is named.
+The released layout of Itasca-SEQ, that of run r3, meets every target of the
+specification but one. Four ``clk_w`` pairs into the clock root, which its
+clock report left unjudged, miss the skew target, and release 1.2 removes
+them (design review R44). Some other things are still open or known to be
+weak. They are listed here with the run or record that shows them, so that a
+later release can take them up. Figures are from run r3 unless another run is
+named.
 
 Size
 ====
@@ -18,49 +21,80 @@ removed (record unit-count, design review R24).
 Hold buffers
 ============
 
-Run r3 carries 6,067 hold buffers (391 um2) against 5,277 in run r2. Cutting
-the chain hops' functional hold checks saved 65 buffers on the hops, because
-the shift mode needs the same hold there. The rest of the rise came in the
-same step as the balanced gate copies, the spare cells and the tuning of the
-forwarded clocks. The breakdown of ``make hold-breakdown`` counts buffers by
-endpoint class, not by whether a register sits behind a balanced gate copy,
-so how many the balancing alone added has not been measured (record
-hold-breakdown).
+Run r3 carries 6,067 hold buffers (391 um2) against 5,277 in run r2. The
+control run g1 builds the clock trees on r3's placement without the delay
+buffers ahead of the 92 balanced gate copies and ends with 5,445. Of the 622
+between them, 222 lie on the 1,432 registers behind the balanced copies
+(1,625 in r3 against 1,403 in g1). The other 400 lie on registers that the
+balancing does not delay, where the classes of ``make hold-breakdown`` move
+both ways by hundreds from one layout to the next. So the balancing's own cost
+is about 220 buffers, and the control lays at most about 620 on it. The
+balancing stays, because without it 25 crossing pairs miss 80 ps at SS
+(record gate-balance-control).
+
+The chain hops' functional hold check is back (design review R50). Run h14,
+r3's flow without the hops' hold exception, carries 6,494 hold buffers
+(415.8 um2), 1,140 of them on the hops against 1,089 in r3, and 376 more on
+functional D pins, which were not traced one by one. The cost of the check is
+therefore between 51 and 427 buffers (record si-hold-exception).
+
+The functional D pins in shift, whose checks stand in for a stuck-at capture
+(section "Capture timing"), carry 1,716 of r3's buffers counted by endpoint,
+the largest class.
 
 Clock skew
 ==========
 
-Four ``clk_w`` pairs are listed by the clock report but not judged. They run
-from a register of the reset controller's sequence on the ``clk_w`` tree into
-the clock root's ``divider_count`` flops and its ``clk_m`` and ``clk_i``
-gates, which are clocked from the trunk ahead of the trees. At SS their setup
-side is -213.8 ps and their hold side +180.7 ps, and at FF the setup side is
--140.7 ps (``runs/reports/clock_report_r3.txt``). The skew target within
-``clk_w`` is therefore missed on these four pairs, although the report's
-verdict leaves them out. For release 1.2 the divider's run control comes from
-a reset sequencer clocked at the root, so these pairs no longer exist, and the
-clock report judges every pair into the root like any other.
+The clock report judges every timed pair and leaves out no register by its
+name. Since the divider's run control comes from a reset sequencer at the
+root, the pairs into the root run among the root's own registers, which
+share their clock path (run k1: 377 pairs, -36.5 ps at worst at SS, record
+clock-root-run-control).
 
-Among the judged pairs the closest to the limit of 80 ps at SS are:
+Run r3 met the limit of 80 ps at SS with 132 pairs less than 10 ps inside it.
+Runs m1 and m2 brought most of them further in with lighter gate copies and,
+in m2, the window's data gate enable from a ``clk_w`` register (record
+clock-margins). At FF no pair of these runs comes within 10 ps of a limit.
 
-.. list-table:: Closest judged pairs with OCV at SS, run r3
+.. list-table:: Pairs closest to the limit with OCV at SS (ps)
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 40 15 15 15
 
    * - Pair class
-     - Figure
-     - Where
+     - r3
+     - m1
+     - m2
    * - Within ``clk_m``, setup side
-     - -75.0 ps
-     - ``u_beat_phase.check_cycle`` into a head clock-gate enable of unit 4,
-       which the clock step does not balance, since it balances only enables
-       from another clock
-   * - Across clocks, setup side
-     - -72.3 ps
-     - ``clk_m`` into ``clk_w``
-   * - Across clocks, hold side
-     - +70.8 ps
-     - ``clk_i`` into ``clk_m``
+     - -75.0
+     - -65.5
+     - -62.7
+   * - ``clk_m`` to ``clk_w``, setup side
+     - -72.3
+     - -75.2
+     - -63.6
+   * - ``clk_i`` to ``clk_m``, hold side
+     - +70.8
+     - +65.2
+     - +73.3
+   * - Pairs less than 10 ps inside
+     - 132
+     - 32
+     - 1,314
+
+Two causes keep pairs within 10 ps. In m1 the 32 pairs are the window data
+gate enables from ``clk_m``, whose copies read inside the balancing's aim on
+the placement estimate at the tree step and are late on the routed layout.
+Run m2 removes them. In m2 the 1,314 pairs run from three feed port 2 registers
+(``main_valid`` among them) into the valid bitmap on ``clk_m``. The tree hung
+those registers on a leaf of three loads that it took from the level of the
+gate copies, 36 ps ahead of the ``clk_i`` mean. The leaf was found but not
+fixed, and a tree skew bound of 30 ps instead of 40 ps gave the same tree.
+
+The balancing itself bounds the ``clk_i`` to ``clk_m`` hold side. Where one
+register launches both a gate's enable and the registers behind that gate,
+the setup side into the gate and the hold side into the registers lie about
+140 ps apart, the gate stage and the derates. Balancing the gate copy can
+only trade one side for the other.
 
 Reset sequencers
 ================
@@ -72,8 +106,10 @@ weaknesses come with them.
 * A runt pulse on ``rst_n`` below the stated width of 200 ps may clear one
   catch register and not the other. With only the root's cleared, the divided
   clocks stop for about ten cycles while the domains run on and the ports
-  stay open. The two catch flops stand side by side in the layout, so both see
-  nearly the same pulse, but no check covers the split.
+  stay open. The two catch flops stand side by side in the layout, 2.4 um
+  apart in run k1, so both see nearly the same pulse, but ``rst_n`` reaches
+  the root's through the OR gate that keeps it out in shift, one gate more
+  than the domain's. No check covers the split.
 * In RTL simulation the two sequencers see the same ``clk_w`` edge, so no run
   covers levels that change a cycle apart, which moves the domain release
   from 24 to 28 cycles after the gates open. That case rests on the reasoning
@@ -127,17 +163,44 @@ hold-margins, and the integration notes). The router's own timer, which runs
 the flow's repairs, and sign-off need no copy, and none of the project's own
 checks times the shift mode in the open timer.
 
-The timer's switch for the scan flops' conditional checks
-(``sta_cond_default_arcs_enabled``) also drops every flop's clock-to-output
-arc, so it is not used (record hold-margins).
+Turning off the timer's switch for unconditioned checks beside conditional
+ones (``sta_cond_default_arcs_enabled``) would also drop every flop's
+clock-to-output arc, so the shift constraints keep it at its default of 1
+(record hold-margins).
 
-Chain hops without a functional hold check
-==========================================
+Capture timing
+==============
 
-The functional constraints of release 1.1 cut the hold checks of the 16,758
-chain hops' SI pins. The proof behind the cut shows that SE is held at 0 on
-every named flop, and it takes from the cell's function, without reading its
-Liberty, that SE at 0 selects D (record hold-breakdown).
+No timed mode holds ``scan_mode`` high with ``scan_en`` low, so a stuck-at
+capture is never timed as it runs. The shift mode's D and clock-gate ENA
+checks stand in for it on ``scan_clk``, through the cells' unconditioned
+checks, which the timer keeps only while ``sta_cond_default_arcs_enabled`` is
+1, as the shift constraints set it. No SE pin is timed in either mode, so the
+tester must change ``scan_en`` with ``scan_clk`` stopped and let it settle,
+about 1.44 ns at SS on the layout of r3. In shift the clock gates are timed
+held open by their test enable, while in a capture a gate passes the edge only
+where its functional enable is high (specification, section "Modes", and
+record si-hold-exception).
+
+Clock step
+==========
+
+The clock step builds the ``scan_clk`` trunk from the loads of the pin's net
+once it has taken out the buffers that placement put there, and it stops at
+the first cell that is not a buffer. In run k1 the repair at placement had
+left two inverter pairs and a buffer on that net, so ``scan_clk`` reached the
+root's muxes through five cells, 235 ps later in shift at FF than in r3. The
+shift hold repair after the tree then inserted 3,205 buffers against 1,936 in
+r3, and k1 ended with 7,608 hold buffers against 6,067. How much of that rise
+these cells caused was not traced (record clock-root-run-control).
+
+The tree builder chooses for each gate copy between driving its registers
+from the copy and giving the copy a small tree of its own, and near the slew
+aim of 60 ps that choice is not stable. On r3's placement it buffers 15
+copies, and on the slightly different placement of run i3 it buffered 554 and
+made 951 ``clk_w`` buffers instead of 253, though six would have needed one.
+Declaring the copies leaves of the tree would remove that sensitivity, and it
+is not built into the flow (record gate-balance-control).
 
 Sign-off run time
 =================

@@ -20,7 +20,9 @@ lighter clock gate copies, and m2 rebuilds the layout from synthesis with the
 window's data gate enable on ``clk_w`` as well.
 Run g1 rebuilds r3's layout from its placement without the
 gate-copy balancing, and runs t1 to t5 build only the clock trees, t1 with the
-spare cells placed as in i3. Each run that
+spare cells placed as in i3. Run k1 builds the layout from
+synthesis with the clock root's run control moved to a reset sequencer at the
+root. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -578,6 +580,18 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - -
      - 68,493 / -
      - gate-balance-control
+   * - k1
+     - clock-root-run-control
+     - Reset sequencer at the clock root stops the dividers, root registers in a cluster behind one buffer, r3's constraints
+     - finish
+     - +109.4, +123.3, +109.7
+     - 0
+     - +12.7
+     - 128 edges
+     - 0
+     - 23,558
+     - 69,160 / 86,215
+     - clock-root-run-control
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -634,3 +648,7 @@ Each record below has a file of its own in this folder under its name.
 * gate-balance-control: run g1, the clock step without the gate-copy
   balancing, and runs t1 to t5, the 951 clock buffers with the spare cells
   placed before the tree.
+* clock-margins: runs m1 and m2, the clock pairs within 10 ps of the skew
+  limits and the lighter gate copies.
+* clock-root-run-control: run k1, the clock root's run control from a reset
+  sequencer at the root, and the four pairs into the root judged.
