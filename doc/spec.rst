@@ -1026,6 +1026,8 @@ mode, since ``scan_en`` is a constant in both. On the layout of run r3 the
 sign-off timed hold at FF in shift on 16,755 D pins, all 16,774 SI pins and
 all 852 gate enables, and on no SE pin.
 
+.. r4 sign-off figures pending: the pins the sign-off times in shift.
+
 The D and ENA checks of the shift mode stand in for the capture pulse of a
 stuck-at test. In a capture, ``scan_mode`` stays high and ``scan_en`` is low,
 and one ``scan_clk`` edge makes every flop take its D input, which the last
@@ -1040,9 +1042,10 @@ never timed as it runs. That is a known weakness of the block's test timing,
 in three parts.
 
 * The change of ``scan_en`` around the capture edge is not timed. It is a
-  constant in both modes, so none of the SE pins of the 16,774 flops and 852
-  gates has a check, and the tester must let ``scan_en`` settle with
-  ``scan_clk`` stopped (*Itasca-SEQ integration notes*, section "Scan").
+  constant in both modes, so none of the SE pins of the 16,797 scan flops and
+  1,507 clock gates in the layout of run r4 has a check, and the tester must
+  let ``scan_en`` settle with ``scan_clk`` stopped (*Itasca-SEQ integration
+  notes*, section "Scan").
 * The stand-in rests on the timer's rule for unconditioned checks. A timer
   that drops them beside conditional ones, as this one does with the variable
   at 0, leaves D and ENA untimed in shift without any message.
@@ -1313,50 +1316,53 @@ Clock structure
 
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
-centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which runs
-r1 to r3 put at (107.21, 92.56) um, 2.9 um east and 11.8 um
-south of the die centre. A ``clk_w`` trunk of two SLVT inverters (INVx11)
-joins the pin to the root, one beside the pin and one at the root, with
-191 um of wire on M6 and M7 between them. The wire runs only east and north
-through free space, so it is as short as any route along the two axes.
+centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run
+r4 puts at (107.76, 92.73) um, 3.4 um east and 11.6 um south of the die
+centre (107.21, 92.56 um in runs r1 to r3). A ``clk_w`` trunk of two SLVT
+inverters (INVx11) joins the pin to the root, one beside the pin and one at
+the root, with 192 um of wire on M6 and M7 between them. The wire runs only
+east and north through free space, so it is as short as any route along the
+two axes.
 ``scan_clk`` runs beside it in the same way.
 The trunk runs at the default width. A rule of twice the width and spacing
 was tried in runs r1 and r2, but the router tapered every trunk wire to the
 default width (DEF keyword TAPER), so the rule was removed. On the routed
-layout of run r3, with extracted parasitics, the trunk takes 86.6 ps late and
-68.4 ps early at SS from the pin to the root mux, and 70.6 and 57.0 ps at FF,
-against the 125 ps of the budget below (85.7 and 67.6 ps at SS in run r1).
+layout of run r4, with extracted parasitics, the trunk takes 101.8 ps late and
+81.5 ps early at SS from the pin to the root mux, and 84.2 and 68.9 ps at FF,
+against the 125 ps of the budget below. Run r3 measured 86.6 and 68.4 ps at
+SS. The cause of the rise of 15 ps has not been traced, and the root
+registers' clock buffer, new on the root net, is one candidate.
 
-The clock step finds the macros (with their halo) and the channel fences in
-the database and places the trunk and root cells by query, 2 um clear of them.
-The trunk cells are legalized before any other clock cell and then fixed, and
-the step stops if one moves more than 1 um (0.11 and 0.17 um in runs r1 to
-r3). The root holds the clock gates for ``clk_m`` and ``clk_i`` and the scan
-clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all
-within 2 um of the root inverter. The root's registers, the two-bit count and
-the root reset sequencer, 48 flops with their logic, stand in a cluster 4 um
-south of the root inverter. They take their clock from the root net through
-one BUFx12f of their own, so that they do not load the root inverter, and the
-flops are SLVT too. The clock step finds them as the flops on the root net,
-not by name. The domain sequencer's catch register stands in the same
-cluster, so that both catch registers take ``rst_n`` at one place. The
-fourth mux,
-``u_mux_h``, stands with the ``hclk`` tree, which is local to the north strip.
-``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
+The clock step finds the macros (with their halo) and the channel fences in the
+database and places the trunk and root cells by query, 2 um clear of them. The
+trunk cells are legalized before any other clock cell and then fixed, and the
+step stops if one moves more than 1 um (0.11 and 0.14 um in run r4, 0.11 and
+0.17 um in runs r1 to r3). The root holds the clock gates for ``clk_m`` and
+``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
+all in SLVT and all within 2 um of the root inverter. The root's registers, the
+two-bit count and the root reset sequencer, 48 flops with their logic, stand in
+a cluster 4 um south of the root inverter. They take their clock from the root
+net through one BUFx12f of their own, so that they do not load the root
+inverter, and the flops are SLVT too. The clock step finds them as the flops on
+the root net, not by name. The domain sequencer's catch register stands in the
+same cluster, so that both catch registers take ``rst_n`` at one place. The
+fourth mux, ``u_mux_h``, stands with the ``hclk`` tree, which is local to the
+north strip. ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (262 buffers in runs r1 to r3). Every clock
-gate of the core is split into copies that share its clock, enable and test
-enable. Each copy drives at most 12 of the gate's registers within 24 um of
-their centroid and stands at the nearest place outside macros and fences. A
-copy is an ICGx5 in SLVT, which has the input load of an ICGx2 and drives its
-registers without a buffer, so its clock pin sits at the level of a leaf
-buffer and it captures its enable at about the time its registers capture
-their data. Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850
-copies, and the tree put a buffer below 15 of them, which took their clock
-pins about 20 ps earlier still. In run m2 the 100 clock gates of the core
-became 1,545, and with the two at the root the layout holds 1,547.
+uses BUFx12f and BUFx16f only (234 buffers in run r4, 262 in runs r1 to r3).
+Every clock gate of the core is split into copies that share its clock, enable
+and test enable. Each copy drives at most 12 of the gate's registers within 24
+um of their centroid and stands at the nearest place outside macros and fences.
+A copy is an ICGx5 in SLVT, which has the input load of an ICGx2 and drives its
+registers without a buffer, so its clock pin sits at the level of a leaf buffer
+and it captures its enable at about the time its registers capture their data.
+Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850 copies, and the
+tree put a buffer below 15 of them, which took their clock pins about 20 ps
+earlier still. In run r4 the 100 clock gates of the core become 1,505, and with
+the two at the root the layout holds 1,507. The tree puts no buffer below any
+of them.
 
 The tree builder leaves some copies with their registers well ahead of the
 rest of their clock, and a copy's clock pin is a gate stage ahead of its
@@ -1366,10 +1372,15 @@ step therefore finds the copies whose enable comes from a register of another
 clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
 the worst enable pair, taken late at SS, is within 35 ps, as long as the
 copy's registers stay within half a buffer of the latest register of the three
-trees. In run r3 that took 95 buffers on 92 of the 169 such copies. The
-forwarded clocks are then tuned to within about 5 ps of their port registers'
-mean at SS, each by moving its port buffer up the tree or by a small buffer
-ahead of it.
+trees. In run r4 that took 35 buffers on 35 of the 214 such copies, and the
+worst enable pair went from -52.1 to -34.7 ps on the tree step's estimate (95
+buffers on 92 of 169 copies in run r3). The forwarded clocks are then tuned
+towards their port registers' mean at SS, each by moving its port buffer up
+the tree or by a small buffer ahead of it, until the pin is within 5 ps of
+that mean. A step that would leave the pin further from the mean is undone,
+since a level up can add more wire than it saves and a delay buffer can
+overshoot, so a pin can stay a few picoseconds outside 5 ps (-4.2 to -7.0 ps
+on the tree step's estimate in run r4).
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1414,7 +1425,7 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run r3 with extracted parasitics. Insertion is the late arrival at
+layout of run r4 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
 stated with OCV. Skew is judged pair by pair, for every timed pair of
 registers within a clock and across clocks, as the timer's setup and hold
@@ -1425,7 +1436,7 @@ share), and the hold side is the late capture arrival less the early launch
 arrival, less that pessimism. The setup side must not fall below -80 ps and
 the hold side must not rise above +80 ps.
 
-.. list-table:: Measured insertion and skew within each clock (ps, run r3)
+.. list-table:: Measured insertion and skew within each clock (ps, run r4)
    :header-rows: 1
    :widths: 14 10 12 12 22 22 8
 
@@ -1437,44 +1448,54 @@ the hold side must not rise above +80 ps.
      - Setup and hold side at FF
      - Limit
    * - ``clk_w``
-     - 2,796
-     - 308.9
-     - 333.2
-     - -63.2, +63.3
-     - -44.0, +41.9
+     - 2,866
+     - 321.4
+     - 338.2
+     - -74.6, +54.1
+     - -49.7, +40.0
      - 350
    * - ``clk_m``
      - 12,327
-     - 311.7
-     - 342.3
-     - -75.0, +50.7
-     - -49.5, +32.7
+     - 324.9
+     - 353.6
+     - -76.3, +59.0
+     - -55.0, +43.7
      - 420
    * - ``clk_i``
-     - 1,540
-     - 313.5
-     - 327.0
-     - -46.2, +58.5
-     - -32.3, +34.0
+     - 1,541
+     - 322.6
+     - 343.6
+     - -48.9, +47.7
+     - -36.4, +34.3
      - 420
 
-``clk_w`` has the least insertion margin, 16.8 ps on its 350 ps. The closest
-pair within a clock, -75.0 ps on the setup side in ``clk_m``, runs from
-``u_beat_phase.check_cycle`` to the enable of a head clock gate copy of unit
-4, which the clock step does not balance, since it balances only enables
-from another clock. In run r3 four pairs ran from the reset sequencer's tap
-on the ``clk_w`` tree into the root's count and gates, -213.8 ps on the setup
-side at SS, and the report listed them without judging them. The root reset
-sequencer removes them. Every pair into the root now starts at a root
-register, and the clock report judges it like any other pair within
-``clk_w``.
+``clk_w`` has the least insertion margin, 11.8 ps on its 350 ps, at a
+window's ``sram_wdata`` register. The worst setup side within every clock ends
+at a clock gate's enable, because a gate's clock pin is one gate stage ahead
+of its registers and the clock step balances only enables from another clock.
+Two such pairs lie within 10 ps of the limit at SS. In ``clk_m``, -76.3 ps
+runs from a head register of unit 1 to the enable of the release gate of
+unit 0, and in ``clk_w``, -74.6 ps runs from ``macro_read`` to a copy of the
+window's second gate in unit 2. The launch is among the latest registers of
+its clock, the gate's clock pin is about 58 ps ahead of it on late arrivals,
+and the derates on the paths below the shared buffer add 17 to 18 ps. No pair
+within a clock comes within 20 ps of the limit at FF.
+
+In run r3 four pairs ran from the reset sequencer's tap on the ``clk_w`` tree
+into the root's count and gates, -213.8 ps on the setup side at SS, and the
+report listed them without judging them. The root reset sequencer removes
+them. Every pair into the root now starts at a root register, and the clock
+report judges it like any other pair within ``clk_w``. In run r4 the 377
+pairs into the root lie within -37.8 and +3.4 ps at SS.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
-the gate's latch captures the enable at the gate's clock pin. Of the 190,879
-register pairs that cross among the three clocks in run r3, 881 end at a gate
-enable, and none passes the limit of 80 ps on either side at either corner.
+the gate's latch captures the enable at the gate's clock pin. Of the 190,335
+register pairs that cross among the three clocks in run r4, 1,414 end at a
+gate enable, and none passes the limit of 80 ps on either side at either
+corner. Since the window's data gate takes its enable from a ``clk_w``
+register, no crossing into ``clk_w`` ends at a gate enable.
 
-.. list-table:: Crossing skew in run r3 (ps, worst setup side and worst hold side)
+.. list-table:: Crossing skew in run r4 (ps, worst setup side and worst hold side)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
@@ -1484,35 +1505,49 @@ enable, and none passes the limit of 80 ps on either side at either corner.
      - At SS
      - At FF
    * - ``clk_w`` to ``clk_m``
-     - 5,268
+     - 5,270
      - 0
-     - -57.2, +63.4
-     - -45.6, +44.9
+     - -61.9, +71.1
+     - -42.1, +56.3
    * - ``clk_w`` to ``clk_i``
-     - 10
-     - 2
-     - -39.8, +28.5
-     - -23.3, +22.6
+     - 25
+     - 8
+     - -59.8, +18.3
+     - -39.0, +8.8
    * - ``clk_m`` to ``clk_w``
-     - 1,636
-     - 96
-     - -72.3, +55.0
-     - -46.8, +38.4
-   * - ``clk_m`` to ``clk_i``
-     - 178
-     - 106
-     - -69.5, +47.5
-     - -40.5, +34.3
-   * - ``clk_i`` to ``clk_w``
-     - 837
+     - 1,552
      - 0
-     - -67.1, +63.7
-     - -49.1, +40.2
+     - -58.4, +55.3
+     - -40.0, +39.1
+   * - ``clk_m`` to ``clk_i``
+     - 259
+     - 187
+     - -72.4, +41.5
+     - -48.9, +28.2
+   * - ``clk_i`` to ``clk_w``
+     - 838
+     - 0
+     - -58.4, +59.5
+     - -41.8, +41.3
    * - ``clk_i`` to ``clk_m``
-     - 182,950
-     - 677
-     - -69.6, +70.8
-     - -51.1, +41.5
+     - 182,391
+     - 1,219
+     - -71.1, +71.0
+     - -49.2, +53.6
+
+Four crossings come within 10 ps of the limit at SS. The two setup sides, -72.4
+ps from ``feed_consume[0]`` to a skid gate copy of feed port 0 and -71.1 ps
+from a feed 1 port register to a held gate copy of unit 5, end at gate copies
+that the clock step left without a delay buffer, because on the tree step's
+estimate of late arrivals they were within its 35 ps aim. On the routed layout
+their late arrivals differ by 44 and 37 ps, and the derates on paths that share
+only the trunk (20.0 ps of pessimism removed) add 28 and 34 ps. On the hold
+side, +71.1 ps runs from a window ``read_second`` register of unit 4 to the
+head register that stores it, clocked late behind a head bank gate copy, and
++71.0 ps from ``u_gap_port.out_valid`` to the valid bitmap of unit 1, whose
+launch register hangs alone on a leaf buffer that the tree hung from the level
+of the gate copies and their delay buffers, so it is clocked 28 ps before the
+``clk_i`` mean on late arrivals.
 
 On the layout of run r2, before the gate copies were balanced, the same
 report found 26 pairs below -80 ps on the setup side at SS, all into gate
@@ -1520,11 +1555,12 @@ enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
 enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
 the derates, as the report judged then).
 
-In run r3 the forwarded clocks reach their pins within -3.0 to +9.1 ps at
-SS, and -1.5 to +3.5 ps at FF, of the mean arrival at the registers of the
-ports they time (+22.9 ps at SS for ``clk_m_out`` in run r2). Midway between
-the derates their high pulse is 402.0 to 404.6 ps at SS and 396.8 to 400.5 ps
-at FF.
+In run r4 the forwarded clocks reach their pins -9.5 to -6.6 ps at SS, and
+-10.9 to -2.2 ps at FF, from the mean arrival at the registers of the ports
+they time, so every pin's edge comes before that mean (-3.0 to +9.1 ps at SS
+in run r3, +22.9 ps at SS for ``clk_m_out`` in run r2). Midway between the
+derates their high pulse is 398.9 to 401.1 ps at SS and 395.8 to 397.0 ps at
+FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
 
@@ -1548,11 +1584,15 @@ macro, 74 on each egress macro), and padding them at five buffers a pin would
 cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
-macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. The hold repair pads whatever
-the lead leaves short. In run r3 the flow's worst hold slack at FF is +11.6
-ps, and the sign-off gives +10.7 ps in the functional mode and +10.1 ps in
-shift at FF. The early clock costs the write path its lead and gives the read
-path the same.
+macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r4 the clock step's
+estimate of late arrivals at SS puts the window macros' clocks 19.8 to 29.1
+ps and the egress macros' 22.1 to 31.6 ps ahead of their slot registers. The
+hold repair pads whatever the lead leaves short. In run r4 the flow's worst
+hold slack at FF is +12.5 ps at the finish stage. In run r3 the sign-off gave
++10.7 ps in the functional mode and +10.1 ps in shift at FF. The early clock
+costs the write path its lead and gives the read path the same.
+
+.. r4 sign-off figures pending: the sign-off hold slack at FF, functional and shift.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1598,6 +1638,8 @@ whose rail reaches a strap only 4.5 um to the east. On the release layout
 (run r3) it gives 0.81% (5.6 mV) on VDD and 1.48% (10.3 mV) on VSS, the
 latter at a buffer of the clock tree.
 
+.. r4 sign-off figures pending: the IR drop of the release layout.
+
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
@@ -1607,6 +1649,8 @@ comes from the workload's activity. On run r3 the sign-off power check gives
 74.5 mW at TT on the workload, against 74.4 mW in run r2. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
+
+.. r4 sign-off figures pending: the power of the release layout.
 
 
 Verification plan
