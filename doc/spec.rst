@@ -1837,6 +1837,8 @@ of the testbench, or the crossings check for the synchronizer, to fail on
 each. All twelve are caught. The run records list them in the record
 planted-faults.
 
+.. r4 sign-off figures pending: the faults check of run r4 (twelve caught in run r3).
+
 Two small Murphi models check sequence recovery and the merge hold, because
 they are the ordering and replay rules of a link protocol. The message model
 takes every order in which records, requests and expiries can meet, and the
