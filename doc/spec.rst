@@ -1043,7 +1043,7 @@ in three parts.
 
 * The change of ``scan_en`` around the capture edge is not timed. It is a
   constant in both modes, so none of the SE pins of the 16,797 scan flops and
-  1,507 clock gates in the layout of run r4 has a check, and the tester must
+  1,505 clock gates in the layout of run r4 has a check, and the tester must
   let ``scan_en`` settle with ``scan_clk`` stopped (*Itasca-SEQ integration
   notes*, section "Scan").
 * The stand-in rests on the timer's rule for unconditioned checks. A timer
@@ -1323,14 +1323,16 @@ inverters (INVx11) joins the pin to the root, one beside the pin and one at
 the root, with 192 um of wire on M6 and M7 between them. The wire runs only
 east and north through free space, so it is as short as any route along the
 two axes.
-``scan_clk`` runs beside it in the same way.
+``scan_clk`` runs beside it in the same way. Before it builds a trunk, the
+clock step removes the buffers and inverter pairs that placement's repair put
+on the pin's net and connects their loads to the pin.
 The trunk runs at the default width. A rule of twice the width and spacing
 was tried in runs r1 and r2, but the router tapered every trunk wire to the
 default width (DEF keyword TAPER), so the rule was removed. On the routed
-layout of run r4, with extracted parasitics, the trunk takes 101.8 ps late and
-81.5 ps early at SS from the pin to the root mux, and 84.2 and 68.9 ps at FF,
+layout of run r4, with extracted parasitics, the trunk takes 96.4 ps late and
+76.9 ps early at SS from the pin to the root mux, and 79.4 and 64.7 ps at FF,
 against the 125 ps of the budget below. Run r3 measured 86.6 and 68.4 ps at
-SS. The cause of the rise of 15 ps has not been traced, and the root
+SS. The cause of the rise of 10 ps has not been traced, and the root
 registers' clock buffer, new on the root net, is one candidate.
 
 The clock step finds the macros (with their halo) and the channel fences in the
@@ -1351,7 +1353,7 @@ north strip. ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (234 buffers in run r4, 262 in runs r1 to r3).
+uses BUFx12f and BUFx16f only (255 buffers in run r4, 262 in runs r1 to r3).
 Every clock gate of the core is split into copies that share its clock, enable
 and test enable. Each copy drives at most 12 of the gate's registers within 24
 um of their centroid and stands at the nearest place outside macros and fences.
@@ -1360,8 +1362,8 @@ registers without a buffer, so its clock pin sits at the level of a leaf buffer
 and it captures its enable at about the time its registers capture their data.
 Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850 copies, and the
 tree put a buffer below 15 of them, which took their clock pins about 20 ps
-earlier still. In run r4 the 100 clock gates of the core become 1,505, and with
-the two at the root the layout holds 1,507. The tree puts no buffer below any
+earlier still. In run r4 the 100 clock gates of the core become 1,503, and with
+the two at the root the layout holds 1,505. The tree puts no buffer below any
 of them.
 
 The tree builder leaves some copies with their registers well ahead of the
@@ -1372,14 +1374,14 @@ step therefore finds the copies whose enable comes from a register of another
 clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
 the worst enable pair, taken late at SS, is within 35 ps, as long as the
 copy's registers stay within half a buffer of the latest register of the three
-trees. In run r4 that took 35 buffers on 35 of the 214 such copies, and the
-worst enable pair went from -52.1 to -34.7 ps on the tree step's estimate (95
+trees. In run r4 that took 24 buffers on 24 of the 214 such copies, and the
+worst enable pair went from -45.9 to -34.9 ps on the tree step's estimate (95
 buffers on 92 of 169 copies in run r3). The forwarded clocks are then tuned
 towards their port registers' mean at SS, each by moving its port buffer up
 the tree or by a small buffer ahead of it, until the pin is within 5 ps of
 that mean. A step that would leave the pin further from the mean is undone,
 since a level up can add more wire than it saves and a delay buffer can
-overshoot, so a pin can stay a few picoseconds outside 5 ps (-4.2 to -7.0 ps
+overshoot, so a pin can end more than 5 ps from the mean (-3.6 to -10.2 ps
 on the tree step's estimate in run r4).
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
@@ -1449,44 +1451,43 @@ the hold side must not rise above +80 ps.
      - Limit
    * - ``clk_w``
      - 2,866
-     - 321.4
-     - 338.2
-     - -74.6, +54.1
-     - -49.7, +40.0
+     - 315.1
+     - 332.0
+     - -56.2, +54.8
+     - -40.3, +38.7
      - 350
    * - ``clk_m``
      - 12,327
-     - 324.9
-     - 353.6
-     - -76.3, +59.0
-     - -55.0, +43.7
+     - 324.5
+     - 349.6
+     - -68.4, +47.6
+     - -49.9, +36.5
      - 420
    * - ``clk_i``
      - 1,541
-     - 322.6
-     - 343.6
-     - -48.9, +47.7
-     - -36.4, +34.3
+     - 321.8
+     - 332.1
+     - -47.9, +37.3
+     - -36.1, +25.3
      - 420
 
-``clk_w`` has the least insertion margin, 11.8 ps on its 350 ps, at a
+``clk_w`` has the least insertion margin, 18.0 ps on its 350 ps, at a
 window's ``sram_wdata`` register. The worst setup side within every clock ends
 at a clock gate's enable, because a gate's clock pin is one gate stage ahead
 of its registers and the clock step balances only enables from another clock.
-Two such pairs lie within 10 ps of the limit at SS. In ``clk_m``, -76.3 ps
-runs from a head register of unit 1 to the enable of the release gate of
-unit 0, and in ``clk_w``, -74.6 ps runs from ``macro_read`` to a copy of the
-window's second gate in unit 2. The launch is among the latest registers of
-its clock, the gate's clock pin is about 58 ps ahead of it on late arrivals,
-and the derates on the paths below the shared buffer add 17 to 18 ps. No pair
-within a clock comes within 20 ps of the limit at FF.
+Every pair within a clock stays at least 10 ps inside the limit at both
+corners. The closest, -68.4 ps at SS in ``clk_m``, runs from a head register of
+unit 5 to a copy of the head gate of unit 2. The copy's clock pin is 47 ps
+ahead of the launch register on late arrivals, and the derates on the paths
+below the shared buffer add 21 ps. No pair within a clock comes within 30 ps of
+the limit at FF.
 
 In run r3 four pairs ran from the reset sequencer's tap on the ``clk_w`` tree
 into the root's count and gates, -213.8 ps on the setup side at SS, and the
 report listed them without judging them. The root reset sequencer removes
 them. Every pair into the root now starts at a root register, and the clock
 report judges it like any other pair within ``clk_w``. In run r4 the 377
-pairs into the root lie within -37.8 and +3.4 ps at SS.
+pairs into the root lie within -36.6 and +2.3 ps at SS.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
 the gate's latch captures the enable at the gate's clock pin. Of the 190,335
@@ -1507,47 +1508,44 @@ register, no crossing into ``clk_w`` ends at a gate enable.
    * - ``clk_w`` to ``clk_m``
      - 5,270
      - 0
-     - -61.9, +71.1
-     - -42.1, +56.3
+     - -53.7, +57.7
+     - -39.8, +42.0
    * - ``clk_w`` to ``clk_i``
      - 25
      - 8
-     - -59.8, +18.3
-     - -39.0, +8.8
+     - -46.2, +25.6
+     - -32.8, +13.8
    * - ``clk_m`` to ``clk_w``
      - 1,552
      - 0
-     - -58.4, +55.3
-     - -40.0, +39.1
+     - -50.4, +45.9
+     - -38.1, +34.6
    * - ``clk_m`` to ``clk_i``
      - 259
      - 187
-     - -72.4, +41.5
-     - -48.9, +28.2
+     - -66.4, +39.4
+     - -40.8, +26.1
    * - ``clk_i`` to ``clk_w``
      - 838
      - 0
-     - -58.4, +59.5
-     - -41.8, +41.3
+     - -53.2, +51.4
+     - -38.4, +35.1
    * - ``clk_i`` to ``clk_m``
      - 182,391
      - 1,219
-     - -71.1, +71.0
-     - -49.2, +53.6
+     - -63.9, +65.5
+     - -44.0, +43.6
 
-Four crossings come within 10 ps of the limit at SS. The two setup sides, -72.4
-ps from ``feed_consume[0]`` to a skid gate copy of feed port 0 and -71.1 ps
-from a feed 1 port register to a held gate copy of unit 5, end at gate copies
-that the clock step left without a delay buffer, because on the tree step's
-estimate of late arrivals they were within its 35 ps aim. On the routed layout
-their late arrivals differ by 44 and 37 ps, and the derates on paths that share
-only the trunk (20.0 ps of pessimism removed) add 28 and 34 ps. On the hold
-side, +71.1 ps runs from a window ``read_second`` register of unit 4 to the
-head register that stores it, clocked late behind a head bank gate copy, and
-+71.0 ps from ``u_gap_port.out_valid`` to the valid bitmap of unit 1, whose
-launch register hangs alone on a leaf buffer that the tree hung from the level
-of the gate copies and their delay buffers, so it is clocked 28 ps before the
-``clk_i`` mean on late arrivals.
+Every crossing pair stays at least 10 ps inside the limit at both corners.
+The worst setup side, -66.4 ps at SS, runs from ``feed_consume[1]`` to a copy
+of the main gate of feed port 1, which the clock step left without a delay
+buffer, because on the tree step's estimate of late arrivals it was within its
+35 ps aim. On the routed layout their late arrivals differ by 39 ps, and the
+derates on paths that share only the trunk (19.3 ps of pessimism removed) add
+28 ps. The worst hold side, +65.5 ps at SS, runs from a ``main_seq`` register
+of feed port 1 to the ``held_seq`` register of unit 5 that stores it. The
+``held_seq`` registers are among the latest of ``clk_m``, so the capture comes
+34 ps after the launch on late arrivals, and the derates add 32 ps.
 
 On the layout of run r2, before the gate copies were balanced, the same
 report found 26 pairs below -80 ps on the setup side at SS, all into gate
@@ -1555,11 +1553,11 @@ enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
 enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
 the derates, as the report judged then).
 
-In run r4 the forwarded clocks reach their pins -9.5 to -6.6 ps at SS, and
--10.9 to -2.2 ps at FF, from the mean arrival at the registers of the ports
+In run r4 the forwarded clocks reach their pins -10.8 to -6.6 ps at SS, and
+-8.7 to -2.6 ps at FF, from the mean arrival at the registers of the ports
 they time, so every pin's edge comes before that mean (-3.0 to +9.1 ps at SS
 in run r3, +22.9 ps at SS for ``clk_m_out`` in run r2). Midway between the
-derates their high pulse is 398.9 to 401.1 ps at SS and 395.8 to 397.0 ps at
+derates their high pulse is 399.2 to 401.8 ps at SS and 396.3 to 397.9 ps at
 FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
@@ -1585,10 +1583,10 @@ cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
 macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r4 the clock step's
-estimate of late arrivals at SS puts the window macros' clocks 19.8 to 29.1
-ps and the egress macros' 22.1 to 31.6 ps ahead of their slot registers. The
+estimate of late arrivals at SS puts the window macros' clocks 5.3 to 34.6
+ps and the egress macros' 16.7 to 28.1 ps ahead of their slot registers. The
 hold repair pads whatever the lead leaves short. In run r4 the flow's worst
-hold slack at FF is +12.5 ps at the finish stage. In run r3 the sign-off gave
+hold slack at FF is +12.7 ps at the finish stage. In run r3 the sign-off gave
 +10.7 ps in the functional mode and +10.1 ps in shift at FF. The early clock
 costs the write path its lead and gives the read path the same.
 
