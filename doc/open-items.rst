@@ -55,31 +55,37 @@ Run r3 met the limit of 80 ps at SS with 132 pairs less than 10 ps inside it.
 Runs m1 and m2 brought most of them further in with lighter gate copies and,
 in m2, the window's data gate enable from a ``clk_w`` register (record
 clock-margins). At FF no pair of these runs comes within 10 ps of a limit.
+In run r4 every pair is at least 10 ps inside the limit at SS and at FF.
 
 .. list-table:: Pairs closest to the limit with OCV at SS (ps)
    :header-rows: 1
-   :widths: 40 15 15 15
+   :widths: 40 15 15 15 15
 
    * - Pair class
      - r3
      - m1
      - m2
+     - r4
    * - Within ``clk_m``, setup side
      - -75.0
      - -65.5
      - -62.7
+     - -68.4
    * - ``clk_m`` to ``clk_w``, setup side
      - -72.3
      - -75.2
      - -63.6
+     - -50.4
    * - ``clk_i`` to ``clk_m``, hold side
      - +70.8
      - +65.2
      - +73.3
+     - +65.5
    * - Pairs less than 10 ps inside
      - 132
      - 32
      - 1,314
+     - 0
 
 Two causes keep pairs within 10 ps. In m1 the 32 pairs are the window data
 gate enables from ``clk_m``, whose copies read inside the balancing's aim on
