@@ -697,8 +697,8 @@ release run.
      - Each gate copy drives at most 12 registers within 24 um, where it
        drove 24 within 40 um (flow settings ``clock_gate_group_size`` and
        ``clock_gate_group_span``). No copy has a tree buffer below it, and
-       the gate stage is shorter. ``clk_m`` reaches -65.5 ps in m1 and
-       -62.7 ps in m2
+       the gate stage is shorter. ``clk_m`` reaches -65.5 ps in m1,
+       -62.7 ps in m2 and -68.4 ps in run r4
      - Clock report of runs m1 and m2 (record clock-margins), run r4
    * - R46
      - At SS with OCV the worst crossing kept 7.7 ps, ``feed_write`` and
@@ -716,8 +716,8 @@ release run.
        (``data_write``), loaded one ``clk_w`` cycle ahead of each write
        slot, since the write requests hold from one mid-beat edge to the
        next. The crossing now ends at a register. ``clk_m`` to ``clk_w``
-       reaches -63.6 ps in m2, against -75.2 ps in m1 with the lighter copies
-       alone
+       reaches -63.6 ps in m2 and -50.4 ps in run r4, against -75.2 ps in m1
+       with the lighter copies alone
      - Locked testbench on the new RTL (design 14 of 14, bench 17 of 17),
        ``make ci-equiv``, clock report of run m2, run r4
    * - R47
@@ -735,7 +735,8 @@ release run.
        three loads that the tree took from the level of the gate copies,
        36 ps ahead of the ``clk_i`` mean, and their pairs into the valid
        bitmap reach +73.3 ps, within 80 ps but not within 70 ps. That leaf
-       was not fixed
+       was not fixed. In run r4 the hold side reaches +65.5 ps (feed port 1
+       ``main_seq`` into unit 5's ``held_seq``), 14.5 ps inside the limit
      - Clock report of runs m1 and m2, run r4
    * - R48
      - The ``clk_w`` insertion kept 16.8 ps of its 350 ps limit (333.2 ps in
@@ -743,7 +744,8 @@ release run.
        Held
      - minor
      - 330.4 ps in m1, and 325.3 ps in m2, where the data gate copies need
-       no balancing (R46)
+       no balancing (R46). 332.0 ps in run r4, at a window's ``sram_wdata``
+       register
      - Clock report of runs m1 and m2, run r4
    * - R49
      - The clock step delays 92 gate copies behind enables from another
@@ -898,8 +900,10 @@ release run.
      - A step is kept only when it brings the pin closer to the mean of its
        port registers, and otherwise it is undone and the tuning stops. On
        i5's placement ``clk_m_out``, ``clk_i_out_west`` and
-       ``clk_i_out_east`` end at -6.4, -4.2 and -7.0 ps
-     - The tree step of run i5, the clock report of run r4
+       ``clk_i_out_east`` end at -6.4, -4.2 and -7.0 ps. Run r4 builds its
+       tree on the same placement after the trunk change and ends at -10.2,
+       -3.6 and -7.7 ps, and its clock report gives -10.8, -6.6 and -7.1 ps
+     - The tree step of runs i5 and r4, the clock report of run r4
 
 
 Reviews of the clock root change
