@@ -1129,3 +1129,47 @@ and on the final netlist of run k1, its layout from synthesis.
      - Listed as a known weakness in the verification plan. No check of the
        project's own with a skewed synchronizer was written
      - Reading
+
+
+Found in the integrated layout
+==============================
+
+The integrated layout of run i5 brought every change above together and was
+read before the release run. Two faults of the flow showed there, and both
+were fixed before run r4.
+
+.. list-table:: Findings on the integrated layout
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R78
+     - Setup repair in placement put two RVT inverters (INVx4, INVx3) on the
+       last net of the ``scan_clk`` trunk, which the trunk step did not take
+       out, since it removed only buffers there. ``scan_clk`` reached the
+       root muxes about 235 ps late in shift mode, and the shift hold repair
+       after the tree inserted 2,349 buffers (1,936 in run r3). Held
+     - serious
+     - The trunk step also removes a pair of inverters on a pin's net and
+       moves their loads to the pin. On the same placement the shift repair
+       after the tree inserts 1,452 buffers, and the layout's hold buffers
+       fall from 8,350 to 7,344
+     - Tree step and hold breakdown of runs i5 and r4, clock report of run
+       r4
+   * - R79
+     - The routed ECO judged hold only before its design-rule repair (35
+       slew and 4 capacitance misses), which sped up the path into an egress
+       macro's ``we_in`` pin and left 4.3 ps of hold at FF, under the routed
+       margin of 10 ps. Held
+     - minor
+     - Hold is judged again after the design-rule repair. The repair works
+       on estimated wires for the nets it reroutes and reports 664 hold
+       buffers inserted for that one endpoint, and every clock ends at
+       +12.7 ps or more in the flow's routed timing. The final layout has
+       7,460 hold buffers against 7,344 without the second repair. A repair
+       aimed at the failing endpoints alone was not written
+     - ECO of run r4
