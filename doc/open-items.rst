@@ -42,6 +42,17 @@ The functional D pins in shift, whose checks stand in for a stuck-at capture
 (section "Capture timing"), carry 1,716 of r3's buffers counted by endpoint,
 the largest class.
 
+Run r4, the release 1.2 layout, carries 7,460 hold buffers (488.8 um2),
+1,393 more than r3. The hop checks above, the lighter gate copies of the
+margin work (run m2 carried 6,909 on r3's flow) and the new RTL all move the
+count, and no run separates them. The largest class is now the functional D
+pins behind input ports (2,455), then the hops (1,152 in shift and 1,322 in
+the functional mode). The routed ECO's second hold repair, after its
+design-rule repair, reports 664 buffers for one endpoint that had fallen to
+4.3 ps, because it works on estimated wires for the nets it reroutes
+(design review R79). A repair aimed at the failing endpoints alone would
+save most of them and was not written.
+
 Clock skew
 ==========
 
