@@ -4,6 +4,8 @@ FLOW_DIR ?= build/flow
 # The unit count is the RTL default of the top
 NUM_UNITS ?= $(shell sed -n 's/^ *parameter int NUM_UNITS = \([0-9]*\).*/\1/p' rtl/itasca_seq.sv)
 DESIGN_TOP := itasca_seq
+# The open flow's install, where the machine's environment does not give it
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # libraries
@@ -22,7 +24,7 @@ DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CONSTRAINTS := constraints/itasca_seq.func.sdc constraints/itasca_seq.common.sdc
 FLOW_LIBRARY := flow/setup.tcl flow/settings.tcl
 
-export THREADS DESIGN_TOP NUM_UNITS PLATFORM_DIR SLOW_LIBS MACRO_LIBS DONT_USE_CELLS FLOW_DIR
+export FLOW_HOME THREADS DESIGN_TOP NUM_UNITS PLATFORM_DIR SLOW_LIBS MACRO_LIBS DONT_USE_CELLS FLOW_DIR
 
 .PHONY: synth floorplan place ci-place FORCE
 FORCE:
