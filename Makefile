@@ -70,7 +70,7 @@ $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): $(CI_DIR)/ci-pla
 # Each check of the project's own is seen to fail on a broken input. These cases run here, outside
 # CI, and their last run is recorded in the runs.
 OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views model-faults \
-	test-power-up test-clock-gate-liberty test-spares test-signoff-items
+	test-power-up test-clock-gate-liberty test-spares test-signoff-items test-scan-enable-arrival
 test-own-checks:
 	@passed=0; failed=0; failures=""; \
 	for test in $(OWN_CHECK_TESTS); do \

@@ -8,7 +8,7 @@ BACKEND_LIBRARY := flow/corners.tcl flow/settings.tcl flow/channels.tcl
 SHIFT_CONSTRAINTS := constraints/itasca_seq.shift.sdc
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco finish handoff clock-report test-clock-report
+.PHONY: cts route eco finish handoff clock-report test-clock-report scan-enable-arrival test-scan-enable-arrival
 
 # clock trees and timing repair, then hold repair in scan shift
 CTS_SCRIPTS := flow/cts.tcl flow/cts_queries.tcl flow/cts_trunk.tcl flow/cts_gates.tcl flow/spares.tcl \
@@ -211,6 +211,27 @@ test-clock-report: $(FINAL_DIR)/$(DESIGN_TOP).gds
 		grep -q "^VERDICT FAIL $$corner" $(TIGHT_CLOCK_REPORT) || { echo "missed: verdict at $$corner"; exit 1; }; done
 	@grep -q "^CLOCK REPORT FAIL" $(TIGHT_CLOCK_REPORT)
 	@echo "clock report rejects the 5 ps skew and crossing limits on both sides at both corners"
+
+# Latest arrival of scan_en at the SE pins from its port at SS, which neither timed mode times; the
+# integration notes give it to the tester as the settling time of a capture (no limit applies)
+SCAN_ENABLE_ENV = SCAN_ENABLE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def SCAN_ENABLE_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+	SCAN_ENABLE_SDC=constraints/$(DESIGN_TOP).common.sdc
+SCAN_ENABLE_TOOL = openroad -exit -no_splash -threads 2 scripts/scan_enable_arrival.tcl
+scan-enable-arrival: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(REPORT_DIR)
+	$(SCAN_ENABLE_ENV) SCAN_ENABLE_OUT=$(REPORT_DIR)/scan_enable.txt $(SCAN_ENABLE_TOOL) > $(REPORT_DIR)/scan_enable.log 2>&1 \
+		|| { tail -5 $(REPORT_DIR)/scan_enable.log; exit 1; }
+	@grep -E "SE pins|SCAN ENABLE" $(REPORT_DIR)/scan_enable.txt
+
+# The measurement must fail when the SE pins are not driven from the port it is given: rst_n
+# drives none of them.
+test-scan-enable-arrival: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(FLOW_DIR)/test_checks
+	@$(SCAN_ENABLE_ENV) SCAN_ENABLE_PORT=rst_n SCAN_ENABLE_OUT=$(FLOW_DIR)/test_checks/scan_enable.txt \
+		$(SCAN_ENABLE_TOOL) > $(FLOW_DIR)/test_checks/scan_enable.log 2>&1; test $$? -eq 1
+	@grep -q "^FAIL .* is driven from port scan_en, not from the port rst_n$$" $(FLOW_DIR)/test_checks/scan_enable.txt
+	@grep -q "^SCAN ENABLE FAIL" $(FLOW_DIR)/test_checks/scan_enable.txt
+	@echo "the scan enable measurement fails on SE pins that the given port does not drive"
 
 -include tools/backend_tools.mk
 
