@@ -7,19 +7,17 @@ These cases used to run in CI on every landing, where they took several
 minutes of the 20-minute aim. They now run in ``make test-own-checks``, once
 after a change to a check, and this record keeps the last run.
 
-The last run was made at commit 539d746 on the layout of run i4, which is
-that of release run r3 to the byte (final DEF compared), while the sign-off
-of r3 ran beside it, and took 13 min 22 s, of which the rebuild of the
-layout from placement on took most (a comment in a hook, an input of those
-stages, had changed since i4; the rebuilt DEF is that of r3 again). Every
-case passed, which means that every check failed on its broken input with
-the finding named below. The run before it, at commit 89b9516 on the layout
-of run h11, passed the seven cases that it had.
+The last run was made at commit 0a1494f on a copy of the layout of release
+run r4 (the build folder of r4 copied after its layout stages, so that no
+stage ran again), while the sign-off of r4 ran beside it, and took 18 min 3 s.
+All eleven cases passed, which means that every check failed on its broken
+input with the finding named below. The run before it, at commit 539d746 on
+the layout of run i4 (that of release run r3), passed the nine cases that it
+had.
 
 ``test-audit`` lost its seventh finding, the freed ``scan_en`` under the chain
 hops' hold exception, when the exception and its proof left the constraints
-and the audit. It was run again alone at commit e258237 on the layout of run
-h14 and reported the six findings in the table.
+and the audit, and reports the six findings in the table.
 
 .. list-table:: Failure cases, last run
    :header-rows: 1
@@ -75,14 +73,22 @@ h14 and reported the six findings in the table.
        no slack check, and a utilization log that stops after its areas
      - each of the five findings by name, from the excerpts that ``make
        run-reports`` writes
+   * - ``test-scan-enable-arrival``
+     - The final layout measured from ``rst_n`` in place of ``scan_en``,
+       which drives no SE pin
+     - ``FAIL`` lines naming SE pins driven from ``scan_en``, not from
+       ``rst_n``, and ``SCAN ENABLE FAIL``
 
 ::
 
-    own check tests: 9 passed, 0 failed
+    own check tests: 11 passed, 0 failed
 
-The case ``test-signoff-items`` came after that run and has been run on its
-own (``make test-signoff-items``), where it passed. It needs no layout. To
-see that the case itself can miss, it was also run with the complete sign-off
-folder of run r3 in place of the broken one, and it stopped at its first
-case with ``missed: ir/VSS.log has no Percentage drop``. The whole set of ten
-cases has not been run together since.
+The case ``test-signoff-items`` needs no layout. To see that it can miss, it
+was also run once with the complete sign-off folder of run r3 in place of the
+broken one, and it stopped at its first case with ``missed: ir/VSS.log has no
+Percentage drop``. The case ``test-scan-enable-arrival`` was first written to
+measure from ``rst_n`` and expect no arrival at the SE pins. The measurement
+reported ``SCAN ENABLE PASS`` on that input and the case failed, because the timer gives the SE pins an arrival from
+``scan_en`` whether or not that port has an input delay. The measurement
+therefore traces each SE pin back to its port through buffers and inverters,
+and the case now requires that finding.
