@@ -44,7 +44,7 @@ if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
     global_route -start_incremental
     if {$rule_count} {
         unset_case_analysis [get_ports {scan_mode scan_en}]
-        repair_design
+        repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
         set_case_analysis 0 [get_ports {scan_mode scan_en}]
     }
     if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin_routed }
@@ -67,7 +67,14 @@ if {$setup_miss || $hold_miss || $rule_count || [llength $flagged]} {
     check_placement
     extract_for_timing eco_func
     report_corner_slack
-    puts "eco: [rule_violations] slew and capacitance violations left"
+    # A layout that still breaks a slew or capacitance limit on extracted wires goes no further.
+    set rule_count [rule_violations]
+    puts "eco: $rule_count slew and capacitance violations left"
+    if {$rule_count} {
+        unset_case_analysis [get_ports {scan_mode scan_en}]
+        report_check_types -max_slew -max_capacitance -violators
+        error "eco: $rule_count slew and capacitance violations left after the repair"
+    }
 }
 
 save_stage eco_func

@@ -101,3 +101,10 @@ set hold_margin_func_routed 10
 set hold_margin_func_global_route 5
 set hold_margin_shift_placed 15
 set hold_margin_shift_routed 10
+
+# design-rule repair on the routed block
+# The ECO's repair judges the nets that it changes on wires estimated from the global route, which
+# read up to about 18% below the extracted slew: a scan_en net that it left within 320 ps at SS
+# measured 377 ps once routed and extracted. It keeps this percentage of each slew and capacitance
+# limit in hand.
+set eco_rule_margin 20
