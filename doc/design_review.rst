@@ -807,7 +807,7 @@ release run.
        ``scan_en`` change around the capture, the reliance on the timer's
        rule and the gates timed held open. The integration notes give the
        tester ``scan_en``'s settling time, about 1.44 ns at SS on r3 and
-       1.74 ns on r4 (``make scan-enable-arrival``, which traces each SE pin
+       1.73 ns on r5 (``make scan-enable-arrival``, which traces each SE pin
        to the port)
      - Liberty tables compared, one-flop and one-gate netlists in the open
        timer, r3's sign-off timing in shift at FF (16,755 D, 16,774 SI and

@@ -42,7 +42,7 @@ The functional D pins in shift, whose checks stand in for a stuck-at capture
 (section "Capture timing"), carry 1,716 of r3's buffers counted by endpoint,
 the largest class.
 
-Run r4, the release 1.2 layout, carries 7,460 hold buffers (488.8 um2),
+Run r5, the release 1.2 layout, carries 7,460 hold buffers (488.8 um2),
 1,393 more than r3. The hop checks above, the lighter gate copies of the
 margin work (run m2 carried 6,909 on r3's flow) and the new RTL all move the
 count, and no run separates them. The largest class is now the functional D
@@ -66,7 +66,7 @@ Run r3 met the limit of 80 ps at SS with 132 pairs less than 10 ps inside it.
 Runs m1 and m2 brought most of them further in with lighter gate copies and,
 in m2, the window's data gate enable from a ``clk_w`` register (record
 clock-margins). At FF no pair of these runs comes within 10 ps of a limit.
-In run r4 every pair is at least 10 ps inside the limit at SS and at FF.
+In run r5 every pair is at least 10 ps inside the limit at SS and at FF.
 
 .. list-table:: Pairs closest to the limit with OCV at SS (ps)
    :header-rows: 1
@@ -76,12 +76,12 @@ In run r4 every pair is at least 10 ps inside the limit at SS and at FF.
      - r3
      - m1
      - m2
-     - r4
+     - r5
    * - Within ``clk_m``, setup side
      - -75.0
      - -65.5
      - -62.7
-     - -68.4
+     - -68.3
    * - ``clk_m`` to ``clk_w``, setup side
      - -72.3
      - -75.2
@@ -91,7 +91,7 @@ In run r4 every pair is at least 10 ps inside the limit at SS and at FF.
      - +70.8
      - +65.2
      - +73.3
-     - +65.5
+     - +65.4
    * - Pairs less than 10 ps inside
      - 132
      - 32
@@ -138,16 +138,25 @@ weaknesses come with them.
 Mutants not caught
 ==================
 
-In run r3 three mutants survive the testbench and no test has yet been
-written to catch them (``runs/reports/mutants_r3.txt``):
+In run r5 two mutants of the draw of all and two of the control draw
+survive the testbench (``runs/reports/mutants_r5.txt``). The draw follows the
+RTL, which changed in release 1.2 (the reset sequencers and the window's data
+gate enable), so it is not r3's draw: mutant 17 is new, and 26, 100 and 106
+survived in r3 as well. The testbench is locked for this release, so no test
+was added for them.
 
-.. list-table:: Surviving mutants, run r3
+.. list-table:: Surviving mutants, run r5
    :header-rows: 1
    :widths: 10 12 78
 
    * - Mutant
      - Draw
      - Change
+   * - 17
+     - all
+     - ``rtl/itasca_seq_window.sv`` line 145, ``macro_read_odd`` stuck at 1
+       in the enable of unit 5's second read gate, which then also loads
+       ``read_second`` on the slot-2 read
    * - 26
      - all
      - ``rtl/itasca_seq_head.sv`` line 460, bit 7 of ``expected[7:0] + 8'd1``
@@ -163,7 +172,11 @@ written to catch them (``runs/reports/mutants_r3.txt``):
        inverted under ``if (rst_w)``, in the logic of unit 5's
        ``toggle_seen``
 
-Both bars are still met (29 of 30 and 18 of 20). The command proved two
+Mutant 17 may have no visible effect: the head pushes ``read_second`` into its
+second prefetch bank only at the ``clk_m`` check edge after a slot-3 read,
+which loads it again after the slot-2 read, and without a slot-3 read the
+push is off. This reasoning was not proven, and no equivalence run was made
+on it. Both bars are still met (28 of 30 and 18 of 20). The command proved two
 mutants equivalent and set one aside by its own rule.
 
 Shift timing in the open timer
@@ -194,7 +207,7 @@ checks stand in for it on ``scan_clk``, through the cells' unconditioned
 checks, which the timer keeps only while ``sta_cond_default_arcs_enabled`` is
 1, as the shift constraints set it. No SE pin is timed in either mode, so the
 tester must change ``scan_en`` with ``scan_clk`` stopped and let it settle,
-1.74 ns at SS on the layout of r4 (``make scan-enable-arrival``). In shift the clock gates are timed
+1.73 ns at SS on the layout of r5 (``make scan-enable-arrival``). In shift the clock gates are timed
 held open by their test enable, while in a capture a gate passes the edge only
 where its functional enable is high (specification, section "Modes", and
 record si-hold-exception).

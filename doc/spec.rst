@@ -1043,7 +1043,7 @@ in three parts.
 
 * The change of ``scan_en`` around the capture edge is not timed. It is a
   constant in both modes, so none of the SE pins of the 16,797 scan flops and
-  1,505 clock gates in the layout of run r4 has a check, and the tester must
+  1,505 clock gates in the layout of run r5 has a check, and the tester must
   let ``scan_en`` settle with ``scan_clk`` stopped (*Itasca-SEQ integration
   notes*, section "Scan").
 * The stand-in rests on the timer's rule for unconditioned checks. A timer
@@ -1317,7 +1317,7 @@ Clock structure
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
 centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run
-r4 puts at (107.76, 92.73) um, 3.4 um east and 11.6 um south of the die
+r5 puts at (107.76, 92.73) um, 3.4 um east and 11.6 um south of the die
 centre (107.21, 92.56 um in runs r1 to r3). A ``clk_w`` trunk of two SLVT
 inverters (INVx11) joins the pin to the root, one beside the pin and one at
 the root, with 192 um of wire on M6 and M7 between them. The wire runs only
@@ -1329,8 +1329,8 @@ on the pin's net and connects their loads to the pin.
 The trunk runs at the default width. A rule of twice the width and spacing
 was tried in runs r1 and r2, but the router tapered every trunk wire to the
 default width (DEF keyword TAPER), so the rule was removed. On the routed
-layout of run r4, with extracted parasitics, the trunk takes 96.4 ps late and
-76.9 ps early at SS from the pin to the root mux, and 79.4 and 64.7 ps at FF,
+layout of run r5, with extracted parasitics, the trunk takes 96.5 ps late and
+77.0 ps early at SS from the pin to the root mux, and 79.5 and 64.8 ps at FF,
 against the 125 ps of the budget below. Run r3 measured 86.6 and 68.4 ps at
 SS. The cause of the rise of 10 ps has not been traced, and the root
 registers' clock buffer, new on the root net, is one candidate.
@@ -1338,7 +1338,7 @@ registers' clock buffer, new on the root net, is one candidate.
 The clock step finds the macros (with their halo) and the channel fences in the
 database and places the trunk and root cells by query, 2 um clear of them. The
 trunk cells are legalized before any other clock cell and then fixed, and the
-step stops if one moves more than 1 um (0.11 and 0.14 um in run r4, 0.11 and
+step stops if one moves more than 1 um (0.11 and 0.14 um in run r5, 0.11 and
 0.17 um in runs r1 to r3). The root holds the clock gates for ``clk_m`` and
 ``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
 all in SLVT and all within 2 um of the root inverter. The root's registers, the
@@ -1353,7 +1353,7 @@ north strip. ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (255 buffers in run r4, 262 in runs r1 to r3).
+uses BUFx12f and BUFx16f only (255 buffers in run r5, 262 in runs r1 to r3).
 Every clock gate of the core is split into copies that share its clock, enable
 and test enable. Each copy drives at most 12 of the gate's registers within 24
 um of their centroid and stands at the nearest place outside macros and fences.
@@ -1362,7 +1362,7 @@ registers without a buffer, so its clock pin sits at the level of a leaf buffer
 and it captures its enable at about the time its registers capture their data.
 Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850 copies, and the
 tree put a buffer below 15 of them, which took their clock pins about 20 ps
-earlier still. In run r4 the 100 clock gates of the core become 1,503, and with
+earlier still. In run r5 the 100 clock gates of the core become 1,503, and with
 the two at the root the layout holds 1,505. The tree puts no buffer below any
 of them.
 
@@ -1374,7 +1374,7 @@ step therefore finds the copies whose enable comes from a register of another
 clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
 the worst enable pair, taken late at SS, is within 35 ps, as long as the
 copy's registers stay within half a buffer of the latest register of the three
-trees. In run r4 that took 24 buffers on 24 of the 214 such copies, and the
+trees. In run r5 that took 24 buffers on 24 of the 214 such copies, and the
 worst enable pair went from -45.9 to -34.9 ps on the tree step's estimate (95
 buffers on 92 of 169 copies in run r3). The forwarded clocks are then tuned
 towards their port registers' mean at SS, each by moving its port buffer up
@@ -1382,7 +1382,7 @@ the tree or by a small buffer ahead of it, until the pin is within 5 ps of
 that mean. A step that would leave the pin further from the mean is undone,
 since a level up can add more wire than it saves and a delay buffer can
 overshoot, so a pin can end more than 5 ps from the mean (-3.6 to -10.2 ps
-on the tree step's estimate in run r4).
+on the tree step's estimate in run r5).
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1427,7 +1427,7 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run r4 with extracted parasitics. Insertion is the late arrival at
+layout of run r5 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
 stated with OCV. Skew is judged pair by pair, for every timed pair of
 registers within a clock and across clocks, as the timer's setup and hold
@@ -1438,7 +1438,7 @@ share), and the hold side is the late capture arrival less the early launch
 arrival, less that pessimism. The setup side must not fall below -80 ps and
 the hold side must not rise above +80 ps.
 
-.. list-table:: Measured insertion and skew within each clock (ps, run r4)
+.. list-table:: Measured insertion and skew within each clock (ps, run r5)
    :header-rows: 1
    :widths: 14 10 12 12 22 22 8
 
@@ -1451,33 +1451,34 @@ the hold side must not rise above +80 ps.
      - Limit
    * - ``clk_w``
      - 2,866
-     - 315.1
-     - 332.0
-     - -56.2, +54.8
-     - -40.3, +38.7
+     - 315.2
+     - 332.1
+     - -56.4, +54.8
+     - -40.4, +38.7
      - 350
    * - ``clk_m``
      - 12,327
      - 324.5
      - 349.6
-     - -68.4, +47.6
-     - -49.9, +36.5
+     - -68.3, +47.5
+     - -50.0, +36.8
      - 420
    * - ``clk_i``
      - 1,541
-     - 321.8
-     - 332.1
+     - 321.9
+     - 332.0
      - -47.9, +37.3
      - -36.1, +25.3
      - 420
 
-``clk_w`` has the least insertion margin, 18.0 ps on its 350 ps, at a
+``clk_w`` has the least insertion margin, 17.9 ps on its 350 ps, at a
 window's ``sram_wdata`` register. The worst setup side within every clock ends
 at a clock gate's enable, because a gate's clock pin is one gate stage ahead
 of its registers and the clock step balances only enables from another clock.
 Every pair within a clock stays at least 10 ps inside the limit at both
-corners. The closest, -68.4 ps at SS in ``clk_m``, runs from a head register of
-unit 5 to a copy of the head gate of unit 2. The copy's clock pin is 47 ps
+corners. The closest, -68.3 ps at SS in ``clk_m``, runs from a write index
+register of unit 0's first prefetch bank to a copy of the gate of one of that
+bank's entries. The copy's clock pin is 47 ps
 ahead of the launch register on late arrivals, and the derates on the paths
 below the shared buffer add 21 ps. No pair within a clock comes within 30 ps of
 the limit at FF.
@@ -1486,17 +1487,17 @@ In run r3 four pairs ran from the reset sequencer's tap on the ``clk_w`` tree
 into the root's count and gates, -213.8 ps on the setup side at SS, and the
 report listed them without judging them. The root reset sequencer removes
 them. Every pair into the root now starts at a root register, and the clock
-report judges it like any other pair within ``clk_w``. In run r4 the 377
+report judges it like any other pair within ``clk_w``. In run r5 the 377
 pairs into the root lie within -36.6 and +2.3 ps at SS.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
 the gate's latch captures the enable at the gate's clock pin. Of the 190,335
-register pairs that cross among the three clocks in run r4, 1,414 end at a
+register pairs that cross among the three clocks in run r5, 1,414 end at a
 gate enable, and none passes the limit of 80 ps on either side at either
 corner. Since the window's data gate takes its enable from a ``clk_w``
 register, no crossing into ``clk_w`` ends at a gate enable.
 
-.. list-table:: Crossing skew in run r4 (ps, worst setup side and worst hold side)
+.. list-table:: Crossing skew in run r5 (ps, worst setup side and worst hold side)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
@@ -1508,44 +1509,44 @@ register, no crossing into ``clk_w`` ends at a gate enable.
    * - ``clk_w`` to ``clk_m``
      - 5,270
      - 0
-     - -53.7, +57.7
-     - -39.8, +42.0
+     - -53.7, +58.2
+     - -39.8, +42.3
    * - ``clk_w`` to ``clk_i``
      - 25
      - 8
-     - -46.2, +25.6
-     - -32.8, +13.8
+     - -46.4, +25.6
+     - -32.9, +13.7
    * - ``clk_m`` to ``clk_w``
      - 1,552
      - 0
-     - -50.4, +45.9
-     - -38.1, +34.6
+     - -50.4, +45.8
+     - -38.2, +34.4
    * - ``clk_m`` to ``clk_i``
      - 259
      - 187
-     - -66.4, +39.4
+     - -66.3, +39.4
      - -40.8, +26.1
    * - ``clk_i`` to ``clk_w``
      - 838
      - 0
-     - -53.2, +51.4
+     - -53.3, +51.3
      - -38.4, +35.1
    * - ``clk_i`` to ``clk_m``
      - 182,391
      - 1,219
-     - -63.9, +65.5
+     - -63.7, +65.4
      - -44.0, +43.6
 
 Every crossing pair stays at least 10 ps inside the limit at both corners.
-The worst setup side, -66.4 ps at SS, runs from ``feed_consume[1]`` to a copy
+The worst setup side, -66.3 ps at SS, runs from ``feed_consume[1]`` to a copy
 of the main gate of feed port 1, which the clock step left without a delay
 buffer, because on the tree step's estimate of late arrivals it was within its
 35 ps aim. On the routed layout their late arrivals differ by 39 ps, and the
 derates on paths that share only the trunk (19.3 ps of pessimism removed) add
-28 ps. The worst hold side, +65.5 ps at SS, runs from a ``main_seq`` register
+28 ps. The worst hold side, +65.4 ps at SS, runs from a ``main_seq`` register
 of feed port 1 to the ``held_seq`` register of unit 5 that stores it. The
 ``held_seq`` registers are among the latest of ``clk_m``, so the capture comes
-34 ps after the launch on late arrivals, and the derates add 32 ps.
+33 ps after the launch on late arrivals, and the derates add 32 ps.
 
 On the layout of run r2, before the gate copies were balanced, the same
 report found 26 pairs below -80 ps on the setup side at SS, all into gate
@@ -1553,11 +1554,11 @@ enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
 enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
 the derates, as the report judged then).
 
-In run r4 the forwarded clocks reach their pins -10.8 to -6.6 ps at SS, and
+In run r5 the forwarded clocks reach their pins -10.6 to -6.8 ps at SS, and
 -8.7 to -2.6 ps at FF, from the mean arrival at the registers of the ports
 they time, so every pin's edge comes before that mean (-3.0 to +9.1 ps at SS
 in run r3, +22.9 ps at SS for ``clk_m_out`` in run r2). Midway between the
-derates their high pulse is 399.2 to 401.8 ps at SS and 396.3 to 397.9 ps at
+derates their high pulse is 399.2 to 401.8 ps at SS and 396.3 to 397.8 ps at
 FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
@@ -1582,10 +1583,10 @@ macro, 74 on each egress macro), and padding them at five buffers a pin would
 cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
-macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r4 the clock step's
+macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r5 the clock step's
 estimate of late arrivals at SS puts the window macros' clocks 5.3 to 34.6
 ps and the egress macros' 16.7 to 28.1 ps ahead of their slot registers. The
-hold repair pads whatever the lead leaves short. In run r4 the flow's worst
+hold repair pads whatever the lead leaves short. In run r5 the flow's worst
 hold slack at FF is +12.7 ps at the finish stage. In run r3 the sign-off gave
 +10.7 ps in the functional mode and +10.1 ps in shift at FF. The early clock
 costs the write path its lead and gives the read path the same.
