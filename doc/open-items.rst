@@ -207,10 +207,10 @@ checks stand in for it on ``scan_clk``, through the cells' unconditioned
 checks, which the timer keeps only while ``sta_cond_default_arcs_enabled`` is
 1, as the shift constraints set it. No SE pin is timed in either mode, so the
 tester must change ``scan_en`` with ``scan_clk`` stopped and let it settle,
-1.73 ns at SS on the layout of r5 (``make scan-enable-arrival``). In shift the clock gates are timed
-held open by their test enable, while in a capture a gate passes the edge only
-where its functional enable is high (specification, section "Modes", and
-record si-hold-exception).
+1.73 ns at SS on the layout of r5 (``make scan-enable-arrival``). In shift
+the clock gates are timed held open by their test enable, while in a capture
+a gate passes the edge only where its functional enable is high
+(specification, section "Modes", and record si-hold-exception).
 
 Clock step
 ==========
