@@ -648,8 +648,9 @@ was written, and the findings of that review follow in the next section. The
 runs named are in the run records. Run k1 is the layout of the changed RTL
 from synthesis, m1 and m2 are the runs on the clock margins, h14 is the layout
 without the chain hops' hold exception, g1 is the control without the gate
-copy balancing, i5 is the integrated layout before the release, and r4 is the
-release run.
+copy balancing, i5 is the integrated layout before the release, r4 is the
+first release run, whose sign-off failed on slew (R80), and r5 is the release
+run.
 
 .. list-table:: Findings on the hand-off of release 1.1
    :header-rows: 1
@@ -683,7 +684,7 @@ release run.
        (``signoff run --only lock,design,bench``, design 14 of 14, bench 17
        of 17), ``make four-state``, ``make power-up``, ``make ci-equiv`` and
        the crossing check on the placed netlist and on k1's final netlist
-       (7 of 7). Run r4
+       (7 of 7). Run r5
    * - R45
      - At SS with OCV the worst ``clk_m`` pair kept 5.0 ps of the
        specification's 80 ps, ``u_core.u_beat_phase.check_cycle`` into unit
@@ -698,8 +699,8 @@ release run.
        drove 24 within 40 um (flow settings ``clock_gate_group_size`` and
        ``clock_gate_group_span``). No copy has a tree buffer below it, and
        the gate stage is shorter. ``clk_m`` reaches -65.5 ps in m1,
-       -62.7 ps in m2 and -68.4 ps in run r4
-     - Clock report of runs m1 and m2 (record clock-margins), run r4
+       -62.7 ps in m2 and -68.3 ps in run r5
+     - Clock report of runs m1 and m2 (record clock-margins), run r5
    * - R46
      - At SS with OCV the worst crossing kept 7.7 ps, ``feed_write`` and
        ``gap_write`` (``clk_m``) into the window data gate copies
@@ -716,10 +717,10 @@ release run.
        (``data_write``), loaded one ``clk_w`` cycle ahead of each write
        slot, since the write requests hold from one mid-beat edge to the
        next. The crossing now ends at a register. ``clk_m`` to ``clk_w``
-       reaches -63.6 ps in m2 and -50.4 ps in run r4, against -75.2 ps in m1
+       reaches -63.6 ps in m2 and -50.4 ps in run r5, against -75.2 ps in m1
        with the lighter copies alone
      - Locked testbench on the new RTL (design 14 of 14, bench 17 of 17),
-       ``make ci-equiv``, clock report of run m2, run r4
+       ``make ci-equiv``, clock report of run m2, run r5
    * - R47
      - At SS with OCV the ``clk_i`` to ``clk_m`` hold side reached +70.8 ps
        in r3 (feed port ``main_seq`` into unit 1's ``held_seq``), 9.2 ps
@@ -735,18 +736,18 @@ release run.
        three loads that the tree took from the level of the gate copies,
        36 ps ahead of the ``clk_i`` mean, and their pairs into the valid
        bitmap reach +73.3 ps, within 80 ps but not within 70 ps. That leaf
-       was not fixed. In run r4 the hold side reaches +65.5 ps (feed port 1
+       was not fixed. In run r5 the hold side reaches +65.4 ps (feed port 1
        ``main_seq`` into unit 5's ``held_seq``), 14.5 ps inside the limit
-     - Clock report of runs m1 and m2, run r4
+     - Clock report of runs m1 and m2, run r5
    * - R48
      - The ``clk_w`` insertion kept 16.8 ps of its 350 ps limit (333.2 ps in
        r3), set by write data registers behind balanced data gate copies.
        Held
      - minor
      - 330.4 ps in m1, and 325.3 ps in m2, where the data gate copies need
-       no balancing (R46). 332.0 ps in run r4, at a window's ``sram_wdata``
+       no balancing (R46). 332.1 ps in run r5, at a window's ``sram_wdata``
        register
-     - Clock report of runs m1 and m2, run r4
+     - Clock report of runs m1 and m2, run r5
    * - R49
      - The clock step delays 92 gate copies behind enables from another
        clock. Between r2 and r3 the ``clk_w`` insertion, the hold-side skew
@@ -769,7 +770,7 @@ release run.
        622 between the layouts. The figure of about 800 compared r3 with r2
        across the spare cells and the trunk change
      - Run g1 (clock report, hold breakdown, sign-off slack check), record
-       gate-balance-control, run r4
+       gate-balance-control, run r5
    * - R50
      - The functional constraints cut the hold check of the 16,758 chain
        hops' SI pins on chains that join flops of ``clk_w``, ``clk_m`` and
@@ -788,7 +789,7 @@ release run.
        modes against +10.7 and +10.1 ps
      - ``make hold-checks`` (16,774 of 16,774 SI pins checked in the
        functional mode), ``make test-audit``, ``make ci-place``, the
-       sign-off slack check on h14 (record si-hold-exception), run r4
+       sign-off slack check on h14 (record si-hold-exception), run r5
    * - R51
      - The shift constraints said that the cells check their D pins whatever
        ``scan_en`` holds. The kit's Liberty checks D, and a clock gate's ENA,
@@ -839,7 +840,7 @@ release run.
      - The clock tree settings hold it as ``trunk_layers`` with its reason,
        beside the other trunk limits, and the hook only turns it into the
        router's own command. The value and the layout are unchanged
-     - Run k1, run r4
+     - Run k1, run r5
    * - R54
      - ``flow/cts.tcl`` had 785 lines and 25 procs, seven of them called from
        one place, and held a grid path search, gate cloning and three tuning
@@ -858,7 +859,7 @@ release run.
        signoff-runtime, the usage summary is gone, and the audit's filter is
        a plain loop
      - On r3's inputs the rewritten step gives the same DEF at every stage,
-       to the byte. Runs k1 and r4
+       to the byte. Runs k1 and r5
    * - R55
      - The README gave IR drop (0.81% and 1.48%), mutants (29 of 30 and 18
        of 20), coverage (98.66% and 97.74%) and placed utilization (53.8%),
@@ -876,7 +877,7 @@ release run.
        period and at least 30 ps, and the row states its mean once
      - ``make test-signoff-items``, the excerpts of run r3
        (``ir_r3.txt``, ``mutants_r3.txt``, ``coverage_r3.txt``,
-       ``utilization_r3.txt``), run r4
+       ``utilization_r3.txt``), run r5
    * - R56
      - The README held the release history, the hand-off views and the detail
        of the open items beside what the statement of work asks of it. Held
@@ -887,7 +888,7 @@ release run.
        record release-signoff, the open items to the document *Itasca-SEQ
        open items and known weaknesses*, and the hand-off views to the
        integration notes
-     - Reading, run r4
+     - Reading, run r5
    * - R57
      - The tuning of the forwarded clocks moved a port buffer up the tree or
        added a delay buffer without checking that the step helped, so a
@@ -902,10 +903,11 @@ release run.
      - A step is kept only when it brings the pin closer to the mean of its
        port registers, and otherwise it is undone and the tuning stops. On
        i5's placement ``clk_m_out``, ``clk_i_out_west`` and
-       ``clk_i_out_east`` end at -6.4, -4.2 and -7.0 ps. Run r4 builds its
-       tree on the same placement after the trunk change and ends at -10.2,
-       -3.6 and -7.7 ps, and its clock report gives -10.8, -6.6 and -7.1 ps
-     - The tree step of runs i5 and r4, the clock report of run r4
+       ``clk_i_out_east`` end at -6.4, -4.2 and -7.0 ps. Runs r4 and r5
+       build their tree on the same placement after the trunk change and end
+       at -10.2, -3.6 and -7.7 ps, and the clock report of r5 gives -10.6,
+       -6.8 and -7.1 ps
+     - The tree step of runs i5 and r5, the clock report of run r5
 
 
 Reviews of the clock root change
@@ -1160,8 +1162,8 @@ were fixed before run r4.
        moves their loads to the pin. On the same placement the shift repair
        after the tree inserts 1,452 buffers, and the layout's hold buffers
        fall from 8,350 to 7,344
-     - Tree step and hold breakdown of runs i5 and r4, clock report of run
-       r4
+     - Tree step and hold breakdown of runs i5 and r5, clock report of run
+       r5
    * - R79
      - The routed ECO judged hold only before its design-rule repair (35
        slew and 4 capacitance misses), which sped up the path into an egress
@@ -1174,4 +1176,39 @@ were fixed before run r4.
        +12.7 ps or more in the flow's routed timing. The final layout has
        7,460 hold buffers against 7,344 without the second repair. A repair
        aimed at the failing endpoints alone was not written
-     - ECO of run r4
+     - ECO of runs r4 and r5
+
+
+Found in the release run
+========================
+
+The first release run, r4, was a clean ``make signoff`` of the layout read
+above. Its sign-off failed one check, and the fix went into run r5.
+
+.. list-table:: Findings in the release run
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R80
+     - The sign-off's electrical check of run r4 failed at SS in both modes:
+       six pins on one ``scan_en`` net read up to 358 ps of slew against the
+       limit of 320 ps, the input of a buffer and five SE pins of the gap
+       queue and of unit 5's head gate copies. The routed ECO's design-rule
+       repair had put that buffer there. It judges the nets that it changes
+       on wires estimated from the global route, and on the extracted wires
+       the net read 377 ps in the flow's own timer. The ECO printed the 12
+       misses that it left and went on. Held
+     - serious
+     - The ECO's design-rule repair keeps 20% of each slew and capacitance
+       limit in hand (flow setting ``eco_rule_margin``), and the ECO stops
+       with an error when any miss is left on the extracted wires. On r4's
+       routed database the repair with the margin leaves none at either
+       corner, for 27 more buffers, and setup and hold move by 0.4 ps at most
+     - The ECO on r4's routed database with the margin at 0 stops with 12
+       misses left. Run r5 (ECO with no miss left, sign-off electrical check
+       13 of 13)
