@@ -2,19 +2,17 @@
 Itasca-SEQ open items and known weaknesses
 ==============================================
 
-The released layout of Itasca-SEQ, that of run r3, meets every target of the
-specification but one. Four ``clk_w`` pairs into the clock root, which its
-clock report left unjudged, miss the skew target, and release 1.2 removes
-them (design review R44). Some other things are still open or known to be
-weak. They are listed here with the run or record that shows them, so that a
-later release can take them up. Figures are from run r3 unless another run is
-named.
+The released layout of Itasca-SEQ, that of run r5 (release 1.2), meets every
+target of the specification, and the clock report judges every timed
+register pair. Some things are still open or known to be weak. They are
+listed here with the run or record that shows them, so that a later release
+can take them up. Figures are from run r5 unless another run is named.
 
 Size
 ====
 
-Synthesis gives 68,493 cells at six units, against the statement of work's
-estimate of 52,000 at eight. Six units is the size nearest the estimate, and
+Synthesis gives 68,755 cells at six units in release 1.2 (68,493 in 1.1),
+against the statement of work's estimate of 52,000 at eight. Six units is the size nearest the estimate, and
 nothing was padded or cut beyond the dead logic that design review R28
 removed (record unit-count, design review R24).
 
@@ -231,6 +229,15 @@ copies, and on the slightly different placement of run i3 it buffered 554 and
 made 951 ``clk_w`` buffers instead of 253, though six would have needed one.
 Declaring the copies leaves of the tree would remove that sensitivity, and it
 is not built into the flow (record gate-balance-control).
+
+CI run time
+===========
+
+CI aims at 20 minutes. On the code of release 1.2 it took 20 min 44 s at
+commit 32b84ff and 24 min 39 s at commit bb8ea18, each beside a whole
+sign-off run on the same machine, and the function checks (mutants among
+them) took most of it. It was not timed on an idle machine in this release
+(record signoff-r5).
 
 Sign-off run time
 =================

@@ -1022,11 +1022,10 @@ hops from each flop to the next on ``scan_clk`` are what the mode is for. D and
 ENA keep only their unconditioned checks, on the functional logic between the
 flops, clocked by ``scan_clk`` through the clock root's muxes and through every
 clock gate, which its test enable holds open. No SE pin has a check in either
-mode, since ``scan_en`` is a constant in both. On the layout of run r3 the
-sign-off timed hold at FF in shift on 16,755 D pins, all 16,774 SI pins and
-all 852 gate enables, and on no SE pin.
-
-.. r4 sign-off figures pending: the pins the sign-off times in shift.
+mode, since ``scan_en`` is a constant in both. On the layout of run r5 the
+sign-off timed hold at FF in shift on 16,823 D pins, all 16,797 SI pins and
+all 1,505 gate enables, and on no SE pin (the command's timing tables of that
+mode and corner).
 
 The D and ENA checks of the shift mode stand in for the capture pulse of a
 stuck-at test. In a capture, ``scan_mode`` stays high and ``scan_en`` is low,
@@ -1588,10 +1587,9 @@ estimate of late arrivals at SS puts the window macros' clocks 5.3 to 34.6
 ps and the egress macros' 16.7 to 28.1 ps ahead of their slot registers. The
 hold repair pads whatever the lead leaves short. In run r5 the flow's worst
 hold slack at FF is +12.7 ps at the finish stage. In run r3 the sign-off gave
-+10.7 ps in the functional mode and +10.1 ps in shift at FF. The early clock
-costs the write path its lead and gives the read path the same.
-
-.. r4 sign-off figures pending: the sign-off hold slack at FF, functional and shift.
++10.7 ps in the functional mode and +10.1 ps in shift at FF, and in run r5
++12.0 ps and +8.1 ps. The early clock costs the write path its lead and
+gives the read path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1634,22 +1632,18 @@ tracks), because they are the block's pins. On the layout of back-end run h7 in
 the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
 whose rail reaches a strap only 4.5 um to the east. On the release layout
-(run r3) it gives 0.81% (5.6 mV) on VDD and 1.48% (10.3 mV) on VSS, the
-latter at a buffer of the clock tree.
-
-.. r4 sign-off figures pending: the IR drop of the release layout.
+(run r5) it gives 0.97% (6.8 mV) on VDD and 1.07% (7.5 mV) on VSS, both at
+buffers of the clock tree (0.81% and 1.48% in run r3).
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
-comes from the workload's activity. On run r3 the sign-off power check gives
-74.5 mW at TT on the workload, against 74.4 mW in run r2. The block sits
+comes from the workload's activity. On run r5 the sign-off power check gives
+76.4 mW at TT on the workload, against 74.5 mW in run r3. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
-
-.. r4 sign-off figures pending: the power of the release layout.
 
 
 Verification plan
@@ -1833,10 +1827,8 @@ in the design review and not simulated, a known weakness.
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
 the design review or bypassing one synchronizer, and requires the named run
 of the testbench, or the crossings check for the synchronizer, to fail on
-each. All twelve are caught. The run records list them in the record
-planted-faults.
-
-.. r4 sign-off figures pending: the faults check of run r4 (twelve caught in run r3).
+each. All twelve are caught in run r5, as in run r3. The run records list
+them in the record planted-faults.
 
 Two small Murphi models check sequence recovery and the merge hold, because
 they are the ordering and replay rules of a link protocol. The message model

@@ -22,7 +22,9 @@ Run g1 rebuilds r3's layout from its placement without the
 gate-copy balancing, and runs t1 to t5 build only the clock trees, t1 with the
 spare cells placed as in i3. Run k1 builds the layout from
 synthesis with the clock root's run control moved to a reset sequencer at the
-root. Each run that
+root. Run i5 brings every change of release 1.2 together from synthesis
+before the release, r4 is its first release run, which failed its sign-off on
+slew, and r5 is the release run. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -592,6 +594,47 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,558
      - 69,160 / 86,215
      - clock-root-run-control
+   * - i5
+     - integration
+     - Every change of release 1.2 from synthesis, before the trunk inverter and ECO hold fixes
+     - finish
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - - / -
+     - signoff-r5
+   * - r4
+     - signoff-r4
+     - Clean ``make signoff`` at commit a2f3463; sign-off failed on slew at SS
+     - sign-off
+     - +158.0, +174.5, +171.5 (flow)
+     - 0
+     - +12.7
+     - 146 edges
+     - 0
+     - -
+     - 68,755 / -
+     - signoff-r5
+   * - r5
+     - signoff-r5
+     - Clean ``make signoff`` at commit 37a4868, the ECO with a 20% slew margin; release 1.2
+     - sign-off
+     - +157.6, +174.1, +171.2 (flow); sign-off +159.6 (func SS)
+     - 0
+     - +12.7; sign-off +12.0 func, +8.1 shift (FF)
+     - 146 edges
+     - 0
+     - 23,650
+     - 68,755 / 86,177
+     - signoff-r5
+
+The build folder of run i5 was lost when the machine was replaced, and only
+the figures that the design review gives were kept (8,350 hold buffers in
+R78, the forwarded clocks in R57). Run r4's sign-off stopped
+before its own checks, so its area and routed cell count were not taken.
 
 Run p6 and the runs before it are at eight units, like b1 to b4. The global
 route of p5, p6 and p9 was a probe on the placed database, not a stage of the
@@ -637,6 +680,8 @@ Each record below has a file of its own in this folder under its name.
 * signoff-r2: run r2, a signed-off layout after release 1.0 that was not
   released.
 * signoff-r3: runs i3, i4 and r3, the release candidate and release 1.1.
+* signoff-r5: runs i5, r4 and r5, the integrated layout, the first release
+  run that failed on slew, and release 1.2.
 * release-signoff: the releases, the commits that built them and wrote their
   records, and run r1 with its release run (release 1.0).
 * signoff-runtime: runs a1 and a2, the run time of the sign-off command's port
