@@ -7,13 +7,14 @@ These cases used to run in CI on every landing, where they took several
 minutes of the 20-minute aim. They now run in ``make test-own-checks``, once
 after a change to a check, and this record keeps the last run.
 
-The last run was made at commit 0a1494f on a copy of the layout of release
-run r4 (the build folder of r4 copied after its layout stages, so that no
-stage ran again), while the sign-off of r4 ran beside it, and took 18 min 3 s.
-All eleven cases passed, which means that every check failed on its broken
-input with the finding named below. The run before it, at commit 539d746 on
-the layout of run i4 (that of release run r3), passed the nine cases that it
-had.
+The last run was made at commit e6ecbd0 on a copy of the layout of release
+run r5 (its build folder copied after the run, so that no stage ran again),
+while the release bars of r5 ran beside it, and took 16 min 57 s. All eleven
+cases passed, which means that every check failed on its broken input with
+the finding named below. The run before it, at commit 0a1494f on a copy of
+the layout of run r4, passed the same eleven cases, and the one before that,
+at commit 539d746 on the layout of run i4 (that of release run r3), the nine
+cases that it had.
 
 ``test-audit`` lost its seventh finding, the freed ``scan_en`` under the chain
 hops' hold exception, when the exception and its proof left the constraints
