@@ -233,10 +233,11 @@ is not built into the flow (record gate-balance-control).
 CI run time
 ===========
 
-CI aims at 20 minutes. On the code of release 1.2 it took 20 min 44 s at
-commit 32b84ff and 24 min 39 s at commit bb8ea18, each beside a whole
-sign-off run on the same machine, and the function checks (mutants among
-them) took most of it. It was not timed on an idle machine in this release
+CI aims at 20 minutes. On the code of release 1.2 it passed three times, in
+20 min 44 s at commit 32b84ff, 24 min 39 s at commit bb8ea18 and 23 min 58 s
+at commit 0b23121, each beside a sign-off run on the same machine. The
+function checks took most of it, and in them the testbench's runs (18
+minutes of the 24). It was not timed on an idle machine in this release
 (record signoff-r5).
 
 Sign-off run time
