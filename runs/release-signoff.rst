@@ -31,16 +31,32 @@ that file, so each record is kept by the commit that wrote it.
      - commit b29cca0
      - commit 415deb4
      - passed on r3's build (``runs/reports/signoff_release_r3.txt``)
+   * - none
+     - r4
+     - commit a2f3463
+     - not written
+     - not run; the sign-off failed on slew at SS (design review R80)
+   * - 1.2
+     - r5
+     - commit 37a4868
+     - commit 07b80c4
+     - passed on r5's build (``runs/reports/signoff_release_r5.txt``)
 
 ``git show 117c9c8:runs/signoff.csv`` gives release 1.0's record, and
-``make signoff`` on commit 6186c8c rebuilds its layout. The released layout is
-that of run r3. Release 1.1 is described below and in record signoff-r3.
+``make signoff`` on commit 6186c8c rebuilds its layout; likewise commit
+b29cca0 rebuilds release 1.1. The released layout is that of run r5. Release
+1.1 is described below and in record signoff-r3, and release 1.2 below and in
+record signoff-r5.
 
 The RTL was frozen at commit 04dfda0, which fixed the outline as a square die
-of 208.71 um with a core of 204.39 um. One change has been made since, at
-commit 54f532b (design review R28): the gap-fill port's skid entry, which could
-never fill, and the window's redundant read-slot bit were removed, because
-every cell must serve the function. The floorplan keeps the fixed outline.
+of 208.71 um with a core of 204.39 um. Three changes have been made since,
+each for a design review finding. At commit 54f532b (R28) the gap-fill port's
+skid entry, which could never fill, and the window's redundant read-slot bit
+were removed, because every cell must serve the function. For release 1.2 the
+clock root's dividers take their run control from a reset sequencer at the
+root (commit 771d507, R44), and the window's data gate takes its enable from a
+``clk_w`` register (commit 796fd38, R46). The floorplan keeps the fixed
+outline.
 
 Release 1.0: run r1
 ===================
@@ -197,3 +213,68 @@ The hold-buffer area was not recovered. The cut hop checks saved 65 buffers,
 since the shift mode needs the same hold on those hops, and r3 carries 6,067
 hold buffers against r2's 5,277 (record hold-breakdown). What stays open is
 listed in the document *Itasca-SEQ open items and known weaknesses*.
+
+
+Release 1.2: run r5
+===================
+
+Run r5 is one ``make signoff`` on a clean checkout of commit 37a4868 with an
+empty build folder (record signoff-r5). Release 1.2 fixes the findings of the
+hand-off review of release 1.1 (design review R44 to R80) and changes the
+following against 1.1.
+
+* The clock root's dividers take their run control from a second reset
+  sequencer clocked at the root, on the ``clk_w`` pin net, with a catch
+  register, a two-flop synchronizer and a fill count. The sequencer on the
+  ``clk_w`` tree only closes the ports and resets the domains, which still
+  release on one ``clk_i`` edge. No timed path joins a root register and a
+  tree register, and the clock report judges every timed pair and leaves out
+  no register by its name (design review R44, reviewed as R58 to R77 before
+  the RTL was written). The specification states a minimum ``rst_n`` low
+  width of 200 ps.
+* Each clock gate copy drives at most 12 registers within 24 um, and the
+  window's data gate takes its enable from a ``clk_w`` register loaded one
+  cycle ahead of each write slot, so every pair within a clock and across
+  clocks is at least 10 ps inside 80 ps at SS and FF (R45 to R48, record
+  clock-margins).
+* The gate-copy balancing stays, since the control run g1 without it misses
+  80 ps on 25 crossing pairs; ``make hold-breakdown`` has a class for the
+  registers behind balanced copies (R49, record gate-balance-control).
+* The functional hold exception on the chain hops' SI pins and the audit's
+  proof of it are removed, and the shift constraints and the specification
+  state what each mode times at the scan flops and what a stuck-at capture
+  would need (R50, R51, record si-hold-exception).
+* The trunk's layers are a flow setting, the clock step is a sequence of
+  commands in seven files, run history moved from comments into the
+  records, and the README keeps to the design, its results and how to build
+  it (R52 to R56).
+* The trunk step takes placement's inverter pairs off the pin nets, the
+  forwarded clocks' tuning undoes a step that moves a pin away, and the
+  routed ECO judges hold again after its design-rule repair, keeps 20% of
+  the slew and capacitance limits in hand and stops on a miss (R57, R78 to
+  R80).
+* ``make run-reports`` keeps the report items behind the IR, mutant,
+  coverage and utilization figures, and ``make scan-enable-arrival`` gives
+  the tester the settling time of ``scan_en``.
+
+What stays open is listed in the document *Itasca-SEQ open items and known
+weaknesses*. The main items are these.
+
+* The layout carries 7,460 hold buffers (488.8 um2) against 6,067 in release
+  1.1. The restored hop checks, the lighter gate copies and the new RTL all
+  add to them, and no run separates their shares. The routed ECO's second
+  hold repair inserts 664 buffers for one endpoint, and a repair aimed at
+  the failing endpoints alone was not written.
+* The tree builder's choice between driving a gate copy's registers directly
+  and giving the copy a tree of its own is unstable near its slew aim.
+* The two reset sequencers bring three weaknesses: a runt on ``rst_n`` below
+  200 ps may clear one catch register and not the other, the case in which
+  their synchronized levels change a cycle apart is argued and not
+  simulated, and the root sequencer is not scanned.
+* No timed mode times a stuck-at capture; the tester must let ``scan_en``
+  settle, 1.73 ns at SS.
+* Four mutants survive the testbench (two of each draw), which is locked for
+  this release, and the SRAM macros have typical-only timing.
+* CI took 20 min 44 s to 24 min 39 s on the release 1.2 code, each time
+  beside a sign-off run, against its aim of 20 minutes, and it was not timed
+  on an idle machine.
