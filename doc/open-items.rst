@@ -233,12 +233,13 @@ is not built into the flow (record gate-balance-control).
 CI run time
 ===========
 
-CI aims at 20 minutes. On the code of release 1.2 it passed three times, in
-20 min 44 s at commit 32b84ff, 24 min 39 s at commit bb8ea18 and 23 min 58 s
-at commit 0b23121, each beside a sign-off run on the same machine. The
-function checks took most of it, and in them the testbench's runs (18
-minutes of the 24). It was not timed on an idle machine in this release
-(record signoff-r5).
+CI aims at 20 minutes. On the code of release 1.2 it passed three times beside
+a sign-off run on the same machine, in 20 min 44 s at commit 32b84ff, 24 min
+39 s at commit bb8ea18 and 23 min 58 s at commit 0b23121. On an idle machine
+of the same kind (15 cores) it passed at commit 566cedf in 10 min 32 s, the
+function checks taking 10 min 29 s of it, the mutant runs last
+(``runs/reports/ci_566cedf.txt``). CI therefore meets its aim when it has
+the machine to itself, and not beside a sign-off run.
 
 Sign-off run time
 =================

@@ -276,5 +276,6 @@ weaknesses*. The main items are these.
 * Four mutants survive the testbench (two of each draw), which is locked for
   this release, and the SRAM macros have typical-only timing.
 * CI took 20 min 44 s to 24 min 39 s on the release 1.2 code, each time
-  beside a sign-off run, against its aim of 20 minutes, and it was not timed
-  on an idle machine.
+  beside a sign-off run, against its aim of 20 minutes. On an idle machine it
+  passed in 10 min 32 s at commit 566cedf, so the aim is met only when CI has
+  the machine to itself.

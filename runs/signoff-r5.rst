@@ -266,7 +266,8 @@ CI (``.ci/run`` from a clean checkout with a bare environment and no home
 folder) passed on commits bb8ea18 and 0b23121, whose code, tests and
 constraints are those of 37a4868 and of the commits that record this run, in
 24 min 39 s beside r5's sign-off and in 23 min 58 s beside its release bars,
-and on commit 32b84ff in 20 min 44 s beside r4's sign-off. CI was not timed
-on an idle machine. The failure cases of the own checks (``make
+and on commit 32b84ff in 20 min 44 s beside r4's sign-off. On an idle machine
+of the same kind, after this record, it passed at commit 566cedf in 10 min
+32 s (``runs/reports/ci_566cedf.txt``). The failure cases of the own checks (``make
 test-own-checks``) ran on a copy of r5's layout at commit e6ecbd0, beside
 the release bars, and all eleven passed (record own-check-tests).

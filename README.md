@@ -60,7 +60,7 @@ carries the fix. The runs are recorded in [runs/signoff-r5.rst](runs/signoff-r5.
 and what each changed in [runs/release-signoff.rst](runs/release-signoff.rst), the review findings
 R44 to R80 in [doc/design_review.rst](doc/design_review.rst), and what stays open in
 [doc/open-items.rst](doc/open-items.rst), among it 7,460 hold buffers against 6,067 in release 1.1
-and a CI time above its 20-minute aim when run beside a sign-off.
+and a CI time above its 20-minute aim when run beside a sign-off (10 min 32 s on an idle machine).
 
 ## Building
 
