@@ -80,3 +80,17 @@ test-power-up:
 	@bash tools/power_up_check.sh --without > build/power_up_without.log 2>&1; test $$? -ne 0
 	@grep -q "^power-up check FAILED: the case with the acknowledge at 1 was not reached" build/power_up_without.log
 	@echo "power-up check rejects the run without the power-up deposits"
+
+# Reset sequencers a clk_w cycle apart (specification, section "Resets"): the reset cases on copies
+# of the RTL whose root sequencer synchronizes rst_n a stage later or earlier, with a monitor bound
+# into the reset controller that counts the steps of each sequence.
+.PHONY: reset-offset test-reset-offset
+reset-offset:
+	bash tools/reset_offset_check.sh
+
+# A controller that releases the domain resets on different edges must fail the check.
+test-reset-offset:
+	@mkdir -p build
+	@bash tools/reset_offset_check.sh --misaligned > build/reset_offset_misaligned.log 2>&1; test $$? -ne 0
+	@grep -q "^reset offset FAIL at clk_w edge [0-9]*: domain resets released apart" build/reset_offset_misaligned.log
+	@echo "reset offset check rejects a controller that releases the domain resets apart"
