@@ -1005,8 +1005,8 @@ and on the final netlist of run k1, its layout from synthesis.
      - The release takes tap 12, so it comes 24 or 28 cycles after the gates
        open, and ``ports_enable`` waits for the eleventh delay stage, seven
        cycles after the release for either lead (R71)
-     - ``+test=core_reset`` (ready at one edge in three rounds). The case a
-       cycle apart rests on reasoning only (R77)
+     - ``+test=core_reset`` (ready at one edge in three rounds), and the
+       case a cycle apart in ``make reset-offset`` (R77)
    * - R65
      - ``STATUS.CORE_RESET`` taken from the aligned chain never asserts with
        the clocks stopped at power-up, and taken from tap 8 it leaves the
@@ -1024,7 +1024,7 @@ and on the final netlist of run k1, its layout from synthesis.
      - The outcome depends on the difference only in the times of steps 4
        and 7, which the specification states for either case. The planted
        fault that bypasses the catch registers now bypasses both. The case a
-       cycle apart stays unsimulated, a known weakness (R77)
+       cycle apart is simulated by ``make reset-offset`` (R77)
      - ``+test=core_reset`` with the regenerated fault
        ``reset_pulse_missed`` (110 testbench errors)
    * - R67
@@ -1130,9 +1130,11 @@ and on the final netlist of run k1, its layout from synthesis.
      - A difference of one cycle between the two sequencers is never
        simulated. Held
      - minor
-     - Listed as a known weakness in the verification plan. No check of the
-       project's own with a skewed synchronizer was written
-     - Reading
+     - Release 1.2 listed it as a known weakness. After the release,
+       ``make reset-offset`` runs the reset cases with the root sequencer's
+       synchronizer a stage longer and a stage shorter and checks the counts
+       of the reset table with a monitor. No RTL change
+     - ``make reset-offset`` in CI (record reset-offset)
 
 
 Found in the integrated layout
@@ -1212,3 +1214,32 @@ above. Its sign-off failed one check, and the fix went into run r5.
      - The ECO on r4's routed database with the margin at 0 stops with 12
        misses left. Run r5 (ECO with no miss left, sign-off electrical check
        13 of 13)
+
+
+Found after release 1.2
+=======================
+
+The check of the sequencers a cycle apart was first run on a bad controller,
+to see it fail, and showed a gap in the testbench.
+
+.. list-table:: Findings after release 1.2
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R81
+     - A reset controller whose release delay line is one stage short
+       releases ``rst_w`` one ``clk_w`` edge before ``rst_m`` and ``rst_i``,
+       off a ``clk_i`` edge, and the testbench still passes
+       ``+test=core_reset`` and ``+test=both_resets``. None of its checks
+       looks at the domain resets inside the block. Held
+     - minor
+     - The testbench is locked for this release. The monitor of ``make
+       reset-offset`` requires the three domain resets to release together
+       on a ``clk_i`` edge in every sequence, and runs in CI
+     - ``make test-reset-offset`` (the short delay line fails with
+       ``domain resets released apart``)

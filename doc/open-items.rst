@@ -116,7 +116,7 @@ Reset sequencers
 
 From release 1.2 the reset controller has two sequencers, one at the clock
 root and one on the ``clk_w`` tree (specification, section "Resets"). Three
-weaknesses come with them.
+weaknesses come with them, and one gap of the testbench shows at them.
 
 * A runt pulse on ``rst_n`` below the stated width of 200 ps may clear one
   catch register and not the other. With only the root's cleared, the divided
@@ -125,13 +125,20 @@ weaknesses come with them.
   apart in run k1, so both see nearly the same pulse, but ``rst_n`` reaches
   the root's through the OR gate that keeps it out in shift, one gate more
   than the domain's. No check covers the split.
-* In RTL simulation the two sequencers see the same ``clk_w`` edge, so no run
-  covers levels that change a cycle apart, which moves the domain release
-  from 24 to 28 cycles after the gates open. That case rests on the reasoning
-  of the design review alone.
+* In RTL simulation the two sequencers see the same ``clk_w`` edge. The
+  case in which their levels change a cycle apart is simulated only on
+  patched copies of the RTL whose root synchronizer is a stage longer or
+  shorter (``make reset-offset``, record reset-offset). That gives the
+  counts of the reset table, and it passes. No gate-level run covers the
+  offset.
 * The root sequencer's 44 flops and its two catch flops are not scanned, any
   more than the divider's count, so stuck-at tests do not reach the logic
   that stops and starts the divided clocks.
+* The testbench does not see the domain resets inside the block. A
+  controller that releases ``rst_w`` one edge before ``rst_m`` and ``rst_i``
+  passes its reset cases (design review R81). The monitor of ``make
+  reset-offset`` checks that release in CI, and the testbench, locked for
+  release 1.2, was not changed.
 
 Mutants not caught
 ==================

@@ -845,8 +845,9 @@ clock stops.
 
 The two sequencers synchronize ``rst_n`` separately, so in silicon their
 levels can change one ``clk_w`` cycle apart. The counts in the table are for
-levels that change together, as they do in simulation, and the table says
-where a cycle either way changes a count.
+levels that change together, and the table says where a cycle either way
+changes a count. A simulation of both offsets gives those counts (section
+"Verification plan").
 
 .. list-table:: ``rst_n`` sequence (times in ``clk_w`` cycles)
    :header-rows: 1
@@ -1818,11 +1819,17 @@ stopped while ``rst_n`` is low, and the domain sequencer fills on its own
 within the 64 ``clk_w`` cycles before the first access. It runs as ``make
 power-up`` in CI, in the project's simulator, and not at sign-off.
 
-In RTL the two reset sequencers see the same ``clk_w`` edge, so no run meets
-the case in which their synchronized levels change a cycle apart, with the
-gates closing 19 or 21 cycles after the domain resets and the domains
-releasing 28 cycles after the gates open. That case is argued from the RTL
-in the design review and not simulated, a known weakness.
+In RTL the two reset sequencers see the same ``clk_w`` edge, so the runs
+above never meet the case in which their synchronized levels change a cycle
+apart. ``make reset-offset`` covers it. It runs ``+test=core_reset`` and
+``+test=both_resets`` on copies of the RTL whose root sequencer passes its
+level through one synchronizer stage more or one fewer, with a monitor in the
+reset controller. The monitor requires the counts of the reset table for
+each offset (gates closing 20, 21 or 19 cycles after the domain resets, and
+domains releasing 24, 24 or 28 cycles after the gates open), the three domain
+resets released together on a ``clk_i`` edge, and the ports enabled seven
+cycles later. The testbench's own checks cannot see a release that misses
+that edge, so the monitor is the only check of it. It runs in CI.
 
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
 the design review or bypassing one synchronizer, and requires the named run
@@ -1889,8 +1896,8 @@ Each finding of the design review has a test or run, listed in the
 testbench, coverage, mutants, equivalence, timing in both modes at the slow and
 fast corners, the port budgets, and the layout checks. Our own scripts cover a
 scan shift simulation through every chain, a short four-state simulation in
-which no control output is unknown after reset, the clock report, the SLVT
-share and the floorplan checks.
+which no control output is unknown after reset, the reset sequencers a cycle
+apart, the clock report, the SLVT share and the floorplan checks.
 
 
 RTL freeze

@@ -675,6 +675,8 @@ Each record below has a file of its own in this folder under its name.
 * clock-trunk: run b9, the trunk, the root and the clock gate copies.
 * liberty-vs-layout: run s3, the block's timing view against flat timing.
 * own-check-tests: the failure cases of the project's own checks, last run.
+* reset-offset: the reset sequencers a ``clk_w`` cycle apart, simulated on
+  patched copies of the RTL.
 * planted-faults: runs f1 and r2, the planted design faults, the misses of f1
   and the cases that now catch them.
 * signoff-r2: run r2, a signed-off layout after release 1.0 that was not

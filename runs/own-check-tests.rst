@@ -16,6 +16,10 @@ the layout of run r4, passed the same eleven cases, and the one before that,
 at commit 539d746 on the layout of run i4 (that of release run r3), the nine
 cases that it had.
 
+The case ``test-reset-offset`` was added after release 1.2 and needs no
+layout. It passed on its own at commit ad9da01, and the other eleven were not
+run again with it, because the layout of r5 was not on the machine.
+
 ``test-audit`` lost its seventh finding, the freed ``scan_en`` under the chain
 hops' hold exception, when the exception and its proof left the constraints
 and the audit, and reports the six findings in the table.
@@ -60,6 +64,10 @@ and the audit, and reports the six findings in the table.
      - The power-up run of the testbench built without the deposits that set
        the core's acknowledge to 1
      - ``the case with the acknowledge at 1 was not reached``
+   * - ``test-reset-offset``
+     - The reset controller with its release delay line one stage short, so
+       that ``rst_w`` releases an edge before ``rst_m`` and ``rst_i``
+     - ``domain resets released apart``
    * - ``test-clock-gate-liberty``
      - A copy of the SS RVT sequential library with the clock gate attribute
        taken out
