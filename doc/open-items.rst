@@ -245,8 +245,10 @@ a sign-off run on the same machine, in 20 min 44 s at commit 32b84ff, 24 min
 39 s at commit bb8ea18 and 23 min 58 s at commit 0b23121. On an idle machine
 of the same kind (15 cores) it passed at commit 566cedf in 10 min 32 s, the
 function checks taking 10 min 29 s of it, the mutant runs last
-(``runs/reports/ci_566cedf.txt``). CI therefore meets its aim when it has
-the machine to itself, and not beside a sign-off run.
+(``runs/reports/ci_566cedf.txt``). With the reset offset check added, it
+passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores
+(``runs/reports/ci_a32f69d.txt``). CI therefore meets its aim when it has
+most of the machine, and not beside a sign-off run.
 
 Sign-off run time
 =================
