@@ -1220,7 +1220,8 @@ Found after release 1.2
 =======================
 
 The check of the sequencers a cycle apart was first run on a bad controller,
-to see it fail, and showed a gap in the testbench.
+to see it fail, and showed a gap in the testbench (R81). A reading of the
+hold repairs' logs found where a third of the hold buffers come from (R82).
 
 .. list-table:: Findings after release 1.2
    :header-rows: 1
@@ -1243,3 +1244,16 @@ to see it fail, and showed a gap in the testbench.
        on a ``clk_i`` edge in every sequence, and runs in CI
      - ``make test-reset-offset`` (the short delay line fails with
        ``domain resets released apart``)
+   * - R82
+     - In r5's flow the hold repair at global routing found 21 ends below
+       its margin and inserted 1,840 buffers, and the routed ECO's found one
+       and inserted 664, a third of the layout's 7,460. The router's repair
+       pads ends that already meet the margin. Held
+     - minor
+     - Not changed in release 1.2. Confining the repairs after global
+       routing to the missing ends gives 4,997 buffers and +178.5 ps setup
+       at sign-off, but the shift hold at the input port ``hwdata[12]``
+       falls from +8.1 to +3.3 ps at FF, and the router's optimism on that
+       port path, about 7 ps, was not traced. Left for a later release
+     - Trials h15 and h16 with the sign-off slack check (record
+       hold-repair-scope)

@@ -48,8 +48,14 @@ pins behind input ports (2,455), then the hops (1,152 in shift and 1,322 in
 the functional mode). The routed ECO's second hold repair, after its
 design-rule repair, reports 664 buffers for one endpoint that had fallen to
 4.3 ps, because it works on estimated wires for the nets it reroutes
-(design review R79). A repair aimed at the failing endpoints alone would
-save most of them and was not written.
+(design review R79). The cause is the router's hold repair, which also pads
+ends that already meet its margin, 1,840 buffers for 21 missing ends at
+global routing and 664 for one in the ECO. Trials h15 and h16 confine the
+repairs after global routing to the missing ends and end with 4,997 and
+5,027 buffers and 19 ps more setup slack, but the shift hold at the input
+port ``hwdata[12]`` falls from +8.1 to +3.3 ps at FF for a reason not traced
+(design review R82, record hold-repair-scope). The change is not in the
+released flow.
 
 Clock skew
 ==========

@@ -24,7 +24,9 @@ spare cells placed as in i3. Run k1 builds the layout from
 synthesis with the clock root's run control moved to a reset sequencer at the
 root. Run i5 brings every change of release 1.2 together from synthesis
 before the release, r4 is its first release run, which failed its sign-off on
-slew, and r5 is the release run. Each run that
+slew, and r5 is the release run. Runs h15 and h16 rebuild r5's layout from
+its clock trees with a narrower hold repair after global routing, as trials
+outside the released flow. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -630,6 +632,30 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,650
      - 68,755 / 86,177
      - signoff-r5
+   * - h15
+     - hold-scope
+     - r5's flow, routed hold repairs pad no end that meets the margin
+     - finish
+     - +188.7, +173.3, +178.1 (flow); sign-off +178.5 (func SS)
+     - 0
+     - +9.9; sign-off +8.9 func, +3.3 shift (FF)
+     - 146 edges
+     - 0
+     - -
+     - 68,755 / -
+     - hold-repair-scope
+   * - h16
+     - hold-scope-shift
+     - h15 with the routed shift hold margin at 13 ps
+     - finish
+     - +188.7, +173.3, +178.1 (flow); sign-off +178.5 (func SS)
+     - 0
+     - +9.9; sign-off +10.2 func, +3.3 shift (FF)
+     - 146 edges
+     - 0
+     - 23,510
+     - 68,755 / 83,756
+     - hold-repair-scope
 
 The build folder of run i5 was lost when the machine was replaced, and only
 the figures that the design review gives were kept (8,350 hold buffers in
@@ -677,6 +703,8 @@ Each record below has a file of its own in this folder under its name.
 * own-check-tests: the failure cases of the project's own checks, last run.
 * reset-offset: the reset sequencers a ``clk_w`` cycle apart, simulated on
   patched copies of the RTL.
+* hold-repair-scope: runs h15 and h16, the hold repairs after global routing
+  confined to the ends that miss their margin.
 * planted-faults: runs f1 and r2, the planted design faults, the misses of f1
   and the cases that now catch them.
 * signoff-r2: run r2, a signed-off layout after release 1.0 that was not
