@@ -67,6 +67,12 @@ $(CI_DIR)/%.status:
 $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): CI_NEEDS = $(CI_DIR)/ci-place.status
 $(addprefix $(CI_DIR)/,$(addsuffix .status,$(CI_AFTER_PLACE))): $(CI_DIR)/ci-place.status
 
+# Unbounded proof that the surviving mutant 17 changes no output, with its bad-input run
+# (about 10 minutes on one core a task, outside CI).
+.PHONY: mutant-17-proof
+mutant-17-proof:
+	bash scripts/mutant_17_proof.sh
+
 # Each check of the project's own is seen to fail on a broken input. These cases run here, outside
 # CI, and their last run is recorded in the runs.
 OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views model-faults \

@@ -1222,6 +1222,8 @@ Found after release 1.2
 The check of the sequencers a cycle apart was first run on a bad controller,
 to see it fail, and showed a gap in the testbench (R81). A reading of the
 hold repairs' logs found where a third of the hold buffers come from (R82).
+A formal proof on the surviving mutant 17 corrected the reason given for it
+(R83).
 
 .. list-table:: Findings after release 1.2
    :header-rows: 1
@@ -1257,3 +1259,14 @@ hold repairs' logs found where a third of the hold buffers come from (R82).
        port path, about 7 ps, was not traced. Left for a later release
      - Trials h15 and h16 with the sign-off slack check (record
        hold-repair-scope)
+   * - R83
+     - The open items called mutant 17 possibly equivalent because the head
+       pushes ``read_second`` only after a slot-3 read reloads it. A proof
+       found that push without the reload: a slot-2 read, then a mid-beat
+       read whose capture ``rst_w`` cancels, and a push at the edge where
+       the head clears. Held in part
+     - minor
+     - The pushed entry is emptied by the same edge and never handed on, so
+       the outputs stay equal. Unbounded proofs per data bit show the mutant
+       equivalent, with two assumptions taken from reading the RTL
+     - ``make mutant-17-proof`` (record mutant-17-proof)

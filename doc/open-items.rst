@@ -183,11 +183,18 @@ was added for them.
        inverted under ``if (rst_w)``, in the logic of unit 5's
        ``toggle_seen``
 
-Mutant 17 may have no visible effect: the head pushes ``read_second`` into its
-second prefetch bank only at the ``clk_m`` check edge after a slot-3 read,
-which loads it again after the slot-2 read, and without a slot-3 read the
-push is off. This reasoning was not proven, and no equivalence run was made
-on it. Both bars are still met (28 of 30 and 18 of 20). The command proved two
+Mutant 17 is equivalent by unbounded proofs on the RTL in the functional mode
+(``make mutant-17-proof``, record mutant-17-proof). The proofs take one data
+bit at a time, bits 0 and 127 in the runner and bits 40 to 47 once, and a
+cone query shows that no control signal depends on the read data, so each bit
+is the same problem. The run on all 128 bits at once gave no answer in 65
+minutes. The proof assumes, from a reading of the RTL, that a unit is not
+synchronized before its ports have opened, and that a stale front of an
+empty bank never reaches the merge's choice. The earlier reasoning, that the
+bank pushes ``read_second`` only after a slot-3 read reloads it, is false at
+an edge where the domain reset clears the head. The bank then writes the
+slot-2 record into an entry that the same edge empties, so no output shows it
+(design review R83). Both bars are still met (28 of 30 and 18 of 20). The command proved two
 mutants equivalent and set one aside by its own rule.
 
 Shift timing in the open timer

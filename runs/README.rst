@@ -705,6 +705,8 @@ Each record below has a file of its own in this folder under its name.
   patched copies of the RTL.
 * hold-repair-scope: runs h15 and h16, the hold repairs after global routing
   confined to the ends that miss their margin.
+* mutant-17-proof: the unbounded proofs that mutant 17 of run r5 changes no
+  output.
 * planted-faults: runs f1 and r2, the planted design faults, the misses of f1
   and the cases that now catch them.
 * signoff-r2: run r2, a signed-off layout after release 1.0 that was not
