@@ -36,7 +36,7 @@ structure"). The reports named in the last column are in `runs/reports` unless a
 | Outline fixed at RTL freeze | 43,560 um2 | 208.71 um square, 43,560 um2 | met | `signoff_r5.txt` |
 | Starting utilization | 53% | 54.4% placed, 56.6% routed | met | `utilization_r5.txt` |
 | Routing layers | M1 to M7 | nothing above M7; routing, DRC and LVS clean | met | `signoff_r5.txt` |
-| Mutants caught | 85%, control draw 70% | 28 of 30, control 18 of 20 | met | `mutants_r5.txt` |
+| Mutants caught | 85%, control draw 70% | 28 of 30, control 18 of 20; survivor 17 proven equivalent after the run | met | `mutants_r5.txt`, `runs/mutant-17-proof.rst` |
 | Coverage | 90% of lines and branches | 98.69% lines, 97.79% branches | met | `coverage_r5.txt` |
 | Planted faults | each fails its named check | 12 of 12 | met | `signoff_r5.txt` |
 | Forwarded clocks against their port registers | reported for integration | -6.8, -7.1, -10.6 ps at SS (`clk_i_out_west`, `clk_i_out_east`, `clk_m_out`) | recorded | `clock_report_r5.txt` |
@@ -58,9 +58,18 @@ pair is at least 10 ps inside its limit at SS and FF. The first release run, r4 
 failed the sign-off's slew check on one `scan_en` net that the routed ECO had buffered, and r5
 carries the fix. The runs are recorded in [runs/signoff-r5.rst](runs/signoff-r5.rst), the releases
 and what each changed in [runs/release-signoff.rst](runs/release-signoff.rst), the review findings
-R44 to R80 in [doc/design_review.rst](doc/design_review.rst), and what stays open in
+R44 to R80 in [doc/design_review.rst](doc/design_review.rst) with R81 to R83 found after the
+release, and what stays open in
 [doc/open-items.rst](doc/open-items.rst), among it 7,460 hold buffers against 6,067 in release 1.1
 and a CI time above its 20-minute aim when run beside a sign-off (10 min 32 s on an idle machine).
+
+Since commit 37a4868 no RTL, constraint, flow or sign-off file has changed, so `make signoff`
+still builds the layout of release 1.2 (rebuilt on this kind of machine with the same 7,460 hold
+buffers). The later commits add the check of the reset sequencers a cycle apart, which runs in CI
+([runs/reset-offset.rst](runs/reset-offset.rst)), the proof that the surviving mutant 17 is
+equivalent ([runs/mutant-17-proof.rst](runs/mutant-17-proof.rst)), and trials of a narrower hold
+repair that would save a third of the hold buffers and were not released
+([runs/hold-repair-scope.rst](runs/hold-repair-scope.rst)).
 
 ## Building
 
