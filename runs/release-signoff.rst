@@ -279,3 +279,25 @@ weaknesses*. The main items are these.
   beside a sign-off run, against its aim of 20 minutes. On an idle machine it
   passed in 10 min 32 s at commit 566cedf, so the aim is met only when CI has
   the machine to itself.
+
+After release 1.2
+=================
+
+The commits after the release change no RTL, constraint, flow or sign-off
+file, so ``make signoff`` still rebuilds release 1.2. On a new machine of the
+same kind the flow rebuilt r5's layout with the same 7,460 hold buffers.
+Three items of the list above moved, without a new release.
+
+* The case of the reset sequencers a cycle apart is simulated on patched
+  copies of the RTL and gives the counts of the reset table, in CI (record
+  reset-offset). Its bad input showed that the testbench cannot see a
+  misaligned domain release (design review R81).
+* Mutant 17 is proven equivalent per data bit by unbounded proofs (record
+  mutant-17-proof, design review R83). Mutants 26, 100 and 106 stay open.
+* The cause of a third of the hold buffers is known, the routed repairs'
+  padding of ends that meet the margin. Trials h15 and h16 save 2,463 of
+  them, but lower the shift hold at an input port from +8.1 to +3.3 ps for a
+  reason not traced, so the change waits for a later release (record
+  hold-repair-scope, design review R82).
+
+CI passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores.
