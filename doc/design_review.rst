@@ -1177,7 +1177,8 @@ were fixed before run r4.
        buffers inserted for that one endpoint, and every clock ends at
        +12.7 ps or more in the flow's routed timing. The final layout has
        7,460 hold buffers against 7,344 without the second repair. A repair
-       aimed at the failing endpoints alone was not written
+       aimed at the failing endpoints alone was not written in release 1.2
+       (trials after it in R82)
      - ECO of runs r4 and r5
 
 
