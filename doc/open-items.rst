@@ -260,8 +260,9 @@ of the same kind (15 cores) it passed at commit 566cedf in 10 min 32 s, the
 function checks taking 10 min 29 s of it, the mutant runs last
 (``runs/reports/ci_566cedf.txt``). With the reset offset check added, it
 passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores
-(``runs/reports/ci_a32f69d.txt``). CI therefore meets its aim when it has
-most of the machine, and not beside a sign-off run.
+(``runs/reports/ci_a32f69d.txt``), and at commit 5843768 on an idle machine
+in 11 min 42 s (``runs/reports/ci_5843768.txt``). CI therefore meets its aim
+when it has most of the machine, and not beside a sign-off run.
 
 Sign-off run time
 =================

@@ -300,4 +300,6 @@ Three items of the list above moved, without a new release.
   reason not traced, so the change waits for a later release (record
   hold-repair-scope, design review R82).
 
-CI passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores.
+CI passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores,
+and at commit 5843768 in 11 min 42 s on an idle machine, 10 of 10 steps each
+time.
