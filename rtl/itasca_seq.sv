@@ -83,6 +83,7 @@ module itasca_seq #(
   // reset sequence
   logic divider_run;
   logic ports_enable;
+  logic ports_open;
   logic core_reset;
   logic rst_w;
   logic rst_m;
@@ -115,6 +116,9 @@ module itasca_seq #(
   // feed ports
   logic [3:0] feed_valid;
   logic [3:0] feed_ready;
+  logic gapfill_ready_q;
+  logic gapreq_valid_q;
+  logic egress_valid_q;
   logic [3:0][3:0] feed_unit;
   logic [3:0][31:0] feed_seq;
   logic [3:0][127:0] feed_record;
@@ -123,7 +127,14 @@ module itasca_seq #(
   assign feed_unit = {feed3_unit, feed2_unit, feed1_unit, feed0_unit};
   assign feed_seq = {feed3_seq, feed2_seq, feed1_seq, feed0_seq};
   assign feed_record = {feed3_record, feed2_record, feed1_record, feed0_record};
-  assign {feed3_ready, feed2_ready, feed1_ready, feed0_ready} = feed_ready;
+
+  // Ready and valid leave through an AND with the reset controller's ports_open, so that a port
+  // shows them low from before the first forwarded clock edge after any rst_n, whatever its
+  // registers held when the clocks stopped or powered up.
+  assign {feed3_ready, feed2_ready, feed1_ready, feed0_ready} = feed_ready & {4{ports_open}};
+  assign gapfill_ready = gapfill_ready_q & ports_open;
+  assign gapreq_valid = gapreq_valid_q & ports_open;
+  assign egress_valid = egress_valid_q & ports_open;
 
   // Scan chains are stitched in layout, which rewires these outputs.
   assign scan_out = '0;
@@ -151,6 +162,7 @@ module itasca_seq #(
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .ports_enable  (ports_enable),
+    .ports_open    (ports_open),
     .core_reset    (core_reset),
     .divider_run   (divider_run),
     .rst_w         (rst_w),
@@ -211,11 +223,11 @@ module itasca_seq #(
     .feed_seq        (feed_seq),
     .feed_record     (feed_record),
     .gapfill_valid   (gapfill_valid),
-    .gapfill_ready   (gapfill_ready),
+    .gapfill_ready   (gapfill_ready_q),
     .gapfill_unit    (gapfill_unit),
     .gapfill_seq     (gapfill_seq),
     .gapfill_record  (gapfill_record),
-    .gapreq_valid    (gapreq_valid),
+    .gapreq_valid    (gapreq_valid_q),
     .gapreq_ready    (gapreq_ready),
     .gapreq_unit     (gapreq_unit),
     .gapreq_first    (gapreq_first),
@@ -254,7 +266,7 @@ module itasca_seq #(
     .merge_unit    (merge_unit),
     .merge_seq     (merge_seq),
     .merge_record  (merge_record),
-    .egress_valid  (egress_valid),
+    .egress_valid  (egress_valid_q),
     .egress_ready  (egress_ready),
     .egress_unit   (egress_unit),
     .egress_seq    (egress_seq),

@@ -238,10 +238,14 @@ module itasca_seq_ahb_slave #(
     end
   end
 
-  // Command registers have no reset and load only on the edge that raises the
-  // request from an idle link, so the core side never sees them move.
+  // Command registers have no reset and load on the edges that start a handshake
+  // step from an idle link, so the core side never sees them move. The start
+  // conditions change only at hclk edges. The synchronized hclk reset is left out
+  // of them, because it falls at any point of a cycle: with it here, an edge that
+  // the request's cone sees before the fall and these see after it would raise
+  // the request with a stale or mixed command.
   always_ff @(posedge hclk) begin
-    if (hreset_n && !abandon) begin
+    if (!abandon) begin
       if (leave_offline) begin
         command_write <= !core_configured;
         command_done <= 1'b0;
@@ -389,7 +393,9 @@ module itasca_seq_ahb_slave #(
   // read data
   always_comb begin
     status_value = '0;
-    status_value[0] = core_running;
+    // The state leaves RUNNING one edge after the synchronized core reset rises,
+    // so CORE_RUNNING is masked with it to keep the two bits exclusive.
+    status_value[0] = core_running && !core_reset;
     status_value[1] = readback_busy;
     status_value[2] = core_reset;
   end

@@ -1,10 +1,12 @@
 // Reset sequencers for the clk_w, clk_m and clk_i family.
 // Each of two sequencers catches rst_n, synchronizes it and fills a 36-stage thermometer while
 // it is low, and drains the thermometer from the top only after 36 fill cycles since the last
-// low cycle. The root sequencer runs on the clk_w pin net and stops the divider, and the domain
-// sequencer on the clk_w tree closes the ports and resets the domains. The domain release passes
-// a clk_i register and a clk_w delay line, so the three domain resets release on one clk_i edge
-// and the ports open seven cycles later.
+// low cycle. The root sequencer runs on the clk_w pin net and restarts the divider, and the domain
+// sequencer on the clk_w tree closes the ports and resets the domains. The divider stops as soon
+// as rst_n clears the root catch register, so the divided clocks never run while rst_n is low,
+// whatever the sequencers powered up with. The domain release passes a clk_i register and a clk_w
+// delay line, so the three domain resets release on one clk_i edge and the ports open seven cycles
+// later.
 
 module itasca_seq_reset_ctrl (
   input  logic clk_root,
@@ -14,6 +16,7 @@ module itasca_seq_reset_ctrl (
   input  logic rst_n,
   input  logic scan_mode,
   output logic ports_enable,
+  output logic ports_open,
   output logic core_reset,
   output logic divider_run,
   output logic rst_w,
@@ -79,7 +82,10 @@ module itasca_seq_reset_ctrl (
     end
   end
 
-  assign divider_run = ~stage[STOP_TAP];
+  // The catch register clears without a clock, so the divider stops with rst_n even at power-up,
+  // before clk_w has run and while the thermometer still holds its power-up value. The stop tap
+  // alone restarts it, 36 fill cycles after the synchronized level rises.
+  assign divider_run = ~stage[STOP_TAP] & root_caught;
 
   // ---------------------------------------------------------------------------
   // domain sequencer, on the clk_w tree
@@ -152,5 +158,13 @@ module itasca_seq_reset_ctrl (
 
   assign ports_enable = ~domain_stage[0] & ~release_delay[PORTS_STAGE-1];
   assign core_reset = rst_w;
+
+  // The ready and valid outputs pass an AND with this register. It falls while the divided clocks
+  // are stopped, so the outputs go low with no forwarded edge near, and it rises only after the
+  // domain resets have cleared every ready and valid register, so it never changes an output
+  // while the clocks run.
+  always_ff @(posedge clk_w) begin
+    ports_open <= ports_enable;
+  end
 
 endmodule
