@@ -73,6 +73,19 @@ set_input_delay {*}$egress_clock -min 0 $egress_inputs
 set_output_delay {*}$egress_clock -max 640 $egress_outputs
 set_output_delay {*}$egress_clock -min 0 $egress_outputs
 
+# port gate
+# Ready and valid leave through an AND with the reset controller's ports_open register on clk_w.
+# It falls at least two clk_w cycles after the root catch register has stopped the divided clocks,
+# which then stay stopped for at least 40 cycles, and it rises seven cycles after the domain resets
+# release, while every ready and valid register behind the AND is still low. So no forwarded edge
+# samples a change that it starts, and the nearest clk_w edge before a port clock edge is not a
+# real launch. The setup check moves one port clock cycle later, to keep a bound on the path, and
+# the hold check stays at the nearest edge. The testbench asserts both conditions at every change.
+set port_gate [get_cells {u_reset_ctrl.ports_open*}]
+set gated_outputs [get_ports {feed*_ready gapfill_ready gapreq_valid egress_valid}]
+set_multicycle_path -setup -end 2 -from $port_gate -to $gated_outputs
+set_multicycle_path -hold -end 1 -from $port_gate -to $gated_outputs
+
 # AHB port
 set ahb_clock [at_mean_arrival hclk]
 set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]

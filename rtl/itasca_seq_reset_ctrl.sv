@@ -1,12 +1,13 @@
 // Reset sequencers for the clk_w, clk_m and clk_i family.
 // Each of two sequencers catches rst_n, synchronizes it and fills a 36-stage thermometer while
 // it is low, and drains the thermometer from the top only after 36 fill cycles since the last
-// low cycle. The root sequencer runs on the clk_w pin net and restarts the divider, and the domain
+// low cycle. The root sequencer runs on the clk_w pin net and runs the divider, and the domain
 // sequencer on the clk_w tree closes the ports and resets the domains. The divider stops as soon
-// as rst_n clears the root catch register, so the divided clocks never run while rst_n is low,
-// whatever the sequencers powered up with. The domain release passes a clk_i register and a clk_w
-// delay line, so the three domain resets release on one clk_i edge and the ports open seven cycles
-// later.
+// as rst_n clears the root's run permit, and restarts only once the root thermometer has drained
+// to its stop tap, so the divided clocks never run between a fall of rst_n and the end of its
+// sequence, whatever the sequencers powered up with. The domain release passes a clk_i register
+// and a clk_w delay line, so the three domain resets release on one clk_i edge and the ports open
+// seven cycles later.
 
 module itasca_seq_reset_ctrl (
   input  logic clk_root,
@@ -42,6 +43,7 @@ module itasca_seq_reset_ctrl (
   logic [5:0] fill_count;
   logic root_draining;
   logic [STAGES-1:0] stage;
+  logic run_permit;
 
   // rst_n is kept from the root catch in shift mode, so the root holds its whole state there.
   assign root_clear_n = rst_n | scan_mode;
@@ -82,10 +84,21 @@ module itasca_seq_reset_ctrl (
     end
   end
 
-  // The catch register clears without a clock, so the divider stops with rst_n even at power-up,
-  // before clk_w has run and while the thermometer still holds its power-up value. The stop tap
-  // alone restarts it, 36 fill cycles after the synchronized level rises.
-  assign divider_run = ~stage[STOP_TAP] & root_caught;
+  // run permit
+  // rst_n clears the permit without a clock, so the divider stops at once, also at power-up before
+  // clk_w has run and while the thermometer still holds its power-up value. Only the start of a
+  // drain sets it again, and only with the catch register released, so a short pulse or a clk_w
+  // that starts late cannot restart the divider before the whole sequence has run. The drain
+  // starts from a full thermometer, and the stop tap restarts the divider four cycles later.
+  always_ff @(posedge clk_root or negedge root_clear_n) begin
+    if (!root_clear_n) begin
+      run_permit <= 1'b0;
+    end else if (!scan_mode && root_draining && root_caught) begin
+      run_permit <= 1'b1;
+    end
+  end
+
+  assign divider_run = ~stage[STOP_TAP] & run_permit;
 
   // ---------------------------------------------------------------------------
   // domain sequencer, on the clk_w tree
@@ -162,7 +175,7 @@ module itasca_seq_reset_ctrl (
   // The ready and valid outputs pass an AND with this register. It falls while the divided clocks
   // are stopped, so the outputs go low with no forwarded edge near, and it rises only after the
   // domain resets have cleared every ready and valid register, so it never changes an output
-  // while the clocks run.
+  // while the clocks run. Both hold only when rst_n clears both catch registers.
   always_ff @(posedge clk_w) begin
     ports_open <= ports_enable;
   end
