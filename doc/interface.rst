@@ -352,9 +352,11 @@ window, and a request is never dropped. A request covers one run of missing
 sequences, as the specification's section "Gap requests" says, and in-order
 traffic produces none. A run that reaches the end of the window goes out in
 pieces as the window moves. ``gapreq_first`` is never below the unit's ``E``
-as it stood before the edge at which the gap queue took the request, and a
-run that ``E`` passes while it waits for the queue is withdrawn and never
-appears on the port. A request can cover a record that was stored after its
+as it stood before the edge at which the gap queue took the request. A
+request taken at a beat edge is offered on ``gapreq`` from the next beat edge
+at the earliest, and at that edge when nothing older is in the queue or the
+port. A run that ``E`` passes while it waits for the queue is withdrawn and
+never appears on the port. A request can cover a record that was stored after its
 run was found and before the gap queue took it, and the answer for that
 record is then dropped as a duplicate. If the queue takes a run at the edge
 at which the run's first sequence is released, the answer for that sequence
@@ -406,8 +408,9 @@ state. The slave has no ``hburst`` or ``hprot`` input, because it would not
 read them, and it treats every transfer of a burst as a single one.
 
 An access to a register on the ``hclk`` side completes with no wait state. An
-access that goes to the core holds ``hreadyout`` low for one handshake, about
-five ``hclk`` cycles, and an access that arrives while the handshake is busy
+access that goes to the core holds ``hreadyout`` low for one handshake, four or
+five ``hclk`` cycles at 200 MHz, and at most seven when it follows another core
+access at once. An access that arrives while the handshake is busy
 waits for it first. ``hrdata`` is valid in the cycle that ends an OKAY read,
 and its value at other times carries no meaning. Write data bits above a
 register's width are ignored and read as 0.
@@ -458,10 +461,15 @@ low, with ``hresp`` low, until the access can be handled in the new state.
 "Settling" is the quiet period of eight ``hclk`` cycles of a low acknowledge
 that the register file waits for after ``hresetn``, or after it abandoned a
 handshake, while the core is out of reset. While the core is in reset it ends
-at once, and a handshake starts only with the acknowledge low, so every access
-completes within two wait states while ``CORE_RESET`` is set, and an access
-caught in flight when the core goes into reset ends within five. A shadow
-write followed at once by a read of the same register returns the new value.
+at once, and a handshake starts only with the acknowledge low. The register
+file spends one ``hclk`` cycle settling after it abandons its state, so an
+access whose address phase is at the ``hclk`` edge that sets ``CORE_RESET``, or
+at one of the two after it, can take up to three wait states before its
+outcome in the column "Core in reset". From the third edge after it, every
+access completes within two wait states while ``CORE_RESET`` stays set. An
+access caught in flight when the core goes into reset ends within five. A
+shadow write followed at once by a read of the same register returns the new
+value.
 
 
 Registers
@@ -560,7 +568,12 @@ order of the classification table. The counters are 32 bits wide, wrap, and
 reset with ``rst_n`` only. The core registers live in the core and are read
 through the ``hclk`` to ``clk_m`` handshake, which returns the value of one
 ``clk_m`` cycle between the address phase and the end of the access. A unit's
-waiting bit in ``UNIT_STATE`` is set from the second ``clk_m`` cycle of a wait.
+waiting bit in ``UNIT_STATE`` is set from the second ``clk_m`` cycle of a wait,
+and clears at the skip, or one ``clk_m`` cycle after the record at ``E`` is
+stored. Each counter, ``UNIT_EXPECTED`` and ``UNIT_STATE`` show an event from
+the second ``clk_m`` edge after it at the latest. The event's edge is the
+mid-beat edge that classifies a record, the pick, the skip or sync, or the
+transfer on ``gapreq`` or ``egress``.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -743,9 +756,9 @@ themselves.
      - Low until a request or a record exists, which needs a record taken at
        the feed or gap-fill ports
 
-In ``+test=core_reset``, with ``clk_w`` at 0.8 ns and ``hclk`` at 5 ns, the ready
-outputs rise 144 ``clk_w`` cycles (115.3 ns) after ``rst_n`` rises. The run
-releases ``rst_n`` three times at one phase of both clocks, finds the edge at
+With ``clk_w`` at 0.8 ns and ``hclk`` near 5 ns, the ready outputs rise 173 to
+189 ``clk_w`` cycles after ``rst_n`` rises, depending on the phase of ``hclk``
+against ``clk_w``. ``+test=core_reset`` releases ``rst_n`` three times at one phase of both clocks, finds the edge at
 which ``CORE_RUNNING`` is set, and then puts a core read at that edge and at the
 next, with a record on every port in the first ``clk_i`` cycle.
 

@@ -408,7 +408,8 @@ the unit's checker against the unit's state as it stands before that edge.
      - Dropped
      - ``CNT_LATE``
    * - ``256 <= d < 2^31``, multicast
-     - Held at its port, ``H = s`` if later than ``H``
+     - Held at its port, ``H = s`` if ``(s - H) mod 2^32`` lies in
+       ``[1, 2^31]``
      - none
    * - ``256 <= d < 2^31``, gap-fill
      - Dropped
@@ -417,7 +418,8 @@ the unit's checker against the unit's state as it stands before that edge.
      - Dropped
      - ``CNT_DUPLICATE``
    * - ``d < 256``
-     - Stored, valid bit set, ``H = s`` if later than ``H``
+     - Stored, valid bit set, ``H = s`` if ``(s - H) mod 2^32`` lies in
+       ``[1, 2^31]``
      - none
 
 The checker reads ``E`` and the bitmap as they stand before the mid-beat edge,
@@ -545,14 +547,14 @@ search. A wait ends in one of two ways.
 * The record at ``E`` is stored. The wait ends without a marker.
 * The wait expires. With ``e0`` the edge at the end of the wait's first cycle,
   the skip happens at the beat edge right after the first mid-beat edge ``m``
-  with ``m >= e0 + GAP_TIMEOUT``, and never before ``e0 + 6``, because the
-  search must have finished. A record at ``E`` stored at that mid-beat edge
-  still cancels the skip.
+  with ``m >= e0 + GAP_TIMEOUT`` and ``m >= e0 + 6``, because the search must
+  have finished by then. A record at ``E`` stored at that mid-beat edge still
+  cancels the skip.
 
 ``GAP_TIMEOUT`` is compared in every cycle, so a value written during a wait
 applies to that wait from the next ``clk_m`` cycle, and a value at or below the
 time already waited expires the wait at the next beat edge at which the rule
-above allows it. Values from 0 to 5 all give the shortest wait.
+above allows it. Values from 0 to 6 all give the shortest wait.
 
 On expiry, at one beat edge, the unit takes the skip target ``T``, the first
 stored sequence after ``E``, or the held record's sequence when nothing after
@@ -1665,7 +1667,7 @@ allow.
   its first record, and every record equals its first stored copy. Markers
   have a count of at least one, start at the next expected sequence, carry the
   last released timestamp, never come two in a row, and start at a sequence
-  that was requested before. The one exception is a ``GAP_TIMEOUT`` of 5 or
+  that was requested before. The one exception is a ``GAP_TIMEOUT`` of 6 or
   less with a run long enough that its skip comes while the walker is still
   crossing it, which the directed walk case of ``+test=gaps`` sets up.
 * A marker must not leave before ``GAP_TIMEOUT`` cycles, the smallest value in
