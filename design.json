@@ -80,6 +80,7 @@
       "+test=bus_reset",
       "+test=both_resets",
       "+test=config",
+      "+test=status_fall",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

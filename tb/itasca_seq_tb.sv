@@ -3422,6 +3422,122 @@ module itasca_seq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS across a fall of rst_n
+
+  localparam int STATUS_FALL_EDGES = 64;
+
+  // The interface ties CORE_RESET to the synchronizer and CORE_RUNNING to the core
+  // itself, so reads of 0 may come between 1 and 4 while the fall crosses the
+  // two synchronizer stages, and no longer.
+  localparam int STATUS_CROSSING_READS = 2;
+
+  realtime h_edge;
+
+  always @(posedge hclk)
+    h_edge = $realtime;
+
+  // STATUS read back to back while rst_n falls, stays low for 100 ns and rises.
+  // Each round moves the fall one clk_w cycle against hclk, so the rounds of one
+  // common period meet every phase of the clk_w edge that raises CORE_RESET.
+  task automatic test_status_fall();
+    bit [31:0] status [$];
+    int status_edge [$];
+    bit status_waited [$];
+    real period;
+    real phase;
+    int rounds;
+    int phases [int];
+    int crossing_rounds;
+    int both_rounds;
+
+    period = common_period();
+    if (period == 0) begin
+      error("no common period of clk_w and hclk for the STATUS rounds");
+      return;
+    end
+    rounds = $rtoi(period / period_ns + 0.5);
+    crossing_rounds = 0;
+    both_rounds = 0;
+    for (int round = 0; round < rounds; round++) begin
+      realtime fall_at;
+      string runs;
+      int stage;
+      int run_length;
+      int crossing;
+      bit both;
+
+      wait_phase(period);
+      fall_at = $realtime + 12.0 + round * period_ns;
+      @(posedge hclk);
+      fork
+        poll_status(STATUS_FALL_EDGES, status_edge, status, status_waited);
+        begin
+          #(fall_at - $realtime);
+          phase = $realtime - h_edge;
+          phases[$rtoi(phase * 100.0 + 0.5)] = 1;
+          core_reset_assert();
+          wait_ns(100.0);
+          core_reset_release();
+        end
+      join
+
+      // reads grouped into runs of one value
+      runs = "";
+      run_length = 0;
+      foreach (status[i]) begin
+        run_length++;
+        if (i == status.size() - 1 || status[i + 1] != status[i]) begin
+          runs = {runs, $sformatf(" %0h*%0d", status[i], run_length)};
+          run_length = 0;
+        end
+      end
+
+      // stages: 0 running, 1 crossing, 2 in reset, 3 sending, 4 running again
+      stage = 0;
+      crossing = 0;
+      both = 0;
+      foreach (status[i]) begin
+        int next;
+        if (status[i][0] && status[i][2] && !both) begin
+          error($sformatf("STATUS %h at edge %0d, round %0d: CORE_RUNNING and CORE_RESET set together, reads%s",
+                          status[i], status_edge[i], round, runs));
+          both = 1;
+          both_rounds++;
+        end
+        case (status[i])
+          32'h1: next = stage == 0 ? 0 : 4;
+          32'h0: next = stage <= 1 ? 1 : 3;
+          32'h4: next = 2;
+          default: next = -1;
+        endcase
+        if (i == 0 && next != 0 || next < stage || next > stage + (stage == 0 ? 2 : 1)) begin
+          if (!both)
+            error($sformatf("STATUS %h at edge %0d out of order around the fall of rst_n in round %0d, reads%s",
+                            status[i], status_edge[i], round, runs));
+          stage = -1;
+          break;
+        end
+        if (next == 1)
+          crossing++;
+        stage = next;
+      end
+      if (stage >= 0 && stage != 4)
+        error($sformatf("STATUS never read 1 again within %0d hclk edges in round %0d, reads%s", STATUS_FALL_EDGES,
+                        round, runs));
+      if (crossing > STATUS_CROSSING_READS)
+        error($sformatf("STATUS read 0 %0d times between CORE_RUNNING and CORE_RESET in round %0d", crossing, round));
+      if (crossing != 0)
+        crossing_rounds++;
+      if (verbose)
+        $display("STATUS round %0d, fall %0.1f ns after an hclk edge, reads%s", round, phase, runs);
+    end
+    if (phases.size() < 12)
+      error($sformatf("rst_n fell at only %0d phases of hclk", phases.size()));
+    $display("STATUS around rst_n: %0d rounds at %0d phases of hclk, both bits set in %0d, 0 between 1 and 4 in %0d",
+             rounds, phases.size(), both_rounds, crossing_rounds);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // constrained random traffic
 
   task automatic test_random();
@@ -3638,6 +3754,7 @@ module itasca_seq_tb;
       "bus_reset": test_bus_reset();
       "both_resets": test_both_resets();
       "config": test_config();
+      "status_fall": test_status_fall();
       "random": test_random();
       default: error($sformatf("unknown test %s", test_name));
     endcase
