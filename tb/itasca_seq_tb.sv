@@ -3538,6 +3538,96 @@ module itasca_seq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // hresetn at the start of a handshake
+
+  // One access right after a configuration write, its address phase in the cycle
+  // after the write's last, with hresetn falling half an hclk cycle before the
+  // edge cut_edge counted from the access's address phase.
+  // The sweep puts the fall before every edge that can start its handshake.
+  task automatic cut_at_start(bit [11:0] write_address, bit [31:0] write_value, bit access_write,
+                              bit [11:0] access_address, bit [31:0] access_data, int cut_edge);
+    fork
+      begin
+        bit [31:0] ignored;
+        if (write_address == ADDR_GAP_TIMEOUT)
+          set_timeout(write_value);
+        else
+          set_enable(write_value);
+        #(1.0);
+        bus_access(access_write, access_address, access_data, 3'd2, 1'b1, ignored);
+      end
+      begin
+        while (!(bus_busy && hsel && haddr == access_address && hwrite == access_write))
+          #(0.1);
+        repeat (cut_edge)
+          @(posedge hclk);
+        #(2.5);
+        hresetn = 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+    join
+    wait_ns(25.0);
+    bus_reset_release();
+    first_bus_cycle();
+  endtask
+
+  task automatic check_after_cut(string where, bit [31:0] enable_old, bit [31:0] enable_new, int timeout_old,
+                                 int timeout_new);
+    bit [31:0] enable;
+    bit [31:0] timeout;
+    reg_read(ADDR_UNIT_ENABLE, enable);
+    reg_read(ADDR_GAP_TIMEOUT, timeout);
+    if (enable != enable_old && enable != enable_new)
+      error($sformatf("%s: UNIT_ENABLE read back %h, written %h and %h", where, enable, enable_old, enable_new));
+    if (timeout != timeout_old && timeout != timeout_new)
+      error($sformatf("%s: GAP_TIMEOUT read back %0d, written %0d and %0d", where, timeout, timeout_old, timeout_new));
+    config_enable = enable;
+    config_timeout = timeout;
+    if (enable != enable_new) begin
+      model.enable_written(enable);
+      model.enable_settled($realtime);
+    end
+    if (timeout != timeout_new) begin
+      model.timeout_written($realtime, timeout);
+      model.timeout_settled($realtime);
+    end
+  endtask
+
+  // Every edge from the address phase on gets the fall in one round. A counter
+  // read after a GAP_TIMEOUT write carries noise on hwdata, and a GAP_TIMEOUT
+  // write follows a UNIT_ENABLE write of the value the core already has.
+  task automatic test_bus_reset_start();
+    stamp_t stamp;
+    seq_t next [MAX_UNITS];
+
+    for (int cut = 1; cut <= 10; cut++) begin
+      set_timeout(300);
+      cut_at_start(ADDR_GAP_TIMEOUT, 200 + cut, 1'b0, ADDR_COUNTERS + 12'h020, $urandom, cut);
+      check_after_cut($sformatf("read after a GAP_TIMEOUT write, hresetn before edge %0d", cut), enable_all,
+                      enable_all, 300, 200 + cut);
+    end
+    for (int cut = 1; cut <= 10; cut++) begin
+      set_timeout(300);
+      cut_at_start(ADDR_UNIT_ENABLE, enable_all, 1'b1, ADDR_GAP_TIMEOUT, 32'h000F_0F00 + cut, cut);
+      check_after_cut($sformatf("GAP_TIMEOUT write after a UNIT_ENABLE write, hresetn before edge %0d", cut),
+                      enable_all, enable_all, 300, 32'h000F_0F00 + cut);
+    end
+
+    // every unit still takes records
+    stamp = 48'h0000_C000_0000;
+    set_timeout(300);
+    for (int u = 0; u < num_units; u++) begin
+      next[u] = next_of(u, 50000 + 1000 * u);
+      send(u, next[u], stamp + u);
+    end
+    for (int u = 0; u < num_units; u++) begin
+      realtime at;
+      wait_egress(u, next[u], 400, at);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // constrained random traffic
 
   task automatic test_random();
@@ -3755,6 +3845,7 @@ module itasca_seq_tb;
       "both_resets": test_both_resets();
       "config": test_config();
       "status_fall": test_status_fall();
+      "bus_reset_start": test_bus_reset_start();
       "random": test_random();
       default: error($sformatf("unknown test %s", test_name));
     endcase
