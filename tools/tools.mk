@@ -94,3 +94,18 @@ test-reset-offset:
 	@bash tools/reset_offset_check.sh --misaligned > build/reset_offset_misaligned.log 2>&1; test $$? -ne 0
 	@grep -q "^reset offset FAIL at clk_w edge [0-9]*: domain resets released apart" build/reset_offset_misaligned.log
 	@echo "reset offset check rejects a controller that releases the domain resets apart"
+
+# hresetn split at a handshake start (specification, section "Resets"): the bus_reset_start case on a
+# copy of the RTL in which the request and the command data see the fall of the synchronized hclk
+# reset one edge after the rest of the slave.
+.PHONY: hreset-split test-hreset-split
+hreset-split:
+	bash tools/hreset_split_check.sh
+
+# Release 1.2 loads the command registers under the synchronized reset, so a split start edge raises
+# the request with a torn command. The check must say so and fail.
+test-hreset-split:
+	@mkdir -p build
+	@bash tools/hreset_split_check.sh --commit 37a4868 > build/hreset_split_release.log 2>&1; test $$? -ne 0
+	@grep -q "^hreset split check FAILED: the core took a configuration value that was never written" build/hreset_split_release.log
+	@echo "hreset split check rejects the release 1.2 command registers"
