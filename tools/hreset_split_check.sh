@@ -1,33 +1,26 @@
 #!/bin/bash
 # hresetn split at a handshake start (specification, section "Resets"), in Poppy.
-# Usage from the project root: tools/hreset_split_check.sh [--commit COMMIT]
+# Usage from the project root: tools/hreset_split_check.sh [--reset-term]
+# With --reset-term the copy's command registers take the reset as a load condition again, as in
+# release 1.2, and the check must fail.
 set -u
 
 work=build/hreset_split
-commit=
-if [ "${1:-}" = "--commit" ]; then
-  commit=${2:?commit missing}
-  work=build/hreset_split_$commit
+patches=late_request.patch
+if [ "${1:-}" = "--reset-term" ]; then
+  work=build/hreset_split_reset_term
+  patches="command_reset_term.patch late_request.patch"
 fi
 rm -rf "$work"
 mkdir -p "$work/rtl"
+cp rtl/*.sv "$work/rtl/"
 
-# RTL of the working tree or of one commit
-if [ -z "$commit" ]; then
-  cp rtl/*.sv "$work/rtl/"
-else
-  for file in $(git ls-tree --name-only "$commit" rtl/); do
-    if ! git show "$commit:$file" > "$work/$file"; then
-      echo "hreset split check FAILED: $file not found at $commit"
-      exit 1
-    fi
-  done
-fi
-
-if ! patch -s -d "$work" -p1 < tests/hreset_split/late_request.patch; then
-  echo "hreset split check FAILED: late_request.patch does not apply"
-  exit 1
-fi
+for patch_file in $patches; do
+  if ! patch -s -d "$work" -p1 < "tests/hreset_split/$patch_file"; then
+    echo "hreset split check FAILED: $patch_file does not apply"
+    exit 1
+  fi
+done
 
 cat > "$work/kit_cells.sv" <<'CELLS'
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);

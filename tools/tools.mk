@@ -102,10 +102,10 @@ test-reset-offset:
 hreset-split:
 	bash tools/hreset_split_check.sh
 
-# Release 1.2 loads the command registers under the synchronized reset, so a split start edge raises
-# the request with a torn command. The check must say so and fail.
+# With the command registers loading under the synchronized reset again, as in release 1.2, a split
+# start edge raises the request with a torn command. The check must say so and fail.
 test-hreset-split:
 	@mkdir -p build
-	@bash tools/hreset_split_check.sh --commit 37a4868 > build/hreset_split_release.log 2>&1; test $$? -ne 0
-	@grep -q "^hreset split check FAILED: the core took a configuration value that was never written" build/hreset_split_release.log
-	@echo "hreset split check rejects the release 1.2 command registers"
+	@bash tools/hreset_split_check.sh --reset-term > build/hreset_split_reset_term.log 2>&1; test $$? -ne 0
+	@grep -q "^hreset split check FAILED: the core took a configuration value that was never written" build/hreset_split_reset_term.log
+	@echo "hreset split check rejects command registers that load under the synchronized reset"
