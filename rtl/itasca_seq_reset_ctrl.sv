@@ -43,6 +43,7 @@ module itasca_seq_reset_ctrl (
   logic [5:0] fill_count;
   logic root_draining;
   logic [STAGES-1:0] stage;
+  logic permit_first;
   logic run_permit;
 
   // rst_n is kept from the root catch in shift mode, so the root holds its whole state there.
@@ -85,16 +86,21 @@ module itasca_seq_reset_ctrl (
   end
 
   // run permit
-  // rst_n clears the permit without a clock, so the divider stops at once, also at power-up before
-  // clk_w has run and while the thermometer still holds its power-up value. Only the start of a
-  // drain sets it again, and only with the catch register released, so a short pulse or a clk_w
-  // that starts late cannot restart the divider before the whole sequence has run. The drain
-  // starts from a full thermometer, and the stop tap restarts the divider four cycles later.
+  // rst_n clears the permit's two flops without a clock, so the divider stops at once, also at
+  // power-up before clk_w has run and while the thermometer still holds its power-up value. Only
+  // the start of a drain sets the permit again, with the catch register released, so a short pulse
+  // or a clk_w that starts late cannot restart the divider before the whole sequence has run. The
+  // first flop feeds only the second, as in a reset synchronizer, and the second holds the permit
+  // through the first. The drain starts from a full thermometer, so the stop tap restarts the
+  // divider two cycles after the permit is set. In shift the drain condition holds its value, so
+  // the permit needs no hold of its own.
   always_ff @(posedge clk_root or negedge root_clear_n) begin
     if (!root_clear_n) begin
+      permit_first <= 1'b0;
       run_permit <= 1'b0;
-    end else if (!scan_mode && root_draining && root_caught) begin
-      run_permit <= 1'b1;
+    end else begin
+      permit_first <= run_permit | (root_draining & root_caught);
+      run_permit <= permit_first;
     end
   end
 

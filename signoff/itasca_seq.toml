@@ -53,8 +53,8 @@ reason = "request and acknowledge of the four-phase register handshake, the conf
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_ctrl.u_rst_catch.first", "u_reset_ctrl.u_rst_catch.second", "u_reset_ctrl.u_root_catch.first", "u_reset_ctrl.u_root_catch.second", "u_reset_ctrl.run_permit"]
-reason = "rst_n clears the catch flops of both reset sequencers and the root's run permit asynchronously; the catch flops release through two stages and each fall is synchronized again before its sequencer acts, and the permit is set again only by the root sequencer's drain, long after the catch has released"
+to = ["u_reset_ctrl.u_rst_catch.first", "u_reset_ctrl.u_rst_catch.second", "u_reset_ctrl.u_root_catch.first", "u_reset_ctrl.u_root_catch.second", "u_reset_ctrl.permit_first", "u_reset_ctrl.run_permit"]
+reason = "rst_n clears the catch flops of both reset sequencers and the two flops of the root's run permit asynchronously; the catch flops release through two stages and each fall is synchronized again before its sequencer acts, and the permit is set again only through its two stages by the root sequencer's drain, long after the catch has released"
 
 [[crossing]]
 scheme = "reset"
