@@ -281,6 +281,15 @@ module itasca_seq_tb;
   always @(negedge clk_i_out_west)
     ready_seen = port_ready;
 
+  // A forwarded clock can stop low with a pulse behind it, and the outputs may then change before
+  // its next rising edge. The neighbour takes the value just before that edge, so the sample
+  // follows every change while the clock is low.
+  initial forever begin
+    @(port_ready);
+    if (clk_i_out_west === 1'b0)
+      ready_seen = port_ready;
+  end
+
   always @(posedge clk_i_out_west) begin
     port_cycle++;
     port_edge = $realtime;
@@ -347,6 +356,17 @@ module itasca_seq_tb;
     if (checks_on && request_hold && request_hold_epoch == reset_epoch && rst_n)
       if (!gapreq_valid || {gapreq_unit, gapreq_first, gapreq_count} != request_held)
         error("gapreq_valid fell or its data changed before the request was taken");
+  end
+
+  initial forever begin
+    @(gapreq_valid or gapreq_ready or gapreq_unit or gapreq_first or gapreq_count);
+    if (clk_i_out_east === 1'b0) begin
+      request_seen_valid = gapreq_valid;
+      request_seen_ready = gapreq_ready;
+      request_seen_unit = gapreq_unit;
+      request_seen_first = gapreq_first;
+      request_seen_count = gapreq_count;
+    end
   end
 
   always @(posedge clk_i_out_east) begin
@@ -440,6 +460,17 @@ module itasca_seq_tb;
         error("egress_valid fell or its data changed before the transfer");
   end
 
+  initial forever begin
+    @(egress_valid or egress_ready or egress_unit or egress_seq or egress_record);
+    if (clk_m_out === 1'b0) begin
+      egress_seen_valid = egress_valid;
+      egress_seen_ready = egress_ready;
+      egress_seen_unit = egress_unit;
+      egress_seen_seq = egress_seq;
+      egress_seen_record = egress_record;
+    end
+  end
+
   always @(posedge clk_m_out) begin
     m_cycle++;
     m_edge = $realtime;
@@ -494,28 +525,68 @@ module itasca_seq_tb;
   realtime west_rise;
   realtime east_rise;
   realtime egress_rise;
+  longint west_rises;
+  longint east_rises;
+  longint egress_rises;
+
+  // Changes away from a rising edge of their clock, the last one since that edge
+  bit west_between;
+  bit east_between;
+  bit egress_between;
+  realtime west_between_last;
+  realtime east_between_last;
+  realtime egress_between_last;
+
+  // A ready or valid output changes at a rising edge of its forwarded clock, or while that clock
+  // is stopped, and then with no rising edge of it within a clk_w cycle before or after. The
+  // stop is only ever for a reset, so a change away from an edge must also find the clock low
+  // and the next edge later than a whole period of the running clock.
+  function automatic void change_away(string name, string clock, logic clock_level, realtime rise,
+                                      ref bit between, ref realtime between_last);
+    if ($realtime == rise)
+      return;
+    if (checks_on && (clock_level !== 1'b0 || $realtime - rise < period_ns))
+      error($sformatf("%s changed %0.3f ns after a %s rising edge, with the clock %b", name, $realtime - rise, clock,
+                      clock_level));
+    between = 1'b1;
+    between_last = $realtime;
+  endfunction
+
+  function automatic void edge_after_change(string name, string clock, int clock_cycles, realtime rise,
+                                            ref bit between, ref realtime between_last);
+    if (checks_on && between && between_last != $realtime) begin
+      if ($realtime - rise <= clock_cycles * period_ns + period_ns / 8)
+        error($sformatf("%s changed between %s edges while %s ran", name, clock, clock));
+      else if ($realtime - between_last < period_ns)
+        error($sformatf("%s changed %0.3f ns before a %s rising edge", name, $realtime - between_last, clock));
+    end
+    between = 1'b0;
+  endfunction
 
   // Event loops rather than always blocks: one simulator takes an always block
   // that only reads $realtime for combinational logic and never runs it again.
   initial forever begin
     @(port_ready);
     west_change = $realtime;
+    change_away("feed or gap-fill ready", "clk_i", clk_i_out_west, west_rise, west_between, west_between_last);
   end
 
   initial forever begin
     @(gapreq_valid);
     east_change = $realtime;
+    change_away("gapreq_valid", "clk_i", clk_i_out_east, east_rise, east_between, east_between_last);
   end
 
   initial forever begin
     @(egress_valid);
     egress_change = $realtime;
+    change_away("egress_valid", "clk_m", clk_m_out, egress_rise, egress_between, egress_between_last);
   end
 
   always @(posedge clk_i_out_west) begin
-    if (checks_on && west_change > west_rise && west_change != $realtime)
-      error("feed or gap-fill ready changed between clk_i edges");
+    edge_after_change("feed or gap-fill ready", "clk_i", 4, west_rise, west_between, west_between_last);
     west_rise = $realtime;
+    west_rises++;
   end
 
   always @(negedge clk_i_out_west)
@@ -523,9 +594,9 @@ module itasca_seq_tb;
       error("feed or gap-fill ready changed after a clk_i edge");
 
   always @(posedge clk_i_out_east) begin
-    if (checks_on && east_change > east_rise && east_change != $realtime)
-      error("gapreq_valid changed between clk_i edges");
+    edge_after_change("gapreq_valid", "clk_i", 4, east_rise, east_between, east_between_last);
     east_rise = $realtime;
+    east_rises++;
   end
 
   always @(negedge clk_i_out_east)
@@ -533,9 +604,9 @@ module itasca_seq_tb;
       error("gapreq_valid changed after a clk_i edge");
 
   always @(posedge clk_m_out) begin
-    if (checks_on && egress_change > egress_rise && egress_change != $realtime)
-      error("egress_valid changed between clk_m edges");
+    edge_after_change("egress_valid", "clk_m", 2, egress_rise, egress_between, egress_between_last);
     egress_rise = $realtime;
+    egress_rises++;
   end
 
   always @(negedge clk_m_out)
@@ -734,11 +805,11 @@ module itasca_seq_tb;
     #(cycles * cycle_ns);
   endtask
 
-  // rst_n falls at an odd phase; handshakes may finish for three clk_i cycles
+  // rst_n falls at an odd phase, and no handshake finishes from then on
   task automatic core_reset_assert();
     rst_n = 1'b0;
     reset_epoch++;
-    closed_from = $realtime + 3 * port_cycle_ns;
+    closed_from = $realtime;
     closed_until = 1.0e18;
     core_expected_running = 0;
     model.reset_asserted();
@@ -746,7 +817,8 @@ module itasca_seq_tb;
 
   task automatic core_reset_release();
     rst_n = 1'b1;
-    closed_until = $realtime + 4 * port_cycle_ns;
+    // The closing check sets the end once the clocks restart.
+    closed_until = closing_active ? 1.0e18 : $realtime + 4 * port_cycle_ns;
     core_expected_running = 1;
     model.restart($realtime, config_enable, config_timeout);
   endtask
@@ -1069,22 +1141,35 @@ module itasca_seq_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // ports close at the edges that the interface gives after rst_n falls
+  // the forwarded clocks stop with rst_n, and the ports close behind them
 
-  // The interface's section "Resets" counts clk_w edges F from the first one that
-  // sees the synchronized fall, two to three cycles after the pin falls, which is
-  // the third clk_w edge after the fall. Feed and gap-fill ready and gapreq_valid
-  // fall at the first clk_i edge after F1, and egress_valid at the first clk_m edge
-  // after F1. Before those edges the gap-fill ready stays high, a feed ready falls
-  // only at an edge at which it takes a record into its skid entry, and a valid
-  // falls only after a transfer. A fall on a clk_w edge would leave the count open
-  // by one edge, so the bench never lets rst_n fall there.
+  // rst_n clears the root catch register, which stops the divider at once, so no forwarded clock
+  // rises from the fall until the root sequencer restarts all three together, RESTART_EDGES clk_w
+  // edges after rst_n rises (one edge fewer or more with the root sequencer a cycle apart). A pulse
+  // that is high at the fall ends as usual. While the clocks stand, ready and valid fall together
+  // once and stay low, and every one of them is low before the first edge of the restart. No
+  // transfer completes from the fall until PORTS_OPEN_EDGES clk_w edges after the restart, the
+  // earliest edge at which the ports can open again. A fall on a clk_w edge would leave the counts
+  // open by one edge, so the bench never lets rst_n fall there.
+  localparam int RESTART_EDGES = 45;
+  localparam int PORTS_OPEN_EDGES = 32;
+  localparam int RESTART_LIMIT = 20000;
+
   int closings_busy;
   bit closing_active;
   realtime w_edge;
+  longint w_edges;
+  longint w_edges_at_rise;
 
-  always @(posedge clk_w)
+  always @(posedge clk_w) begin
     w_edge = $realtime;
+    w_edges++;
+  end
+
+  initial forever begin
+    @(posedge rst_n);
+    w_edges_at_rise = w_edges;
+  end
 
   initial forever begin
     @(negedge rst_n);
@@ -1096,105 +1181,95 @@ module itasca_seq_tb;
     end
   end
 
-  function automatic bit taken_at(int port, realtime at);
-    for (int i = handshake_log.size() - 1; i >= 0 && handshake_log[i].at >= at; i--)
-      if (handshake_log[i].port == port && handshake_log[i].at == at)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic bit request_at(realtime at);
-    for (int i = request_log.size() - 1; i >= 0 && request_log[i].at >= at; i--)
-      if (request_log[i].at == at)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic bit egress_at_edge(realtime at);
-    for (int i = egress_log.size() - 1; i >= 0 && egress_log[i].at >= at; i--)
-      if (egress_log[i].at == at)
-        return 1;
-    return 0;
-  endfunction
-
   task automatic check_closing();
     realtime fall;
-    realtime edge_time;
+    realtime restart_time;
+    realtime opening;
+    longint west_at_fall;
+    longint east_at_fall;
+    longint egress_at_fall;
     bit [PORTS-1:0] ready_before;
     bit gapreq_before;
     bit egress_before;
-    bit ports_closed_seen;
-    bit egress_closed_seen;
-    int ports_edge;
-    int egress_edge;
-    int transfers;
+    bit [PORTS-1:0] ready_last;
+    bit gapreq_last;
+    bit egress_last;
+    bit offered;
+    bit closed_seen;
+    int closed_edge;
+    int n;
+    longint restart;
 
     fall = $realtime;
+    west_at_fall = west_rises;
+    east_at_fall = east_rises;
+    egress_at_fall = egress_rises;
     ready_before = port_ready;
     gapreq_before = gapreq_valid;
     egress_before = egress_valid;
-    ports_closed_seen = 0;
-    egress_closed_seen = 0;
-    transfers = 0;
-    for (int n = 1; n <= 8 && !(ports_closed_seen && egress_closed_seen); n++) begin
+    offered = (port_valid & port_ready) != '0 || (gapreq_valid && gapreq_ready) || (egress_valid && egress_ready);
+    closed_seen = 0;
+    closed_edge = -1;
+
+    // clk_w edges until the first forwarded rising edge
+    n = 0;
+    forever begin
+      ready_last = port_ready;
+      gapreq_last = gapreq_valid;
+      egress_last = egress_valid;
       @(posedge clk_w);
-      edge_time = $realtime;
-      if (n == 1 && (edge_time == fall || w_edge == fall)) begin
+      n++;
+      if (n == 1 && ($realtime == fall || w_edge == fall)) begin
         error($sformatf("rst_n fell on a clk_w edge at %0.3f ns, which leaves the closing edges open by one", fall));
         closing_active = 1'b0;
         return;
       end
       #(period_ns / 4);
-      if (clk_i_out_west === 1'b1 && !ports_closed_seen) begin
-        for (int p = 0; p < PORTS; p++)
-          if (taken_at(p, edge_time))
-            transfers++;
-        if (request_at(edge_time))
-          transfers++;
-        if (n > 3) begin
-          ports_closed_seen = 1;
-          ports_edge = n;
-          if (port_ready !== '0)
-            error($sformatf("ready %b after the first clk_i edge after F1 (%0d clk_w edges after rst_n fell)", port_ready, n));
-          if (gapreq_valid !== 1'b0)
-            error($sformatf("gapreq_valid high after the first clk_i edge after F1 (%0d clk_w edges after rst_n fell)", n));
-        end else begin
-          if (ready_before[GAPFILL] && port_ready[GAPFILL] !== 1'b1)
-            error($sformatf("gapfill_ready fell at clk_w edge %0d after rst_n fell, before the first clk_i edge after F1", n));
-          for (int p = 0; p < GAPFILL; p++)
-            if (ready_before[p] && port_ready[p] !== 1'b1 && !taken_at(p, edge_time))
-              error($sformatf("feed%0d_ready fell at clk_w edge %0d after rst_n fell without a record taken", p, n));
-          if (gapreq_before && gapreq_valid !== 1'b1 && !request_at(edge_time))
-            error($sformatf("gapreq_valid withdrawn at clk_w edge %0d after rst_n fell, before the first clk_i edge after F1", n));
-          ready_before = port_ready;
-          gapreq_before = gapreq_valid;
-        end
-      end
-      if (clk_m_out === 1'b1 && !egress_closed_seen) begin
-        if (egress_at_edge(edge_time))
-          transfers++;
-        if (n > 3) begin
-          egress_closed_seen = 1;
-          egress_edge = n;
-          if (egress_valid !== 1'b0)
-            error($sformatf("egress_valid high after the first clk_m edge after F1 (%0d clk_w edges after rst_n fell)", n));
-        end else begin
-          if (egress_before && egress_valid !== 1'b1 && !egress_at_edge(edge_time))
-            error($sformatf("egress_valid withdrawn at clk_w edge %0d after rst_n fell, before the first clk_m edge after F1", n));
-          egress_before = egress_valid;
-        end
+      if (west_rises != west_at_fall || east_rises != east_at_fall || egress_rises != egress_at_fall)
+        break;
+      if (!closed_seen && (port_ready !== ready_before || gapreq_valid !== gapreq_before || egress_valid !== egress_before)) begin
+        closed_seen = 1;
+        closed_edge = n;
+        if (port_ready !== '0 || gapreq_valid !== 1'b0 || egress_valid !== 1'b0)
+          error($sformatf("ready %b gapreq_valid %b egress_valid %b at clk_w edge %0d after rst_n fell, not all low at once",
+                          port_ready, gapreq_valid, egress_valid, n));
+      end else if (closed_seen && (port_ready !== '0 || gapreq_valid !== 1'b0 || egress_valid !== 1'b0))
+        error($sformatf("ready %b gapreq_valid %b egress_valid %b at clk_w edge %0d after rst_n fell, after they fell",
+                        port_ready, gapreq_valid, egress_valid, n));
+      if (n > RESTART_LIMIT) begin
+        error($sformatf("no forwarded clock edge within %0d clk_w edges after rst_n fell at %0.3f ns", RESTART_LIMIT, fall));
+        closing_active = 1'b0;
+        return;
       end
     end
-    if (!ports_closed_seen || !egress_closed_seen)
-      error($sformatf("no clk_i or clk_m edge within eight clk_w edges after rst_n fell at %0.3f ns", fall));
-    else begin
-      if (transfers != 0)
-        closings_busy++;
-      $display("rst_n fell at %0.3f ns: ports closed at clk_w edge %0d, egress at %0d, %0d transfers from the fall on",
-               fall, ports_edge, egress_edge, transfers);
-    end
+
+    // the restart
+    restart_time = $realtime - period_ns / 4;
+    restart = w_edges - w_edges_at_rise;
+    if (rst_n !== 1'b1)
+      error($sformatf("forwarded clock edge at clk_w edge %0d after rst_n fell at %0.3f ns, with rst_n low", n, fall));
+    else if (restart < RESTART_EDGES - 1 || restart > RESTART_EDGES + 1)
+      error($sformatf("forwarded clocks restarted %0d clk_w edges after rst_n rose, expected %0d or one apart", restart,
+                      RESTART_EDGES));
+    if (west_rises - west_at_fall != 1 || east_rises - east_at_fall != 1 || egress_rises - egress_at_fall != 1)
+      error($sformatf("forwarded clocks restarted apart: %0d clk_i west, %0d clk_i east and %0d clk_m rising edges",
+                      west_rises - west_at_fall, east_rises - east_at_fall, egress_rises - egress_at_fall));
+    if (ready_last !== '0 || gapreq_last !== 1'b0 || egress_last !== 1'b0)
+      error($sformatf("ready %b gapreq_valid %b egress_valid %b before the first forwarded edge after rst_n",
+                      ready_last, gapreq_last, egress_last));
+
+    // handshakes stay refused until the ports can open
+    opening = restart_time + (PORTS_OPEN_EDGES + 0.5) * period_ns;
+    if (rst_n === 1'b1 && (closed_until == 1.0e18 || closed_until < opening))
+      closed_until = opening;
+
+    if (offered)
+      closings_busy++;
+    $display("rst_n fell at %0.3f ns: ready and valid low at clk_w edge %0d, clocks restarted %0d clk_w edges after rst_n rose, transfers offered at the fall %b",
+             fall, closed_edge, restart, offered);
     closing_active = 1'b0;
   endtask
+
 
   // ---------------------------------------------------------------------------
   // reset ends and shift mode
@@ -2900,9 +2975,9 @@ module itasca_seq_tb;
   // more than the egress takes, so egress_valid stays high, unit 3 has a request
   // waiting at a stalled gapreq port, and the gap-fill port takes a foreign record
   // in every beat. The fall lands at each clk_w position within a beat and at two
-  // points within a clk_w cycle, so that the first clk_i edge after F1 comes one to
-  // four clk_w edges after it. Every fall must meet transfers, and the ports must
-  // close at the edges that the interface gives.
+  // points within a clk_w cycle, so that the next clk_i edge would have come one to
+  // four clk_w edges after it. Every fall must find a transfer that both sides offer,
+  // and the closing check sees that none completes.
   task automatic test_closing_traffic();
     seq_t next [MAX_UNITS];
     int busy_before;
@@ -2938,9 +3013,9 @@ module itasca_seq_tb;
       wait_ports_idle();
       drain(3000);
     end
-    $display("closing with traffic: %0d of 8 rst_n falls met transfers in their closing beats", closings_busy - busy_before);
+    $display("closing with traffic: %0d of 8 rst_n falls met transfers that both sides offered", closings_busy - busy_before);
     if (closings_busy - busy_before != 8)
-      error($sformatf("%0d of 8 rst_n falls with traffic met transfers", closings_busy - busy_before));
+      error($sformatf("%0d of 8 rst_n falls with traffic met offered transfers", closings_busy - busy_before));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3589,6 +3664,12 @@ module itasca_seq_tb;
     west_rise = 0;
     east_rise = 0;
     egress_rise = 0;
+    west_rises = 0;
+    east_rises = 0;
+    egress_rises = 0;
+    west_between = 1'b0;
+    east_between = 1'b0;
+    egress_between = 1'b0;
     request_seen_valid = 1'b0;
     request_hold = 1'b0;
     egress_seen_valid = 1'b0;
