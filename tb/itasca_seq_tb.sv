@@ -151,6 +151,10 @@ module itasca_seq_tb;
     clk_w = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8;
+`ifdef POWER_UP_RANDOM
+    // stopped from power-up, first rising edge at 0.8 ns
+    #(0.8 - period_ns / 2.0);
+`endif
     forever #(period_ns / 2.0) clk_w = ~clk_w;
   end
 
@@ -169,9 +173,11 @@ module itasca_seq_tb;
   longint reset_epoch;
   realtime closed_from;
   realtime closed_until;
+  bit closing_active;
   bit [31:0] config_enable;
   int config_timeout;
   bit core_expected_running;
+  bit power_up_hold;
 
   function automatic void error(string text);
     errors++;
@@ -255,6 +261,10 @@ module itasca_seq_tb;
   endfunction
 
   function automatic void handshake(int port, offer_t item);
+    if (power_up_hold) begin
+      error($sformatf("power-up: port %0d took a record before the ports opened, rst_n %b", port, rst_n));
+      return;
+    end
     if (ports_closed())
       error($sformatf("port %0d: handshake for unit %0d seq %0d while the core is in reset", port, item.unit, item.seq));
     handshakes[port]++;
@@ -310,7 +320,7 @@ module itasca_seq_tb;
         offer_time[p] = port_edge;
         model.offered(p, port_offer[p].unit, port_offer[p].seq, port_offer[p].record, port_edge);
       end
-      port_valid[p] = port_busy[p];
+      port_valid[p] = port_busy[p] || power_up_hold;
       port_unit[p] = 4'(port_offer[p].unit);
       port_seq[p] = port_offer[p].seq;
       port_record[p] = port_offer[p].record;
@@ -382,10 +392,14 @@ module itasca_seq_tb;
     request_seen_valid = 1'b0;
 
     #(drive_ns);
-    gapreq_ready = checks_on && !gapreq_stall && ($urandom_range(99) < gapreq_duty);
+    gapreq_ready = power_up_hold || (checks_on && !gapreq_stall && ($urandom_range(99) < gapreq_duty));
   end
 
   function automatic void request_taken(int unit, seq_t first, int count);
+    if (power_up_hold) begin
+      error($sformatf("power-up: gap request taken before the ports opened, rst_n %b", rst_n));
+      return;
+    end
     if (ports_closed())
       error($sformatf("gap request (%0d, %0d, %0d) taken while the core is in reset", unit, first, count));
     begin
@@ -490,12 +504,16 @@ module itasca_seq_tb;
     egress_seen_valid = 1'b0;
 
     #(drive_ns);
-    egress_ready = checks_on && !egress_stall && ($urandom_range(99) < egress_duty);
+    egress_ready = power_up_hold || (checks_on && !egress_stall && ($urandom_range(99) < egress_duty));
     if (checks_on && !egress_ready)
       model.exact_picks = 0;
   end
 
   function automatic void egress_taken(int unit, seq_t seq, record_t record);
+    if (power_up_hold) begin
+      error($sformatf("power-up: egress record taken before the ports opened, rst_n %b", rst_n));
+      return;
+    end
     if (ports_closed())
       error($sformatf("egress transfer (unit %0d seq %0d) while the core is in reset", unit, seq));
     if (measuring)
@@ -1156,7 +1174,6 @@ module itasca_seq_tb;
   localparam int RESTART_LIMIT = 20000;
 
   int closings_busy;
-  bit closing_active;
   realtime w_edge;
   longint w_edges;
   longint w_edges_at_rise;
@@ -1270,6 +1287,92 @@ module itasca_seq_tb;
     closing_active = 1'b0;
   endtask
 
+
+`ifdef POWER_UP_RANDOM
+  // Power-up from a random state, drawn by the simulator over the whole design. The neighbours
+  // offer from power-up on: every feed and the gap-fill port hold a record with valid high, and
+  // gapreq_ready and egress_ready are high. No forwarded clock may rise while rst_n is low, the
+  // first rising edge after the release is the common restart of all three with every ready and
+  // valid low before it, and no transfer completes until the ports can open. The neighbours
+  // withdraw four clk_w edges before that, and the run then goes on as usual.
+  localparam int POWER_UP_WITHDRAW_EDGES = PORTS_OPEN_EDGES - 4;
+
+  task automatic power_up_offers();
+    power_up_hold = 1'b1;
+    port_valid = '1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_unit[p] = 4'(p);
+      port_seq[p] = 32'd1000 + p;
+      port_record[p] = make_record(p, 32'd1000 + p, 48'h0000_0100_0000);
+    end
+    gapreq_ready = 1'b1;
+    egress_ready = 1'b1;
+  endtask
+
+  // The catch and hresetn synchronizers clear asynchronously, so with rst_n and hresetn low from
+  // power-up they hold 0 whatever they powered up with. Their flops act on the falling edge alone,
+  // and the draw comes with no edge, so the bench applies that level once the state is drawn.
+  initial begin
+    #(0.001);
+    dut.u_reset_ctrl.u_root_catch.first = 1'b0;
+    dut.u_reset_ctrl.u_root_catch.second = 1'b0;
+    dut.u_reset_ctrl.u_rst_catch.first = 1'b0;
+    dut.u_reset_ctrl.u_rst_catch.second = 1'b0;
+    dut.u_regs.u_hreset_sync.first = 1'b0;
+    dut.u_regs.u_hreset_sync.second = 1'b0;
+    $display("power-up state: stage %h fill %0d, domain stage %h fill %0d, release delay %h, divider count %0d, rst_w %b rst_m %b rst_i %b, ready %b gapreq_valid %b egress_valid %b",
+             dut.u_reset_ctrl.stage, dut.u_reset_ctrl.fill_count, dut.u_reset_ctrl.domain_stage,
+             dut.u_reset_ctrl.domain_fill_count, dut.u_reset_ctrl.release_delay, dut.u_clock_root.divider_count,
+             dut.u_reset_ctrl.rst_w, dut.u_reset_ctrl.rst_m, dut.u_reset_ctrl.rst_i, port_ready, gapreq_valid,
+             egress_valid);
+  end
+
+  initial begin
+    longint restart;
+    bit [PORTS-1:0] ready_last;
+    bit gapreq_last;
+    bit egress_last;
+
+    // clocks stand while rst_n is low
+    @(posedge rst_n);
+    if (west_rises != 0 || east_rises != 0 || egress_rises != 0)
+      error($sformatf("power-up: forwarded clock edges with rst_n low: %0d clk_i west, %0d clk_i east, %0d clk_m",
+                      west_rises, east_rises, egress_rises));
+
+    // the restart
+    forever begin
+      ready_last = port_ready;
+      gapreq_last = gapreq_valid;
+      egress_last = egress_valid;
+      @(posedge clk_w);
+      #(period_ns / 4);
+      if (west_rises != 0 || east_rises != 0 || egress_rises != 0)
+        break;
+    end
+    restart = w_edges - w_edges_at_rise;
+    if (rst_n !== 1'b1 || restart < RESTART_EDGES - 1 || restart > RESTART_EDGES + 1)
+      error($sformatf("power-up: forwarded clocks started %0d clk_w edges after rst_n rose, rst_n %b, expected %0d or one apart",
+                      restart, rst_n, RESTART_EDGES));
+    if (west_rises != 1 || east_rises != 1 || egress_rises != 1)
+      error($sformatf("power-up: forwarded clocks started apart: %0d clk_i west, %0d clk_i east, %0d clk_m rising edges",
+                      west_rises, east_rises, egress_rises));
+    if (ready_last !== '0 || gapreq_last !== 1'b0 || egress_last !== 1'b0)
+      error($sformatf("power-up: ready %b gapreq_valid %b egress_valid %b before the first forwarded edge",
+                      ready_last, gapreq_last, egress_last));
+    closed_until = $realtime - period_ns / 4 + (PORTS_OPEN_EDGES + 0.5) * period_ns;
+    $display("power-up: forwarded clocks started %0d clk_w edges after rst_n rose", restart);
+
+    // the neighbours withdraw before the ports can open
+    repeat (POWER_UP_WITHDRAW_EDGES)
+      @(posedge clk_w);
+    #(drive_ns);
+    power_up_hold = 1'b0;
+    port_valid = port_busy;
+    gapreq_ready = 1'b0;
+    egress_ready = 1'b0;
+    $display("power-up: neighbours withdrew %0d clk_w edges after the restart", POWER_UP_WITHDRAW_EDGES);
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // reset ends and shift mode
@@ -3650,6 +3753,7 @@ module itasca_seq_tb;
     config_enable = enable_all;
     config_timeout = TIMEOUT_RESET;
     core_expected_running = 0;
+    power_up_hold = 1'b0;
     port_cycle = 0;
     m_cycle = 0;
     port_edge = 0;
@@ -3706,6 +3810,9 @@ module itasca_seq_tb;
     port_cycle_ns = 4.0 * period_ns;
     drive_ns = period_ns / 4.0;
 
+`ifdef POWER_UP_RANDOM
+    power_up_offers();
+`endif
     power_on();
 
     case (test_name)
