@@ -35,12 +35,12 @@ ci-function:
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/ci_early
 
-# CI steps. The function checks, the protocol models, the power-up case and the reset offsets run
+# CI steps. The function checks, the protocol models, the power-up cases and the reset offsets run
 # beside synthesis and placement, and the checks of the placed database run side by side once it
 # exists. Every step runs, each log is printed as its step ends, and the summary line counts them;
 # any failure fails the target.
 CI_DIR := $(BUILD)/ci
-CI_BESIDE := ci-function ci-place model power-up reset-offset
+CI_BESIDE := ci-function ci-place model power-up power-up-random reset-offset
 CI_AFTER_PLACE := ci-equiv ci-early check-floorplan check-utilization check-slvt
 CI_STEPS := $(CI_BESIDE) $(CI_AFTER_PLACE)
 
@@ -76,7 +76,7 @@ mutant-17-proof:
 # Each check of the project's own is seen to fail on a broken input. These cases run here, outside
 # CI, and their last run is recorded in the runs.
 OWN_CHECK_TESTS := test-checks test-audit test-clock-report test-scan-shift test-check-views model-faults \
-	test-power-up test-reset-offset test-clock-gate-liberty test-spares test-signoff-items test-scan-enable-arrival
+	test-power-up test-power-up-random test-reset-offset test-clock-gate-liberty test-spares test-signoff-items test-scan-enable-arrival
 test-own-checks:
 	@passed=0; failed=0; failures=""; \
 	for test in $(OWN_CHECK_TESTS); do \
