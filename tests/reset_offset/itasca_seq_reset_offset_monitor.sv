@@ -2,7 +2,9 @@
 
 module itasca_seq_reset_offset_monitor (
   input logic clk_root,
+  input logic clk_m,
   input logic clk_i,
+  input logic rst_n,
   input logic scan_mode,
   input logic divider_run,
   input logic rst_w,
@@ -14,10 +16,11 @@ module itasca_seq_reset_offset_monitor (
   timeunit 1ns;
   timeprecision 1ps;
 
-  int stop_expected;
+  int assert_expected;
   int release_expected;
   int edge_count;
-  int assert_edge;
+  int fall_edge;
+  int closed_edge;
   int restart_edge;
   int release_edge;
   int stops_seen;
@@ -30,12 +33,13 @@ module itasca_seq_reset_offset_monitor (
   logic ports_enable_before;
 
   initial begin
-    if (!$value$plusargs("stop_cycles=%d", stop_expected))
-      stop_expected = -1;
+    if (!$value$plusargs("assert_cycles=%d", assert_expected))
+      assert_expected = -1;
     if (!$value$plusargs("release_cycles=%d", release_expected))
       release_expected = -1;
     edge_count = 0;
-    assert_edge = -1;
+    fall_edge = -1;
+    closed_edge = -1;
     restart_edge = -1;
     release_edge = -1;
     stops_seen = 0;
@@ -48,38 +52,65 @@ module itasca_seq_reset_offset_monitor (
     $display("reset offset FAIL at clk_w edge %0d: %s", edge_count, text);
   endfunction
 
+  // rst_n stops the divider between two edges, so the first edge after a fall must find the gates
+  // closed. The fall is counted from the edges before it. Power-up, with rst_n low from the start,
+  // is no fall.
+  bit rst_n_was_high;
+
+  always @(posedge rst_n)
+    rst_n_was_high = 1'b1;
+
+  always @(negedge rst_n)
+    if (scan_mode === 1'b0 && rst_n_was_high && fall_edge < 0) begin
+      fall_edge = edge_count;
+      closed_edge = -1;
+    end
+
   // Sampled just after each root edge, once the registers have taken it. The gates act one edge
-  // after divider_run changes, as the specification counts them. A sequence that meets shift mode
+  // after divider_run rises, as the specification counts them. A sequence that meets shift mode
   // is dropped.
   always @(posedge clk_root) begin
     #0.001;
     edge_count++;
     if (scan_mode !== 1'b0) begin
-      assert_edge = -1;
+      fall_edge = -1;
+      closed_edge = -1;
       restart_edge = -1;
       release_edge = -1;
     end else begin
 
-      // domain resets assert
-      if (rst_w === 1'b1 && rst_w_before === 1'b0)
-        assert_edge = edge_count;
-
-      // clock gates close
-      if (divider_run === 1'b0 && divider_run_before === 1'b1 && assert_edge >= 0) begin
+      // clock gates closed at the first edge after the fall
+      if (fall_edge >= 0 && closed_edge < 0) begin
         stops_seen++;
-        $display("reset offset: gates closed %0d clk_w cycles after the domain resets asserted", edge_count + 1 - assert_edge);
-        if (edge_count + 1 - assert_edge != stop_expected)
-          fail($sformatf("gates closed %0d cycles after the domain resets asserted, expected %0d",
-                         edge_count + 1 - assert_edge, stop_expected));
-        assert_edge = -1;
+        closed_edge = edge_count;
+        if (divider_run !== 1'b0 || clk_i !== 1'b0 || clk_m !== 1'b0)
+          fail($sformatf("gates open at the first clk_w edge after rst_n fell: divider_run %b, clk_i %b, clk_m %b",
+                         divider_run, clk_i, clk_m));
+        else
+          $display("reset offset: gates closed before the first clk_w edge after rst_n fell");
+      end
+
+      // domain resets assert with the gates closed
+      if (closed_edge >= 0 && fall_edge >= 0) begin
+        if (divider_run !== 1'b0) begin
+          fail("gates opened again before the domain resets asserted");
+          fall_edge = -1;
+        end else if (rst_w === 1'b1 && rst_w_before === 1'b0) begin
+          $display("reset offset: domain resets asserted %0d clk_w cycles after rst_n fell", edge_count - fall_edge);
+          if (edge_count - fall_edge != assert_expected)
+            fail($sformatf("domain resets asserted %0d cycles after rst_n fell, expected %0d", edge_count - fall_edge,
+                           assert_expected));
+          fall_edge = -1;
+        end
       end
 
       // clock gates open
       if (divider_run === 1'b1 && divider_run_before === 1'b0)
         restart_edge = edge_count + 1;
 
-      // domain resets release on one clk_i edge
-      if ((rst_w_before === 1'b1 || rst_m_before === 1'b1 || rst_i_before === 1'b1)
+      // Domain resets release on one clk_i edge. rst_m and rst_i assert only at the first pulse
+      // after the restart, because their clocks stand until then.
+      if (rst_w_before === 1'b1 && rst_m_before === 1'b1 && rst_i_before === 1'b1
           && (rst_w === 1'b0 || rst_m === 1'b0 || rst_i === 1'b0) && restart_edge >= 0) begin
         releases_seen++;
         $display("reset offset: domain resets released %0d clk_w cycles after the gates opened", edge_count - restart_edge);
@@ -118,7 +149,9 @@ endmodule
 
 bind itasca_seq_reset_ctrl itasca_seq_reset_offset_monitor u_reset_offset_monitor (
   .clk_root     (clk_root),
+  .clk_m        (clk_m),
   .clk_i        (clk_i),
+  .rst_n        (rst_n),
   .scan_mode    (scan_mode),
   .divider_run  (divider_run),
   .rst_w        (rst_w),
