@@ -4,10 +4,10 @@
 set -u
 
 work=build/reset_offset
-cases="together:none:20:24 root_late:root_late.patch:21:24 root_early:root_early.patch:19:28"
+cases="together:none:16:24 root_late:root_late.patch:16:24 root_early:root_early.patch:16:28"
 if [ "${1:-}" = "--misaligned" ]; then
   work=build/reset_offset_misaligned
-  cases="misaligned:release_misaligned.patch:20:24"
+  cases="misaligned:release_misaligned.patch:16:24"
 fi
 tests="core_reset both_resets"
 rm -rf "$work"
@@ -29,7 +29,7 @@ CELLS
 
 failed=0
 for entry in $cases; do
-  IFS=: read -r name patch stop_cycles release_cycles <<< "$entry"
+  IFS=: read -r name patch assert_cycles release_cycles <<< "$entry"
   copy="$work/$name"
   mkdir -p "$copy"
   cp -r rtl "$copy/rtl"
@@ -56,7 +56,7 @@ for entry in $cases; do
   for test in $tests; do
     log="$copy/$test.log"
     timeout 600 poppy sim -f "$copy/files.f" --top itasca_seq_tb --seed 1 --timescale 1ns/1ps \
-      +test=$test +period_ns=0.8 +stop_cycles=$stop_cycles +release_cycles=$release_cycles > "$log" 2>&1
+      +test=$test +period_ns=0.8 +assert_cycles=$assert_cycles +release_cycles=$release_cycles > "$log" 2>&1
     status=$?
     bench=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
     summary=$(grep -E "^reset offset: [0-9]+ gate closings and [0-9]+ releases judged, [0-9]+ failures$" "$log" | tail -1)
@@ -67,7 +67,7 @@ for entry in $cases; do
       echo "$name $test: FAILED, simulator exit $status, '${bench:-no result}', '${summary:-no monitor summary}' ($log)"
       failed=1
     else
-      echo "$name $test: passed, $closings gate closings in $stop_cycles cycles, $releases releases in $release_cycles cycles ($log)"
+      echo "$name $test: passed, $closings gate closings at the fall, domain resets asserted $assert_cycles cycles after it, $releases releases in $release_cycles cycles ($log)"
     fi
   done
 done
