@@ -114,8 +114,8 @@ patch = "tests/faults/reset_pulse_missed.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/ports_close_with_domains.patch"
-fails = "bench:run/test=core_reset"
+patch = "tests/faults/ports_not_gated.patch"
+fails = "bench:run/test=both_resets"
 
 [[fault]]
 patch = "tests/faults/gap_port_ready_gap.patch"
