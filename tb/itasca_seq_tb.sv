@@ -1309,13 +1309,16 @@ module itasca_seq_tb;
     egress_ready = 1'b1;
   endtask
 
-  // The catch and hresetn synchronizers clear asynchronously, so with rst_n and hresetn low from
-  // power-up they hold 0 whatever they powered up with. Their flops act on the falling edge alone,
-  // and the draw comes with no edge, so the bench applies that level once the state is drawn.
+  // The catch registers, the root's run permit and the hresetn synchronizer clear asynchronously,
+  // so with rst_n and hresetn low from power-up they hold 0 whatever they powered up with. Their
+  // flops act on the falling edge alone, and the draw comes with no edge, so the bench applies
+  // that level once the state is drawn.
   initial begin
     #(0.001);
     dut.u_reset_ctrl.u_root_catch.first = 1'b0;
     dut.u_reset_ctrl.u_root_catch.second = 1'b0;
+    dut.u_reset_ctrl.permit_first = 1'b0;
+    dut.u_reset_ctrl.run_permit = 1'b0;
     dut.u_reset_ctrl.u_rst_catch.first = 1'b0;
     dut.u_reset_ctrl.u_rst_catch.second = 1'b0;
     dut.u_regs.u_hreset_sync.first = 1'b0;
