@@ -114,17 +114,18 @@ test-hreset-split:
 # and the neighbours offering from power-up: no forwarded clock edge while rst_n is low, no transfer
 # before the ports open, then the usual run. The draw reaches inside the design, so the sign-off
 # bench runs without it.
-RELEASE_1_2 := 37a4868
-RELEASE_1_2_RTL := build/release_1_2/rtl
+POWER_UP_BAD_RTL := build/power_up_random_bad/rtl
 .PHONY: power-up-random test-power-up-random
 power-up-random:
 	bash tools/power_up_random_check.sh
 
-# The RTL of release 1.2 runs its forwarded clocks at power-up, and the check must say so and fail.
+# With the divider run by the stop tap alone, as in release 1.2, the forwarded clocks run at
+# power-up, and the check must say so and fail.
 test-power-up-random:
-	@rm -rf $(RELEASE_1_2_RTL); mkdir -p $(RELEASE_1_2_RTL)
-	@for file in $$(git ls-tree --name-only $(RELEASE_1_2) rtl/); do git show $(RELEASE_1_2):$$file > build/release_1_2/$$file || exit 1; done
-	@bash tools/power_up_random_check.sh $(RELEASE_1_2_RTL) > build/power_up_random_release.log 2>&1; test $$? -ne 0
-	@grep -q "^power-up random check FAILED on $(RELEASE_1_2_RTL)$$" build/power_up_random_release.log
-	@grep -q "power-up: forwarded clock edges with rst_n low" build/power_up_random_release.log
-	@echo "power-up random check rejects the RTL of release 1.2, whose forwarded clocks run with rst_n low at power-up"
+	@rm -rf $(dir $(POWER_UP_BAD_RTL)); mkdir -p $(POWER_UP_BAD_RTL)
+	@cp rtl/*.sv $(POWER_UP_BAD_RTL)/
+	@patch -s -d $(dir $(POWER_UP_BAD_RTL)) -p1 < tests/power_up/divider_without_permit.patch
+	@bash tools/power_up_random_check.sh $(POWER_UP_BAD_RTL) > build/power_up_random_bad.log 2>&1; test $$? -ne 0
+	@grep -q "^power-up random check FAILED on $(POWER_UP_BAD_RTL)$$" build/power_up_random_bad.log
+	@grep -q "power-up: forwarded clock edges with rst_n low" build/power_up_random_bad.log
+	@echo "power-up random check rejects a divider that the stop tap alone runs"
