@@ -535,6 +535,31 @@ module itasca_seq_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // port gate
+  // The constraints give the paths from ports_open to the ready and valid outputs a setup check a
+  // port clock cycle late. That holds only if ports_open changes while the divided clocks have
+  // been stopped for two clk_w edges, or while every register behind the AND is low.
+
+  bit port_gate_last;
+  bit [1:0] divider_stopped;
+  int port_gate_changes;
+
+  always @(posedge clk_w) begin
+    #0.001;
+    if (dut.u_reset_ctrl.ports_open !== port_gate_last && !$isunknown(dut.u_reset_ctrl.ports_open)
+        && !$isunknown(port_gate_last)) begin
+      port_gate_changes++;
+      if (divider_stopped != 2'b11
+          && {dut.feed_ready, dut.gapfill_ready_q, dut.gapreq_valid_q, dut.egress_valid_q} !== '0)
+        error($sformatf("ports_open changed to %b with the divided clocks running and ready or valid registers %b high",
+                        dut.u_reset_ctrl.ports_open,
+                        {dut.feed_ready, dut.gapfill_ready_q, dut.gapreq_valid_q, dut.egress_valid_q}));
+    end
+    port_gate_last = dut.u_reset_ctrl.ports_open;
+    divider_stopped = {divider_stopped[0], dut.divider_run === 1'b0};
+  end
+
+  // ---------------------------------------------------------------------------
   // handshake outputs change only at their own clock edges
 
   realtime west_change;
@@ -4050,6 +4075,7 @@ module itasca_seq_tb;
 
   task automatic finish_run();
     errors += model.errors;
+    $display("port gate: %0d changes of ports_open judged", port_gate_changes);
     $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge, %0d edges with a required pick (%0d with every unit settled)",
              test_name, egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks,
              model.required_pick_checks, model.settled_pick_checks);
