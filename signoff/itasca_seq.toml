@@ -66,7 +66,7 @@ reason = "hresetn asserts the hclk reset asynchronously and releases it through 
 scheme = "qualified"
 from = ["u_regs.u_ahb_slave.command_write", "u_regs.u_ahb_slave.command_done", "u_regs.u_ahb_slave.command_data", "u_regs.u_ahb_slave.command_address"]
 to = ["u_regs.u_config.held_write", "u_regs.u_config.held_done", "u_regs.u_config.held_data", "u_regs.u_config.held_address"]
-reason = "the command is held stable from before the request rises until the acknowledge returns, and the core copies it only on the synchronized request"
+reason = "the command registers load only at the hclk edge that starts a handshake step, on conditions that change only at edges, so a request raised at that edge carries the whole command loaded with it; they hold it until the acknowledge returns, and the core copies it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
