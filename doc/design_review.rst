@@ -1271,3 +1271,231 @@ A formal proof on the surviving mutant 17 corrected the reason given for it
        the outputs stay equal. Unbounded proofs per data bit show the mutant
        equivalent, with two assumptions taken from reading the RTL
      - ``make mutant-17-proof`` (record mutant-17-proof)
+
+
+Review of release 1.2 at the ports
+==================================
+
+Release 1.2 was simulated from its ports against the interface and the
+specification, and its RTL was read against the crossing argument of the
+specification's section "Resets". Three faults came out of that reading. Each
+is mended at its cause in release 1.3, and each has a test that fails on the
+release 1.2 form of the RTL and passes on the mended one.
+
+.. list-table:: Findings on release 1.2 at the ports
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R84
+     - At power-up every flop holds an arbitrary value, ``clk_w`` starts with
+       ``rst_n`` low, and the neighbours hold valid and ready high. The root
+       thermometer and its fill count have no reset, and the stop tap alone
+       ran the divider, so the forwarded clocks pulsed 9 to 13 times in the
+       first 32 ``clk_w`` cycles while the port registers and
+       ``ports_enable`` held power-up values, and transfers completed with
+       the block in reset. Held
+     - serious
+     - A run permit of two flops, which ``rst_n`` clears asynchronously and
+       only the start of a drain sets, now runs the divider with the stop
+       tap. The clocks stop at once at every fall of ``rst_n``. Ready and
+       valid leave through an AND with the new ``ports_open`` register, which
+       falls while the clocks are stopped, so they are low before the first
+       forwarded edge after the restart. A power-up state can equal a
+       running state with the catch registers cleared, so the stop at an
+       ordinary fall has to be immediate too, and ready and valid then fall
+       between forwarded edges (specification, section "Resets")
+     - ``make power-up-random``: eight power-up states drawn over the whole
+       design, no forwarded edge with ``rst_n`` low and no transfer before
+       the ports open. ``make test-power-up-random`` runs it with the stop
+       tap alone in ``divider_run`` and sees ``forwarded clock edges with
+       rst_n low``
+   * - R85
+     - ``STATUS`` read back to back while ``rst_n`` falls returns 5,
+       ``CORE_RUNNING`` with ``CORE_RESET``, because the control state
+       leaves RUNNING one ``hclk`` edge after the synchronized core reset
+       rises. Held
+     - minor
+     - ``CORE_RUNNING`` is masked with the synchronized core reset. The same
+       lag shows nowhere else in ``STATUS``, since no read returns
+       ``READBACK_BUSY``
+     - ``+test=status_fall``: 25 phases of ``hclk`` against the fall. On the
+       release 1.2 RTL every round reads 5 (``CORE_RUNNING and CORE_RESET
+       set together``)
+   * - R86
+     - The request takes the synchronized ``hclk`` reset as a clear, and the
+       command registers took it as a load condition. The reset asserts at
+       any point of a cycle, so a start edge that it splits between the two
+       cones raises the request with a stale or mixed command, and the core
+       can take bus noise as ``GAP_TIMEOUT`` or disable a unit that nobody
+       wrote. The crossing's written reason was untrue of that edge. Held
+     - serious
+     - The command registers load on the start conditions alone, which
+       change only at edges. No other group of ``hclk`` registers reaches
+       the core within the one edge that a split can last. The crossing's
+       reason now says that the command loads at the edge that raises the
+       request
+     - ``make hreset-split``: ``+test=bus_reset_start`` on a copy whose
+       request sees the fall an edge late. ``make test-hreset-split`` puts
+       the release 1.2 load condition back and sees ``the core took a
+       configuration value that was never written``
+
+
+Review of the reset controller change
+=====================================
+
+The fix of R84 changes the architecture of the reset controller, so the
+change was reviewed as the clock root change was (R58 to R77). The review read
+the first form of the change, in which the catch register itself entered
+``divider_run``, against the statement of work and the specification, and
+simulated the cases it found. It confirmed three claims of the change's
+argument: a power-up state can equal a running state with the catch registers
+cleared, so no divided edge may follow the clear at an ordinary fall, and
+ready must then fall between forwarded edges. It also confirmed that in that
+form no forwarded edge came with ``rst_n`` low in four drawn power-up states,
+that ``ports_open`` fell 2.8 to 3.6 ns after an ordinary fall and rose with
+every register behind it low, and that the ``STATUS`` mask and the command
+load condition of R85 and R86 were sound. The findings and what became of
+them are below. The testbench checks that the change made untrue, and the
+planted fault that it made harmless, follow at the end.
+
+.. list-table:: Findings on the reset controller change
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R87
+     - A short ``rst_n`` pulse, from the specified 200 ps to about 2.6 ns,
+       released the catch register two edges after ``rst_n`` rose, before
+       the thermometer had filled to its stop tap, so the clocks ran again
+       about 30 cycles, stopped at the tap and restarted at the drain, and
+       ``ports_open`` fell while they ran (22 of 35 widths and phases).
+       Held
+     - serious
+     - The run permit replaces the catch register in ``divider_run``. Only
+       the first cycle of a drain from a full thermometer sets it, so the
+       clocks stay stopped from any fall until the sequence has run
+     - ``+test=core_reset`` (0.32 ns pulse between two edges). ``make
+       reset-offset``, whose root-late copy showed a restart five cycles
+       after the rise until the permit waited for the full thermometer
+   * - R88
+     - The multicycle from ``ports_open`` to the outputs rested on the
+       clocks staying stopped for 40 cycles, which R87 made untrue. The
+       constraint was not yet committed with the RTL, nothing in the
+       testbench checked its condition, and the specification said that no
+       path is multicycle. Held
+     - serious
+     - With the permit the clocks stay stopped for the whole sequence. The
+       testbench checks at every change of ``ports_open`` that the clocks
+       have been stopped for two edges or that every register behind the
+       AND is low, and the specification names the exception
+     - The bench's port gate check, which fails on both falls of
+       ``+test=core_reset`` with the stop tap alone in ``divider_run``
+   * - R89
+     - ``rst_n`` reaches the clock gates' enables without a synchronizer. A
+       fall within a gate latch's setup and hold window before a ``clk_w``
+       edge with a divided pulse due can shorten that pulse, on the trees
+       and at the forwarded clock pins. The timing checks cannot see it.
+       Held as a hazard
+     - serious
+     - None possible, since the stop must be immediate (R84). The catch
+       registers, the permit and the root gates stand together at the clock
+       root. The specification states the hazard and the open items list
+       it, with the window's width not characterized
+     - Not simulated, because the cell model has no setup window
+   * - R90
+     - A runt that clears only the domain catch register leaves the clocks
+       running, and ``ports_open`` then falls between two forwarded edges,
+       0.8 ns before the next one at every phase tried. In release 1.2 ready
+       and valid fell at port edges in that case. Held
+     - minor
+     - Below the specified 200 ps, which is already a known weakness (R69).
+       Listed with it in the specification and the open items
+     - Not covered
+   * - R91
+     - A runt that clears only the root catch register stopped the clocks
+       twice in the first form, with two phase jumps of the count. Held
+     - minor
+     - With the permit the clocks stop once, for the root's whole sequence
+       of about 45 cycles, and restart at a new phase. Still a known
+       weakness below 200 ps
+     - Not covered
+   * - R92
+     - The root catch flops are not held in shift, so a shift that starts
+       within about 33 cycles of a fall let the clocks run after shift
+       until the stop tap. Held
+     - minor
+     - The permit is set only by a drain, and the thermometer and its fill
+       count hold in shift, so the clocks stay stopped after such a shift
+       until a whole sequence has run. ``rst_n`` is required after shift in
+       any case
+     - Reasoning on the RTL, not simulated
+   * - R93
+     - ``rst_m`` and ``rst_i`` are registers on the stopped clocks, so they
+       assert only at the first edge after the restart. At that edge the
+       ``clk_m`` and ``clk_i`` logic steps once from its stopped state: a
+       feed port can take a record that its pin showed not ready, and the
+       configuration side can raise its acknowledge for a cycle. Held
+     - minor
+     - Every such step is cleared by the domain resets 24 cycles or more
+       before they release, and ``ports_open`` hides it from the ports. The
+       ``hclk`` side sees the core in reset throughout and ignores the
+       acknowledge. Stated in the specification
+     - ``+test=core_reset`` and ``+test=both_resets`` (no transfer, no
+       wrong record)
+   * - R94
+     - The testbench's neighbour models sampled ``egress_valid`` at the
+       falling edge of ``clk_m_out``, so after a stop they booked a transfer
+       at the restart edge from a stale sample. A testbench fault. Held
+     - minor
+     - The models take the value just before each rising edge, also when it
+       changed while the clock stood low
+     - Every bench run
+   * - R95
+     - With ``clk_w`` starting fewer than about 35 edges before ``rst_n``
+       rises, the stop tap could still hold its power-up value and the
+       clocks run with the domains never reset. Held
+     - minor
+     - The permit waits for a drain from a full thermometer with the catch
+       released, so the clocks stay stopped. ``CORE_RESET`` and
+       ``ports_open`` still hold power-up values until the sequence after
+       the release has run, which the specification states with the rule of
+       38 cycles
+     - Reasoning on the RTL, not simulated
+   * - R96
+     - Two testbench checks described the release 1.2 sequence and fail on
+       any design that meets R84: the closing check expected the clocks to
+       run eight edges after the fall and the ports to close at a port
+       clock edge, and the handshake checks allowed ready and valid to
+       change only at an edge of their clock. Held
+     - none
+     - Replaced by the strictest checks the mended design allows: no
+       forwarded rising edge from the fall until the common restart 45
+       ``clk_w`` edges after ``rst_n`` rises (one either way for the offset
+       copies), ready and valid falling once together with the clocks
+       stopped and all low before the first edge after the restart, and a
+       change away from an edge only while its clock is stopped and at
+       least a ``clk_w`` period from the edges on either side. Handshakes
+       are refused from the fall itself instead of three ``clk_i`` cycles
+       after it. The checks of a change after an edge stay as they were
+     - ``+test=core_reset`` and ``+test=both_resets`` fail on the release
+       1.2 RTL (113 and 31 errors), pass on release 1.3. Two branches of the
+       edge check, a change within a ``clk_w`` period of an edge and ready
+       and valid not all low at once, have not been seen to fail
+   * - R97
+     - The planted fault that closes the ports on the domain tap no longer
+       fails any test, because the ports now close while the clocks are
+       stopped, and it no longer undoes a fix. Held
+     - none
+     - Replaced among the planted faults by one that takes ``ports_open`` out
+       of the ready and valid outputs, which ``+test=both_resets`` fails.
+       The old patch stays in the tree, since R17 names it
+     - The sign-off command's fault check

@@ -302,7 +302,9 @@ Handshake ports
 ``feedP``, ``gapfill``, ``gapreq`` and ``egress`` are valid/ready ports. A
 transfer happens at a rising edge of the port's clock at which valid and ready
 are both high. The block drives its valid and ready outputs from registers,
-and apart from the forwarded clocks no output of the block depends
+each through an AND with the reset controller's ``ports_open`` register, which
+changes only while the forwarded clocks are stopped or the register behind it
+is low. Apart from the forwarded clocks no output of the block depends
 combinationally on an input.
 
 The block holds an offered output (``gapreq_valid`` or ``egress_valid`` high)
@@ -623,25 +625,26 @@ pin falls.
      - During ``rst_n``
      - After ``rst_n``, until configured
      - During and after ``hresetn``
+   * - ``clk_i_out_west``, ``clk_i_out_east``, ``clk_m_out``
+     - Stop when ``rst_n`` falls, before F1. A pulse already high ends
+       normally, and no rising edge follows
+     - Run again from the fifth ``clk_w`` edge of the root sequencer's
+       drain, which starts 36 cycles after its synchronized level rises (the
+       45th ``clk_w`` rising edge after ``rst_n`` rises)
+     - Unchanged
    * - ``feedP_ready``, ``gapfill_ready``
-     - Fall at the first ``clk_i`` edge after F1, by F5, then low
+     - Fall at F2 with the forwarded clocks stopped, then low
      - Low, rise at the ``clk_i`` edge after ``CONFIG_DONE`` reaches the core
      - Unchanged, traffic goes on
    * - ``gapreq_valid``
-     - Falls at the first ``clk_i`` edge after F1, then low, an offered
+     - Falls at F2 with the forwarded clocks stopped, then low, an offered
        request is withdrawn
      - Low until a new request exists
      - Unchanged
    * - ``egress_valid``
-     - Falls at the first ``clk_m`` edge after F1, by F3, then low, an
-       offered record is withdrawn
+     - Falls at F2 with the forwarded clocks stopped, then low, an offered
+       record is withdrawn
      - Low until a record is picked
-     - Unchanged
-   * - ``clk_i_out_west``, ``clk_i_out_east``, ``clk_m_out``
-     - Run until F33, or F32 or F34 when the root sequencer synchronizes
-       ``rst_n`` a cycle apart, then low
-     - Run again from the fifth ``clk_w`` edge of the root sequencer's
-       drain, which starts 36 cycles after its synchronized level rises
      - Unchanged
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - As in the column "Core in reset" of the access table
@@ -649,10 +652,12 @@ pin falls.
      - ``hreadyout`` 1 and ``hresp`` 0 during ``hresetn``, then accesses wait
        until the read-back ends
 
-A transfer can still happen at the edge at which a ready or valid register
-falls, because the handshake uses the value before the edge. After that edge
-no feed or gap-fill record is taken, and no gap request or egress record
-leaves, until the core runs again. Records, requests, held records and
+A transfer can still happen at the last forwarded edge before ``rst_n``
+falls. The forwarded clocks then stay stopped until ready and valid are low,
+so no feed or gap-fill record is taken, and no gap request or egress record
+leaves, until the core runs again. Ready and valid fall between forwarded
+edges, at least 40 ``clk_w`` cycles before the next one, so a neighbour never
+sees them change near an edge. Records, requests, held records and
 buffered egress records inside the block are lost with ``rst_n``. The TCP
 engine and the book builder must accept a valid that falls without a transfer
 during the block's reset. Gap-fill records that answer requests sent before
@@ -660,11 +665,11 @@ the reset are dropped as late while their unit is unsynchronized, because only
 a multicast record synchronizes a unit, and afterwards they are classified
 against the new ``E`` like any gap-fill record.
 
-At power-up the divided clocks are stopped for the whole of ``rst_n``, so the
-ready and valid outputs on them keep whatever value they powered up with until
-the clocks restart at release. Their forwarded clocks do not toggle meanwhile,
-so no transfer can complete, and the outputs are known about 20 ns before the
-domain resets release.
+At power-up ``rst_n`` clears the root's run permit before ``clk_w`` runs, so
+the forwarded clocks do not toggle until they restart after ``rst_n`` rises,
+whatever the registers powered up with, and no transfer can complete. The
+ready and valid outputs hold power-up values until ``clk_w`` has run four
+cycles with ``rst_n`` low, and are low from then until the ports open.
 
 After ``hresetn`` alone the core never notices. The shadow registers take
 their reset values, and after the quiet period the register file reads

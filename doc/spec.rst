@@ -794,8 +794,10 @@ as the hardware does. No design register uses a falling edge.
 
 Paths among the three related clocks are timed as single-cycle paths at the
 nearest edge pair, which gives 800 ps to any path with a ``clk_w`` end and
-1.6 ns to paths between ``clk_m`` and ``clk_i``. None of them is false, and
-none is multicycle.
+1.6 ns to paths between ``clk_m`` and ``clk_i``. None of them is false. The
+one multicycle path is the setup check from the reset controller's
+``ports_open`` register to the seven ready and valid outputs that it gates,
+for the reason given in section "Resets".
 
 The ``hclk`` crossings use a four-phase request and acknowledge handshake with
 two-flop synchronizers on each side. The data travel in registers that change
@@ -810,7 +812,8 @@ Resets
 ``rst_n`` resets the ``clk_w``, ``clk_m`` and ``clk_i`` family, and ``hresetn``
 resets the ``hclk`` side. Both assert asynchronously at their pins and are
 synchronized inside. All flops except reset synchronizers use synchronous
-reset, because ASAP7 has no scan flop with an asynchronous reset. The family's
+reset, because ASAP7 has no scan flop with an asynchronous reset. The one
+other exception is the root sequencer's run permit (below). The family's
 domain resets ``rst_w``, ``rst_m`` and ``rst_i`` are registered active-high
 signals, one per clock.
 
@@ -832,21 +835,45 @@ level is high and the count has reached 36. Every drain therefore starts from
 a full thermometer, whatever state the registers powered up in or a shift
 left in them.
 
-The root sequencer's tap 32 stops the divider. The domain sequencer's tap 0
-closes the ports, and its tap 12 asserts the domain resets directly. On
-release, tap 12 passes a ``clk_i`` register and then a delay line of eleven
-``clk_w`` registers. Each domain reset register takes tap 12 or the third
-delay stage, so all three release on the ``clk_i`` edge four ``clk_w`` cycles
-after the ``clk_i`` register clears. ``ports_enable`` also waits for the last
-delay stage, so it rises seven cycles after the release.
-``STATUS.CORE_RESET`` is taken from the ``rst_w`` register. The steps below
-come in one order on assertion and in the reverse order on release. No port
-completes a transfer while the logic behind it is in reset, and a neighbour on
-a forwarded clock always sees ready and valid fall at a clock edge before the
-clock stops.
+The root sequencer also has a run permit of two flops, which ``rst_n`` clears
+asynchronously with the catch register. The divider runs only while the
+permit is set and tap 32 is clear, so the divided and forwarded clocks stop
+at once when ``rst_n`` falls, even at power-up before ``clk_w`` has run. The
+permit is set again only when the thermometer starts to drain, with the
+catch register released, and tap 32 then restarts the divider four cycles
+into the drain. A short pulse, or a ``clk_w`` that starts late, therefore
+cannot restart the clocks before the whole sequence has run.
+
+The domain sequencer's tap 0 closes the ports, and its tap 12 asserts the
+domain resets directly. On release, tap 12 passes a ``clk_i`` register and
+then a delay line of eleven ``clk_w`` registers. Each domain reset register
+takes tap 12 or the third delay stage, so all three release on the ``clk_i``
+edge four ``clk_w`` cycles after the ``clk_i`` register clears.
+``ports_enable`` also waits for the last delay stage, so it rises seven cycles
+after the release. ``STATUS.CORE_RESET`` is taken from the ``rst_w`` register.
+
+The ready and valid registers run on the divided clocks, which are stopped by
+the time the ports close. So every ready and valid output leaves through an
+AND with ``ports_open``, a ``clk_w`` register that follows ``ports_enable`` one
+cycle later. It falls a few cycles after the clocks stop and rises seven
+cycles after the domain resets release, when the domain resets have long
+cleared every register behind the AND. It therefore never changes an output
+while a forwarded clock runs, and its paths to the outputs get a setup check
+one port clock cycle later than the nearest edge. The testbench asserts both
+conditions at every change.
+
+No port completes a transfer while the logic behind it is in reset. A
+neighbour sees its forwarded clock stop first, with ready and valid as they
+were at its last edge, then sees them fall while the clock is stopped, and
+the clock restarts with them low. The domain resets ``rst_m`` and ``rst_i``
+are registers on the stopped clocks, so they assert at the first divided edge
+after the restart. At that edge the ``clk_m`` and ``clk_i`` logic takes one
+step from the state in which it stopped, which the domain resets clear long
+before they release, and which no port shows.
 
 The two sequencers synchronize ``rst_n`` separately, so in silicon their
-levels can change one ``clk_w`` cycle apart. The counts in the table are for
+levels can change one ``clk_w`` cycle apart. This moves only the release,
+since the clocks stop without a synchronizer. The counts in the table are for
 levels that change together, and the table says where a cycle either way
 changes a count. A simulation of both offsets gives those counts (section
 "Verification plan").
@@ -859,37 +886,38 @@ changes a count. A simulation of both offsets gives those counts (section
      - Action
      - Seen at the ports
    * - 1
-     - ``rst_n`` falls, clears both catch registers and is synchronized
-       (2 cycles)
-     - Nothing yet
+     - ``rst_n`` falls and clears both catch registers and the run permit.
+       The clock gates close at once with ``clk_m`` and ``clk_i`` low
+     - Forwarded clocks stop, a pulse already high ends normally
    * - 2
-     - ``ports_enable`` falls (1 cycle later)
-     - Feed and gap-fill ready and ``gapreq_valid`` fall at the next ``clk_i``
-       edge, ``egress_valid`` at the next ``clk_m`` edge
+     - The domain sequencer's level is synchronized (2 cycles), and
+       ``ports_enable`` falls (1 cycle later)
+     - Nothing yet
    * - 3
-     - ``rst_w``, ``rst_m`` and ``rst_i`` assert (12 cycles later) with the
-       clocks running, and ``STATUS.CORE_RESET`` starts on its way to ``hclk``
-     - Ready and valid low, forwarded clocks running
+     - ``ports_open`` falls (1 cycle later)
+     - Ready and valid fall, with the forwarded clocks stopped
    * - 4
-     - The clock gates close with ``clk_m`` and ``clk_i`` low (20 cycles,
-       five beats, later, or 19 or 21 when the levels differ by a cycle)
-     - Forwarded clocks low
+     - ``rst_w`` asserts (12 cycles after step 2), and ``STATUS.CORE_RESET``
+       starts on its way to ``hclk``
+     - Nothing
    * - 5
      - ``rst_n`` rises, the catch registers release (2 cycles) and the levels
        are synchronized (2 cycles). Each thermometer fills 36 more cycles and
-       then drains
+       then drains, and the root's drain sets the run permit
      - Nothing yet
    * - 6
      - The clock gates open again (4 cycles into the root sequencer's drain),
-       the first pulse common to ``clk_m`` and ``clk_i``
-     - Forwarded clocks running
+       the first pulse common to ``clk_m`` and ``clk_i``, at which ``rst_m``
+       and ``rst_i`` assert
+     - Forwarded clocks running, ready and valid low
    * - 7
      - Domain resets release on one common ``clk_i`` edge (24 cycles, six
        beats, later, or 28 when the domain sequencer's level rises a cycle
        after the root's)
      - Ready and valid low
    * - 8
-     - ``ports_enable`` rises (7 cycles later)
+     - ``ports_enable`` rises (7 cycles later), and ``ports_open`` a cycle
+       after it
      - Ready still low
    * - 9
      - The register file sends ``UNIT_ENABLE``, ``GAP_TIMEOUT`` and then
@@ -899,23 +927,38 @@ changes a count. A simulation of both offsets gives those counts (section
 
 Once ``rst_n`` has cleared both catch registers, both sequencers run the whole
 sequence, even if ``rst_n`` rises again at once, and the time between steps 7
-and 8 is always the same. ``rst_n`` must be low for at least 200 ps at its
+and 8 is always the same. A fall while a sequence still runs continues it
+from where it stands. The forwarded clocks then stop at once if they had
+restarted, the ports stay closed, and the ports open no earlier than 76
+``clk_w`` cycles after the last fall. ``rst_n`` must be low for at least 200 ps at its
 pin. The catch flops' own minimum pulse width on their clear pin is 35 to 81
 ps at the slow corner for input transitions of 5 to 80 ps, and the two catch
 registers stand side by side on one ``rst_n`` net, so that both see the same
 pulse. A runt pulse below that width may clear one catch register and not the
-other. If it clears only the root's, the divided clocks stop for about ten
-cycles and restart at a new phase of the count, while the domains stay out
-of reset and the ports stay open. If it clears
-only the domain's, the domains run a whole reset while the clocks keep
-running. This is a known weakness of the design.
+other. If it clears only the root's, the divided clocks stop for the root's
+whole sequence, about 45 cycles, and restart at a new phase of the count,
+while the domains stay out of reset and the ports stay open. If it clears only
+the domain's, the domains run a whole reset while the clocks keep running,
+and ``ports_open`` falls between two forwarded edges, so a neighbour can see
+ready or valid fall 0.8 ns before an edge. This is a known weakness of the
+design.
+
+The stop itself cannot be synchronized. A power-up state can equal a running
+state with the catch registers cleared, so a design that gives no forwarded
+edge at power-up must also stop the clocks at once at an ordinary fall. The
+fall of ``rst_n`` therefore reaches the clock gates' enables asynchronously,
+and a fall that lands in a gate latch's setup and hold window just before a
+``clk_w`` rising edge with a divided pulse due can shorten that pulse. This is
+a known hazard of the design.
 
 ``clk_w`` must run for at least 38 cycles after ``rst_n`` falls, 2 for the
 synchronizer and 36 to fill the thermometers, which at power-up also flushes
-whatever values the sequencers powered up with. ``ports_enable`` rises no
-earlier than 76 ``clk_w`` cycles after the fall, for a pulse shorter than a
-cycle in simulation, and the ports open after the configuration send that
-follows.
+whatever values the sequencers powered up with. The divided clocks stay
+stopped even when it runs less, but ``STATUS.CORE_RESET`` and ``ports_open``
+then hold power-up values until the sequence after the release has run.
+``ports_enable`` rises no earlier than 76 ``clk_w`` cycles after the fall, for
+a pulse shorter than a cycle in simulation, and the ports open after the
+configuration send that follows.
 
 After ``rst_n`` alone, the core's configuration registers take their reset
 values, but the core keeps the feed and gap-fill ports not ready until the
