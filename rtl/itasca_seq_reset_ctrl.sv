@@ -88,20 +88,20 @@ module itasca_seq_reset_ctrl (
   // run permit
   // rst_n clears the permit's two flops without a clock, so the divider stops at once, also at
   // power-up before clk_w has run and while the thermometer still holds its power-up value. Only
-  // the first cycle of a drain from a full thermometer sets the permit again, with the catch
-  // register released. The top stage tells that cycle from the drain that the old level keeps up
-  // for a cycle or two after a short pulse, even when the level is synchronized a cycle late, so
-  // no short pulse and no late clk_w can restart the divider before the whole sequence has run.
-  // The first flop feeds only the second, as in a reset synchronizer, and the second holds the
-  // permit. The stop tap restarts the divider two cycles after the permit is
-  // set. In shift the stages hold their values, so the permit needs no hold of its own.
+  // the first two cycles of a drain from a full thermometer set the permit again, with the catch
+  // register released, and the drain then keeps it. The top stages tell those cycles from the
+  // drain that the old level keeps up for a cycle or two after a short pulse, even when the level
+  // is synchronized a cycle late, so no short pulse and no late clk_w can restart the divider
+  // before the whole sequence has run. The first flop feeds only the second, as in a reset
+  // synchronizer. The stop tap restarts the divider two cycles after the permit is set. In shift
+  // the stages hold their values, so the permit needs no hold of its own.
   always_ff @(posedge clk_root or negedge root_clear_n) begin
     if (!root_clear_n) begin
       permit_first <= 1'b0;
       run_permit <= 1'b0;
     end else begin
-      permit_first <= run_permit | (root_draining & root_caught & stage[STAGES-1]);
-      run_permit <= run_permit | permit_first;
+      permit_first <= root_draining & root_caught & (stage[STAGES-1] | stage[STAGES-2] | run_permit);
+      run_permit <= permit_first;
     end
   end
 
