@@ -540,8 +540,9 @@ module itasca_seq_tb;
   // port clock cycle late. That holds only if ports_open changes while the divided clocks have
   // been stopped for two clk_w edges, or while every register behind the AND is low.
 
+  // No divided edge comes before the first clk_w edge, so the clocks count as stopped from time 0.
   bit port_gate_last;
-  bit [1:0] divider_stopped;
+  bit [1:0] divider_stopped = 2'b11;
   int port_gate_changes;
 
   always @(posedge clk_w) begin
