@@ -120,31 +120,46 @@ only trade one side for the other.
 Reset sequencers
 ================
 
-From release 1.2 the reset controller has two sequencers, one at the clock
-root and one on the ``clk_w`` tree (specification, section "Resets"). Three
-weaknesses come with them, and one gap of the testbench shows at them.
+The reset controller has two sequencers, one at the clock root and one on the
+``clk_w`` tree, and from release 1.3 the root's run permit stops the divided
+clocks at once when ``rst_n`` falls (specification, section "Resets"). These
+weaknesses come with them.
 
+* The fall of ``rst_n`` reaches the clock gates' enables without a
+  synchronizer, because the stop must be immediate for the clocks to stay
+  still at power-up. A fall within a gate latch's setup and hold window
+  before a ``clk_w`` edge with a divided pulse due can shorten that pulse on
+  the trees and at the forwarded clock pins. The window was not
+  characterized and no check covers it (design review R89).
 * A runt pulse on ``rst_n`` below the stated width of 200 ps may clear one
   catch register and not the other. With only the root's cleared, the divided
-  clocks stop for about ten cycles while the domains run on and the ports
-  stay open. The two catch flops stand side by side in the layout, 2.4 um
-  apart in run k1, so both see nearly the same pulse, but ``rst_n`` reaches
-  the root's through the OR gate that keeps it out in shift, one gate more
-  than the domain's. No check covers the split.
+  clocks stop for the root's whole sequence, about 45 cycles, while the
+  domains stay out of reset and the ports stay open. With only the domain's
+  cleared, the clocks keep running and ``ports_open`` falls between two
+  forwarded edges, so a neighbour can see ready or valid fall 0.8 ns before
+  an edge (R90, R91). The two catch flops stand side by side in the layout,
+  so both see nearly the same pulse, but ``rst_n`` reaches the root's
+  through the OR gate that keeps it out in shift, one gate more than the
+  domain's. No check covers the split.
+* At the first divided edge after the restart the ``clk_m`` and ``clk_i``
+  logic takes one step from the state in which it stopped, before ``rst_m``
+  and ``rst_i`` take hold. The domain resets clear it long before they
+  release, and the port gate hides it from the ports (R93).
 * In RTL simulation the two sequencers see the same ``clk_w`` edge. The
   case in which their levels change a cycle apart is simulated only on
   patched copies of the RTL whose root synchronizer is a stage longer or
-  shorter (``make reset-offset``, record reset-offset). That gives the
-  counts of the reset table, and it passes. No gate-level run covers the
-  offset.
-* The root sequencer's 44 flops and its two catch flops are not scanned, any
-  more than the divider's count, so stuck-at tests do not reach the logic
-  that stops and starts the divided clocks.
+  shorter (``make reset-offset``, record reset-offset). No gate-level run
+  covers the offset.
+* The root sequencer's flops, its run permit and its two catch flops are not
+  scanned, any more than the divider's count, so stuck-at tests do not reach
+  the logic that stops and starts the divided clocks.
 * The testbench does not see the domain resets inside the block. A
   controller that releases ``rst_w`` one edge before ``rst_m`` and ``rst_i``
-  passes its reset cases (design review R81). The monitor of ``make
-  reset-offset`` checks that release in CI, and the testbench, locked for
-  release 1.2, was not changed.
+  passes its reset cases (R81). The monitor of ``make reset-offset`` checks
+  that release in CI.
+* Two branches of the testbench's reset-fall edge check, a change of ready or
+  valid within a ``clk_w`` period of an edge and ready and valid not falling
+  together, have not been seen to fail on a bad input (R96).
 
 Mutants not caught
 ==================
