@@ -1731,12 +1731,15 @@ allow.
   the six drop counters must add up exactly.
 
 Every run also checks that no feed or gap-fill handshake, gap request or
-egress transfer happens from three ``clk_i`` cycles after ``rst_n`` falls
-until four after it rises, that each ready and ``gapreq_valid`` fall at the
-first ``clk_i`` edge, and ``egress_valid`` at the first ``clk_m`` edge, after
-F1 of the *Itasca-SEQ interface* document's reset table, that ready and valid
-change only at their own clock's rising edge, that an offered gap request or
-egress record keeps its valid and data until taken, that no control output is
+egress transfer happens from the fall of ``rst_n`` until 32 ``clk_w`` edges
+after the clocks restart, that no forwarded clock rises from the fall until
+all three restart together 45 ``clk_w`` edges after ``rst_n`` rises, that
+ready and valid fall once, together, with the clocks stopped and are all low
+before the first edge after the restart, that ready and valid change only at
+their own clock's rising edge or while it is stopped, at least a ``clk_w``
+period from the edges on either side, that ``ports_open`` changes only with
+the clocks stopped for two edges or the registers behind it low, that an
+offered gap request or egress record keeps its valid and data until taken, that no control output is
 unknown once the resets have acted, and that every AHB error has the two-cycle
 form and every wait ends. Every run begins with the power-up case of the
 *Itasca-SEQ interface* document, section "End of each reset", the first
@@ -1804,8 +1807,9 @@ accesses after ``hresetn`` with ``rst_n`` still low.
        that edge (ERROR) and at the next (OKAY), and a record offered on every
        port from the first ``clk_i`` cycle must be taken at the one edge at
        which all ready outputs rise. Eight ``rst_n`` falls with every port
-       busy, at each ``clk_w`` position of the beat, must each meet transfers
-       and close the ports at the exact edges (R17)
+       busy, at each ``clk_w`` position of the beat, must each meet a
+       transfer offered on both sides that does not complete, and close the
+       ports with the clocks stopped (R17, R84)
    * - ``+test=bus_reset``
      - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
        cycle by cycle with an undisturbed run, the first access at the third
@@ -1829,8 +1833,20 @@ accesses after ``hresetn`` with ``rst_n`` still low.
        records, duplicates, foreign and marker-type records, gap-fill after
        random delays, ``gapreq_ready`` and ``egress_ready`` stalls, and
        sequence wrap
+   * - ``+test=status_fall``
+     - ``STATUS`` read at every ``hclk`` edge across a 100 ns ``rst_n`` pulse,
+       25 rounds at phases 0.2 ns apart against ``hclk``. No read may show
+       ``CORE_RUNNING`` with ``CORE_RESET``, and the values must come as 1,
+       4, 0, 1 (R85)
+   * - ``+test=bus_reset_start``
+     - ``hresetn`` falling before each of the ten edges after an access's
+       address phase, for a ``GAP_TIMEOUT`` write followed at once by a
+       counter read with noise on ``hwdata``, and for a ``UNIT_ENABLE`` write
+       followed by a ``GAP_TIMEOUT`` write. After the read-back each register
+       must hold a value that was written, and every unit must still pass
+       records (R86)
 
-These are the twelve runs, about 5 s together. Besides the checks above, every
+These are the fourteen runs, about 6 s together. Besides the checks above, every
 run holds each gap request to the rules of `Gap requests`_, and, while
 ``egress_ready`` has stayed high, holds each pick to rules 1 and 2 of
 `Merge and hold rule`_ at its exact edge. It requires a pick at every
@@ -1839,7 +1855,8 @@ For that the model follows each unit's head, prefetch reads and look-ahead
 flag as `Prefetch depth`_ and `Merge and hold rule`_ time them, while the
 unit's records arrive in order, and it also counts a unit that is idle or
 holds a gap-free run from ``E`` once nothing has happened for 14 cycles. In
-the twelve runs it judges 20,312 such edges, all 16,800 of the workload run.
+the twelve runs of release 1.2 it judged 20,312 such edges, all 16,800 of the
+workload run.
 The testbench does not check the exact cycle of a pick where a unit is not
 followed (from a record that may open a wait, across skips, markers, sync and
 enable changes, behind a held or out-of-order record, and after
@@ -1864,16 +1881,29 @@ stopped while ``rst_n`` is low, and the domain sequencer fills on its own
 within the 64 ``clk_w`` cycles before the first access. It runs as ``make
 power-up`` in CI, in the project's simulator, and not at sign-off.
 
+``make power-up-random`` starts eight runs from power-up states that the
+simulator draws over the whole design, with ``rst_n`` low, ``clk_w`` stopped
+until 0.8 ns and every neighbour offering from power-up. It requires no
+forwarded clock edge while ``rst_n`` is low, the common restart 45 edges
+after the release with ready and valid low before it, no transfer before the
+ports open, and then the usual run (R84). A zero-delay simulation never
+splits an ``hclk`` edge between two cones, so ``make hreset-split`` runs
+``+test=bus_reset_start`` on a copy of the RTL in which the request and the
+command data see the fall of the synchronized ``hclk`` reset an edge after
+the rest of the slave, and requires at least two such split edges with only
+written values in the core (R86). Both run in CI.
+
 In RTL the two reset sequencers see the same ``clk_w`` edge, so the runs
 above never meet the case in which their synchronized levels change a cycle
 apart. ``make reset-offset`` covers it. It runs ``+test=core_reset`` and
 ``+test=both_resets`` on copies of the RTL whose root sequencer passes its
 level through one synchronizer stage more or one fewer, with a monitor in the
 reset controller. The monitor requires the counts of the reset table for
-each offset (gates closing 20, 21 or 19 cycles after the domain resets, and
-domains releasing 24, 24 or 28 cycles after the gates open), the three domain
-resets released together on a ``clk_i`` edge, and the ports enabled seven
-cycles later. The testbench's own checks cannot see a release that misses
+each offset (gates closed at the first ``clk_w`` edge after the fall and
+kept closed until the domain resets assert 16 cycles after it, and domains
+releasing 24, 24 or 28 cycles after the gates open), the three domain resets
+released together on a ``clk_i`` edge, and the ports enabled seven cycles
+later. The testbench's own checks cannot see a release that misses
 that edge, so the monitor is the only check of it. It runs in CI.
 
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
