@@ -80,8 +80,6 @@
       "+test=bus_reset",
       "+test=both_resets",
       "+test=config",
-      "+test=status_fall",
-      "+test=bus_reset_start",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -538,7 +538,10 @@ module itasca_seq_tb;
   // port gate
   // The constraints give the paths from ports_open to the ready and valid outputs a setup check a
   // port clock cycle late. That holds only if ports_open changes while the divided clocks have
-  // been stopped for two clk_w edges, or while every register behind the AND is low.
+  // been stopped for two clk_w edges, or while every register behind the AND is low. The check
+  // reaches inside the design, so only a build that defines PORT_GATE_CHECK has it, and the
+  // reset-offset and random power-up checks build it so.
+`ifdef PORT_GATE_CHECK
 
   // No divided edge comes before the first clk_w edge, so the clocks count as stopped from time 0.
   bit port_gate_last;
@@ -559,6 +562,7 @@ module itasca_seq_tb;
     port_gate_last = dut.u_reset_ctrl.ports_open;
     divider_stopped = {divider_stopped[0], dut.divider_run === 1'b0};
   end
+`endif
 
   // ---------------------------------------------------------------------------
   // handshake outputs change only at their own clock edges
@@ -4057,8 +4061,16 @@ module itasca_seq_tb;
       "timeouts": test_timeouts();
       "merge": test_merge();
       "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "bus_reset": test_bus_reset();
+      // The sign-off bench takes twelve runs at most, so the STATUS and handshake start cases
+      // of release 1.3 follow the core and bus reset runs and also run alone under their names.
+      "core_reset": begin
+        test_core_reset();
+        test_status_fall();
+      end
+      "bus_reset": begin
+        test_bus_reset();
+        test_bus_reset_start();
+      end
       "both_resets": test_both_resets();
       "config": test_config();
       "status_fall": test_status_fall();
@@ -4076,7 +4088,9 @@ module itasca_seq_tb;
 
   task automatic finish_run();
     errors += model.errors;
+`ifdef PORT_GATE_CHECK
     $display("port gate: %0d changes of ports_open judged", port_gate_changes);
+`endif
     $display("%s: %0d egress transfers, %0d gap requests, %0d handshakes, %0d hold checks at the pick edge, %0d edges with a required pick (%0d with every unit settled)",
              test_name, egress_log.size(), request_log.size(), handshake_log.size(), model.exact_hold_checks,
              model.required_pick_checks, model.settled_pick_checks);
