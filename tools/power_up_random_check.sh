@@ -40,7 +40,7 @@ failed=0
 for entry in $states; do
   IFS=: read -r draw test <<< "$entry"
   log="$work/state_$draw.log"
-  timeout 120 poppy sim +define+POWER_UP_RANDOM --two-state=random:$draw --two-state-module itasca_seq \
+  timeout 120 poppy sim +define+POWER_UP_RANDOM +define+PORT_GATE_CHECK --two-state=random:$draw --two-state-module itasca_seq \
     -f "$work/files.f" --top itasca_seq_tb --seed 1 --timescale 1ns/1ps +test=$test +period_ns=0.8 > "$log" 2>&1
   status=$?
 
@@ -50,6 +50,9 @@ for entry in $states; do
   echo "${state:-no power-up state}" >> "$work/states.txt"
   if [ -z "$state" ]; then
     echo "state $draw +test=$test: FAILED, the bench reported no power-up state ($log)"
+    failed=1
+  elif ! grep -qE "^port gate: [1-9][0-9]* changes of ports_open judged$" "$log"; then
+    echo "state $draw +test=$test: FAILED, the port gate check reported no change of ports_open ($log)"
     failed=1
   elif [ $status -ne 0 ] || [ "$result" != "BENCH PASS" ] || [ -z "$started" ]; then
     { grep "^BENCH ERROR .*power-up: forwarded" "$log"; grep "^BENCH ERROR" "$log" | grep -v "power-up: forwarded"; } | head -3

@@ -55,19 +55,20 @@ for entry in $cases; do
 
   for test in $tests; do
     log="$copy/$test.log"
-    timeout 600 poppy sim -f "$copy/files.f" --top itasca_seq_tb --seed 1 --timescale 1ns/1ps \
+    timeout 600 poppy sim +define+PORT_GATE_CHECK -f "$copy/files.f" --top itasca_seq_tb --seed 1 --timescale 1ns/1ps \
       +test=$test +period_ns=0.8 +assert_cycles=$assert_cycles +release_cycles=$release_cycles > "$log" 2>&1
     status=$?
     bench=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
     summary=$(grep -E "^reset offset: [0-9]+ gate closings and [0-9]+ releases judged, [0-9]+ failures$" "$log" | tail -1)
     read -r closings releases failures <<< "$(echo "$summary" | sed -E 's/^reset offset: ([0-9]+) gate closings and ([0-9]+) releases judged, ([0-9]+) failures$/\1 \2 \3/')"
-    if [ $status -ne 0 ] || [ "$bench" != "BENCH PASS" ] || [ -z "$summary" ] \
+    gate=$(grep -E "^port gate: [1-9][0-9]* changes of ports_open judged$" "$log" | tail -1)
+    if [ $status -ne 0 ] || [ "$bench" != "BENCH PASS" ] || [ -z "$summary" ] || [ -z "$gate" ] \
        || [ "$closings" -eq 0 ] || [ "$releases" -eq 0 ] || [ "$failures" -ne 0 ]; then
-      grep "^reset offset FAIL" "$log" | head -3
-      echo "$name $test: FAILED, simulator exit $status, '${bench:-no result}', '${summary:-no monitor summary}' ($log)"
+      grep "^reset offset FAIL\|^BENCH ERROR .*ports_open" "$log" | head -3
+      echo "$name $test: FAILED, simulator exit $status, '${bench:-no result}', '${summary:-no monitor summary}', '${gate:-no port gate summary}' ($log)"
       failed=1
     else
-      echo "$name $test: passed, $closings gate closings at the fall, domain resets asserted $assert_cycles cycles after it, $releases releases in $release_cycles cycles ($log)"
+      echo "$name $test: passed, $closings gate closings at the fall, domain resets asserted $assert_cycles cycles after it, $releases releases in $release_cycles cycles, ${gate#port gate: } ($log)"
     fi
   done
 done
