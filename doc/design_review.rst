@@ -1323,7 +1323,8 @@ release 1.2 form of the RTL and passes on the mended one.
      - ``CORE_RUNNING`` is masked with the synchronized core reset. The same
        lag shows nowhere else in ``STATUS``, since no read returns
        ``READBACK_BUSY``
-     - ``+test=status_fall``: 25 phases of ``hclk`` against the fall. On the
+     - The ``STATUS`` case of ``+test=core_reset``, also run alone as
+       ``+test=status_fall``: 25 phases of ``hclk`` against the fall. On the
        release 1.2 RTL every round reads 5 (``CORE_RUNNING and CORE_RESET
        set together``)
    * - R86
@@ -1397,7 +1398,8 @@ planted fault that it made harmless, follow at the end.
        testbench checks at every change of ``ports_open`` that the clocks
        have been stopped for two edges or that every register behind the
        AND is low, and the specification names the exception
-     - The bench's port gate check, which fails on both falls of
+     - The port gate check of the ``make reset-offset`` and ``make
+       power-up-random`` builds, which fails on both falls of
        ``+test=core_reset`` with the stop tap alone in ``divider_run``
    * - R89
      - ``rst_n`` reaches the clock gates' enables without a synchronizer. A

@@ -1737,9 +1737,8 @@ all three restart together 45 ``clk_w`` edges after ``rst_n`` rises, that
 ready and valid fall once, together, with the clocks stopped and are all low
 before the first edge after the restart, that ready and valid change only at
 their own clock's rising edge or while it is stopped, at least a ``clk_w``
-period from the edges on either side, that ``ports_open`` changes only with
-the clocks stopped for two edges or the registers behind it low, that an
-offered gap request or egress record keeps its valid and data until taken, that no control output is
+period from the edges on either side, that an offered gap request or egress
+record keeps its valid and data until taken, that no control output is
 unknown once the resets have acted, and that every AHB error has the two-cycle
 form and every wait ends. Every run begins with the power-up case of the
 *Itasca-SEQ interface* document, section "End of each reset", the first
@@ -1809,11 +1808,21 @@ accesses after ``hresetn`` with ``rst_n`` still low.
        which all ready outputs rise. Eight ``rst_n`` falls with every port
        busy, at each ``clk_w`` position of the beat, must each meet a
        transfer offered on both sides that does not complete, and close the
-       ports with the clocks stopped (R17, R84)
+       ports with the clocks stopped (R17, R84). Then ``STATUS`` is read at
+       every ``hclk`` edge across a 100 ns ``rst_n`` pulse, 25 rounds at
+       phases 0.2 ns apart against ``hclk``, and no read may show
+       ``CORE_RUNNING`` with ``CORE_RESET``, the values coming as 1, 4, 0, 1
+       (R85). That case also runs alone as ``+test=status_fall``
    * - ``+test=bus_reset``
      - ``hresetn`` alone mid-traffic, egress compared transfer by transfer and
        cycle by cycle with an undisturbed run, the first access at the third
-       ``hclk`` edge, and ``hresetn`` during a configuration write (R16)
+       ``hclk`` edge, and ``hresetn`` during a configuration write (R16).
+       Then ``hresetn`` falls before each of the ten edges after an access's
+       address phase, for a ``GAP_TIMEOUT`` write followed at once by a
+       counter read with noise on ``hwdata``, and for a ``UNIT_ENABLE`` write
+       followed by a ``GAP_TIMEOUT`` write, and after the read-back each
+       register must hold a value that was written and every unit must pass
+       records (R86). That case also runs alone as ``+test=bus_reset_start``
    * - ``+test=both_resets``
      - Both resets low with ``hresetn`` released first, ``rst_n`` pulses
        during the read-back, ``rst_n`` during a configuration write (R14),
@@ -1833,20 +1842,8 @@ accesses after ``hresetn`` with ``rst_n`` still low.
        records, duplicates, foreign and marker-type records, gap-fill after
        random delays, ``gapreq_ready`` and ``egress_ready`` stalls, and
        sequence wrap
-   * - ``+test=status_fall``
-     - ``STATUS`` read at every ``hclk`` edge across a 100 ns ``rst_n`` pulse,
-       25 rounds at phases 0.2 ns apart against ``hclk``. No read may show
-       ``CORE_RUNNING`` with ``CORE_RESET``, and the values must come as 1,
-       4, 0, 1 (R85)
-   * - ``+test=bus_reset_start``
-     - ``hresetn`` falling before each of the ten edges after an access's
-       address phase, for a ``GAP_TIMEOUT`` write followed at once by a
-       counter read with noise on ``hwdata``, and for a ``UNIT_ENABLE`` write
-       followed by a ``GAP_TIMEOUT`` write. After the read-back each register
-       must hold a value that was written, and every unit must still pass
-       records (R86)
 
-These are the fourteen runs, about 6 s together. Besides the checks above, every
+These are the twelve runs, about 6 s together. Besides the checks above, every
 run holds each gap request to the rules of `Gap requests`_, and, while
 ``egress_ready`` has stayed high, holds each pick to rules 1 and 2 of
 `Merge and hold rule`_ at its exact edge. It requires a pick at every
@@ -1886,7 +1883,11 @@ simulator draws over the whole design, with ``rst_n`` low, ``clk_w`` stopped
 until 0.8 ns and every neighbour offering from power-up. It requires no
 forwarded clock edge while ``rst_n`` is low, the common restart 45 edges
 after the release with ready and valid low before it, no transfer before the
-ports open, and then the usual run (R84). A zero-delay simulation never
+ports open, and then the usual run (R84). Its build and that of ``make
+reset-offset`` also define ``PORT_GATE_CHECK``, which checks at every change
+of ``ports_open`` that the divided clocks have been stopped for two edges or
+that every register behind the AND is low, the condition of the port gate's
+multicycle path. A zero-delay simulation never
 splits an ``hclk`` edge between two cones, so ``make hreset-split`` runs
 ``+test=bus_reset_start`` on a copy of the RTL in which the request and the
 command data see the fall of the synchronized ``hclk`` reset an edge after
