@@ -7,18 +7,17 @@ These cases used to run in CI on every landing, where they took several
 minutes of the 20-minute aim. They now run in ``make test-own-checks``, once
 after a change to a check, and this record keeps the last run.
 
-The last run was made at commit e6ecbd0 on a copy of the layout of release
-run r5 (its build folder copied after the run, so that no stage ran again),
-while the release bars of r5 ran beside it, and took 16 min 57 s. All eleven
-cases passed, which means that every check failed on its broken input with
-the finding named below. The run before it, at commit 0a1494f on a copy of
-the layout of run r4, passed the same eleven cases, and the one before that,
-at commit 539d746 on the layout of run i4 (that of release run r3), the nine
-cases that it had.
+The last run was made at commit 38fffce on a copy of the layout of release
+run r6 (its build folder copied once the flow had ended, so that no stage ran
+again), while the sign-off command of r6 ran beside it, and took 9 min 5 s.
+All fourteen cases passed, which means that every check failed on its broken
+input with the finding named below. The run before it, at commit e6ecbd0 on a
+copy of the layout of run r5, passed the eleven cases it had then, and
+``test-reset-offset`` passed on its own at commit ad9da01.
 
-The case ``test-reset-offset`` was added after release 1.2 and needs no
-layout. It passed on its own at commit ad9da01, and the other eleven were not
-run again with it, because the layout of r5 was not on the machine.
+Release 1.3 added ``test-power-up-random`` and ``test-hreset-split``, and the
+bad input of ``test-reset-offset`` now also meets the port gate check of its
+build, which passes on it.
 
 ``test-audit`` lost its seventh finding, the freed ``scan_en`` under the chain
 hops' hold exception, when the exception and its proof left the constraints
@@ -64,6 +63,16 @@ and the audit, and reports the six findings in the table.
      - The power-up run of the testbench built without the deposits that set
        the core's acknowledge to 1
      - ``the case with the acknowledge at 1 was not reached``
+   * - ``test-power-up-random``
+     - A copy of the RTL whose stop tap alone runs the divider, as in release
+       1.2, from the same eight drawn power-up states
+     - ``forwarded clock edges with rst_n low`` and ``power-up random check
+       FAILED``
+   * - ``test-hreset-split``
+     - A copy of the RTL whose command registers load under the synchronized
+       ``hclk`` reset again, as in release 1.2, with the request seeing the
+       fall an edge late
+     - ``the core took a configuration value that was never written``
    * - ``test-reset-offset``
      - The reset controller with its release delay line one stage short, so
        that ``rst_w`` releases an edge before ``rst_m`` and ``rst_i``
@@ -90,7 +99,7 @@ and the audit, and reports the six findings in the table.
 
 ::
 
-    own check tests: 11 passed, 0 failed
+    own check tests: 14 passed, 0 failed
 
 The case ``test-signoff-items`` needs no layout. To see that it can miss, it
 was also run once with the complete sign-off folder of run r3 in place of the
