@@ -26,7 +26,9 @@ root. Run i5 brings every change of release 1.2 together from synthesis
 before the release, r4 is its first release run, which failed its sign-off on
 slew, and r5 is the release run. Runs h15 and h16 rebuild r5's layout from
 its clock trees with a narrower hold repair after global routing, as trials
-outside the released flow. Each run that
+outside the released flow. Runs n1 to n5 lay out the RTL changes of release
+1.3 from synthesis, each judged on a few sign-off checks, and r6 is the
+release run of release 1.3. Each run that
 changed the design or the flow has a record of its own, named in the last
 column.
 
@@ -656,6 +658,78 @@ count the synthesized netlist and, after the slash, the standard cells placed
      - 23,510
      - 68,755 / 83,756
      - hold-repair-scope
+   * - n1
+     - reset-trial
+     - Catch register in the divider's run control, port gate, STATUS mask, command load (be9693e)
+     - finish
+     - +151.1, +171.2, +172.9 (flow)
+     - 0
+     - +11.3
+     - 100 edges
+     - -
+     - -
+     - -
+     - signoff-r6
+   * - n2
+     - reset-trial
+     - One-flop run permit set by the drain (db5a204)
+     - finish
+     - +139.1, +161.0, +185.8 (flow)
+     - 0
+     - +12.8
+     - 257 edges
+     - -
+     - -
+     - -
+     - signoff-r6
+   * - n3
+     - reset-trial
+     - Two-flop run permit (a5dd5a9)
+     - finish
+     - +133.2, +152.1, +163.9 (flow)
+     - 0
+     - +10.0
+     - 43 edges
+     - -
+     - -
+     - -
+     - signoff-r6
+   * - n4
+     - reset-trial
+     - Permit from a full thermometer, held by its second flop (0d4c6ba)
+     - finish
+     - +198.0, +209.8, +193.2 (flow)
+     - 0
+     - +10.8
+     - 127 edges
+     - -
+     - -
+     - -
+     - signoff-r6
+   * - n5
+     - reset-trial
+     - Release 1.3 RTL (3f4b615), r6's layout to the byte
+     - finish
+     - +145.0, +135.1, +171.6 (flow)
+     - 0
+     - +14.7
+     - 240 edges
+     - -
+     - -
+     - -
+     - signoff-r6
+   * - r6
+     - signoff-r6
+     - Clean ``make signoff`` at commit 960fa7e; release 1.3
+     - sign-off
+     - +145.0, +135.1, +171.6 (flow); sign-off +152.4 (func SS)
+     - 0
+     - +14.7; sign-off +13.5 func, +13.5 shift (FF)
+     - 240 edges
+     - 0
+     - 23,609
+     - 68,914 / 86,157
+     - signoff-r6
 
 The build folder of run i5 was lost when the machine was replaced, and only
 the figures that the design review gives were kept (8,350 hold buffers in
@@ -714,6 +788,8 @@ Each record below has a file of its own in this folder under its name.
 * signoff-r3: runs i3, i4 and r3, the release candidate and release 1.1.
 * signoff-r5: runs i5, r4 and r5, the integrated layout, the first release
   run that failed on slew, and release 1.2.
+* signoff-r6: runs n1 to n5, the trial layouts of the reset controller
+  change, and r6, release 1.3.
 * release-signoff: the releases, the commits that built them and wrote their
   records, and run r1 with its release run (release 1.0).
 * signoff-runtime: runs a1 and a2, the run time of the sign-off command's port

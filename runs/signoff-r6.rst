@@ -24,6 +24,47 @@ the checks that the change could move. The flow itself did not change.
      - RTL
      - Sign-off checks run
    * - n1
+     - be9693e
+     - Catch register in ``divider_run``, port gate, R85 and R86 mended. The
+       port gate exception was in the working tree, committed with n2
+     - slack 42 of 42, electrical, structure, crossings, clocks 19 of 19,
+       sdc, constrained and exceptions passed (the constraint audit took
+       31 min)
+   * - n2
+     - db5a204
+     - One-flop run permit, set by the drain (R87)
+     - crossings failed: ``stage 1 of 2 (u_reset_ctrl.run_permit) must feed
+       one flip-flop of its own clock and nothing else``
+   * - n3
+     - a5dd5a9
+     - Two-flop permit, the first feeding only the second
+     - crossings and structure passed
+   * - n4
+     - 0d4c6ba
+     - Permit set only from a full thermometer, held by its second flop
+     - crossings failed: ``logic between stage 1 (u_reset_ctrl.permit_first)
+       and u_reset_ctrl.run_permit takes u_reset_ctrl.run_permit``; slack,
+       electrical, equiv, rtl and size passed
+   * - n5
+     - 3f4b615
+     - The second flop takes the first alone, the first holds through the
+       drain (the RTL of release 1.3)
+     - crossings, structure, equiv and rtl passed, and clocks, sdc,
+       constrained and exceptions passed on the same layout beside r6
+
+The layout of n5 is that of r6 to the byte (final DEF compared), since the
+commits between changed only the testbench, its scripts and documents.
+
+.. list-table:: Trial layouts, the flow's own figures after the ECO
+   :header-rows: 1
+   :widths: 10 30 20 20 20
+
+   * - Run
+     - Setup SS (w, m, i), ps
+     - Hold (w), ps
+     - Hold buffers
+     - Overflow (edges)
+   * - n1
      - +151.1, +171.2, +172.9
      - +11.3
      - 5,163
