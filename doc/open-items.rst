@@ -2,16 +2,17 @@
 Itasca-SEQ open items and known weaknesses
 ==============================================
 
-The released layout of Itasca-SEQ, that of run r5 (release 1.2), meets every
-target of the specification, and the clock report judges every timed
+The layout of Itasca-SEQ signed off for release 1.3, that of run r6, meets
+every target of the specification, and the clock report judges every timed
 register pair. Some things are still open or known to be weak. They are
 listed here with the run or record that shows them, so that a later release
-can take them up. Figures are from run r5 unless another run is named.
+can take them up. Figures are from run r6 unless another run is named.
 
 Size
 ====
 
-Synthesis gives 68,755 cells at six units in release 1.2 (68,493 in 1.1),
+Synthesis gives 68,914 cells at six units in release 1.3 (68,755 in 1.2 and
+68,493 in 1.1),
 against the statement of work's estimate of 52,000 at eight. Six units is the size nearest the estimate, and
 nothing was padded or cut beyond the dead logic that design review R28
 removed (record unit-count, design review R24).
@@ -57,6 +58,12 @@ port ``hwdata[12]`` falls from +8.1 to +3.3 ps at FF for a reason not traced
 (design review R82, record hold-repair-scope). The change is not in the
 released flow.
 
+Run r6, the layout of release 1.3, carries 6,833 hold buffers. The trial
+layouts of its RTL changes, a few flops at the clock root and the port gate,
+carried 5,163 to 6,833 with the same flow (record signoff-r6), so the count
+moves by more than a thousand for changes that cannot need it, which is the
+instability above. The narrower repair of R82 was not tried on this layout.
+
 Clock skew
 ==========
 
@@ -70,7 +77,11 @@ Run r3 met the limit of 80 ps at SS with 132 pairs less than 10 ps inside it.
 Runs m1 and m2 brought most of them further in with lighter gate copies and,
 in m2, the window's data gate enable from a ``clk_w`` register (record
 clock-margins). At FF no pair of these runs comes within 10 ps of a limit.
-In run r5 every pair is at least 10 ps inside the limit at SS and at FF.
+In run r5 every pair is at least 10 ps inside the limit at SS and at FF. In
+run r6 one class comes closer at SS, the pairs from ``data_write`` into the
+window data gate enable of unit 3, whose worst setup side reads -74.3 ps, 5.7
+ps inside the limit (``runs/reports/clock_report_r6.txt``). The crossing pairs
+keep their margin (-69.2 ps and +66.0 ps at worst). The cause was not traced.
 
 .. list-table:: Pairs closest to the limit with OCV at SS (ps)
    :header-rows: 1
@@ -164,14 +175,14 @@ weaknesses come with them.
 Mutants not caught
 ==================
 
-In run r5 two mutants of the draw of all and two of the control draw
-survive the testbench (``runs/reports/mutants_r5.txt``). The draw follows the
-RTL, which changed in release 1.2 (the reset sequencers and the window's data
-gate enable), so it is not r3's draw: mutant 17 is new, and 26, 100 and 106
-survived in r3 as well. The testbench is locked for this release, so no test
-was added for them.
+In run r6 two mutants of the draw of all and two of the control draw
+survive the testbench (``runs/reports/mutants_r6.txt``). The draw follows the
+RTL. Mutant 17 and mutants 100 and 106 are the same changes as in run r5, and
+mutant 27 is r5's mutant 26 under a new number. The testbench was locked for
+release 1.2, and release 1.3 took up only its three reset faults, so no test
+has been added for them yet.
 
-.. list-table:: Surviving mutants, run r5
+.. list-table:: Surviving mutants, run r6
    :header-rows: 1
    :widths: 10 12 78
 
@@ -183,7 +194,7 @@ was added for them.
      - ``rtl/itasca_seq_window.sv`` line 145, ``macro_read_odd`` stuck at 1
        in the enable of unit 5's second read gate, which then also loads
        ``read_second`` on the slot-2 read
-   * - 26
+   * - 27
      - all
      - ``rtl/itasca_seq_head.sv`` line 460, bit 7 of ``expected[7:0] + 8'd1``
        stuck at 1 in unit 0's head
@@ -209,8 +220,8 @@ empty bank never reaches the merge's choice. The earlier reasoning, that the
 bank pushes ``read_second`` only after a slot-3 read reloads it, is false at
 an edge where the domain reset clears the head. The bank then writes the
 slot-2 record into an entry that the same edge empties, so no output shows it
-(design review R83). Both bars are still met (28 of 30 and 18 of 20). The command proved two
-mutants equivalent and set one aside by its own rule.
+(design review R83). Both bars are still met (28 of 30 and 18 of 20). The
+command proved two mutants equivalent and set one aside by its own rule.
 
 Shift timing in the open timer
 ==============================
@@ -240,7 +251,8 @@ checks stand in for it on ``scan_clk``, through the cells' unconditioned
 checks, which the timer keeps only while ``sta_cond_default_arcs_enabled`` is
 1, as the shift constraints set it. No SE pin is timed in either mode, so the
 tester must change ``scan_en`` with ``scan_clk`` stopped and let it settle,
-1.73 ns at SS on the layout of r5 (``make scan-enable-arrival``). In shift
+1.48 ns at SS on the layout of r6 (``make scan-enable-arrival`` on a copy of
+r6's build folder). In shift
 the clock gates are timed held open by their test enable, while in a capture
 a gate passes the edge only where its functional enable is high
 (specification, section "Modes", and record si-hold-exception).
@@ -276,8 +288,10 @@ function checks taking 10 min 29 s of it, the mutant runs last
 (``runs/reports/ci_566cedf.txt``). With the reset offset check added, it
 passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores
 (``runs/reports/ci_a32f69d.txt``), and at commit 5843768 on an idle machine
-in 11 min 42 s (``runs/reports/ci_5843768.txt``). CI therefore meets its aim
-when it has most of the machine, and not beside a sign-off run.
+in 11 min 42 s (``runs/reports/ci_5843768.txt``). At commit 960fa7e of
+release 1.3 it passed in 14 min 46 s beside the release sign-off r6 and a
+3-job sign-off subset (``runs/reports/ci_960fa7e.txt``), so the aim held
+beside a sign-off run this time.
 
 Sign-off run time
 =================
@@ -291,11 +305,14 @@ Testbench
 
 The power-up case with the core side's acknowledge at 1 (design review R22)
 sets that acknowledge inside the design, so it runs as ``make power-up`` in CI
-in the project's simulator, not in the sign-off bench.
+in the project's simulator, not in the sign-off bench. So do the random
+power-up states (``make power-up-random``), the hresetn split copy (``make
+hreset-split``) and the port gate check, which is built only into the reset
+offset and random power-up runs.
 
 The reference model requires a pick at every ``clk_m`` edge where a followed
-or settled head is surely eligible and nothing masks the edge. That gives
-20,312 judged edges over the twelve runs, all 16,800 of the workload run. The
+or settled head is surely eligible and nothing masks the edge. In release 1.2
+that gave 20,312 judged edges over the twelve runs, all 16,800 of the workload run. The
 model stops following a unit where a record may open a wait, across skips,
 markers, sync and enable changes, and behind a held or out-of-order record,
 and it judges no edge after ``egress_ready`` first falls. Those edges are
