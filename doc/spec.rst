@@ -1068,9 +1068,9 @@ hops from each flop to the next on ``scan_clk`` are what the mode is for. D and
 ENA keep only their unconditioned checks, on the functional logic between the
 flops, clocked by ``scan_clk`` through the clock root's muxes and through every
 clock gate, which its test enable holds open. No SE pin has a check in either
-mode, since ``scan_en`` is a constant in both. On the layout of run r5 the
-sign-off timed hold at FF in shift on 16,823 D pins, all 16,797 SI pins and
-all 1,505 gate enables, and on no SE pin (the command's timing tables of that
+mode, since ``scan_en`` is a constant in both. On the layout of run r6 the
+sign-off timed hold at FF in shift on 16,826 D pins, all 16,798 SI pins and
+all 1,627 gate enables, and on no SE pin (the command's timing tables of that
 mode and corner).
 
 The D and ENA checks of the shift mode stand in for the capture pulse of a
@@ -1087,8 +1087,8 @@ never timed as it runs. That is a known weakness of the block's test timing,
 in three parts.
 
 * The change of ``scan_en`` around the capture edge is not timed. It is a
-  constant in both modes, so none of the SE pins of the 16,797 scan flops and
-  1,505 clock gates in the layout of run r5 has a check, and the tester must
+  constant in both modes, so none of the SE pins of the 16,798 scan flops and
+  1,627 clock gates in the layout of run r6 has a check, and the tester must
   let ``scan_en`` settle with ``scan_clk`` stopped (*Itasca-SEQ integration
   notes*, section "Scan").
 * The stand-in rests on the timer's rule for unconditioned checks. A timer
@@ -1362,7 +1362,7 @@ Clock structure
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
 centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run
-r5 puts at (107.76, 92.73) um, 3.4 um east and 11.6 um south of the die
+r6 puts at (106.75, 93.08) um, 2.4 um east and 11.3 um south of the die
 centre (107.21, 92.56 um in runs r1 to r3). A ``clk_w`` trunk of two SLVT
 inverters (INVx11) joins the pin to the root, one beside the pin and one at
 the root, with 192 um of wire on M6 and M7 between them. The wire runs only
@@ -1374,16 +1374,16 @@ on the pin's net and connects their loads to the pin.
 The trunk runs at the default width. A rule of twice the width and spacing
 was tried in runs r1 and r2, but the router tapered every trunk wire to the
 default width (DEF keyword TAPER), so the rule was removed. On the routed
-layout of run r5, with extracted parasitics, the trunk takes 96.5 ps late and
-77.0 ps early at SS from the pin to the root mux, and 79.5 and 64.8 ps at FF,
+layout of run r6, with extracted parasitics, the trunk takes 92.6 ps late and
+73.5 ps early at SS from the pin to the root mux, and 75.8 and 61.4 ps at FF,
 against the 125 ps of the budget below. Run r3 measured 86.6 and 68.4 ps at
-SS. The cause of the rise of 10 ps has not been traced, and the root
+SS. The cause of the rise of 6 ps has not been traced, and the root
 registers' clock buffer, new on the root net, is one candidate.
 
 The clock step finds the macros (with their halo) and the channel fences in the
 database and places the trunk and root cells by query, 2 um clear of them. The
 trunk cells are legalized before any other clock cell and then fixed, and the
-step stops if one moves more than 1 um (0.11 and 0.14 um in run r5, 0.11 and
+step stops if one moves more than 1 um (0.11 and 0.34 um in run r6, 0.11 and
 0.17 um in runs r1 to r3). The root holds the clock gates for ``clk_m`` and
 ``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
 all in SLVT and all within 2 um of the root inverter. The root's registers, the
@@ -1398,7 +1398,7 @@ north strip. ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (255 buffers in run r5, 262 in runs r1 to r3).
+uses BUFx12f and BUFx16f only (238 buffers in run r6, 262 in runs r1 to r3).
 Every clock gate of the core is split into copies that share its clock, enable
 and test enable. Each copy drives at most 12 of the gate's registers within 24
 um of their centroid and stands at the nearest place outside macros and fences.
@@ -1407,8 +1407,8 @@ registers without a buffer, so its clock pin sits at the level of a leaf buffer
 and it captures its enable at about the time its registers capture their data.
 Wider groups of 24 within 40 um, as in runs r1 to r3, gave 850 copies, and the
 tree put a buffer below 15 of them, which took their clock pins about 20 ps
-earlier still. In run r5 the 100 clock gates of the core become 1,503, and with
-the two at the root the layout holds 1,505. The tree puts no buffer below any
+earlier still. In run r6 the 100 clock gates of the core become 1,625, and with
+the two at the root the layout holds 1,627. The tree puts no buffer below any
 of them.
 
 The tree builder leaves some copies with their registers well ahead of the
@@ -1419,15 +1419,15 @@ step therefore finds the copies whose enable comes from a register of another
 clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
 the worst enable pair, taken late at SS, is within 35 ps, as long as the
 copy's registers stay within half a buffer of the latest register of the three
-trees. In run r5 that took 24 buffers on 24 of the 214 such copies, and the
-worst enable pair went from -45.9 to -34.9 ps on the tree step's estimate (95
+trees. In run r6 that took 29 buffers on 29 of the 214 such copies, and the
+worst enable pair went from -60.6 to -34.3 ps on the tree step's estimate (95
 buffers on 92 of 169 copies in run r3). The forwarded clocks are then tuned
 towards their port registers' mean at SS, each by moving its port buffer up
 the tree or by a small buffer ahead of it, until the pin is within 5 ps of
 that mean. A step that would leave the pin further from the mean is undone,
 since a level up can add more wire than it saves and a delay buffer can
-overshoot, so a pin can end more than 5 ps from the mean (-3.6 to -10.2 ps
-on the tree step's estimate in run r5).
+overshoot, so a pin can end more than 5 ps from the mean (-7.4 to +5.6 ps
+on the tree step's estimate in run r6).
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1472,7 +1472,7 @@ crossing pair.
 Built from the sources, the tree builder balances the three trees against one
 another rather than keeping ``clk_w`` early, and every limit is met that way,
 so nothing was forced. Our clock report gives the following on the routed
-layout of run r5 with extracted parasitics. Insertion is the late arrival at
+layout of run r6 with extracted parasitics. Insertion is the late arrival at
 each sink from the ``clk_w`` pin with the OCV derate, since the limits are
 stated with OCV. Skew is judged pair by pair, for every timed pair of
 registers within a clock and across clocks, as the timer's setup and hold
@@ -1483,7 +1483,7 @@ share), and the hold side is the late capture arrival less the early launch
 arrival, less that pessimism. The setup side must not fall below -80 ps and
 the hold side must not rise above +80 ps.
 
-.. list-table:: Measured insertion and skew within each clock (ps, run r5)
+.. list-table:: Measured insertion and skew within each clock (ps, run r6)
    :header-rows: 1
    :widths: 14 10 12 12 22 22 8
 
@@ -1495,54 +1495,54 @@ the hold side must not rise above +80 ps.
      - Setup and hold side at FF
      - Limit
    * - ``clk_w``
-     - 2,866
-     - 315.2
-     - 332.1
-     - -56.4, +54.8
-     - -40.4, +38.7
+     - 2,869
+     - 313.0
+     - 333.8
+     - -74.3, +50.0
+     - -51.3, +35.5
      - 350
    * - ``clk_m``
      - 12,327
-     - 324.5
-     - 349.6
-     - -68.3, +47.5
-     - -50.0, +36.8
+     - 314.0
+     - 343.3
+     - -66.2, +48.6
+     - -47.4, +38.8
      - 420
    * - ``clk_i``
      - 1,541
-     - 321.9
-     - 332.0
-     - -47.9, +37.3
-     - -36.1, +25.3
+     - 319.7
+     - 331.1
+     - -50.1, +47.7
+     - -37.3, +32.4
      - 420
 
-``clk_w`` has the least insertion margin, 17.9 ps on its 350 ps, at a
+``clk_w`` has the least insertion margin, 16.2 ps on its 350 ps, at a
 window's ``sram_wdata`` register. The worst setup side within every clock ends
 at a clock gate's enable, because a gate's clock pin is one gate stage ahead
 of its registers and the clock step balances only enables from another clock.
-Every pair within a clock stays at least 10 ps inside the limit at both
-corners. The closest, -68.3 ps at SS in ``clk_m``, runs from a write index
-register of unit 0's first prefetch bank to a copy of the gate of one of that
-bank's entries. The copy's clock pin is 47 ps
+Every pair within a clock stays at least 5 ps inside the limit at both
+corners. The closest, -74.3 ps at SS in ``clk_w``, runs from the
+``data_write`` register of unit 3's window to the enable of that window's
+data gate. The gate's clock pin is 58 ps
 ahead of the launch register on late arrivals, and the derates on the paths
-below the shared buffer add 21 ps. No pair within a clock comes within 30 ps of
+below the shared buffer add 16 ps. No pair within a clock comes within 28 ps of
 the limit at FF.
 
 In run r3 four pairs ran from the reset sequencer's tap on the ``clk_w`` tree
 into the root's count and gates, -213.8 ps on the setup side at SS, and the
 report listed them without judging them. The root reset sequencer removes
 them. Every pair into the root now starts at a root register, and the clock
-report judges it like any other pair within ``clk_w``. In run r5 the 377
-pairs into the root lie within -36.6 and +2.3 ps at SS.
+report judges it like any other pair within ``clk_w``. In run r6 the 386
+pairs into the root lie within -36.1 and +3.0 ps at SS.
 
 A pair that ends at a clock gate's enable counts as a register pair, because
-the gate's latch captures the enable at the gate's clock pin. Of the 190,335
-register pairs that cross among the three clocks in run r5, 1,414 end at a
+the gate's latch captures the enable at the gate's clock pin. Of the 189,425
+register pairs that cross among the three clocks in run r6, 1,458 end at a
 gate enable, and none passes the limit of 80 ps on either side at either
 corner. Since the window's data gate takes its enable from a ``clk_w``
 register, no crossing into ``clk_w`` ends at a gate enable.
 
-.. list-table:: Crossing skew in run r5 (ps, worst setup side and worst hold side)
+.. list-table:: Crossing skew in run r6 (ps, worst setup side and worst hold side)
    :header-rows: 1
    :widths: 22 14 16 24 24
 
@@ -1554,44 +1554,44 @@ register, no crossing into ``clk_w`` ends at a gate enable.
    * - ``clk_w`` to ``clk_m``
      - 5,270
      - 0
-     - -53.7, +58.2
-     - -39.8, +42.3
+     - -63.3, +53.3
+     - -43.9, +39.6
    * - ``clk_w`` to ``clk_i``
      - 25
      - 8
-     - -46.4, +25.6
-     - -32.9, +13.7
+     - -54.4, +50.2
+     - -25.9, +40.7
    * - ``clk_m`` to ``clk_w``
      - 1,552
      - 0
-     - -50.4, +45.8
-     - -38.2, +34.4
+     - -57.4, +55.1
+     - -41.0, +37.0
    * - ``clk_m`` to ``clk_i``
-     - 259
-     - 187
-     - -66.3, +39.4
-     - -40.8, +26.1
+     - 258
+     - 186
+     - -69.2, +52.1
+     - -42.5, +39.1
    * - ``clk_i`` to ``clk_w``
      - 838
      - 0
-     - -53.3, +51.3
-     - -38.4, +35.1
+     - -62.7, +62.5
+     - -47.1, +40.3
    * - ``clk_i`` to ``clk_m``
-     - 182,391
-     - 1,219
-     - -63.7, +65.4
-     - -44.0, +43.6
+     - 181,482
+     - 1,264
+     - -64.6, +66.0
+     - -54.9, +40.8
 
 Every crossing pair stays at least 10 ps inside the limit at both corners.
-The worst setup side, -66.3 ps at SS, runs from ``feed_consume[1]`` to a copy
-of the main gate of feed port 1, which the clock step left without a delay
+The worst setup side, -69.2 ps at SS, runs from ``feed_consume[2]`` to a copy
+of the main gate of feed port 2, which the clock step left without a delay
 buffer, because on the tree step's estimate of late arrivals it was within its
-35 ps aim. On the routed layout their late arrivals differ by 39 ps, and the
-derates on paths that share only the trunk (19.3 ps of pessimism removed) add
-28 ps. The worst hold side, +65.4 ps at SS, runs from a ``main_seq`` register
-of feed port 1 to the ``held_seq`` register of unit 5 that stores it. The
+35 ps aim. On the routed layout their late arrivals differ by 40 ps, and the
+derates on paths that share only the trunk (18.9 ps of pessimism removed) add
+29 ps. The worst hold side, +66.0 ps at SS, runs from a ``main_seq`` register
+of feed port 3 to the ``held_seq`` register of unit 3 that stores it. The
 ``held_seq`` registers are among the latest of ``clk_m``, so the capture comes
-33 ps after the launch on late arrivals, and the derates add 32 ps.
+34 ps after the launch on late arrivals, and the derates add 32 ps.
 
 On the layout of run r2, before the gate copies were balanced, the same
 report found 26 pairs below -80 ps on the setup side at SS, all into gate
@@ -1599,11 +1599,11 @@ enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
 enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
 the derates, as the report judged then).
 
-In run r5 the forwarded clocks reach their pins -10.6 to -6.8 ps at SS, and
--8.7 to -2.6 ps at FF, from the mean arrival at the registers of the ports
+In run r6 the forwarded clocks reach their pins -11.0 to -4.9 ps at SS, and
+-8.9 to -4.3 ps at FF, from the mean arrival at the registers of the ports
 they time, so every pin's edge comes before that mean (-3.0 to +9.1 ps at SS
 in run r3, +22.9 ps at SS for ``clk_m_out`` in run r2). Midway between the
-derates their high pulse is 399.2 to 401.8 ps at SS and 396.3 to 397.8 ps at
+derates their high pulse is 399.9 to 405.0 ps at SS and 397.8 to 399.8 ps at
 FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
 pin.
@@ -1628,13 +1628,13 @@ macro, 74 on each egress macro), and padding them at five buffers a pin would
 cost about 5,250 cells. In run r1, with arrivals midway between the derates,
 the window macros' clocks lead the mean arrival at the registers that drive
 their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
-macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r5 the clock step's
-estimate of late arrivals at SS puts the window macros' clocks 5.3 to 34.6
-ps and the egress macros' 16.7 to 28.1 ps ahead of their slot registers. The
-hold repair pads whatever the lead leaves short. In run r5 the flow's worst
-hold slack at FF is +12.7 ps at the finish stage. In run r3 the sign-off gave
-+10.7 ps in the functional mode and +10.1 ps in shift at FF, and in run r5
-+12.0 ps and +8.1 ps. The early clock costs the write path its lead and
+macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r6 the clock step's
+estimate of late arrivals at SS puts the window macros' clocks 12.6 to 25.6
+ps and the egress macros' 20.4 to 28.3 ps ahead of their slot registers. The
+hold repair pads whatever the lead leaves short. In run r6 the flow's worst
+hold slack at FF is +14.1 ps at the finish stage. In run r3 the sign-off gave
++10.7 ps in the functional mode and +10.1 ps in shift at FF, and in run r6
++13.5 ps and +13.5 ps. The early clock costs the write path its lead and
 gives the read path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
@@ -1678,7 +1678,7 @@ tracks), because they are the block's pins. On the layout of back-end run h7 in
 the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
 whose rail reaches a strap only 4.5 um to the east. On the release layout
-(run r5) it gives 0.97% (6.8 mV) on VDD and 1.07% (7.5 mV) on VSS, both at
+(run r6) it gives 1.40% (9.8 mV) on VDD and 1.49% (10.4 mV) on VSS, both at
 buffers of the clock tree (0.81% and 1.48% in run r3).
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
@@ -1686,8 +1686,8 @@ pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
 macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
-comes from the workload's activity. On run r5 the sign-off power check gives
-76.4 mW at TT on the workload, against 74.5 mW in run r3. The block sits
+comes from the workload's activity. On run r6 the sign-off power check gives
+76.1 mW at TT on the workload, against 74.5 mW in run r3. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
 
