@@ -1032,8 +1032,9 @@ Chains 0 to 14 hold the flops of the ``clk_w``, ``clk_m`` and ``clk_i``
 domains and are balanced in length, and chain 15 holds the ``hclk`` flops, so
 no chain mixes ``hclk`` with the other domains. No chain ends on a
 synchronizer's first stage. The clock root's count and the root reset
-sequencer (46 flops, its catch register included) are not scanned, nor is the
-domain sequencer's catch register, which resets asynchronously. Stuck-at
+sequencer (50 flops, its catch register and run permit included) are not
+scanned, nor is the domain sequencer's catch register, which resets
+asynchronously. Stuck-at
 tests therefore do not reach the logic that stops and starts the divided
 clocks, a known weakness. SRAM chip enables are held low while ``scan_mode``
 is high.
@@ -1387,7 +1388,7 @@ step stops if one moves more than 1 um (0.11 and 0.34 um in run r6, 0.11 and
 0.17 um in runs r1 to r3). The root holds the clock gates for ``clk_m`` and
 ``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
 all in SLVT and all within 2 um of the root inverter. The root's registers, the
-two-bit count and the root reset sequencer, 48 flops with their logic, stand in
+two-bit count and the root reset sequencer, 50 flops with their logic, stand in
 a cluster 4 um south of the root inverter. They take their clock from the root
 net through one BUFx12f of their own, so that they do not load the root
 inverter, and the flops are SLVT too. The clock step finds them as the flops on
@@ -1910,7 +1911,7 @@ that edge, so the monitor is the only check of it. It runs in CI.
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
 the design review or bypassing one synchronizer, and requires the named run
 of the testbench, or the crossings check for the synchronizer, to fail on
-each. All twelve are caught in run r5, as in run r3. The run records list
+each. All twelve are caught in run r6, as in runs r3 and r5. The run records list
 them in the record planted-faults.
 
 Two small Murphi models check sequence recovery and the merge hold, because
