@@ -17,6 +17,18 @@ against the statement of work's estimate of 52,000 at eight. Six units is the si
 nothing was padded or cut beyond the dead logic that design review R28
 removed (record unit-count, design review R24).
 
+Pins
+====
+
+The floorplan places the pins inside fixed regions of each edge, but not at
+fixed positions, so they move with the netlist. Between release 1.2 and
+release 1.3 the outline, each group's edge, pin count and bit order stayed,
+but ``feed2`` moved from M6 to M4, the AHB-Lite group from M7 to M5, and the
+bands of ``feed2``, ``gapreq``, ``egress`` and the AHB-Lite group moved by a
+few micrometres along their edges (integration notes, section "Outline and
+pins"). A chip that has routed to release 1.2's pins must route again. Pins
+kept from a committed placement would hold them from one release to the next.
+
 Hold buffers
 ============
 
