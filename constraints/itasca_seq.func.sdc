@@ -75,8 +75,8 @@ set_output_delay {*}$egress_clock -min 0 $egress_outputs
 
 # port gate
 # Ready and valid leave through an AND with the reset controller's ports_open register on clk_w.
-# It falls at least two clk_w cycles after the root catch register has stopped the divided clocks,
-# which then stay stopped for at least 40 cycles, and it rises seven cycles after the domain resets
+# It falls at least two clk_w cycles after the root's run permit has stopped the divided clocks,
+# which then stay stopped for at least 40 cycles, and it rises eight cycles after the domain resets
 # release, while every ready and valid register behind the AND is still low. So no forwarded edge
 # samples a change that it starts, and the nearest clk_w edge before a port clock edge is not a
 # real launch. The setup check moves one port clock cycle later, to keep a bound on the path, and
@@ -115,9 +115,11 @@ set_output_delay {*}$scan_ahb_clock -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
 # rst_n enters a two-flop synchronizer on clk_w and hresetn the asynchronous clears of the hclk
-# reset synchronizer, so both are only bounded by one clk_m period. rst_n carries a zero input
-# delay so that its path into the synchronizer has a start; its hold check is cut because the
-# synchronizer absorbs any timing of the release.
+# reset synchronizer, so both are only bounded by one clk_m period. rst_n also clears the root's
+# run permit, whose fall stops the clock gates and the divider count at once. That path is
+# asynchronous by design, and the bound only keeps it timed. rst_n carries a zero input delay so
+# that its path into the synchronizer has a start; its hold check is cut because the synchronizer
+# absorbs any timing of the release.
 set_input_delay 0 -clock clk_w [get_ports rst_n]
 set_max_delay 1600 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports rst_n]

@@ -92,9 +92,10 @@ module itasca_seq_reset_ctrl (
   // register released, and the drain then keeps it. The top stages tell those cycles from the
   // drain that the old level keeps up for a cycle or two after a short pulse, even when the level
   // is synchronized a cycle late, so no short pulse and no late clk_w can restart the divider
-  // before the whole sequence has run. The first flop feeds only the second, as in a reset
-  // synchronizer. The stop tap restarts the divider two cycles after the permit is set. In shift
-  // the stages hold their values, so the permit needs no hold of its own.
+  // before the whole sequence has run. The first flop feeds only the second, and the second feeds
+  // back into the first's condition, so the drain keeps the permit. The stop tap restarts the
+  // divider two cycles after the permit is set. In shift the stages hold their values, so the
+  // permit needs no hold of its own.
   always_ff @(posedge clk_root or negedge root_clear_n) begin
     if (!root_clear_n) begin
       permit_first <= 1'b0;
