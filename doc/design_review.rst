@@ -1437,9 +1437,10 @@ planted fault that it made harmless, follow at the end.
      - minor
      - The permit is set only by a drain, and the thermometer and its fill
        count hold in shift, so the clocks stay stopped after such a shift
-       until a whole sequence has run. ``rst_n`` is required after shift in
-       any case
-     - Reasoning on the RTL, not simulated
+       until a whole sequence has run, except for a fall in the very cycle
+       in which ``scan_mode`` rises (R98). ``rst_n`` is required after shift
+       in any case
+     - Reasoning on the RTL, and the second review's bench (R98)
    * - R93
      - ``rst_m`` and ``rst_i`` are registers on the stopped clocks, so they
        assert only at the first edge after the restart. At that edge the
@@ -1501,3 +1502,86 @@ planted fault that it made harmless, follow at the end.
        of the ready and valid outputs, which ``+test=both_resets`` fails.
        The old patch stays in the tree, since R17 names it
      - The sign-off command's fault check
+
+
+Second review of the reset controller change
+============================================
+
+The revised change, the run permit of two flops at commit 960fa7e, was
+reviewed again in the same way, with a bench of the reset controller and the
+clock root alone in the project's simulator: about 3,000 cases of single and
+double ``rst_n`` pulses at every phase and gap, power-up states with
+``clk_w`` starting early and late, the offset copies of ``make reset-offset``
+and a copy with the root level two cycles late. It confirmed that no divided
+edge came with ``rst_n`` low in any case, that the permit never set early,
+set twice, dropped while running or oscillated, that the first divided pulse
+is the 45th ``clk_w`` edge after ``rst_n`` rises (one either way with the
+offsets), that ``ports_open`` fell at least two edges after the last divided
+edge and 40 to 42 edges before the next, and that the crossing reason of the
+permit holds, since its first stage's input is 0 at every release. The full
+testbench was not part of this review, and no gate-level or delay case was
+run.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R98
+     - A fall of ``rst_n`` in the ``clk_w`` low phase in which ``scan_mode``
+       rises clears the permit but reaches no root edge before the root
+       holds, so the root sequencer never runs for it. After shift the
+       clocks stay stopped, or restart a few edges after it, with the domains
+       not reset. R92's statement that the clocks stay stopped after such a
+       shift until a whole sequence has run is untrue of this case. Held
+     - minor
+     - ``rst_n`` is required after shift, and it recovered every case. The
+       specification's section "Modes" states the case
+     - The review's bench (11 cases from the running state, and drain steps
+       -3 to 7)
+   * - R99
+     - ``ports_open`` rises eight cycles after the domain release, not seven
+       as the specification's reset section and the constraints' comment
+       said. Held
+     - minor
+     - Both corrected. The sequence table was right
+     - The review's bench
+   * - R100
+     - The constraints' comments named the catch register as what stops the
+       clocks, and said that ``rst_n`` enters only a synchronizer, while it
+       now also reaches the clock gates' enables and the divider count
+       through the permit. Held
+     - none
+     - The comments name the permit and the asynchronous path, whose bound
+       only keeps it timed (R89)
+     - Reading
+   * - R101
+     - The RTL comment called the permit's flops a reset synchronizer,
+       though the second feeds back into the first's condition. Held
+     - none
+     - The comment describes the loop. The crossing check takes the pair as
+       two stages, and the state in which the loop could alternate is
+       reachable only from power-up, where ``rst_n`` clears it
+     - Reading
+   * - R102
+     - With a second fall 74 to 76 cycles after the first rise,
+       ``ports_open`` rises for three edges while the clocks are stopped and
+       every register behind it is low, so the claim that the ports open no
+       earlier than 76 cycles after the last fall is untrue of the gate
+       register. Held
+     - none
+     - No port shows it. The specification now states the claim for the
+       ready and valid outputs and names this case. The port gate check
+       allows it by its registers-low condition
+     - The review's bench
+   * - R103
+     - The specification's flop counts of the root, 46 and 48, left out the
+       two permit flops. Held
+     - minor
+     - Now 50 on the root net, 46 plain and four with an asynchronous clear
+       that the scan step leaves plain
+     - Reading of the clock step's log of run r6

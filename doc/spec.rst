@@ -855,7 +855,7 @@ after the release. ``STATUS.CORE_RESET`` is taken from the ``rst_w`` register.
 The ready and valid registers run on the divided clocks, which are stopped by
 the time the ports close. So every ready and valid output leaves through an
 AND with ``ports_open``, a ``clk_w`` register that follows ``ports_enable`` one
-cycle later. It falls a few cycles after the clocks stop and rises seven
+cycle later. It falls a few cycles after the clocks stop and rises eight
 cycles after the domain resets release, when the domain resets have long
 cleared every register behind the AND. It therefore never changes an output
 while a forwarded clock runs, and its paths to the outputs get a setup check
@@ -929,8 +929,11 @@ Once ``rst_n`` has cleared both catch registers, both sequencers run the whole
 sequence, even if ``rst_n`` rises again at once, and the time between steps 7
 and 8 is always the same. A fall while a sequence still runs continues it
 from where it stands. The forwarded clocks then stop at once if they had
-restarted, the ports stay closed, and the ports open no earlier than 76
-``clk_w`` cycles after the last fall. ``rst_n`` must be low for at least 200 ps at its
+restarted, ready and valid stay low, and no ready or valid output rises
+earlier than 76 ``clk_w`` cycles after the last fall. ``ports_open`` itself
+can rise for three edges when the second fall comes 74 to 76 cycles after
+the first rise, while the clocks are stopped and every register behind it
+is low. ``rst_n`` must be low for at least 200 ps at its
 pin. The catch flops' own minimum pulse width on their clear pin is 35 to 81
 ps at the slow corner for input transitions of 5 to 80 ps, and the two catch
 registers stand side by side on one ``rst_n`` net, so that both see the same
@@ -1014,9 +1017,14 @@ While ``scan_mode`` is high they keep their values at every ``clk_w`` edge,
 bypass the two divider gates. When ``scan_mode`` falls, the root sequencer
 goes on from the state it held, and so does the count. If the divider ran when
 ``scan_mode`` rose, the count goes on from the value ``c`` it held, whatever
-``rst_n`` did in shift. If ``rst_n`` had been low long enough before for the
-root sequencer to stop the divider, the divided clocks stay stopped until the
-root sequencer drains. With the divider running, the first ``clk_w`` edge
+``rst_n`` did in shift. If ``rst_n`` fell before ``scan_mode`` rose, its fall
+cleared the run permit and the divided clocks stay stopped until the
+root sequencer drains. A fall in the ``clk_w`` low phase in which
+``scan_mode`` rises clears the permit but reaches no root edge before the
+root holds, so the root sequencer never runs for it and the clocks can stay
+stopped, or restart a few edges after shift, with the domains not reset.
+``rst_n`` is required after shift in any case, and it ends both. With the
+divider running, the first ``clk_w`` edge
 after the fall is a
 ``clk_m`` edge when ``c`` is even and a ``clk_i`` edge when ``c`` is 0, and
 from there the count steps as usual, so the first ``clk_i`` edge comes
