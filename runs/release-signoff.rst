@@ -41,12 +41,18 @@ that file, so each record is kept by the commit that wrote it.
      - commit 37a4868
      - commit 07b80c4
      - passed on r5's build (``runs/reports/signoff_release_r5.txt``)
+   * - 1.3
+     - r6
+     - commit 960fa7e
+     - commit 119d368
+     - passed on r6's build (``runs/reports/signoff_release_r6.txt``)
 
 ``git show 117c9c8:runs/signoff.csv`` gives release 1.0's record, and
 ``make signoff`` on commit 6186c8c rebuilds its layout; likewise commit
-b29cca0 rebuilds release 1.1. The released layout is that of run r5. Release
-1.1 is described below and in record signoff-r3, and release 1.2 below and in
-record signoff-r5.
+b29cca0 rebuilds release 1.1, and commit 37a4868 release 1.2. The layout of
+release 1.3 is that of run r6. Release 1.1 is described below and in record
+signoff-r3, release 1.2 below and in record signoff-r5, and release 1.3 below
+and in record signoff-r6.
 
 The RTL was frozen at commit 04dfda0, which fixed the outline as a square die
 of 208.71 um with a core of 204.39 um. Three changes have been made since,
@@ -55,8 +61,12 @@ skid entry, which could never fill, and the window's redundant read-slot bit
 were removed, because every cell must serve the function. For release 1.2 the
 clock root's dividers take their run control from a reset sequencer at the
 root (commit 771d507, R44), and the window's data gate takes its enable from a
-``clk_w`` register (commit 796fd38, R46). The floorplan keeps the fixed
-outline.
+``clk_w`` register (commit 796fd38, R46). For release 1.3 the root's run
+permit stops the divided clocks at once when ``rst_n`` falls and a port gate
+holds ready and valid low until the ports open (commits be9693e to 3f4b615,
+R84 and R87), ``STATUS.CORE_RUNNING`` is masked with the core reset (R85),
+and the handshake command loads on the start conditions alone (R86). The
+floorplan keeps the fixed outline.
 
 Release 1.0: run r1
 ===================
@@ -303,3 +313,45 @@ Three items of the list above moved, without a new release.
 CI passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores,
 and at commit 5843768 in 11 min 42 s on an idle machine, 10 of 10 steps each
 time.
+
+
+Release 1.3: run r6
+===================
+
+Release 1.3 mends three reset faults of release 1.2 found by a reading from
+its ports (design review R84 to R86), with the review of the reset controller
+change (R87 to R97). Run r6 is ``make signoff`` as one command on a clean
+checkout of commit 960fa7e with an empty build folder. It gave SIGNOFF PASS
+with 29 checks passed and five not applicable, and every own check passed
+(record signoff-r6). Its layout is that of trial n5 to the byte. A first
+release run at commit 80b1960 was stopped when its design check found 14
+bench runs where 12 are allowed and a testbench check reaching inside the
+design, and no release was made from it.
+
+``make release`` ran the sign-off command with ``--release`` on r6's build
+folder at 8 jobs, started while the faults check of r6 was still running. It
+took 86 minutes and passed every check at the release bars, with nothing open
+and the figures within the record::
+
+    PASS  faults       12 of 12 items passed, 1675 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS itasca_seq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its check lines are kept in ``runs/reports/signoff_release_r6.txt``.
+
+What moved against release 1.2:
+
+* The divided and forwarded clocks never run with ``rst_n`` low, from power-up
+  on and whatever the registers powered up with, and ready and valid fall
+  with the clocks stopped (``make power-up-random``, R84, R87, R88).
+* ``STATUS`` never shows ``CORE_RUNNING`` with ``CORE_RESET`` (R85).
+* A fall of ``hresetn`` at a handshake start never hands the core a torn
+  command, and the crossing's written reason is true of that edge (R86).
+* Hold buffers are 6,833 against 7,460, setup +152.4 ps against +159.6 ps
+  and hold +13.5 ps against +12.0 and +8.1 ps. One clock pair class is 5.7 ps
+  inside the skew limit, where r5 kept every pair 10 ps inside.
+
+What stays open is in the document *Itasca-SEQ open items and known
+weaknesses*. The new items are the asynchronous stop at the clock gates'
+enables (R89) and the runt cases with the run permit (R90, R91).
+
