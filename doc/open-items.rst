@@ -303,7 +303,8 @@ passed at commit a32f69d in 12 min 1 s beside a formal run on 4 cores
 in 11 min 42 s (``runs/reports/ci_5843768.txt``). At commit 960fa7e of
 release 1.3 it passed in 14 min 46 s beside the release sign-off r6 and a
 3-job sign-off subset (``runs/reports/ci_960fa7e.txt``), so the aim held
-beside a sign-off run this time.
+beside a sign-off run this time, and at commit 425d30b on an idle machine in
+11 min 45 s (``runs/reports/ci_425d30b.txt``).
 
 Sign-off run time
 =================

@@ -72,7 +72,8 @@ passed, 5 not applicable), every one of the project's own checks passed (8 of 8)
 release` on the same build passed the release bars (30 passed, 4 not applicable, the figures within
 the record). The run is recorded in [runs/signoff-r6.rst](runs/signoff-r6.rst) and the releases in
 [runs/release-signoff.rst](runs/release-signoff.rst). CI passed in 14 min 46 s beside the release
-sign-off ([runs/reports/ci_960fa7e.txt](runs/reports/ci_960fa7e.txt)). The commits after 960fa7e
+sign-off ([runs/reports/ci_960fa7e.txt](runs/reports/ci_960fa7e.txt)) and in 11 min 45 s on an idle machine
+at commit 425d30b ([runs/reports/ci_425d30b.txt](runs/reports/ci_425d30b.txt)). The commits after 960fa7e
 change documents, run records and comments only, and a rebuild of the layout at commit 2b73a1a gave
 r6's final DEF and netlist to the byte. `make signoff` on commit 960fa7e rebuilds release 1.3, on
 37a4868 release 1.2, and on b29cca0 release 1.1.
