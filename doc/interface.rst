@@ -410,12 +410,13 @@ state. The slave has no ``hburst`` or ``hprot`` input, because it would not
 read them, and it treats every transfer of a burst as a single one.
 
 An access to a register on the ``hclk`` side completes with no wait state. An
-access that goes to the core holds ``hreadyout`` low for one handshake, four or
-five ``hclk`` cycles at 200 MHz, and at most seven when it follows another core
-access at once. An access that arrives while the handshake is busy
-waits for it first. ``hrdata`` is valid in the cycle that ends an OKAY read,
-and its value at other times carries no meaning. Write data bits above a
-register's width are ignored and read as 0.
+access that goes to the core holds ``hreadyout`` low for one handshake, four
+or five ``hclk`` cycles at 200 MHz, at most seven when it follows another core
+access at once, and at most six when one idle cycle lies between them. An
+access that arrives while the handshake is busy waits for it first. ``hrdata``
+is valid in the cycle that ends an OKAY read, and its value at other times
+carries no meaning. Write data bits above a register's width are ignored and
+read as 0.
 
 An ERROR response takes two cycles, the first with ``hreadyout`` low and
 ``hresp`` high, the second with both high. It is given for
@@ -761,11 +762,12 @@ themselves.
      - Low until a request or a record exists, which needs a record taken at
        the feed or gap-fill ports
 
-With ``clk_w`` at 0.8 ns and ``hclk`` near 5 ns, the ready outputs rise 173 to
-189 ``clk_w`` cycles after ``rst_n`` rises, depending on the phase of ``hclk``
-against ``clk_w``. ``+test=core_reset`` releases ``rst_n`` three times at one phase of both clocks, finds the edge at
-which ``CORE_RUNNING`` is set, and then puts a core read at that edge and at the
-next, with a record on every port in the first ``clk_i`` cycle.
+With ``clk_w`` at 0.8 ns and ``hclk`` at 5.00 to 5.24 ns, the ready outputs
+rise 169 to 189 ``clk_w`` cycles after ``rst_n`` rises, depending on the phase
+of ``hclk`` against ``clk_w``. ``+test=core_reset`` releases ``rst_n`` three
+times at one phase of both clocks, finds the edge at which ``CORE_RUNNING`` is
+set, and then puts a core read at that edge and at the next, with a record on
+every port in the first ``clk_i`` cycle.
 
 After ``hresetn`` the slave's synchronizer releases at the second rising
 ``hclk`` edge after ``hresetn`` rises, and the third edge is the one at which the
