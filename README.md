@@ -36,7 +36,7 @@ structure"). The reports named in the last column are in `runs/reports` unless a
 | Outline fixed at RTL freeze | 43,560 um2 | 208.71 um square, 43,560 um2 | met | `signoff_r6.txt` |
 | Starting utilization | 53% | 53.9% placed, 56.5% routed | met | `utilization_r6.txt` |
 | Routing layers | M1 to M7 | nothing above M7; routing, DRC and LVS clean | met | `signoff_r6.txt` |
-| Mutants caught | 85%, control draw 70% | 28 of 30 (two more proven equivalent by the command), control 18 of 20; survivor 17 proven equivalent after release 1.2 | met | `mutants_r6.txt`, `runs/mutant-17-proof.rst` |
+| Mutants caught | 85%, control draw 70% | 28 of 30 (two more proven equivalent by the command), control 18 of 20; survivor 17 proven equivalent | met | `mutants_r6.txt`, `runs/mutant-17-proof.rst` |
 | Coverage | 90% of lines and branches | 98.71% lines, 97.80% branches | met | `coverage_r6.txt` |
 | Planted faults | each fails its named check | 12 of 12 | met | `signoff_r6.txt` |
 | Forwarded clocks against their port registers | reported for integration | -5.6, -4.9, -11.0 ps at SS (`clk_i_out_west`, `clk_i_out_east`, `clk_m_out`) | recorded | `clock_report_r6.txt` |
@@ -50,33 +50,17 @@ so paths through them are estimates.
 ## Status
 
 **Release 1.3, signed off and released, from run r6 at commit 960fa7e.**
-Release 1.3 mends three reset faults of release 1.2 in the RTL, and the block was laid out again
-from synthesis with the unchanged flow.
-
-* At power-up the divided and forwarded clocks could pulse with `rst_n` low and the ports open. A
-  run permit that `rst_n` clears and only the end of the reset sequence sets now runs the divider,
-  and ready and valid leave through a port gate, so the clocks stop at once at every fall of
-  `rst_n` and restart with ready and valid low.
-* `STATUS` could read `CORE_RUNNING` with `CORE_RESET` for one cycle. `CORE_RUNNING` is now masked
-  with the core reset.
-* A fall of `hresetn` that split a handshake start could hand the core a torn command. The command
-  registers now load on the start conditions alone.
-
-The findings and the two reviews of the change are R84 to R103 in
-[doc/design_review.rst](doc/design_review.rst). Each fault has a test that fails on the release 1.2
-form of the RTL: `make power-up-random`, the `STATUS` case of `+test=core_reset` and `make
-hreset-split`. The testbench checks of the reset fall that described the old sequence were
-replaced by the strictest ones that the mended design allows (R96). Run r6 is one `make signoff`
-on a clean checkout with an empty build folder. The sign-off command gave SIGNOFF PASS (29 checks
-passed, 5 not applicable), every one of the project's own checks passed (8 of 8), and `make
-release` on the same build passed the release bars (30 passed, 4 not applicable, the figures within
-the record). The run is recorded in [runs/signoff-r6.rst](runs/signoff-r6.rst) and the releases in
-[runs/release-signoff.rst](runs/release-signoff.rst). CI passed in 14 min 46 s beside the release
-sign-off ([runs/reports/ci_960fa7e.txt](runs/reports/ci_960fa7e.txt)) and in 11 min 45 s on an idle machine
-at commit 425d30b ([runs/reports/ci_425d30b.txt](runs/reports/ci_425d30b.txt)). The commits after 960fa7e
-change documents, run records and comments only, and a rebuild of the layout at commit 2b73a1a gave
-r6's final DEF and netlist to the byte. `make signoff` on commit 960fa7e rebuilds release 1.3, on
-37a4868 release 1.2, and on b29cca0 release 1.1.
+Run r6 is one `make signoff` on a clean checkout with an empty build folder. The sign-off command
+gave SIGNOFF PASS (29 checks passed, 5 not applicable), every one of the project's own checks
+passed (8 of 8), and `make release` on the same build passed the release bars (30 passed, 4 not
+applicable, the figures within the record). The run is recorded in
+[runs/signoff-r6.rst](runs/signoff-r6.rst), and the releases, with what each changed, in
+[runs/release-signoff.rst](runs/release-signoff.rst). The commits after 960fa7e change documents,
+run records and comments only; a rebuild of the layout at commit 2b73a1a gave r6's final DEF and
+netlist to the byte. CI passed at commit 425d30b
+([runs/reports/ci_425d30b.txt](runs/reports/ci_425d30b.txt)), and its run time is in the open
+items. `make signoff` on commit 960fa7e
+rebuilds release 1.3, on 37a4868 release 1.2, and on b29cca0 release 1.1.
 
 These stay open, with their causes in [doc/open-items.rst](doc/open-items.rst):
 
