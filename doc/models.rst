@@ -135,8 +135,9 @@ pipeline_window2               2       3       1,157,586    61         pass
 Times are with two threads on a shared machine and include the drain proof of
 the message model.
 
-An earlier version of the walker raised ``R`` to ``E`` only at the edge after
-a skip or a sync, and the message model failed on it. The shortest trace (11
+A walker that raises ``R`` to ``E`` only at the edge after a skip or a sync
+fails the message model, and the ``messages_keep_passed_run`` variant below
+keeps that rule so that the model must fail on it. The shortest trace (11
 steps, from a one-thread run) is the following. Unit 0 sends 14, delays 15 and
 sends 0. 14 synchronizes the unit, ``R`` steps to 15 and 14 is released. 0 is
 stored, and the walker finds the run (15, 1), which waits for the queue. The
@@ -145,9 +146,8 @@ now 0, and the request (15, 1) still goes out for a released sequence, whose
 gap-fill copy is late. With a longer wait ``E`` also passes the run's end,
 ``R`` is left below ``E``, and the walker reads bitmap addresses that now
 belong to sequences 256 higher, so that it can ask for released sequences
-again. The specification and the design now withdraw the run, and the
-``messages_keep_passed_run`` variant below keeps the earlier rule and must
-fail. Setting ``R`` to ``E`` rather than to ``max(R, E)`` also covers a skip
+again. The specification and the design therefore withdraw the run.
+Setting ``R`` to ``E`` rather than to ``max(R, E)`` also covers a skip
 to a record stored inside a waiting run, where ``max(R, E)`` would leave the
 sequences between the skip target and the run's end unrequested. That case
 needs a run of three inside the window, so the model cannot show it.

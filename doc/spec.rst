@@ -1370,44 +1370,40 @@ Clock structure
 
 The ``clk_w`` pin sits at the south-west corner, but the macros and the merge
 are far from it. The clock root (``u_clock_root``) therefore stands at the
-centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run
-r6 puts at (106.75, 93.08) um, 2.4 um east and 11.3 um south of the die
-centre (107.21, 92.56 um in runs r1 to r3). A ``clk_w`` trunk of two SLVT
-inverters (INVx11) joins the pin to the root, one beside the pin and one at
-the root, with 192 um of wire on M6 and M7 between them. The wire runs only
-east and north through free space, so it is as short as any route along the
-two axes.
-``scan_clk`` runs beside it in the same way. Before it builds a trunk, the
-clock step removes the buffers and inverter pairs that placement's repair put
-on the pin's net and connects their loads to the pin.
-The trunk runs at the default width. A rule of twice the width and spacing
-was tried in runs r1 and r2, but the router tapered every trunk wire to the
-default width (DEF keyword TAPER), so the rule was removed. On the routed
-layout of run r6, with extracted parasitics, the trunk takes 92.6 ps late and
-73.5 ps early at SS from the pin to the root mux, and 75.8 and 61.4 ps at FF,
-against the 125 ps of the budget below. Run r3 measured 86.6 and 68.4 ps at
-SS. The cause of the rise of 6 ps has not been traced, and the root
-registers' clock buffer, new on the root net, is one candidate.
+centroid of the registers of ``clk_w``, ``clk_m`` and ``clk_i``, which run r6
+puts at (106.75, 93.08) um, 2.4 um east and 11.3 um south of the die centre. A
+``clk_w`` trunk of two SLVT inverters (INVx11) joins the pin to the root, one
+beside the pin and one at the root, with 192 um of wire on M6 and M7 between
+them. The wire runs only east and north through free space, so it is as short
+as any route along the two axes. ``scan_clk`` runs beside it in the same way.
+Before it builds a trunk, the clock step removes the buffers and inverter
+pairs that placement's repair put on the pin's net and connects their loads to
+the pin. The trunk runs at the default width, because the router tapers a
+trunk wire of a wider rule to the default width (DEF keyword TAPER; a rule of
+twice the width and spacing in runs r1 and r2). On the routed layout of run
+r6, with extracted parasitics, the trunk takes 92.6 ps late and 73.5 ps early
+at SS from the pin to the root mux, and 75.8 and 61.4 ps at FF, against the
+125 ps of the budget below.
 
-The clock step finds the macros (with their halo) and the channel fences in the
-database and places the trunk and root cells by query, 2 um clear of them. The
-trunk cells are legalized before any other clock cell and then fixed, and the
-step stops if one moves more than 1 um (0.11 and 0.34 um in run r6, 0.11 and
-0.17 um in runs r1 to r3). The root holds the clock gates for ``clk_m`` and
-``clk_i`` and the scan clock muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``,
-all in SLVT and all within 2 um of the root inverter. The root's registers, the
-two-bit count and the root reset sequencer, 50 flops with their logic, stand in
-a cluster 4 um south of the root inverter. They take their clock from the root
-net through one BUFx12f of their own, so that they do not load the root
-inverter, and the flops are SLVT too. The clock step finds them as the flops on
-the root net, not by name. The domain sequencer's catch register stands in the
-same cluster, so that both catch registers take ``rst_n`` at one place. The
-fourth mux, ``u_mux_h``, stands with the ``hclk`` tree, which is local to the
-north strip. ``clk_m`` and ``clk_i`` are defined at the outputs of their muxes.
+The clock step finds the macros (with their halo) and the channel fences in
+the database and places the trunk and root cells by query, 2 um clear of them.
+The trunk cells are legalized before any other clock cell and then fixed, and
+the step stops if one moves more than 1 um (0.11 and 0.34 um in run r6). The
+root holds the clock gates for ``clk_m`` and ``clk_i`` and the scan clock
+muxes ``u_mux_w``, ``u_mux_m`` and ``u_mux_i``, all in SLVT and all within 2
+um of the root inverter. The root's registers, the two-bit count and the root
+reset sequencer, 50 flops with their logic, stand in a cluster 4 um south of
+the root inverter. They take their clock from the root net through one BUFx12f
+of their own, so that they do not load the root inverter, and the flops are
+SLVT too. The clock step finds them as the flops on the root net, not by name.
+The domain sequencer's catch register stands in the same cluster, so that both
+catch registers take ``rst_n`` at one place. The fourth mux, ``u_mux_h``,
+stands with the ``hclk`` tree, which is local to the north strip. ``clk_m``
+and ``clk_i`` are defined at the outputs of their muxes.
 
 The trees are built from the clock sources with a skew bound of 40 ps and a
 slew limit of 60 ps, and without regard to the data paths. The tree builder
-uses BUFx12f and BUFx16f only (238 buffers in run r6, 262 in runs r1 to r3).
+uses BUFx12f and BUFx16f only (238 buffers in run r6).
 Every clock gate of the core is split into copies that share its clock, enable
 and test enable. Each copy drives at most 12 of the gate's registers within 24
 um of their centroid and stands at the nearest place outside macros and fences.
@@ -1429,14 +1425,13 @@ clock and puts BUFx2 buffers of about 15 ps ahead of their clock pins until
 the worst enable pair, taken late at SS, is within 35 ps, as long as the
 copy's registers stay within half a buffer of the latest register of the three
 trees. In run r6 that took 29 buffers on 29 of the 214 such copies, and the
-worst enable pair went from -60.6 to -34.3 ps on the tree step's estimate (95
-buffers on 92 of 169 copies in run r3). The forwarded clocks are then tuned
-towards their port registers' mean at SS, each by moving its port buffer up
-the tree or by a small buffer ahead of it, until the pin is within 5 ps of
-that mean. A step that would leave the pin further from the mean is undone,
-since a level up can add more wire than it saves and a delay buffer can
-overshoot, so a pin can end more than 5 ps from the mean (-7.4 to +5.6 ps
-on the tree step's estimate in run r6).
+worst enable pair went from -60.6 to -34.3 ps on the tree step's estimate. The
+forwarded clocks are then tuned towards their port registers' mean at SS, each
+by moving its port buffer up the tree or by a small buffer ahead of it, until
+the pin is within 5 ps of that mean. A step that would leave the pin further
+from the mean is undone, since a level up can add more wire than it saves and
+a delay buffer can overshoot, so a pin can end more than 5 ps from the mean
+(-7.4 to +5.6 ps on the tree step's estimate in run r6).
 
 Each forwarded clock has a BUFx12f of its own beside its pin, within 4 um of
 it, and the tree reaches that buffer as a sink. Trunk, root, muxes, gates and
@@ -1537,10 +1532,8 @@ ahead of the launch register on late arrivals, and the derates on the paths
 below the shared buffer add 16 ps. No pair within a clock comes within 28 ps of
 the limit at FF.
 
-In run r3 four pairs ran from the reset sequencer's tap on the ``clk_w`` tree
-into the root's count and gates, -213.8 ps on the setup side at SS, and the
-report listed them without judging them. The root reset sequencer removes
-them. Every pair into the root now starts at a root register, and the clock
+Every pair into the clock root starts at a register of the root, since the
+divider's run control comes from the root's own reset sequencer, and the clock
 report judges it like any other pair within ``clk_w``. In run r6 the 386
 pairs into the root lie within -36.1 and +3.0 ps at SS.
 
@@ -1602,16 +1595,14 @@ of feed port 3 to the ``held_seq`` register of unit 3 that stores it. The
 ``held_seq`` registers are among the latest of ``clk_m``, so the capture comes
 34 ps after the launch on late arrivals, and the derates add 32 ps.
 
-On the layout of run r2, before the gate copies were balanced, the same
-report found 26 pairs below -80 ps on the setup side at SS, all into gate
+Without the balancing of the gate copies, on the layout of run r2, the same
+report finds 26 pairs below -80 ps on the setup side at SS, all into gate
 enables, the worst -94.9 ps from ``feed_consume[3]`` on ``clk_m`` to the
-enable of the main gate of feed port 3 on ``clk_i`` (-65.5 ps midway between
-the derates, as the report judged then).
+enable of the main gate of feed port 3 on ``clk_i``.
 
 In run r6 the forwarded clocks reach their pins -11.0 to -4.9 ps at SS, and
 -8.9 to -4.3 ps at FF, from the mean arrival at the registers of the ports
-they time, so every pin's edge comes before that mean (-3.0 to +9.1 ps at SS
-in run r3, +22.9 ps at SS for ``clk_m_out`` in run r2). Midway between the
+they time, so every pin's edge comes before that mean. Midway between the
 derates their high pulse is 399.9 to 405.0 ps at SS and 397.8 to 399.8 ps at
 FF.
 The *Itasca-SEQ integration notes*, section "Clocks", give the figures per
@@ -1634,17 +1625,13 @@ ps ahead of their slot registers. The macro's hold time of 50 ps against a
 slot register's clock-to-output and 8 ps hold uncertainty would otherwise miss
 by about 13 ps on each of the 1,050 macro input pins (138 on each window
 macro, 74 on each egress macro), and padding them at five buffers a pin would
-cost about 5,250 cells. In run r1, with arrivals midway between the derates,
-the window macros' clocks lead the mean arrival at the registers that drive
-their inputs by 5.8 to 25.9 ps at SS and 3.6 to 14.7 ps at FF, and the egress
-macros' by 9.6 to 29.8 ps and 8.9 to 20.4 ps. In run r6 the clock step's
+cost about 5,250 cells. In run r6 the clock step's
 estimate of late arrivals at SS puts the window macros' clocks 12.6 to 25.6
 ps and the egress macros' 20.4 to 28.3 ps ahead of their slot registers. The
 hold repair pads whatever the lead leaves short. In run r6 the flow's worst
-hold slack at FF is +14.1 ps at the finish stage. In run r3 the sign-off gave
-+10.7 ps in the functional mode and +10.1 ps in shift at FF, and in run r6
-+13.5 ps and +13.5 ps. The early clock costs the write path its lead and
-gives the read path the same.
+hold slack at FF is +14.1 ps at the finish stage, and the sign-off gives
++13.5 ps in the functional mode and +13.5 ps in shift at FF. The early clock
+costs the write path its lead and gives the read path the same.
 
 The read path runs within ``clk_w``. From the macro's clock, 218 ps of access,
 the wire across the channel and the capture register's setup leave roughly
@@ -1688,7 +1675,7 @@ the run records the sign-off ``ir`` check gives 0.88% on VDD and 1.44% (10 mV)
 on VSS, at a BUFx16f leaf buffer in the gap between the north window pairs,
 whose rail reaches a strap only 4.5 um to the east. On the release layout
 (run r6) it gives 1.40% (9.8 mV) on VDD and 1.49% (10.4 mV) on VSS, both at
-buffers of the clock tree (0.81% and 1.48% in run r3).
+buffers of the clock tree.
 
 Static IR drop is held to 3% of the supply per rail at the block's own supply
 pins. The analysis adds 4 mW for each window macro and 1.5 mW for each egress
@@ -1696,7 +1683,7 @@ macro to the power of the workload run, 28.5 mW of macro power for six
 units. The macros are the largest loads and sit in the window field, and the
 strap pitch is tightened there first if the drop exceeds the limit. Cell power
 comes from the workload's activity. On run r6 the sign-off power check gives
-76.1 mW at TT on the workload, against 74.5 mW in run r3. The block sits
+76.1 mW at TT on the workload. The block sits
 inside the chip's grid, and the chip's drop to the block's pins adds to the
 block's own.
 
@@ -1861,8 +1848,8 @@ For that the model follows each unit's head, prefetch reads and look-ahead
 flag as `Prefetch depth`_ and `Merge and hold rule`_ time them, while the
 unit's records arrive in order, and it also counts a unit that is idle or
 holds a gap-free run from ``E`` once nothing has happened for 14 cycles. In
-the twelve runs of release 1.2 it judged 20,312 such edges, all 16,800 of the
-workload run.
+the twelve runs of sign-off run r6 it judged 20,496 such edges, all 16,800 of
+the workload run among them.
 The testbench does not check the exact cycle of a pick where a unit is not
 followed (from a record that may open a wait, across skips, markers, sync and
 enable changes, behind a held or out-of-order record, and after
@@ -1919,7 +1906,7 @@ that edge, so the monitor is the only check of it. It runs in CI.
 The sign-off's faults check plants twelve faults, each undoing one RTL fix of
 the design review or bypassing one synchronizer, and requires the named run
 of the testbench, or the crossings check for the synchronizer, to fail on
-each. All twelve are caught in run r6, as in runs r3 and r5. The run records list
+each. All twelve are caught in run r6. The run records list
 them in the record planted-faults.
 
 Two small Murphi models check sequence recovery and the merge hold, because
@@ -1988,13 +1975,11 @@ apart, the clock report, the SLVT share and the floorplan checks.
 RTL freeze
 ==========
 
-The RTL is frozen at the version that sign-off runs s2 and s3 were built from.
-It fixes the outline as a square die of 208.71 um with a core of 204.39 um,
-sized at 53% starting utilization from the scan-replaced cell area and the
-macros' LEF area. From here on an RTL change needs a reason from a report, a
-review or a failing test, named with the change.
-
-One change has been made since, for the reason that every cell must serve the
-function: the gap-fill port lost its skid entry, which could never fill, and
-the window's read capture its redundant slot bit (design review R28). Port
-behaviour is unchanged, and the outline stays as fixed.
+The RTL was frozen at the version that sign-off runs s2 and s3 were built
+from. The freeze fixed the outline as a square die of 208.71 um with a core of
+204.39 um, sized at 53% starting utilization from the scan-replaced cell area
+and the macros' LEF area, and the outline stays as fixed. An RTL change after
+the freeze needs a reason from a report, a review or a failing test, named with
+the change. Each change made since has a design review finding as its reason,
+and the release record, *Releases and their sign-off runs*, lists them with
+their commits.

@@ -212,3 +212,25 @@ Figures against release 1.2
 Not run for r6: a gate-level simulation of the reset offsets, a timed check
 of the clock gates' latch window at the asynchronous stop (design review R89),
 and the trials of a narrower hold repair on this layout.
+
+Bench summary lines
+-------------------
+
+Each of the twelve testbench runs of r6's sign-off ends with one summary
+line. These are those lines, taken from the run logs of the sign-off's bench
+check in r6's build folder (``build/signoff/itasca_seq/bench/run.test=*.log``)
+with ``grep "edges with a required pick"``. The edges with a required pick add
+up to 20,496. The two random lines are seeds 1 and 2, in that order::
+
+    backpressure: 3404 egress transfers, 1 gap requests, 3404 handshakes, 0 hold checks at the pick edge, 0 edges with a required pick (0 with every unit settled)
+    both_resets: 173 egress transfers, 1 gap requests, 205 handshakes, 2 hold checks at the pick edge, 171 edges with a required pick (4 with every unit settled)
+    bus_reset: 4005 egress transfers, 56 gap requests, 3991 handshakes, 2 hold checks at the pick edge, 27 edges with a required pick (4 with every unit settled)
+    config: 153 egress transfers, 4 gap requests, 210 handshakes, 2 hold checks at the pick edge, 143 edges with a required pick (62 with every unit settled)
+    core_reset: 2880 egress transfers, 79 gap requests, 4242 handshakes, 3 hold checks at the pick edge, 237 edges with a required pick (6 with every unit settled)
+    gaps: 1298 egress transfers, 473 gap requests, 1274 handshakes, 1 hold checks at the pick edge, 384 edges with a required pick (130 with every unit settled)
+    latency: 70 egress transfers, 0 gap requests, 70 handshakes, 0 hold checks at the pick edge, 70 edges with a required pick (0 with every unit settled)
+    merge: 3101 egress transfers, 72 gap requests, 3084 handshakes, 72 hold checks at the pick edge, 2585 edges with a required pick (1925 with every unit settled)
+    random: 5218 egress transfers, 198 gap requests, 5309 handshakes, 0 hold checks at the pick edge, 47 edges with a required pick (0 with every unit settled)
+    random: 6000 egress transfers, 360 gap requests, 6131 handshakes, 0 hold checks at the pick edge, 14 edges with a required pick (0 with every unit settled)
+    timeouts: 2164 egress transfers, 877 gap requests, 1287 handshakes, 240 hold checks at the pick edge, 18 edges with a required pick (0 with every unit settled)
+    workload: 16800 egress transfers, 0 gap requests, 16800 handshakes, 0 hold checks at the pick edge, 16800 edges with a required pick (5 with every unit settled)
