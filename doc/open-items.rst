@@ -231,7 +231,7 @@ CI run time
 ===========
 
 CI aims at 20 minutes. On an idle machine of the kind it runs on (15 cores)
-it passed at commit 425d30b in 11 min 45 s (``runs/reports/ci_425d30b.txt``),
+it passed at commit 662e258 in 11 min 0 s (``runs/reports/ci_662e258.txt``),
 and beside the release sign-off r6 at commit 960fa7e in 14 min 46 s
 (``runs/reports/ci_960fa7e.txt``). The mutant runs of the function checks set
 its length. Beside a full sign-off on the same machine it has also taken

@@ -57,8 +57,8 @@ applicable, the figures within the record). The run is recorded in
 [runs/signoff-r6.rst](runs/signoff-r6.rst), and the releases, with what each changed, in
 [runs/release-signoff.rst](runs/release-signoff.rst). The commits after 960fa7e change documents,
 run records and comments only; a rebuild of the layout at commit 2b73a1a gave r6's final DEF and
-netlist to the byte. CI passed at commit 425d30b
-([runs/reports/ci_425d30b.txt](runs/reports/ci_425d30b.txt)), and its run time is in the open
+netlist to the byte. CI passed at commit 662e258
+([runs/reports/ci_662e258.txt](runs/reports/ci_662e258.txt)), and its run time is in the open
 items. `make signoff` on commit 960fa7e
 rebuilds release 1.3, on 37a4868 release 1.2, and on b29cca0 release 1.1.
 
