@@ -264,6 +264,15 @@ and it judges no edge after ``egress_ready`` first falls. Those edges are
 judged by the directed cases alone, and the two random runs judge few edges
 (47 and 14 in the bench runs of sign-off run r6).
 
+The testbench runs ``hclk`` at 5.00 ns with one phase against ``clk_w``. The
+interface's figures that depend on the period and phase of ``hclk``, the time
+from the rise of ``rst_n`` to the ports opening and the wait states of a core
+access, are not checked over their range by any test in the tree. The
+``+test=core_reset`` run reports as the time at which ready rose the
+``clk_i`` edge at which the ports take their first record, the first edge
+that samples ready high. That edge is four ``clk_w`` cycles after the edge at
+which the ready outputs change, to which the interface counts.
+
 SRAM macros
 ===========
 
